@@ -1,0 +1,432 @@
+Sopris-RF implementation plan
+=============================
+
+Sopris-RF is the two-level register file of one processing block. It keeps 16
+resident warps of 32 registers (1,024 bits each) in 32 SRAMs and delivers three
+source operands and the instruction per cycle. An operand cache of three
+1,024-bit lines per active warp sits in front of the banks. We build it in ASAP7
+at 900 MHz (1.111 ns) as one top and two hardened partitions. The port-level
+behaviour is specified in the interface document. This page is the
+implementation: levels, data organisation, pipeline, the command bundle between
+the partitions, floorplan, clocks and power.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Planned cells
+   * - Lane slice
+     - ``rf_slice``
+     - ``u_slice0`` to ``u_slice3``
+     - 25,000 and 8 SRAMs
+   * - Scheduler
+     - ``rf_sched``
+     - ``u_sched``
+     - 19,000
+   * - Top
+     - ``sopris_rf``
+     -
+     - 10,000 of its own
+
+The sizing parameter is ``ACTIVE_WARPS`` in ``rf_pkg`` (2 to 4, set to 3). It sets
+the number of cache lines (``3 * ACTIVE_WARPS``) and the width of the line
+selects. ``WB_DEPTH`` is 12.
+
+Data organisation
+-----------------
+
+- Slice k holds lanes 8k to 8k+7. One 256-bit SRAM row is one warp register for
+  that slice.
+- Register r of warp w lives in bank ``(r + w) mod 4``, at row ``{w, r[4:2]}``.
+  Row bit 6 selects one of the bank's two ``fakeram7_64x256`` and bits 5:0 are
+  the SRAM address. For a fixed warp, (bank, row) is a one-to-one map of the
+  register number, so two different registers never share a row.
+- All four slices receive the same command in the same cycle and hold the same
+  line and bank state for their own lanes. The scheduler makes every decision.
+  A slice keeps only FIFO pointers, lane-valid bits and command pipeline
+  registers.
+
+Pipeline
+--------
+
+Edges are counted from the capture edge E0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - All sources hit
+     - A source reads a bank
+   * - E0
+     - instruction written to its warp buffer (or held at capture)
+     - same
+   * - E1
+     - issue register loaded (slot choice, scoreboard)
+     - same
+   * - E2
+     - tag register loaded (tags, LRU, bank arbitration, credits)
+     - same
+   * - E3
+     - spine station
+     - spine station
+   * - E4
+     - slice output registers, ``op_valid``
+     - SRAM clock edge
+   * - E5
+     -
+     - read bus register
+   * - E6
+     -
+     - output registers and line fill, ``op_valid``
+
+This gives 4 and 6 cycles against the limits of 6 and 8. The spare cycles are
+held for timing.
+
+Scheduler
+---------
+
+Capture and buffers
+~~~~~~~~~~~~~~~~~~~
+
+Each warp has a two-entry instruction buffer. An instruction is written into its
+warp's buffer at the capture edge when the buffer has room and nothing older is
+held at the capture stage. Otherwise it goes to the capture register, or to the
+skid register behind it. Both drain in order into their warps' buffers.
+``instr_ready`` is registered and is high only when the skid register will be
+free, so the transfer that lands while ready is falling still has a place (R15).
+``instr_ready`` is low in reset and in the quiet period.
+
+Issue
+~~~~~
+
+The issue register holds one instruction. It is loaded when it is empty or its
+instruction completes the tag stage in this cycle. Candidates are the buffer heads
+of the active slots' warps that are not draining or being released. A candidate
+passes the scoreboard when none of its valid sources and its valid destination
+is pending. Among passing candidates the slots are served round robin. At the
+issue edge the destination's pending bit and expected bit are set and the buffer
+entry is popped.
+
+- Pending bits (32 per warp) clear when the result is merged in the tag stage.
+  The scoreboard uses them.
+- Expected bits (32 per warp) clear when the result is accepted. Acceptance uses
+  them.
+
+Tag stage
+~~~~~~~~~
+
+The tag stage works on the issue register and, in the same cycle, on the head of
+the writeback FIFO. State per line: valid, register number, dirty, a 32-bit
+lane-valid mask and a fill-pending flag. The slot of a warp owns lines ``3s`` to
+``3s+2``, with a three-entry LRU order. All state is written at the end of the
+cycle, so that the next instruction sees this one's allocations.
+
+Order of work in one cycle:
+
+1. Writeback. The FIFO head is looked up in its slot's lines. A hit merges the
+   masked lanes, sets dirty and ORs the mask into lane-valid. A miss takes a
+   victim (below), evicts it if dirty, and sets the line to the result's
+   register with lane-valid equal to the mask and dirty set. No fill is started.
+   The head waits if no victim is free, or if the victim is dirty and the
+   eviction bus or its bank's write staging entry is not free. A waiting head
+   gives that staging entry priority at its bank (second review, case 4).
+2. Release eviction. While a slot is being released, one of its dirty lines is
+   evicted per cycle when the eviction bus is still free.
+3. Instruction. Each distinct valid source that is not yet done is looked up in
+   source order. Two sources that name one register share one lookup and one
+   line. A source is done in this cycle when:
+
+   - it hits a line with every lane valid (no resource), or
+   - it hits a partial line and its bank is free for a read (the fill writes only
+     the invalid lanes), or
+   - it misses, a victim is free, the eviction bus is free if the victim is
+     dirty and the victim's staging entry is empty, and its own bank is free for a
+     read.
+
+   A source whose bank has a staging entry for the same row that is not yet
+   written must wait (R6). Sources that cannot be done wait for a later cycle and
+   the instruction stays in the issue register with its done bits. Lines
+   allocated in an earlier cycle stay pinned, so the instruction never loses them
+   (second review, case 1). The instruction completes the tag stage in the cycle
+   in which its last source is done and, if it has a destination, fewer than
+   ``WB_DEPTH`` results are outstanding. The outstanding count rises at that
+   edge and falls at the merge.
+
+A victim is the least recently used line of the slot that is not pinned, not
+fill-pending, not touched by this cycle's writeback, and not taken by an earlier
+source in this cycle. Invalid lines are used first. A line is pinned from its
+allocation or hit by an instruction until that instruction's delivery command
+has left the tag register. Touched lines become most recently used.
+
+Bank arbitration
+~~~~~~~~~~~~~~~~
+
+Each bank does one read or one write per cycle. The write staging entry of a bank
+goes through empty, needs-read (a partial line), reading (two cycles) and full. For
+each bank, in order of priority:
+
+1. its staging entry's next step (completion read or write), when the writeback
+   head waits for that entry or the entry has waited 8 cycles,
+2. the instruction's fill reads,
+3. its staging entry's next step in any cycle with no read.
+
+A write makes the entry empty from the next cycle. A completion read at tag edge
+e allows the write at e+2 at the earliest. A new eviction into an entry at edge
+e allows its completion read or write from e+1.
+
+Delivery
+~~~~~~~~
+
+An instruction that completes at tag edge e gets delivery edge
+``d = max(previous d + 1, e)`` when none of its sources was read from a bank, and
+``d = max(previous d + 1, last read edge + 2)`` otherwise. The delivery command
+(operand selects) and the fill commands are emitted from a three-deep shift
+register at edge d. For each source, the operand takes lanes from the line where
+the line's lane is valid and from the read bus otherwise, when its read was at
+d - 2. Otherwise it takes the line alone, which was filled earlier. ``op_valid`` and
+``op_tag`` leave the scheduler through two more registers, so that they reach the
+top's output ports at the same edge as the slices' output registers.
+
+Writeback acceptance
+~~~~~~~~~~~~~~~~~~~~
+
+The scheduler takes ``wb_valid``, ``wb_warp``, ``wb_reg`` and ``wb_mask`` from the
+top's input register and decides in one cycle: the result is accepted when its
+warp is active and the expected bit of its register is set, and the block is not
+in the quiet period. An accepted result clears the expected bit, is pushed into
+the scheduler's tag copy of the FIFO and drives ``cmd_wb_push``. A dropped result
+sets a ``STATUS`` bit and counts, unless it is in the quiet period. The FIFO never
+overflows, because the outstanding count never exceeds ``WB_DEPTH``.
+
+Warp slots
+~~~~~~~~~~
+
+A warp with a buffered instruction that is not active joins the wait queue (a
+FIFO of warp numbers). A free slot takes the head. A slot is released when its
+warp has nothing in flight, no result outstanding and the queue is not empty,
+and either its buffer and the capture stage hold nothing of it, or it is draining.
+The longest-active slot starts draining when the queue head has waited
+``WAIT_BOUND`` cycles; a draining slot issues nothing. Release first evicts the
+slot's dirty lines one by one and then invalidates all three lines.
+
+Command bundle
+--------------
+
+The scheduler drives the bundle from registers. The top registers it once per
+slice in the spine station, and the slices use it directly. Times below are
+relative to the cycle c in which the command is at the slice's pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning at the slice
+   * - ``cmd_bank_rd``
+     - 4
+     - Read bank b at edge c+1 (SRAM clock)
+   * - ``cmd_bank_wr``
+     - 4
+     - Write staging entry b into bank b at edge c+1
+   * - ``cmd_bank_row``
+     - 28
+     - Row of bank b in bits 7b+6 to 7b
+   * - ``cmd_bank_dst``
+     - 8
+     - Target of bank b's read in bits 2b+1 to 2b: 0 to 2 a read bus, 3 the
+       bank's staging entry (completion). The read bus or the staging entry's
+       invalid lanes load the data at edge c+2.
+   * - ``cmd_evict_valid``
+     - 1
+     - Copy line ``cmd_evict_line`` and its lane-valid bits into staging entry
+       ``cmd_evict_bank`` at edge c+1
+   * - ``cmd_evict_line``
+     - 4
+     -
+   * - ``cmd_evict_bank``
+     - 2
+     -
+   * - ``cmd_line_clear``
+     - 9
+     - Clear the lane-valid bits of each line set here at edge c+1
+   * - ``cmd_merge_valid``
+     - 1
+     - Pop the FIFO head and write its masked lanes into line ``cmd_merge_line``
+       at edge c+1, setting those lanes valid. With a clear of the same line, the
+       lane-valid bits become the mask.
+   * - ``cmd_merge_line``
+     - 4
+     -
+   * - ``cmd_wb_push``
+     - 1
+     - Push the slice's writeback input register into the FIFO at edge c+1
+   * - ``cmd_fill_valid``
+     - 3
+     - Write read bus k into line ``cmd_fill_line[4k+3:4k]`` at edge c+1, on the
+       lanes that are not valid and are not merged at the same edge, then set
+       every lane valid
+   * - ``cmd_fill_line``
+     - 12
+     -
+   * - ``cmd_op_valid``
+     - 1
+     - Load the output registers at edge c+1
+   * - ``cmd_op_src_valid``
+     - 3
+     - Load output register N
+   * - ``cmd_op_line``
+     - 12
+     - Line of source N in bits 4N+3 to 4N
+   * - ``cmd_op_bus_valid``
+     - 3
+     - Source N takes invalid lanes from read bus ``cmd_op_bus[2N+1:2N]``
+   * - ``cmd_op_bus``
+     - 6
+     -
+
+A bank read issued at tag edge e reaches the slice at e+1, clocks the SRAM at
+e+2, loads the read bus at e+3, and the fill and bus-sourced output registers
+load at e+4 from the commands that the scheduler emits at e+2.
+
+Partition ports
+---------------
+
+``rf_sched``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Notes
+   * - ``clk``, ``rst_n``
+     - in
+     - 1, 1
+     - ``rst_n`` is the synchronous core reset from the top's distribution register
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 4, 4
+     - Four chains
+   * - ``instr_valid``, ``instr_data``, ``instr_ready``
+     - in, in, out
+     - 1, 64, 1
+     - From and to the top's port buffers
+   * - ``wb_valid``, ``wb_warp``, ``wb_reg``, ``wb_mask``
+     - in
+     - 1, 4, 5, 32
+     - From the top's writeback input register
+   * - ``op_valid``, ``op_tag``
+     - out
+     - 1, 64
+     - Registered, to the top's port buffers
+   * - ``cmd_*``
+     - out
+     - 106
+     - The command bundle, registered
+   * - ``csr_valid``, ``csr_write``, ``csr_addr``, ``csr_wdata``
+     - in
+     - 1, 1, 4, 32
+     - One-cycle access strobe from the control bridge
+   * - ``csr_rdata``
+     - out
+     - 32
+     - Registered, valid in the cycle after ``csr_valid``
+
+``rf_slice``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Notes
+   * - ``clk``, ``rst_n``
+     - in
+     - 1, 1
+     -
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 4, 4
+     -
+   * - ``cmd_*``
+     - in
+     - 106
+     - From the slice's spine station
+   * - ``wb_valid``, ``wb_data``, ``wb_mask``
+     - in
+     - 1, 256, 8
+     - From the slice's writeback station. Loaded into the writeback input
+       register when ``wb_valid`` is high.
+   * - ``op_src0``, ``op_src1``, ``op_src2``
+     - out
+     - 256 each
+     - Output registers
+
+Top
+---
+
+- Writeback input stage: all ``wb_`` ports registered at the west edge (W0). The
+  tag fields go to the scheduler, which registers its accept at W1. Each
+  slice's 265 bits are registered again in its station (W1), the slice loads
+  its input register at W2, and ``cmd_wb_push`` (W2 at the slice) pushes it at W3.
+- Spine stations: one register stage per slice for the command bundle.
+- Control port: every ``cfg_`` input registered on ``cfg_clk``. The registered
+  request is sent to the core as a level through ``rf_sync``. The core performs
+  one ``csr_`` access on its rising edge, and returns an acknowledge level
+  through ``rf_sync``, with the read data held as a qualified crossing. The
+  control side raises ``cfg_ack`` after the acknowledge, and waits for the
+  acknowledge to fall before it starts the next transfer.
+- Reset: ``rst_n`` and ``cfg_rst_n`` are each synchronized by ``rf_sync`` (two
+  flops) in their own domain. The core reset then passes one distribution
+  register per partition, so all partitions leave reset at the same edge. The
+  quiet counter runs in the scheduler.
+- Port buffers on every top port, inserted by the flow.
+
+Wrappers
+--------
+
+- ``rf_sram``: one ``fakeram7_64x256``. The model of the macro is our own, since
+  the kit ships only a stub. Read data appear after the clock edge and hold
+  until the next read.
+- ``rf_clock_gate``: ``ICGx1_ASAP7_75t_R`` in the netlist, with the test enable on
+  ``scan_en``. A behavioural latch-free model stands in the RTL.
+- ``rf_sync``: two flops.
+
+Floorplan
+---------
+
+The die is about 1.5 times as tall as wide, because the east edge carries the
+operand bus. From north to south: slice 0 (R0), slice 1 (R0), scheduler, slice 2
+(MX), slice 3 (MX). Horizontal channels of at most 12 um between partitions hold
+the spine stations and the writeback data. A 10 um west strip holds the
+writeback input stage, the clock and reset entry, the control port (north-west)
+and the scan port buffers (south-west). A 4 um east strip holds the output port
+buffers.
+
+Each slice takes commands and writeback data on its south edge, which faces the
+scheduler in both orientations. The SRAMs sit in two rows of four in the slice's
+west part, flush with its north and south edges, with a logic band between the
+rows. Each bank is a facing pair, one SRAM mirrored (MY) so both pin edges face a
+14 um channel. Over the SRAMs only M6 runs east and west, so only the three read
+buses and the eviction bus cross them. The lines, writeback FIFO, operand select
+and output registers fill the east part, with the output registers at the east
+edge.
+
+Partitions route on M1 to M6, the top on M1 to M7. M8 and M9 carry power only.
+Partition pins are on M4 and M6 on east and west edges and on M5 on north and
+south edges.
+
+Clocks and power
+----------------
+
+- Insertion delay from the ``clk`` port to any sink at most 595 ps, and skew at
+  most 100 ps over every flop and SRAM clock pin of all levels.
+- SRAM clock pins hang on the register tree so that they arrive with the flops.
+- IR drop at most 3% per rail: 1% inside each partition, 2% at the top.
