@@ -397,21 +397,24 @@ must run while their reset is low.
      - Clears the control port: ``cfg_ack`` falls and a transfer in progress is
        abandoned. The core keeps running.
 
-While ``rst_n`` is low, and for 64 cycles after it has been synchronized high
+A reset takes effect through the block's synchronizers. The core sees
+``rst_n`` at the third ``clk`` edge at which it is sampled low, and ``cfg_ack``
+falls at the second ``cfg_clk`` edge at which ``cfg_rst_n`` is sampled low.
+From then on, and for 64 cycles after ``rst_n`` has been synchronized high
 (the quiet period), ``instr_ready`` is low, ``op_valid`` is low and every result
 is dropped without setting a status bit. This discards results of instructions
 issued before the reset, since the round trip is at most 48 cycles. The first
 instruction is accepted about 67 cycles after ``rst_n`` rises.
 
-A core reset during a control transfer holds the transfer until the core is out of
-reset. The access is then performed on the reset registers, and the transfer
-completes normally. A control reset during a transfer may or may not perform a
-write that was requested. After the control reset ends, the next transfer
-completes normally, starting in the first cycle if the host wishes.
+A core reset whose ``rst_n`` falls before the second ``cfg_clk`` edge at which
+``cfg_req`` is sampled high holds the transfer until the core is out of reset.
+The access is then performed on the reset registers. A later core reset may
+clear a write that was already performed, or a read may return data from before
+the reset. In every case the transfer completes.
 
-While ``cfg_rst_n`` is low, ``cfg_ack`` is low. The core-side registers are
-reached only through the control port, so a transfer accepted while the core is in
-reset waits as described.
+A control reset during a transfer may or may not perform a write that was
+requested. ``cfg_ack`` stays low until the control reset ends. The next transfer
+then completes normally, and it may start in the first cycle after the reset.
 
 Scan
 ----

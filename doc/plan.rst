@@ -395,8 +395,9 @@ Wrappers
 - ``rf_sram``: one ``fakeram7_64x256``. The model of the macro is our own, since
   the kit ships only a stub. Read data appear after the clock edge and hold
   until the next read.
-- ``rf_clock_gate``: ``ICGx1_ASAP7_75t_R`` in the netlist, with the test enable on
-  ``scan_en``. A behavioural latch-free model stands in the RTL.
+- ``rf_clock_gate``: the kit cell ``ICGx1_ASAP7_75t_R``, instantiated in the RTL,
+  with the test enable on ``scan_en``. Our own simulation model of the cell is
+  used by the benches.
 - ``rf_sync``: two flops.
 
 Floorplan
@@ -430,3 +431,120 @@ Clocks and power
   most 100 ps over every flop and SRAM clock pin of all levels.
 - SRAM clock pins hang on the register tree so that they arrive with the flops.
 - IR drop at most 3% per rail: 1% inside each partition, 2% at the top.
+
+Partition budgets
+-----------------
+
+Each partition is closed on its own against input and output delays at its
+pins. These delays are the specification's port budgets for the partitions, and
+the partitions' sign-off configurations hold their constraints to them. As at
+the top ports, they count from the mean clock arrival at the partition's own
+registers. Every minimum delay is 0.
+
+We derive them from the top's share of each path, at the slow corner with the 5%
+derate. A core cycle leaves 1,081 ps after the 30 ps setup uncertainty. A flop's
+clock-to-output takes about 105 ps, a buffer with a short wire about 60 ps, and a
+scan flop's setup about 45 ps. The clock plan allows 30 ps of spread on the top
+trunk and 40 ps of skew inside a partition, so a top register can be clocked up
+to 50 ps away from a partition's mean arrival. Every budget below carries that
+offset. What a budget leaves is the partition's share, so the top's part and the
+partition's part of a path add up to one cycle, and flat timing checks the sum.
+
+.. list-table:: ``rf_slice`` in functional mode
+   :header-rows: 1
+
+   * - Ports
+     - Dir
+     - Max (ps)
+     - Min (ps)
+     - Reason
+   * - ``cmd_*``, ``wb_valid``, ``wb_data``, ``wb_mask``, ``rst_n``
+     - in
+     - 250
+     - 0
+     - Launched by the slice's own station or reset distribution register in
+       the channel at its command edge: the 50 ps offset, 105 ps clock-to-output
+       and 95 ps for a buffer and the channel wire. The slice keeps 831 ps.
+   * - ``op_src0``, ``op_src1``, ``op_src2``
+     - out
+     - 560
+     - 0
+     - 445 ps outside the east port, 60 ps for the port buffer in the east strip
+       and the 50 ps offset. The slice keeps 521 ps from its output registers.
+   * - ``scan_en``, ``scan_in``
+     - in
+     - 750
+     - 0
+     - 444 ps outside the top port (40% of the period), about 250 ps from the
+       scan buffers at the south-west corner up to slice 0, and the offset. The
+       slice keeps 331 ps to its first chain flop.
+   * - ``scan_out``
+     - out
+     - 750
+     - 0
+     - The same route back to the south-west corner.
+
+.. list-table:: ``rf_sched`` in functional mode
+   :header-rows: 1
+
+   * - Ports
+     - Dir
+     - Max (ps)
+     - Min (ps)
+     - Reason
+   * - ``instr_valid``, ``instr_data``
+     - in
+     - 550
+     - 0
+     - 440 ps outside the west port, 60 ps for the port buffer in the west
+       strip and the offset. The scheduler keeps 531 ps for the capture stage.
+   * - ``instr_ready``
+     - out
+     - 550
+     - 0
+     - The same port budget and buffer on the way out.
+   * - ``wb_valid``, ``wb_warp``, ``wb_reg``, ``wb_mask``, ``rst_n``
+     - in
+     - 250
+     - 0
+     - Launched by the writeback input register or the reset distribution
+       register in the west strip beside the scheduler's west end, as for the
+       slice's station inputs.
+   * - ``csr_valid``, ``csr_write``, ``csr_addr``, ``csr_wdata``
+     - in
+     - 400
+     - 0
+     - Launched by the control bridge at the north-west corner, about 200 um up
+       the west strip: the offset, 105 ps clock-to-output and 245 ps for four
+       buffered segments. The scheduler keeps 681 ps.
+   * - ``csr_rdata``
+     - out
+     - 400
+     - 0
+     - The same route back to the bridge's read data register.
+   * - ``cmd_*``
+     - out
+     - 350
+     - 0
+     - The stations of slices 0 and 3 are the farthest: a channel buffer
+       (60 ps), about 110 um of M7 across slice 1 or 2 (40 ps), a buffer in the
+       far channel (60 ps), the station's setup (45 ps) and the offset, 255 ps in
+       all, with 95 ps left for a detour along the channel. The scheduler keeps
+       731 ps.
+   * - ``op_valid``, ``op_tag``
+     - out
+     - 560
+     - 0
+     - As the slices' operands, so that all of the east port closes alike.
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, out
+     - 750
+     - 0
+     - As for the slices.
+
+``scan_en`` is held by case analysis in both modes, so its budget binds
+nothing. It is given so that every input has one.
+
+In shift mode every port of both partitions has 4,500 ps: the 4,000 ps outside
+the top ports (40% of the 10 ns period) and up to 500 ps of top routing. The
+partitions keep at least 5,470 ps.

@@ -1,0 +1,216 @@
+// Scoreboard, slot round robin and issue register of the scheduler.
+module rf_sched_issue
+  import rf_pkg::*;
+(
+  input  logic                                      clk,
+  input  logic                                      rst_n,
+  input  logic                                      scan_en,
+
+  // CANDIDATES
+  input  logic [ACTIVE_WARPS-1:0]                   slot_issue_ok,
+  input  logic [ACTIVE_WARPS-1:0]                   head_valid,
+  input  logic [ACTIVE_WARPS-1:0][I_SRC2_VALID:0]   head_fields,
+  output logic                                      pop_valid,
+  output logic [WARP_W-1:0]                         pop_warp,
+  input  logic [INSTR_W-1:I_SRC2_VALID+1]           pop_pass,
+
+  // SCOREBOARD UPDATES
+  input  logic                                      complete,
+  input  logic                                      merge_valid,
+  input  logic [SLOT_W-1:0]                         merge_slot,
+  input  logic [REG_W-1:0]                          merge_reg,
+  input  logic                                      accept_valid,
+  input  logic [SLOT_W-1:0]                         accept_slot,
+  input  logic [REG_W-1:0]                          accept_reg,
+  output logic [ACTIVE_WARPS-1:0][NUM_REGS-1:0]     expected,
+  output logic [ACTIVE_WARPS-1:0]                   slot_pending,
+
+  // ISSUE REGISTER
+  output logic                                      issue_valid,
+  output logic [SLOT_W-1:0]                         issue_slot,
+  output logic [INSTR_W-1:0]                        issue_instr,
+  output logic                                      issue_dst_valid,
+  output logic [NUM_SOURCES-1:0]                    issue_src_valid,
+  output logic [NUM_SOURCES-1:0]                    issue_need,
+  output logic [NUM_SOURCES-1:0][BUS_W-1:0]         issue_alias,
+  output logic [NUM_SOURCES-1:0][REG_W-1:0]         issue_reg,
+  output logic [NUM_SOURCES-1:0][BANK_W-1:0]        issue_bank,
+  output logic [NUM_SOURCES-1:0][ROW_W-1:0]         issue_row
+);
+
+  function automatic int source_lsb(input int n);
+    return (n == 0) ? I_SRC0_LSB : ((n == 1) ? I_SRC1_LSB : I_SRC2_LSB);
+  endfunction
+
+  function automatic int source_valid(input int n);
+    return (n == 0) ? I_SRC0_VALID : ((n == 1) ? I_SRC1_VALID : I_SRC2_VALID);
+  endfunction
+
+  typedef struct packed {
+    logic [NUM_SOURCES-1:0]               need;
+    logic [NUM_SOURCES-1:0][BUS_W-1:0]    alias_of;
+    logic [NUM_SOURCES-1:0][REG_W-1:0]    rnum;
+    logic [NUM_SOURCES-1:0][BANK_W-1:0]   bank;
+    logic [NUM_SOURCES-1:0][ROW_W-1:0]    row;
+  } decode_t;
+
+  logic [ACTIVE_WARPS-1:0][NUM_REGS-1:0]  pending;
+  logic [ACTIVE_WARPS-1:0]                candidate;
+  decode_t [ACTIVE_WARPS-1:0]             decode;
+  logic [SLOT_W-1:0]                      last_slot;
+  logic [SLOT_W-1:0]                      chosen;
+  logic                                   chosen_valid;
+  logic                                   load;
+  logic                                   take;
+  logic [I_SRC2_VALID:0]                  chosen_fields;
+  logic                                   chosen_dst_valid;
+  logic [REG_W-1:0]                       chosen_dst;
+  decode_t                                issue_decode;
+  logic                                   issue_clk;
+
+  // SCOREBOARD CHECK AND SOURCE DECODE
+  for (genvar s = 0; s < ACTIVE_WARPS; s++) begin : g_slot
+    logic [I_SRC2_VALID:0]              instr;
+    logic [WARP_W-1:0]                  warp;
+    logic [NUM_REGS-1:0]                slot_pending_bits;
+    logic [NUM_SOURCES-1:0]             valid;
+    logic [NUM_SOURCES-1:0][REG_W-1:0]  rnum;
+    logic [NUM_SOURCES-1:0][BANK_W-1:0] bank;
+    logic [NUM_SOURCES-1:0][ROW_W-1:0]  row;
+    logic                               blocked;
+    decode_t                            fields;
+
+    assign instr = head_fields[s];
+    assign warp = instr[I_WARP_LSB +: WARP_W];
+    assign slot_pending_bits = pending[s];
+
+    always_comb begin
+      blocked = instr[I_DST_VALID] && slot_pending_bits[instr[I_DST_LSB +: REG_W]];
+      for (int n = 0; n < NUM_SOURCES; n++) begin
+        valid[n] = instr[source_valid(n)];
+        rnum[n] = instr[source_lsb(n) +: REG_W];
+        if (valid[n] && slot_pending_bits[rnum[n]])
+          blocked = 1'b1;
+      end
+
+      // Sources naming one register share the lookup of the first
+      fields.need[0] = valid[0];
+      fields.need[1] = valid[1] && !(valid[0] && rnum[1] == rnum[0]);
+      fields.need[2] = valid[2] && !(valid[0] && rnum[2] == rnum[0]) && !(valid[1] && rnum[2] == rnum[1]);
+      fields.alias_of[0] = BUS_W'(0);
+      fields.alias_of[1] = (valid[0] && rnum[1] == rnum[0]) ? BUS_W'(0) : BUS_W'(1);
+      fields.alias_of[2] = (valid[0] && rnum[2] == rnum[0]) ? BUS_W'(0)
+                           : ((valid[1] && rnum[2] == rnum[1]) ? BUS_W'(1) : BUS_W'(2));
+      for (int n = 0; n < NUM_SOURCES; n++) begin
+        bank[n] = bank_of(warp, rnum[n]);
+        row[n] = row_of(warp, rnum[n]);
+      end
+      fields.rnum = rnum;
+      fields.bank = bank;
+      fields.row = row;
+    end
+
+    assign candidate[s] = slot_issue_ok[s] && head_valid[s] && !blocked;
+    assign decode[s] = fields;
+  end
+
+  // ROUND ROBIN
+  always_comb begin
+    chosen = last_slot;
+    chosen_valid = 1'b0;
+    for (int i = ACTIVE_WARPS; i >= 1; i--) begin
+      logic [SLOT_W:0] slot;
+      slot = (SLOT_W+1)'(last_slot) + (SLOT_W+1)'(i);
+      if (slot >= (SLOT_W+1)'(ACTIVE_WARPS))
+        slot = slot - (SLOT_W+1)'(ACTIVE_WARPS);
+      if (candidate[slot[SLOT_W-1:0]]) begin
+        chosen = slot[SLOT_W-1:0];
+        chosen_valid = 1'b1;
+      end
+    end
+  end
+
+  assign load = !issue_valid || complete;
+  assign take = load && chosen_valid;
+  assign pop_valid = take;
+  assign chosen_fields = head_fields[chosen];
+  assign pop_warp = chosen_fields[I_WARP_LSB +: WARP_W];
+  assign chosen_dst_valid = chosen_fields[I_DST_VALID];
+  assign chosen_dst = chosen_fields[I_DST_LSB +: REG_W];
+
+  // ISSUE REGISTER
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issue_valid <= 1'b0;
+      issue_slot <= '0;
+      last_slot <= SLOT_W'(ACTIVE_WARPS - 1);
+    end else if (load) begin
+      issue_valid <= chosen_valid;
+      if (chosen_valid) begin
+        issue_slot <= chosen;
+        last_slot <= chosen;
+      end
+    end
+  end
+
+  rf_clock_gate u_issue_gate (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (scan_en),
+    .gated_clk   (issue_clk)
+  );
+
+  always_ff @(posedge issue_clk) begin
+    issue_instr <= {pop_pass, chosen_fields};
+    issue_decode <= decode[chosen];
+  end
+
+  assign issue_dst_valid = issue_instr[I_DST_VALID];
+  assign issue_need = issue_decode.need;
+  assign issue_alias = issue_decode.alias_of;
+  assign issue_reg = issue_decode.rnum;
+  assign issue_bank = issue_decode.bank;
+  assign issue_row = issue_decode.row;
+
+  always_comb begin
+    for (int n = 0; n < NUM_SOURCES; n++)
+      issue_src_valid[n] = issue_instr[source_valid(n)];
+  end
+
+  // PENDING AND EXPECTED BITS
+  // Pending clears at the merge and holds back issue, expected clears at
+  // acceptance and screens results.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending <= '0;
+      expected <= '0;
+    end else begin
+      for (int s = 0; s < ACTIVE_WARPS; s++) begin
+        logic [NUM_REGS-1:0] pending_next;
+        logic [NUM_REGS-1:0] expected_next;
+        pending_next = pending[s];
+        expected_next = expected[s];
+        for (int r = 0; r < NUM_REGS; r++) begin
+          logic set;
+          set = take && chosen_dst_valid && chosen == SLOT_W'(s) && chosen_dst == REG_W'(r);
+          if (set)
+            pending_next[r] = 1'b1;
+          else if (merge_valid && merge_slot == SLOT_W'(s) && merge_reg == REG_W'(r))
+            pending_next[r] = 1'b0;
+          if (set)
+            expected_next[r] = 1'b1;
+          else if (accept_valid && accept_slot == SLOT_W'(s) && accept_reg == REG_W'(r))
+            expected_next[r] = 1'b0;
+        end
+        pending[s] <= pending_next;
+        expected[s] <= expected_next;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int s = 0; s < ACTIVE_WARPS; s++)
+      slot_pending[s] = |pending[s];
+  end
+
+endmodule

@@ -1,0 +1,103 @@
+// Spine station that registers the command bundle and writeback data for one slice.
+module rf_station
+  import rf_pkg::*;
+(
+  input  logic                            clk,
+  input  logic                            scan_en,
+
+  // COMMAND BUNDLE FROM THE SCHEDULER
+  input  logic [NUM_BANKS-1:0]            cmd_bank_rd,
+  input  logic [NUM_BANKS-1:0]            cmd_bank_wr,
+  input  logic [NUM_BANKS*ROW_W-1:0]      cmd_bank_row,
+  input  logic [NUM_BANKS*BUS_W-1:0]      cmd_bank_dst,
+  input  logic                            cmd_evict_valid,
+  input  logic [LINE_W-1:0]               cmd_evict_line,
+  input  logic [BANK_W-1:0]               cmd_evict_bank,
+  input  logic [NUM_LINES-1:0]            cmd_line_clear,
+  input  logic                            cmd_merge_valid,
+  input  logic [LINE_W-1:0]               cmd_merge_line,
+  input  logic                            cmd_wb_push,
+  input  logic [NUM_BUSES-1:0]            cmd_fill_valid,
+  input  logic [NUM_BUSES*LINE_W-1:0]     cmd_fill_line,
+  input  logic                            cmd_op_valid,
+  input  logic [NUM_SOURCES-1:0]          cmd_op_src_valid,
+  input  logic [NUM_SOURCES*LINE_W-1:0]   cmd_op_line,
+  input  logic [NUM_SOURCES-1:0]          cmd_op_bus_valid,
+  input  logic [NUM_SOURCES*BUS_W-1:0]    cmd_op_bus,
+
+  // COMMAND BUNDLE TO THE SLICE
+  output logic [NUM_BANKS-1:0]            cmd_bank_rd_q,
+  output logic [NUM_BANKS-1:0]            cmd_bank_wr_q,
+  output logic [NUM_BANKS*ROW_W-1:0]      cmd_bank_row_q,
+  output logic [NUM_BANKS*BUS_W-1:0]      cmd_bank_dst_q,
+  output logic                            cmd_evict_valid_q,
+  output logic [LINE_W-1:0]               cmd_evict_line_q,
+  output logic [BANK_W-1:0]               cmd_evict_bank_q,
+  output logic [NUM_LINES-1:0]            cmd_line_clear_q,
+  output logic                            cmd_merge_valid_q,
+  output logic [LINE_W-1:0]               cmd_merge_line_q,
+  output logic                            cmd_wb_push_q,
+  output logic [NUM_BUSES-1:0]            cmd_fill_valid_q,
+  output logic [NUM_BUSES*LINE_W-1:0]     cmd_fill_line_q,
+  output logic                            cmd_op_valid_q,
+  output logic [NUM_SOURCES-1:0]          cmd_op_src_valid_q,
+  output logic [NUM_SOURCES*LINE_W-1:0]   cmd_op_line_q,
+  output logic [NUM_SOURCES-1:0]          cmd_op_bus_valid_q,
+  output logic [NUM_SOURCES*BUS_W-1:0]    cmd_op_bus_q,
+
+  // WRITEBACK
+  input  logic                            wb_valid,
+  input  logic [SLICE_BITS-1:0]           wb_data,
+  input  logic [SLICE_LANES-1:0]          wb_mask,
+  output logic                            wb_valid_q,
+  output logic [SLICE_BITS-1:0]           wb_data_q,
+  output logic [SLICE_LANES-1:0]          wb_mask_q
+);
+
+  logic wb_gated_clk;
+
+  // COMMAND STAGE
+  // The four stations register the same bundle and the same valid bit, so these
+  // registers are kept to stop synthesis from merging them. No reset is needed,
+  // since the scheduler clears its bundle in the first cycle of a core reset.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    cmd_bank_rd_q <= cmd_bank_rd;
+    cmd_bank_wr_q <= cmd_bank_wr;
+    cmd_bank_row_q <= cmd_bank_row;
+    cmd_bank_dst_q <= cmd_bank_dst;
+    cmd_evict_valid_q <= cmd_evict_valid;
+    cmd_evict_line_q <= cmd_evict_line;
+    cmd_evict_bank_q <= cmd_evict_bank;
+    cmd_line_clear_q <= cmd_line_clear;
+    cmd_merge_valid_q <= cmd_merge_valid;
+    cmd_merge_line_q <= cmd_merge_line;
+    cmd_wb_push_q <= cmd_wb_push;
+    cmd_fill_valid_q <= cmd_fill_valid;
+    cmd_fill_line_q <= cmd_fill_line;
+    cmd_op_valid_q <= cmd_op_valid;
+    cmd_op_src_valid_q <= cmd_op_src_valid;
+    cmd_op_line_q <= cmd_op_line;
+    cmd_op_bus_valid_q <= cmd_op_bus_valid;
+    cmd_op_bus_q <= cmd_op_bus;
+  end
+
+  // WRITEBACK STAGE
+  (* keep *)
+  always_ff @(posedge clk) begin
+    wb_valid_q <= wb_valid;
+  end
+
+  rf_clock_gate u_wb_gate (
+    .clk         (clk),
+    .enable      (wb_valid),
+    .test_enable (scan_en),
+    .gated_clk   (wb_gated_clk)
+  );
+
+  always_ff @(posedge wb_gated_clk) begin
+    wb_data_q <= wb_data;
+    wb_mask_q <= wb_mask;
+  end
+
+endmodule
