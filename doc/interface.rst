@@ -265,7 +265,8 @@ is outstanding, so a result never races a read of its own register.
 Warp slots
 ----------
 
-Three warps can be active at a time (``ACTIVE_WARPS``). Only active warps issue.
+Two warps can be active at a time (``ACTIVE_WARPS``, set to 2 from the first
+synthesis). Only active warps issue.
 Up to two instructions per warp are buffered whether the warp is active or not,
 and one more instruction, with one behind it, can wait at the capture stage.
 
@@ -308,8 +309,8 @@ Registers
    * - 0x0
      - ``ID``
      - RO
-     - 0x53520103
-     - Bits 7:0 are ``ACTIVE_WARPS``
+     - 0x53520102
+     - Bits 7:0 are ``ACTIVE_WARPS`` (2)
    * - 0x1
      - ``STATUS``
      - RO, W1C

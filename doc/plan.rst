@@ -33,9 +33,13 @@ Levels
      -
      - 10,000 of its own
 
-The sizing parameter is ``ACTIVE_WARPS`` in ``rf_pkg`` (2 to 4, set to 3). It sets
-the number of cache lines (``3 * ACTIVE_WARPS``) and the width of the line
-selects. ``WB_DEPTH`` is 12.
+The sizing parameter is ``ACTIVE_WARPS`` in ``rf_pkg`` (2 to 4). It sets the number
+of cache lines (``3 * ACTIVE_WARPS``) and the width of the line selects.
+``WB_DEPTH`` is 12. The first synthesis gave 55,889 cells per slice at 3 and
+34,302 at 2, so the block comes to about 247,000 cells at 3 and 158,000 at 2.
+We set ``ACTIVE_WARPS`` to 2, the setting nearest the planned 129,000. Both
+figures are above the plan's estimate, which the run record of the first
+synthesis explains.
 
 Data organisation
 -----------------
@@ -152,16 +156,49 @@ Order of work in one cycle:
    written must wait (R6). Sources that cannot be done wait for a later cycle and
    the instruction stays in the issue register with its done bits. Lines
    allocated in an earlier cycle stay pinned, so the instruction never loses them
-   (second review, case 1). The instruction completes the tag stage in the cycle
-   in which its last source is done and, if it has a destination, fewer than
-   ``WB_DEPTH`` results are outstanding. The outstanding count rises at that
-   edge and falls at the merge.
+   (second review, case 1). An instruction with a destination starts no lookup
+   until fewer than ``WB_DEPTH`` results are outstanding, and takes its credit
+   when it starts. Checking the credit only at completion can deadlock, because
+   the instruction's pinned lines can block the writeback head whose merge would
+   return a credit. The instruction completes the tag stage in the cycle in which
+   its last source is done. The outstanding count falls at the merge.
 
 A victim is the least recently used line of the slot that is not pinned, not
 fill-pending, not touched by this cycle's writeback, and not taken by an earlier
 source in this cycle. Invalid lines are used first. A line is pinned from its
 allocation or hit by an instruction until that instruction's delivery command
-has left the tag register. Touched lines become most recently used.
+has left the tag register. Touched lines become most recently used and keep
+their order among themselves. After reset, way 0 is the oldest.
+
+Further rules of the tag stage:
+
+- The writeback's line, hit or victim, is neither a victim nor a lookup target
+  for the instruction in that cycle, even when the merge waits. A source that hits
+  that line waits one cycle.
+- The writeback's victim skips the instruction's pinned and fill-pending lines,
+  but not lines that the instruction hits and has not finished with, since that
+  would block the merge that returns a credit.
+- The k-th missing lookup of a cycle, in source order, takes the k-th eligible
+  line.
+- There is one eviction per cycle, in this order: writeback, release, lookups in
+  source order. A lookup loses its bank to an earlier lookup on the same bank.
+- A line's lane-valid mask is set to all ones when its read is granted, so a later
+  lookup sees a full hit and is delivered after the fill has landed.
+- Pending and expected bits are kept per slot (32 bits each). A slot that is being
+  released still counts as active for acceptance, so a result for it is dropped
+  with ``STATUS`` bit 1.
+- One warp joins the wait queue per cycle, the lowest number first. The lowest
+  free slot takes the queue head, one activation per cycle. A released warp that
+  still has buffered instructions joins the queue again. ``WAIT_BOUND`` counts
+  from the cycle in which the current head became the head. Draining starts only
+  when every slot is taken and no slot is draining or releasing, and the
+  longest-active slot is the one activated first. Only one slot releases at a
+  time.
+- A buffer has room only if its registered count is below 2. ``instr_ready`` is
+  the registered value of "the skid entry is free next cycle and the quiet
+  period has ended".
+- Every ``cmd_`` register is reset. ``op_tag`` and the other datapath registers
+  are not.
 
 Bank arbitration
 ~~~~~~~~~~~~~~~~
@@ -252,7 +289,7 @@ relative to the cycle c in which the command is at the slice's pins.
      - 2
      -
    * - ``cmd_line_clear``
-     - 9
+     - 6
      - Clear the lane-valid bits of each line set here at edge c+1
    * - ``cmd_merge_valid``
      - 1
@@ -293,6 +330,25 @@ A bank read issued at tag edge e reaches the slice at e+1, clocks the SRAM at
 e+2, loads the read bus at e+3, and the fill and bus-sourced output registers
 load at e+4 from the commands that the scheduler emits at e+2.
 
+Slice rules
+~~~~~~~~~~~
+
+- When ``cmd_bank_rd[b]`` and ``cmd_bank_wr[b]`` are both set, the bank writes
+  and returns no read data. The scheduler never sends both.
+- A bank registers its read target and row bit 6 at edge c+1, which select the
+  SRAM and the destination at edge c+2.
+- A completion loads the SRAM data into the staging entry's invalid lanes and sets
+  all its lane-valid bits. An eviction into the same entry at the same edge wins.
+- An eviction copies the line as it was before the edge. At one edge a line's
+  clear applies first, then the merge, then the fill, which writes the lanes that
+  are invalid after the clear and not merged.
+- The output select uses the line data before the edge and the lane-valid bits
+  after a clear at that edge.
+- Each 32-bit lane of every line and staging entry has its own clock gate, which
+  removes the hold multiplexers (123 gates per slice at ``ACTIVE_WARPS`` of 3).
+- The slice does not check the FIFO for overflow. The scheduler's credits bound
+  it.
+
 Partition ports
 ---------------
 
@@ -327,7 +383,7 @@ Partition ports
      - Registered, to the top's port buffers
    * - ``cmd_*``
      - out
-     - 106
+     - 103
      - The command bundle, registered
    * - ``csr_valid``, ``csr_write``, ``csr_addr``, ``csr_wdata``
      - in
@@ -357,7 +413,7 @@ Partition ports
      -
    * - ``cmd_*``
      - in
-     - 106
+     - 103
      - From the slice's spine station
    * - ``wb_valid``, ``wb_data``, ``wb_mask``
      - in

@@ -2,7 +2,7 @@
 package rf_pkg;
 
   // SIZING
-  localparam int ACTIVE_WARPS = 3;               // warp slots with cache lines
+  localparam int ACTIVE_WARPS = 2;               // warp slots with cache lines
   localparam int LINES_PER_WARP = 3;
   localparam int NUM_LINES = LINES_PER_WARP * ACTIVE_WARPS;
   localparam int LINE_W = 4;                     // line number width, covers 4 slots

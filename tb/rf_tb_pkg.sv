@@ -30,7 +30,7 @@ package rf_tb_pkg;
   localparam logic [3:0] ADDR_RESULTS = 4'h9;
   localparam logic [3:0] ADDR_DROPPED = 4'hA;
   localparam logic [3:0] ADDR_STALLS = 4'hB;
-  localparam logic [31:0] ID_VALUE = 32'h5352_0103;
+  localparam logic [31:0] ID_VALUE = 32'h5352_0102;
   localparam logic [31:0] WAIT_BOUND_RESET = 32'd64;
 
   typedef enum int {
