@@ -35,8 +35,9 @@ Levels
 
 The sizing parameter is ``ACTIVE_WARPS`` in ``rf_pkg`` (2 to 4). It sets the number
 of cache lines (``3 * ACTIVE_WARPS``) and the width of the line selects.
-``WB_DEPTH`` is 12. The first synthesis gave 55,889 cells per slice at 3 and
-34,302 at 2, so the block comes to about 247,000 cells at 3 and 158,000 at 2.
+``WB_DEPTH`` is 12. The first synthesis gave 41,074 cells per slice and 19,959 in
+the scheduler at 3, and 34,302 and 17,467 at 2, so the block comes to about
+187,000 cells at 3 and 158,000 at 2.
 We set ``ACTIVE_WARPS`` to 2, the setting nearest the planned 129,000. Both
 figures are above the plan's estimate, which the run record of the first
 synthesis explains.
