@@ -1,0 +1,94 @@
+include = "signoff/rf_sched.limits.toml"
+design = "designs/rf_sched.json"
+patience = 2
+
+[files]
+synth = "build/rf_sched/synth.v"
+odb = "build/rf_sched/final.odb"
+gds = "build/rf_sched/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/rf_sched.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rf_sched.sdc"]
+
+# MACROS
+# The bench simulates the slices' RTL around the scheduler, and with it their SRAMs.
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "Scan flops are swapped in and the four chains stitched by location during placement, so the RTL has the scan ports only, with scan_out tied low."
+
+# PORT BUDGETS
+[[timing.port]]
+name = ["clk"]
+modes = ["func", "shift"]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["instr_valid", "instr_data"]
+modes = ["func"]
+input_ns = [0.0, 0.550]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["instr_ready"]
+modes = ["func"]
+output_ns = [0.0, 0.550]
+load_ff = 4.0
+
+[[timing.port]]
+name = ["wb_valid", "wb_warp", "wb_reg", "wb_mask", "rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.250]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["csr_valid", "csr_write", "csr_addr", "csr_wdata"]
+modes = ["func"]
+input_ns = [0.0, 0.400]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["csr_rdata"]
+modes = ["func"]
+output_ns = [0.0, 0.400]
+load_ff = 4.0
+
+[[timing.port]]
+name = ["cmd_*"]
+modes = ["func"]
+output_ns = [0.0, 0.350]
+load_ff = 4.0
+
+[[timing.port]]
+name = ["op_valid", "op_tag"]
+modes = ["func"]
+output_ns = [0.0, 0.560]
+load_ff = 4.0
+
+[[timing.port]]
+name = ["scan_en", "scan_in", "scan_out"]
+modes = ["func"]
+input_ns = [0.0, 0.750]
+output_ns = [0.0, 0.750]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["instr_valid", "instr_data", "wb_valid", "wb_warp", "wb_reg", "wb_mask", "rst_n", "csr_valid", "csr_write", "csr_addr", "csr_wdata", "scan_en", "scan_in", "instr_ready", "csr_rdata", "cmd_*", "op_valid", "op_tag", "scan_out"]
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
