@@ -81,6 +81,9 @@ module rf_ref_model
     instr_record_t record;
     int unsigned serial;
 
+    if (next_serial > MAX_SERIAL) begin
+      fail($sformatf("more than %0d instructions in one run", MAX_SERIAL));
+    end
     serial = next_serial;
     next_serial++;
     record.word = make_word(serial, warp, dst_valid, dst, src_valid, src0, src1, src2);

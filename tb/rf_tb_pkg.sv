@@ -10,6 +10,7 @@ package rf_tb_pkg;
   localparam int QUIET_CYCLES = 64;
   localparam int CORE_RESET_CYCLES = 8;
   localparam int CFG_RESET_CYCLES = 4;
+  localparam int MAX_SERIAL = 65535;
 
   // LATENCY
   localparam int HIT_CYCLES = 4;                 // acceptance edge to op_valid cycle
@@ -30,7 +31,7 @@ package rf_tb_pkg;
   localparam logic [3:0] ADDR_RESULTS = 4'h9;
   localparam logic [3:0] ADDR_DROPPED = 4'hA;
   localparam logic [3:0] ADDR_STALLS = 4'hB;
-  localparam logic [31:0] ID_VALUE = 32'h5352_0102;
+  localparam logic [23:0] ID_PREFIX = 24'h53_5201;  // bits 7:0 give ACTIVE_WARPS
   localparam logic [31:0] WAIT_BOUND_RESET = 32'd64;
 
   typedef enum int {
@@ -90,8 +91,9 @@ package rf_tb_pkg;
     return word[10 + 6 * s +: 5];
   endfunction
 
+  // The serial fills only the low 16 pass-through bits, and the rest are random, so that every tag bit toggles.
   function automatic int unsigned serial_of(logic [63:0] word);
-    return word[59:28];
+    return word[43:28];
   endfunction
 
   function automatic logic [63:0] make_word(int unsigned serial, int warp, bit dst_valid, int dst,
@@ -99,8 +101,8 @@ package rf_tb_pkg;
     logic [63:0] word;
 
     word = '0;
-    word[63:60] = 4'($urandom);
-    word[59:28] = serial;
+    word[63:44] = 20'($urandom);
+    word[43:28] = 16'(serial);
     word[3:0] = 4'(warp);
     word[8:4] = 5'(dst);
     word[9] = dst_valid;

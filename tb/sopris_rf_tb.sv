@@ -145,6 +145,9 @@ module sopris_rf_tb;
   string phase;
   int peak_ipc;
   int active_warps;
+  logic [31:0] id_value;
+  int request_edges;                             // cfg_clk edges that sampled cfg_req high
+  int reset_request_edges;                       // request_edges when rst_n last fell
 
   initial begin
     rst_n = 1'b0;
@@ -161,7 +164,10 @@ module sopris_rf_tb;
     errors = 0;
     phase = "power-on";
     peak_ipc = -1;
-    active_warps = 3;
+    active_warps = 2;
+    id_value = {ID_PREFIX, 8'd2};
+    request_edges = 0;
+    reset_request_edges = 0;
     for (int w = 0; w < NUM_WARPS; w++) begin
       for (int r = 0; r < NUM_REGS; r++) begin
         result_cycle[w][r] = -1;
@@ -397,6 +403,7 @@ module sopris_rf_tb;
     @(posedge clk);
     #((clk_high_ps / 2) * 1ps);
     rst_n = 1'b0;
+    reset_request_edges = request_edges;
     repeat (length) @(posedge clk);
     #((clk_high_ps / 2) * 1ps);
     rst_n = 1'b1;
@@ -455,6 +462,12 @@ module sopris_rf_tb;
     value = longint'(data);
   endtask
 
+  always @(posedge cfg_clk) begin
+    if (cfg_req) begin
+      request_edges++;
+    end
+  end
+
   task automatic control_shift(int ps);
     @(posedge cfg_clk);
     cfg_stretch_ps = ps;
@@ -479,14 +492,12 @@ module sopris_rf_tb;
     join
     wait_quiet_end();
     control_read(ADDR_ID, id);
-    if (id !== ID_VALUE) begin
-      fail($sformatf("ID reads %h, expected %h", id, ID_VALUE));
+    if (id[31:8] !== ID_PREFIX || id[7:0] < 8'd2 || id[7:0] > 8'd4) begin
+      fail($sformatf("ID reads %h, expected %h with 2 to 4 active warps in bits 7:0", id, {ID_PREFIX, 8'h00}));
+      return;
     end
+    id_value = id;
     active_warps = int'(id[7:0]);
-    if (active_warps < 2 || active_warps > 4) begin
-      fail($sformatf("ID gives %0d active warps", active_warps));
-      active_warps = 3;
-    end
   endtask
 
   // RANDOM TRAFFIC
@@ -538,10 +549,11 @@ module sopris_rf_tb;
     end
   endtask
 
-  // A slowly changing set of three warps issues, as an issue stage would favour resident warps.
-  // Sources come mostly from registers that were read lately, and destinations avoid the last two.
+  // A slowly changing set of as many warps as there are slots issues, as an issue stage would favour
+  // resident warps. Sources come mostly from registers that were read lately, and destinations avoid
+  // the last two.
   task automatic workload_traffic(int count, int warps);
-    int hot [3];
+    int hot [$];
     int last_dst [NUM_WARPS][2];
     int warp;
     int sources;
@@ -549,7 +561,9 @@ module sopris_rf_tb;
     int dst;
     int choice;
 
-    hot = '{0, 1, 2};
+    for (int w = 0; w < active_warps; w++) begin
+      hot.push_back(w);
+    end
     for (int w = 0; w < NUM_WARPS; w++) begin
       last_dst[w] = '{-1, -1};
     end
@@ -557,11 +571,11 @@ module sopris_rf_tb;
       wait_room();
       if (i % 120 == 119) begin
         warp = $urandom_range(warps - 1);
-        if (warp != hot[0] && warp != hot[1] && warp != hot[2]) begin
-          hot[$urandom_range(2)] = warp;
+        if (!(warp inside {hot})) begin
+          hot[$urandom_range(hot.size() - 1)] = warp;
         end
       end
-      warp = hot[$urandom_range(2)];
+      warp = hot[$urandom_range(hot.size() - 1)];
 
       choice = $urandom_range(99);
       sources = choice < 10 ? 0 : choice < 35 ? 1 : choice < 70 ? 2 : 3;
@@ -593,18 +607,28 @@ module sopris_rf_tb;
   endtask
 
   // LATENCY
-  // Warps 0 to 2 get clean lines for r1, r2 and r3, then hits and misses are timed in known cache states.
+  // Every active warp gets r1, r2 and r3 in its lines, r1 least recently used, then hits and misses are
+  // timed in known cache states. Warp 0 misses, and the other roles fall on warps 1 and 2, or both on
+  // warp 1 when two warps are active. The setup interleaves the warps, because an idle active warp is
+  // released whenever the wait queue is not empty, even with a slot free, and would lose its lines.
   task automatic latency_phase(int rounds);
-    int unsigned serial;
     int unsigned miss;
+    int first;
+    int second;
+    int x;
 
+    first = 1;
+    second = active_warps > 2 ? 2 : 1;
     for (int round = 0; round < rounds; round++) begin
-      for (int w = 0; w < 3; w++) begin
-        void'(op(w, -1, 1, 2, 3));
+      x = round % 4;
+      for (int r = 1; r <= 3; r++) begin
+        for (int w = 0; w < active_warps; w++) begin
+          void'(op(w, -1, r));
+        end
       end
       drain();
 
-      // lone hit and lone miss
+      // lone hits, then a lone miss that evicts r1
       expect_latency(op(0, -1, 1), LATENCY_HIT, HIT_CYCLES);
       drain();
       expect_latency(op(0, -1, 2, 3), LATENCY_HIT, HIT_CYCLES);
@@ -612,39 +636,38 @@ module sopris_rf_tb;
       expect_latency(op(0, -1, 9), LATENCY_MISS, MISS_CYCLES);
       drain();
 
-      // a miss with hits of its own and other warps directly behind it
-      miss = op(0, -1, 13 + round % 4);
+      // a miss that evicts r2, with hits of its own and of other warps directly behind it
+      miss = op(0, -1, 13 + x);
       expect_latency(miss, LATENCY_MISS, MISS_CYCLES);
-      expect_latency(op(0, -1, 1), LATENCY_HIT, MISS_CYCLES);
-      expect_latency(op(1, -1, 1, 2), LATENCY_HIT, MISS_CYCLES);
-      expect_latency(op(2, -1, 3), LATENCY_HIT, MISS_CYCLES);
-      expect_latency(op(0, -1, 9, 1), LATENCY_HIT, MISS_CYCLES);
-      expect_latency(op(1, -1, 3, 3, 3), LATENCY_HIT, MISS_CYCLES);
+      expect_latency(op(0, -1, 9), LATENCY_HIT, MISS_CYCLES);
+      expect_latency(op(first, -1, 1, 2), LATENCY_HIT, MISS_CYCLES);
+      expect_latency(op(second, -1, 3), LATENCY_HIT, MISS_CYCLES);
+      expect_latency(op(0, -1, 3, 9), LATENCY_HIT, MISS_CYCLES);
+      expect_latency(op(first, -1, 3, 3, 3), LATENCY_HIT, MISS_CYCLES);
       drain();
 
       // three sources from three banks, then misses of two warps back to back
-      expect_latency(op(1, -1, 16, 17, 18), LATENCY_MISS, MISS_CYCLES);
+      expect_latency(op(first, -1, 16, 17, 18), LATENCY_MISS, MISS_CYCLES);
       drain();
-      expect_latency(op(2, -1, 20), LATENCY_MISS, MISS_CYCLES);
+      expect_latency(op(second, -1, 20), LATENCY_MISS, MISS_CYCLES);
       expect_latency(op(0, -1, 22), LATENCY_MISS, MISS_CYCLES);
-      expect_latency(op(2, -1, 1), LATENCY_HIT, MISS_CYCLES);
+      expect_latency(op(0, -1, 9), LATENCY_HIT, MISS_CYCLES);
       drain();
 
       // a hit on a partial line fills its missing lanes from the bank
-      void'(write_reg(2, 24 + round % 4, 32'h0000_FFFF, 2));
+      void'(write_reg(second, 24 + x, 32'h0000_FFFF, 2));
       drain();
-      expect_latency(op(2, -1, 24 + round % 4), LATENCY_MISS, MISS_CYCLES);
+      expect_latency(op(second, -1, 24 + x), LATENCY_MISS, MISS_CYCLES);
       drain();
 
       // a source that is also the destination, hit
-      serial = op(2, 24 + round % 4, 24 + round % 4);
-      expect_latency(serial, LATENCY_HIT, HIT_CYCLES);
+      expect_latency(op(second, 24 + x, 24 + x), LATENCY_HIT, HIT_CYCLES);
       drain();
     end
   endtask
 
   // PEAK RATE
-  // Three warps keep r1 to r3 in their lines and send instructions without a destination.
+  // Every active warp keeps r1 to r3 in its lines and sends instructions without a destination.
   task automatic peak_phase(int window, output int ipc_pct);
     longint start_cycle;
     longint start_ops;
@@ -654,13 +677,13 @@ module sopris_rf_tb;
     int warp;
     int s [3];
 
-    for (int w = 0; w < 3; w++) begin
+    for (int w = 0; w < active_warps; w++) begin
       void'(write_reg(w, 1));
       void'(write_reg(w, 2));
       void'(write_reg(w, 3));
     end
     drain();
-    for (int w = 0; w < 3; w++) begin
+    for (int w = 0; w < active_warps; w++) begin
       void'(op(w, -1, 1, 2, 3));
     end
     drain();
@@ -680,7 +703,7 @@ module sopris_rf_tb;
         if (first == 0) begin
           first = serial;
         end
-        warp = (warp + 1) % 3;
+        warp = (warp + 1) % active_warps;
       end
       if (start_at < 0 && u_model.is_presented(first)) begin
         start_at = cycle + 16;
@@ -705,9 +728,9 @@ module sopris_rf_tb;
     longint stalls_before;
     longint stalls_after;
     int warp;
-    int next [3];
+    int next [NUM_WARPS];
 
-    for (int w = 0; w < 3; w++) begin
+    for (int w = 0; w < active_warps; w++) begin
       void'(op(w, -1, 1, 2, 3));
       next[w] = 1;
     end
@@ -718,7 +741,7 @@ module sopris_rf_tb;
       wait_room(8);
       void'(write_reg(warp, next[warp]));
       next[warp] = next[warp] == 3 ? 1 : next[warp] + 1;
-      warp = (warp + 1) % 3;
+      warp = (warp + 1) % active_warps;
     end
     drain();
     control_value(ADDR_STALLS, stalls_after);
@@ -728,25 +751,27 @@ module sopris_rf_tb;
     end
   endtask
 
-  // Independent result-writing instructions from three warps at one per cycle, each result to a new line.
+  // Independent result-writing instructions from every active warp at one per cycle, each result to a new line.
   task automatic credit_stream_phase(int count, output int ipc_pct, output longint stalls);
     longint stalls_before;
     longint start_cycle;
     longint start_ops;
     int warp;
-    int next [3];
+    int next [NUM_WARPS];
 
     drain();
     control_value(ADDR_STALLS, stalls_before);
     warp = 0;
-    next = '{0, 0, 0};
+    foreach (next[w]) begin
+      next[w] = 0;
+    end
     start_cycle = -1;
     start_ops = 0;
     for (int i = 0; i < count; i++) begin
       wait_room(8);
       void'(write_reg(warp, 8 + next[warp]));
       next[warp] = (next[warp] + 1) % 16;
-      warp = (warp + 1) % 3;
+      warp = (warp + 1) % active_warps;
       if (start_cycle < 0 && i == count / 4) begin
         start_cycle = cycle;
         start_ops = op_count;
@@ -890,8 +915,9 @@ module sopris_rf_tb;
   endtask
 
   // WARP SLOTS
-  // Three warps run chains of dependent result-writing instructions, so they always have a result
-  // outstanding and a buffered instruction, and a fourth warp must wait for WAIT_BOUND.
+  // As many warps as there are slots run chains of dependent result-writing instructions, so they
+  // always have a result outstanding and a buffered instruction, and one more warp must wait for
+  // WAIT_BOUND.
   bit chains_running;
 
   task automatic chains(int warps);
@@ -910,12 +936,51 @@ module sopris_rf_tb;
     end
   endtask
 
+  // Warp 0 is released with a dirty line, full or partial, while the other slots are empty or hold
+  // clean or dirty lines, and reads the register back when it returns. From reset, warp 0 takes slot 0,
+  // and the lowest idle slot is the one released, so the release always hits slot 0.
+  task automatic release_phase();
+    int rnum;
+    int others;
+    bit partial;
+
+    for (int variant = 0; variant < 6; variant++) begin
+      rnum = 5 + variant;
+      others = variant / 2;
+      partial = variant % 2;
+      if (partial) begin
+        void'(write_reg(0, rnum));
+        drain();
+        void'(op(0, -1, 20, 21, 22));
+        drain();
+      end
+      void'(write_reg(0, rnum, partial ? 32'h0000_FFFF : '1));
+      for (int w = 1; w < active_warps && others > 0; w++) begin
+        if (others == 2) begin
+          void'(write_reg(w, 12 + variant));
+        end
+        void'(op(w, -1, 24, 25, 26));
+      end
+      drain();
+
+      void'(op(active_warps + variant % 2, -1, 0));
+      drain();
+      void'(op(0, -1, rnum));
+      void'(op(0, -1, 20, rnum));
+      drain();
+    end
+  endtask
+
   task automatic run_slots();
     int bounds [3];
     int bound;
     int unsigned serial;
     longint waited;
     int allowance;
+
+    set_phase("slots release keeps values");
+    u_lanes.round_trip = 6;
+    release_phase();
 
     set_phase("slots many warps");
     u_lanes.round_trip = 6;
@@ -939,18 +1004,18 @@ module sopris_rf_tb;
       bound = bounds[i] == 0 ? 1 : bounds[i];
       chains_running = 1;
       fork
-        chains(3);
+        chains(active_warps);
         begin
           tick(120);
-          serial = op(3 + i, -1, 0, 1, 2);
+          serial = op(active_warps + i, -1, 0, 1, 2);
           wait_presented(serial, bound + 1000);
           waited = u_model.latency_of(serial);
-          $display("slots: WAIT_BOUND %0d, fourth warp presented %0d cycles after acceptance", bounds[i], waited);
+          $display("slots: WAIT_BOUND %0d, waiting warp presented %0d cycles after acceptance", bounds[i], waited);
           if (waited > bound + allowance) begin
-            fail($sformatf("fourth warp waited %0d cycles, bound %0d plus %0d", waited, bound, allowance));
+            fail($sformatf("waiting warp waited %0d cycles, bound %0d plus %0d", waited, bound, allowance));
           end
           if (waited < bound) begin
-            fail($sformatf("fourth warp presented after %0d cycles, before WAIT_BOUND %0d", waited, bound));
+            fail($sformatf("waiting warp presented after %0d cycles, before WAIT_BOUND %0d", waited, bound));
           end
           tick(200);
           chains_running = 0;
@@ -959,7 +1024,7 @@ module sopris_rf_tb;
       drain();
     end
     read_all(0);
-    read_all(3);
+    read_all(active_warps);
   endtask
 
   // BUFFERS AND CREDITS
@@ -1132,14 +1197,18 @@ module sopris_rf_tb;
     end
   endtask
 
-  // Two warps keep bank 0 busy with misses while results of a third warp need their dirty victims
-  // written to bank 0.
+  // The other active warps keep bank 0 busy with misses while results of warp 3 need their dirty
+  // victims written to bank 0.
   task automatic hammer_phase();
     int unsigned readers [$];
     int regs [$];
+    int hammer_warps [$];
     bit hammering;
     int warp;
     longint waited;
+
+    hammer_warps = '{1, 2, 0};
+    hammer_warps = hammer_warps[0:active_warps - 2];
 
     write_all(3);
     drain();
@@ -1152,7 +1221,7 @@ module sopris_rf_tb;
       begin
         for (int i = 0; hammering; i++) begin
           wait_room(10);
-          warp = 1 + i % 2;
+          warp = hammer_warps[i % hammer_warps.size()];
           if (i % 8 == 7) begin
             void'(op(warp, -1, (4 - warp) % 4 + 4 * (i % 5), (4 - warp) % 4 + 4 * (i % 5 + 1),
                      (4 - warp) % 4 + 4 * (i % 5 + 2)));
@@ -1204,6 +1273,8 @@ module sopris_rf_tb;
   // so that the writeback FIFO fills. Strays and duplicates arrive in the same window.
   task automatic stray_burst(bit inactive, bit not_outstanding, bit duplicates);
     int unsigned writers [$];
+    int writer_warps [$];
+    int writer_regs [$];
     int warp;
     int rnum;
     longint base;
@@ -1218,12 +1289,15 @@ module sopris_rf_tb;
     u_model.expected_status = '0;
 
     for (int k = 0; k < 12; k++) begin
-      warp = k % 3;
-      rnum = (4 - warp) % 4 + 4 * (k / 3 + 2);
+      warp = k % active_warps;
+      rnum = (4 - warp) % 4 + 4 * (k / active_warps + 2);
       writers.push_back(write_reg(warp, rnum, k % 4 == 1 ? 32'h0000_FFFF : '1, 40));
+      writer_warps.push_back(warp);
+      writer_regs.push_back(rnum);
     end
     for (int k = 0; k < 18; k++) begin
-      void'(op(k % 3, -1, (4 - k % 3) % 4 + 4 * (k % 2)));
+      warp = k % active_warps;
+      void'(op(warp, -1, (4 - warp) % 4 + 4 * (k % 2)));
     end
     wait_presented(writers[0]);
     base = u_model.presented_at(writers[0]) + 40;
@@ -1233,14 +1307,15 @@ module sopris_rf_tb;
         u_model.note_stray(1);
       end
       if (not_outstanding) begin
-        u_lanes.inject(base + j, j % 3, 4 * $urandom_range(7) + (5 - j % 3) % 4, $urandom);
+        warp = j % active_warps;
+        u_lanes.inject(base + j, warp, 4 * $urandom_range(7) + (5 - warp) % 4, $urandom);
         u_model.note_stray(0);
       end
     end
     if (duplicates) begin
       for (int k = 0; k < 12; k += 3) begin
         wait_presented(writers[k]);
-        u_lanes.inject(u_model.presented_at(writers[k]) + 41, k % 3, (4 - k % 3) % 4 + 4 * (k / 3 + 2), '1);
+        u_lanes.inject(u_model.presented_at(writers[k]) + 41, writer_warps[k], writer_regs[k], '1);
         u_model.note_stray(0);
       end
     end
@@ -1263,14 +1338,14 @@ module sopris_rf_tb;
   task automatic run_errors();
     set_phase("strays setup");
     u_lanes.round_trip = 6;
-    for (int w = 0; w < 3; w++) begin
+    for (int w = 0; w < active_warps; w++) begin
       write_all(w);
     end
     drain();
 
     set_phase("strays all kinds");
     stray_burst(1, 1, 1);
-    for (int w = 0; w < 3; w++) begin
+    for (int w = 0; w < active_warps; w++) begin
       read_all(w);
     end
     drain();
@@ -1287,7 +1362,7 @@ module sopris_rf_tb;
     stray_burst(1, 0, 0);
     set_phase("strays not outstanding");
     stray_burst(0, 1, 1);
-    for (int w = 0; w < 3; w++) begin
+    for (int w = 0; w < active_warps; w++) begin
       read_all(w);
     end
     drain();
@@ -1323,14 +1398,14 @@ module sopris_rf_tb;
     control_write(ADDR_WAIT_BOUND, 32'h1234_0021);
     control_expect(ADDR_WAIT_BOUND, 32'h0000_0021, "WAIT_BOUND");
     control_write(ADDR_ID, $urandom);
-    control_expect(ADDR_ID, ID_VALUE, "ID read_start a write");
+    control_expect(ADDR_ID, id_value, "ID after a write");
     control_write(ADDR_STATUS, 32'h3);
     control_expect(ADDR_STATUS, 32'h0, "STATUS with nothing dropped");
     for (int a = 12; a < 16; a++) begin
       control_write(4'(a), $urandom);
       control_expect(4'(a), 32'h0, "unused address");
     end
-    control_expect(ADDR_SCRATCH, patterns[4], "SCRATCH read_start writes elsewhere");
+    control_expect(ADDR_SCRATCH, patterns[4], "SCRATCH after writes elsewhere");
 
     // CYCLES counts core cycles from the write that cleared it
     write_start = cycle;
@@ -1415,7 +1490,7 @@ module sopris_rf_tb;
       control_shift(101);
       control_write(ADDR_SCRATCH, 32'(step * 32'h0101_0101));
       control_expect(ADDR_SCRATCH, 32'(step * 32'h0101_0101), "SCRATCH");
-      control_expect(ADDR_ID, ID_VALUE, "ID");
+      control_expect(ADDR_ID, id_value, "ID");
     end
 
     // control traffic beside core traffic
@@ -1474,13 +1549,17 @@ module sopris_rf_tb;
     end
   endtask
 
-  // A core reset lands in each cycle of a control transfer, which must then complete.
+  // A core reset lands in each cycle of a control transfer, which must then complete. A reset that
+  // falls before the second cfg_clk edge with cfg_req high holds the transfer, which is then performed
+  // on the reset registers. A later one leaves either outcome open.
   task automatic core_reset_sweep(int cycles);
     logic [31:0] old_value;
     logic [31:0] new_value;
     logic [31:0] data;
+    logic [31:0] transfer_data;
     bit done;
     bit write;
+    bit held;
 
     u_cfg.ack_limit = 60;
     for (int k = -2; k < cycles; k++) begin
@@ -1488,8 +1567,10 @@ module sopris_rf_tb;
       old_value = $urandom | 32'h1;
       new_value = ~old_value;
       control_write(ADDR_SCRATCH, old_value);
+      request_edges = 0;
+      reset_request_edges = 0;
       fork
-        u_cfg.transfer(write, ADDR_SCRATCH, new_value, data, done);
+        u_cfg.transfer(write, ADDR_SCRATCH, new_value, transfer_data, done);
         begin
           if (k < 0) begin
             core_reset(CORE_RESET_CYCLES + 20);
@@ -1500,12 +1581,25 @@ module sopris_rf_tb;
           end
         end
       join
+      held = reset_request_edges < 2;
       if (!done) begin
         fail($sformatf("control transfer with a core reset in cycle %0d did not complete", k));
+      end
+      if (!write && held && transfer_data !== 32'h0) begin
+        fail($sformatf("read held by a core reset in cycle %0d returned %h, expected the reset value 0", k,
+                       transfer_data));
+      end
+      if (!write && !held && transfer_data !== 32'h0 && transfer_data !== old_value) begin
+        fail($sformatf("read with a core reset in cycle %0d returned %h, expected 0 or %h", k, transfer_data,
+                       old_value));
       end
 
       // transfer at once after the core reset, during the quiet period
       control_read(ADDR_SCRATCH, data);
+      if (write && held && data !== new_value) begin
+        fail($sformatf("SCRATCH reads %h after a write held by a core reset in cycle %0d, expected %h", data, k,
+                       new_value));
+      end
       if (write && data !== new_value && data !== 32'h0) begin
         fail($sformatf("SCRATCH reads %h after a write with a core reset in cycle %0d", data, k));
       end
