@@ -109,13 +109,22 @@ free, so the transfer that lands while ready is falling still has a place (R15).
 Issue
 ~~~~~
 
-The issue register holds one instruction. It is loaded when it is empty or its
-instruction completes the tag stage in this cycle. Candidates are the buffer heads
-of the active slots' warps that are not draining or being released. A candidate
-passes the scoreboard when none of its valid sources and its valid destination
-is pending. Among passing candidates the slots are served round robin. At the
-issue edge the destination's pending bit and expected bit are set and the buffer
-entry is popped.
+The issue register holds the instruction in the tag stage, and a next register
+can hold one more behind it. Candidates are the buffer heads of the active slots'
+warps that are not draining or being released. A candidate passes the scoreboard
+when none of its valid sources and its valid destination is pending. Among
+passing candidates the slots are served round robin. A candidate is selected in
+every cycle in which the next register is empty, so the selection and the pop
+depend on registered state only and never wait for the tag stage. At the
+selection edge the destination's pending bit and expected bit are set and the
+buffer entry is popped.
+
+The issue register is loaded when it is empty or its instruction completes the
+tag stage in this cycle. It takes the next register if that is full, and the
+selection of this cycle otherwise. A selection that finds the issue register
+busy waits in the next register. With one completion per cycle the next register
+stays empty and every selection goes straight to the issue register, so the
+edges of the pipeline table hold.
 
 - Pending bits (32 per warp) clear when the result is merged in the tag stage.
   The scoreboard uses them.
@@ -127,9 +136,9 @@ Tag stage
 
 The tag stage works on the issue register and, in the same cycle, on the head of
 the writeback FIFO. State per line: valid, register number, dirty, a 32-bit
-lane-valid mask and a fill-pending flag. The slot of a warp owns lines ``3s`` to
-``3s+2``, with a three-entry LRU order. All state is written at the end of the
-cycle, so that the next instruction sees this one's allocations.
+lane-valid mask, a full flag and a fill-pending flag. The slot of a warp owns
+lines ``3s`` to ``3s+2``, with a three-entry LRU order. All state is written at
+the end of the cycle, so that the next instruction sees this one's allocations.
 
 Order of work in one cycle:
 
@@ -183,8 +192,11 @@ Further rules of the tag stage:
   line.
 - There is one eviction per cycle, in this order: writeback, release, lookups in
   source order. A lookup loses its bank to an earlier lookup on the same bank.
-- A line's lane-valid mask is set to all ones when its read is granted, so a later
-  lookup sees a full hit and is delivered after the fill has landed.
+- A line is marked full when its read is granted, so a later lookup sees a full
+  hit and is delivered after the fill has landed. A full line counts as having
+  every lane valid. The 32 mask bits change only at merges and count only while
+  the line is not full, so the grant, which is decided late in the cycle, sets
+  one flop per line.
 - Pending and expected bits are kept per slot (32 bits each). A slot that is being
   released still counts as active for acceptance, so a result for it is dropped
   with ``STATUS`` bit 1.
@@ -230,6 +242,12 @@ d - 2. Otherwise it takes the line alone, which was filled earlier. ``op_valid``
 ``op_tag`` leave the scheduler through two more registers, so that they reach the
 top's output ports at the same edge as the slices' output registers.
 
+Instructions are delivered in the order in which they were popped, so their
+64-bit words wait in a five-entry queue from the selection edge. The queue is read
+into the first ``op_tag`` register when the delivery command leaves, and no
+decision of the tag stage reaches these registers. Five entries cover the next
+and issue registers, the two scheduled positions and the delivery command.
+
 Writeback acceptance
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -241,13 +259,18 @@ the scheduler's tag copy of the FIFO and drives ``cmd_wb_push``. A dropped resul
 sets a ``STATUS`` bit and counts, unless it is in the quiet period. The FIFO never
 overflows, because the outstanding count never exceeds ``WB_DEPTH``.
 
+The tag stage reads the FIFO head from a register of its own. A merge loads it
+from the entry behind the head, or from the result accepted in the same cycle
+when no entry is behind it.
+
 Warp slots
 ~~~~~~~~~~
 
 A warp with a buffered instruction that is not active joins the wait queue (a
 FIFO of warp numbers). A free slot takes the head. A slot is released when its
-warp has nothing in flight, no result outstanding and the queue is not empty,
-and either its buffer and the capture stage hold nothing of it, or it is draining.
+warp has nothing in flight (in the next or issue register or the delivery
+schedule), no result outstanding and the queue is not empty, and either its
+buffer and the capture stage hold nothing of it, or it is draining.
 The longest-active slot starts draining when the queue head has waited
 ``WAIT_BOUND`` cycles; a draining slot issues nothing. Release first evicts the
 slot's dirty lines one by one and then invalidates all three lines.

@@ -57,15 +57,17 @@ module rf_sched
   logic                                     quiet;
   logic [ACTIVE_WARPS-1:0]                  head_valid;
   logic [ACTIVE_WARPS-1:0][I_SRC2_VALID:0] head_fields;
+  logic [ACTIVE_WARPS-1:0][INSTR_W-1:I_SRC2_VALID+1] head_pass;
   logic                                     pop_valid;
   logic [WARP_W-1:0]                        pop_warp;
-  logic [INSTR_W-1:I_SRC2_VALID+1]          pop_pass;
+  logic [INSTR_W-1:0]                       pop_instr;
   logic [NUM_WARPS-1:0]                     warp_buffered;
   logic [NUM_WARPS-1:0]                     warp_held;
 
   // Slots
   logic [ACTIVE_WARPS-1:0]                  slot_valid;
   logic [ACTIVE_WARPS-1:0][WARP_W-1:0]      slot_warp;
+  logic [ACTIVE_WARPS-1:0][NUM_WARPS-1:0]   slot_warp_hot;
   logic [ACTIVE_WARPS-1:0]                  slot_issue_ok;
   logic [ACTIVE_WARPS-1:0]                  slot_busy;
   logic [ACTIVE_WARPS-1:0]                  slot_pending;
@@ -75,10 +77,11 @@ module rf_sched
   logic                                     release_clean;
   logic [15:0]                              wait_bound;
 
-  // Issue register
+  // Next and issue registers
+  logic                                     next_valid;
+  logic [SLOT_W-1:0]                        next_slot;
   logic                                     issue_valid;
   logic [SLOT_W-1:0]                        issue_slot;
-  logic [INSTR_W-1:0]                       issue_instr;
   logic                                     issue_dst_valid;
   logic [NUM_SOURCES-1:0]                   issue_src_valid;
   logic [NUM_SOURCES-1:0]                   issue_need;
@@ -142,11 +145,12 @@ module rf_sched
     .instr_ready   (instr_ready),
     .quiet         (quiet),
     .slot_warp     (slot_warp),
+    .slot_warp_hot (slot_warp_hot),
     .head_valid    (head_valid),
     .head_fields   (head_fields),
+    .head_pass     (head_pass),
     .pop_valid     (pop_valid),
     .pop_warp      (pop_warp),
-    .pop_pass      (pop_pass),
     .warp_buffered (warp_buffered),
     .warp_held     (warp_held)
   );
@@ -154,7 +158,7 @@ module rf_sched
   // SLOTS
   always_comb begin
     for (int s = 0; s < ACTIVE_WARPS; s++)
-      slot_busy[s] = (issue_valid && issue_slot == SLOT_W'(s)) || slot_scheduled[s];
+      slot_busy[s] = (next_valid && next_slot == SLOT_W'(s)) || (issue_valid && issue_slot == SLOT_W'(s)) || slot_scheduled[s];
   end
 
   rf_sched_slots u_slots (
@@ -168,6 +172,7 @@ module rf_sched
     .release_clean (release_clean),
     .slot_valid    (slot_valid),
     .slot_warp     (slot_warp),
+    .slot_warp_hot (slot_warp_hot),
     .slot_issue_ok (slot_issue_ok),
     .release_valid (release_valid),
     .release_slot  (release_slot)
@@ -181,9 +186,10 @@ module rf_sched
     .slot_issue_ok   (slot_issue_ok),
     .head_valid      (head_valid),
     .head_fields     (head_fields),
+    .head_pass       (head_pass),
     .pop_valid       (pop_valid),
     .pop_warp        (pop_warp),
-    .pop_pass        (pop_pass),
+    .pop_instr       (pop_instr),
     .complete        (complete),
     .merge_valid     (merge_valid),
     .merge_slot      (head_slot),
@@ -193,9 +199,10 @@ module rf_sched
     .accept_reg      (accept_reg),
     .expected        (expected),
     .slot_pending    (slot_pending),
+    .next_valid      (next_valid),
+    .next_slot       (next_slot),
     .issue_valid     (issue_valid),
     .issue_slot      (issue_slot),
-    .issue_instr     (issue_instr),
     .issue_dst_valid (issue_dst_valid),
     .issue_src_valid (issue_src_valid),
     .issue_need      (issue_need),
@@ -328,7 +335,8 @@ module rf_sched
     .deliver_bus_valid (deliver_bus_valid),
     .deliver_bus       (deliver_bus),
     .deliver_pins      (deliver_pins),
-    .deliver_instr     (issue_instr),
+    .tag_push          (pop_valid),
+    .tag_word          (pop_instr),
     .fill_valid        (fill_valid),
     .fill_line         (fill_line),
     .sched_offset      (sched_offset),

@@ -14,11 +14,12 @@ module rf_sched_capture
 
   // SLOT HEADS
   input  logic [ACTIVE_WARPS-1:0][WARP_W-1:0]       slot_warp,
+  input  logic [ACTIVE_WARPS-1:0][NUM_WARPS-1:0]    slot_warp_hot,
   output logic [ACTIVE_WARPS-1:0]                   head_valid,
   output logic [ACTIVE_WARPS-1:0][I_SRC2_VALID:0]   head_fields,     // decoded fields of each slot's head
+  output logic [ACTIVE_WARPS-1:0][INSTR_W-1:I_SRC2_VALID+1] head_pass,  // pass-through bits of each slot's head
   input  logic                                      pop_valid,
   input  logic [WARP_W-1:0]                         pop_warp,
-  output logic [INSTR_W-1:I_SRC2_VALID+1]           pop_pass,        // pass-through bits of the popped head
 
   // WARP STATE
   output logic [NUM_WARPS-1:0]                      warp_buffered,
@@ -39,6 +40,7 @@ module rf_sched_capture
   logic [ENTRY_W-1:0]                   front_entry;
   logic [NUM_WARPS-1:0]                 front_match;
   logic                                 drain;
+  logic                                 held_drain;
   logic                                 capture_valid_next;
   logic                                 skid_valid_next;
   logic                                 capture_load;
@@ -82,6 +84,15 @@ module rf_sched_capture
 
   assign drain = |push;
 
+  // The same drain decision from registered state alone, for a held instruction. It keeps the
+  // port's inputs off the capture register's select.
+  always_comb begin
+    held_drain = 1'b0;
+    for (int w = 0; w < NUM_WARPS; w++)
+      if (capture_instr[I_WARP_LSB +: WARP_W] == WARP_W'(w) && count[w] != 2'd2)
+        held_drain = 1'b1;
+  end
+
   always_comb begin
     capture_load = 1'b0;
     capture_from_skid = 1'b0;
@@ -89,7 +100,7 @@ module rf_sched_capture
     capture_valid_next = capture_valid;
     skid_valid_next = skid_valid;
     if (capture_valid) begin
-      if (drain) begin
+      if (held_drain) begin
         capture_valid_next = skid_valid || accept;
         capture_load = skid_valid || accept;
         capture_from_skid = skid_valid;
@@ -192,11 +203,27 @@ module rf_sched_capture
 
   // SLOT HEADS
   for (genvar s = 0; s < ACTIVE_WARPS; s++) begin : g_slot_head
-    assign head_valid[s] = count[slot_warp[s]] != 2'd0;
-    assign head_fields[s] = {head_low[slot_warp[s]], slot_warp[s]};
-  end
+    logic [PASS_LSB-WARP_W-1:0]   low;
+    logic [INSTR_W-PASS_LSB-1:0]  high;
+    logic                         buffered;
 
-  assign pop_pass = head_high[pop_warp];
+    always_comb begin
+      low = '0;
+      high = '0;
+      buffered = 1'b0;
+      for (int w = 0; w < NUM_WARPS; w++) begin
+        if (slot_warp_hot[s][w]) begin
+          low = low | head_low[w];
+          high = high | head_high[w];
+          buffered = buffered | (count[w] != 2'd0);
+        end
+      end
+    end
+
+    assign head_valid[s] = buffered;
+    assign head_fields[s] = {low, slot_warp[s]};
+    assign head_pass[s] = high;
+  end
 
   // WARP STATE
   always_comb begin

@@ -15,7 +15,10 @@ module rf_sched_deliver
   input  logic [NUM_SOURCES-1:0]                deliver_bus_valid,
   input  logic [NUM_SOURCES-1:0][BUS_W-1:0]     deliver_bus,
   input  logic [NUM_LINES-1:0]                  deliver_pins,
-  input  logic [INSTR_W-1:0]                    deliver_instr,
+
+  // INSTRUCTION WORDS IN ISSUE ORDER
+  input  logic                                  tag_push,
+  input  logic [INSTR_W-1:0]                    tag_word,
 
   // READS OF THIS CYCLE
   input  logic [NUM_BUSES-1:0]                  fill_valid,
@@ -51,26 +54,27 @@ module rf_sched_deliver
     logic [NUM_LINES-1:0]                 pins;
   } item_t;
 
-  item_t              fresh;
-  item_t              later_q;      // delivered at the next edge
-  item_t              last_q;       // delivered at the edge after
-  item_t              later_next;
-  item_t              last_next;
-  item_t              now;
-  logic [INSTR_W-1:0] later_tag;
-  logic [INSTR_W-1:0] last_tag;
-  logic [INSTR_W-1:0] now_tag;
-  logic [INSTR_W-1:0] out_tag;
-  logic [INSTR_W-1:0] out_tag_delay;
-  logic               op_valid_delay;
-  logic               take_now;
-  logic               take_later;
-  logic               take_last;
-  logic               later_clk;
-  logic               last_clk;
-  logic               out_clk;
-  logic               delay_clk;
-  logic               tag_clk;
+  // Instructions between the pop and the operand tag register: the next and issue registers,
+  // two scheduled positions and the delivery command.
+  localparam int TAG_DEPTH = 5;
+
+  item_t                               fresh;
+  item_t                               later_q;      // delivered at the next edge
+  item_t                               last_q;       // delivered at the edge after
+  item_t                               later_next;
+  item_t                               last_next;
+  item_t                               now;
+  logic [TAG_DEPTH-1:0]                tag_write_ptr;   // one-hot
+  logic [TAG_DEPTH-1:0]                tag_read_ptr;    // one-hot
+  logic [TAG_DEPTH-1:0][INSTR_W-1:0]   tag_entry;
+  logic [INSTR_W-1:0]                  tag_head;
+  logic [INSTR_W-1:0]                  out_tag_delay;
+  logic                                op_valid_delay;
+  logic                                take_now;
+  logic                                take_later;
+  logic                                take_last;
+  logic                                delay_clk;
+  logic                                tag_clk;
 
   // NEW ITEM
   always_comb begin
@@ -98,9 +102,16 @@ module rf_sched_deliver
       slot_scheduled[s] = (later_q.valid && later_q.slot == SLOT_W'(s)) || (last_q.valid && last_q.slot == SLOT_W'(s));
   end
 
-  assign now = take_now ? fresh : later_q;
-  assign later_next = take_later ? fresh : last_q;
-  assign last_next = take_last ? fresh : '0;
+  // An occupied position is never given a new item, so the data are chosen by the registered
+  // valid bits and only the valid bits wait for the completion.
+  always_comb begin
+    now = later_q.valid ? later_q : fresh;
+    now.valid = later_q.valid || take_now;
+    later_next = last_q.valid ? last_q : fresh;
+    later_next.valid = last_q.valid || take_later;
+    last_next = fresh;
+    last_next.valid = take_last;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -111,25 +122,6 @@ module rf_sched_deliver
       last_q <= last_next;
     end
   end
-
-  // Instruction words of scheduled items
-  rf_clock_gate u_later_gate (
-    .clk         (clk),
-    .enable      (take_later | last_q.valid),
-    .test_enable (scan_en),
-    .gated_clk   (later_clk)
-  );
-
-  always_ff @(posedge later_clk) later_tag <= take_later ? deliver_instr : last_tag;
-
-  rf_clock_gate u_last_gate (
-    .clk         (clk),
-    .enable      (take_last),
-    .test_enable (scan_en),
-    .gated_clk   (last_clk)
-  );
-
-  always_ff @(posedge last_clk) last_tag <= deliver_instr;
 
   // DELIVERY COMMAND
   always_ff @(posedge clk) begin
@@ -142,22 +134,11 @@ module rf_sched_deliver
     end else begin
       cmd_op_valid <= now.valid;
       cmd_op_src_valid <= now.valid ? now.src_valid : '0;
-      cmd_op_line <= now.line;
+      cmd_op_line <= now.valid ? now.line : '0;
       cmd_op_bus_valid <= now.valid ? now.bus_valid : '0;
-      cmd_op_bus <= now.bus;
+      cmd_op_bus <= now.valid ? now.bus : '0;
     end
   end
-
-  assign now_tag = take_now ? deliver_instr : later_tag;
-
-  rf_clock_gate u_out_gate (
-    .clk         (clk),
-    .enable      (now.valid),
-    .test_enable (scan_en),
-    .gated_clk   (out_clk)
-  );
-
-  always_ff @(posedge out_clk) out_tag <= now_tag;
 
   // FILL COMMANDS
   // A read at tag edge e loads its read bus at e+3, so its fill leaves at e+2.
@@ -193,6 +174,44 @@ module rf_sched_deliver
           fill_pending[l] = 1'b1;
   end
 
+  // TAG QUEUE
+  // Instructions complete and leave in the order of their pops, so the words wait in a queue
+  // written at the pop and read at the delivery command. No late decision of the tag stage
+  // reaches these registers.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tag_write_ptr <= TAG_DEPTH'(1);
+      tag_read_ptr <= TAG_DEPTH'(1);
+    end else begin
+      if (tag_push)
+        tag_write_ptr <= {tag_write_ptr[TAG_DEPTH-2:0], tag_write_ptr[TAG_DEPTH-1]};
+      if (cmd_op_valid)
+        tag_read_ptr <= {tag_read_ptr[TAG_DEPTH-2:0], tag_read_ptr[TAG_DEPTH-1]};
+    end
+  end
+
+  for (genvar e = 0; e < TAG_DEPTH; e++) begin : g_tag
+    logic               entry_clk;
+    logic [INSTR_W-1:0] entry_q;
+
+    rf_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (tag_push & tag_write_ptr[e]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) entry_q <= tag_word;
+
+    assign tag_entry[e] = entry_q;
+  end
+
+  always_comb begin
+    tag_head = '0;
+    for (int e = 0; e < TAG_DEPTH; e++)
+      tag_head = tag_head | ({INSTR_W{tag_read_ptr[e]}} & tag_entry[e]);
+  end
+
   // OPERAND PORT
   // Two registers here match the spine station and the slices' output registers.
   always_ff @(posedge clk) begin
@@ -212,7 +231,7 @@ module rf_sched_deliver
     .gated_clk   (delay_clk)
   );
 
-  always_ff @(posedge delay_clk) out_tag_delay <= out_tag;
+  always_ff @(posedge delay_clk) out_tag_delay <= tag_head;
 
   rf_clock_gate u_tag_gate (
     .clk         (clk),

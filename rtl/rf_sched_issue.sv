@@ -10,9 +10,10 @@ module rf_sched_issue
   input  logic [ACTIVE_WARPS-1:0]                   slot_issue_ok,
   input  logic [ACTIVE_WARPS-1:0]                   head_valid,
   input  logic [ACTIVE_WARPS-1:0][I_SRC2_VALID:0]   head_fields,
+  input  logic [ACTIVE_WARPS-1:0][INSTR_W-1:I_SRC2_VALID+1] head_pass,
   output logic                                      pop_valid,
   output logic [WARP_W-1:0]                         pop_warp,
-  input  logic [INSTR_W-1:I_SRC2_VALID+1]           pop_pass,
+  output logic [INSTR_W-1:0]                        pop_instr,
 
   // SCOREBOARD UPDATES
   input  logic                                      complete,
@@ -25,10 +26,11 @@ module rf_sched_issue
   output logic [ACTIVE_WARPS-1:0][NUM_REGS-1:0]     expected,
   output logic [ACTIVE_WARPS-1:0]                   slot_pending,
 
-  // ISSUE REGISTER
+  // NEXT AND ISSUE REGISTERS
+  output logic                                      next_valid,
+  output logic [SLOT_W-1:0]                         next_slot,
   output logic                                      issue_valid,
   output logic [SLOT_W-1:0]                         issue_slot,
-  output logic [INSTR_W-1:0]                        issue_instr,
   output logic                                      issue_dst_valid,
   output logic [NUM_SOURCES-1:0]                    issue_src_valid,
   output logic [NUM_SOURCES-1:0]                    issue_need,
@@ -47,6 +49,8 @@ module rf_sched_issue
   endfunction
 
   typedef struct packed {
+    logic                                 dst_valid;
+    logic [NUM_SOURCES-1:0]               src_valid;
     logic [NUM_SOURCES-1:0]               need;
     logic [NUM_SOURCES-1:0][BUS_W-1:0]    alias_of;
     logic [NUM_SOURCES-1:0][REG_W-1:0]    rnum;
@@ -60,13 +64,14 @@ module rf_sched_issue
   logic [SLOT_W-1:0]                      last_slot;
   logic [SLOT_W-1:0]                      chosen;
   logic                                   chosen_valid;
-  logic                                   load;
   logic                                   take;
+  logic                                   load;
   logic [I_SRC2_VALID:0]                  chosen_fields;
   logic                                   chosen_dst_valid;
   logic [REG_W-1:0]                       chosen_dst;
+  decode_t                                next_decode;
   decode_t                                issue_decode;
-  logic                                   issue_clk;
+  logic                                   next_clk;
 
   // SCOREBOARD CHECK AND SOURCE DECODE
   for (genvar s = 0; s < ACTIVE_WARPS; s++) begin : g_slot
@@ -105,6 +110,8 @@ module rf_sched_issue
         bank[n] = bank_of(warp, rnum[n]);
         row[n] = row_of(warp, rnum[n]);
       end
+      fields.dst_valid = instr[I_DST_VALID];
+      fields.src_valid = valid;
       fields.rnum = rnum;
       fields.bank = bank;
       fields.row = row;
@@ -130,52 +137,67 @@ module rf_sched_issue
     end
   end
 
-  assign load = !issue_valid || complete;
-  assign take = load && chosen_valid;
+  // The next register takes a selection whenever it is empty, so a pop never waits for
+  // the tag stage. The issue register then takes the next register, or the selection itself
+  // when the next register is empty, in the cycle in which it is free.
+  assign take = chosen_valid && !next_valid;
   assign pop_valid = take;
   assign chosen_fields = head_fields[chosen];
   assign pop_warp = chosen_fields[I_WARP_LSB +: WARP_W];
+  assign pop_instr = {head_pass[chosen], chosen_fields};
   assign chosen_dst_valid = chosen_fields[I_DST_VALID];
   assign chosen_dst = chosen_fields[I_DST_LSB +: REG_W];
+  assign load = !issue_valid || complete;
+
+  // NEXT REGISTER
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      next_valid <= 1'b0;
+      last_slot <= SLOT_W'(ACTIVE_WARPS - 1);
+    end else begin
+      next_valid <= !load && (next_valid || take);
+      if (take)
+        last_slot <= chosen;
+    end
+  end
+
+  // Loaded on every selection, also when the selection goes straight to the issue register
+  rf_clock_gate u_next_gate (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (scan_en),
+    .gated_clk   (next_clk)
+  );
+
+  always_ff @(posedge next_clk) begin
+    next_slot <= chosen;
+    next_decode <= decode[chosen];
+  end
 
   // ISSUE REGISTER
+  // Plain registers, because the load follows the tag stage's completion late in the cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       issue_valid <= 1'b0;
       issue_slot <= '0;
-      last_slot <= SLOT_W'(ACTIVE_WARPS - 1);
     end else if (load) begin
-      issue_valid <= chosen_valid;
-      if (chosen_valid) begin
-        issue_slot <= chosen;
-        last_slot <= chosen;
-      end
+      issue_valid <= next_valid || take;
+      issue_slot <= next_valid ? next_slot : chosen;
     end
   end
 
-  rf_clock_gate u_issue_gate (
-    .clk         (clk),
-    .enable      (take),
-    .test_enable (scan_en),
-    .gated_clk   (issue_clk)
-  );
-
-  always_ff @(posedge issue_clk) begin
-    issue_instr <= {pop_pass, chosen_fields};
-    issue_decode <= decode[chosen];
+  always_ff @(posedge clk) begin
+    if (load)
+      issue_decode <= next_valid ? next_decode : decode[chosen];
   end
 
-  assign issue_dst_valid = issue_instr[I_DST_VALID];
+  assign issue_dst_valid = issue_decode.dst_valid;
+  assign issue_src_valid = issue_decode.src_valid;
   assign issue_need = issue_decode.need;
   assign issue_alias = issue_decode.alias_of;
   assign issue_reg = issue_decode.rnum;
   assign issue_bank = issue_decode.bank;
   assign issue_row = issue_decode.row;
-
-  always_comb begin
-    for (int n = 0; n < NUM_SOURCES; n++)
-      issue_src_valid[n] = issue_instr[source_valid(n)];
-  end
 
   // PENDING AND EXPECTED BITS
   // Pending clears at the merge and holds back issue, expected clears at

@@ -16,6 +16,7 @@ module rf_sched_slots
   input  logic                                  release_clean,
   output logic [ACTIVE_WARPS-1:0]               slot_valid,
   output logic [ACTIVE_WARPS-1:0][WARP_W-1:0]   slot_warp,
+  output logic [ACTIVE_WARPS-1:0][NUM_WARPS-1:0] slot_warp_hot,
   output logic [ACTIVE_WARPS-1:0]               slot_issue_ok,
   output logic                                  release_valid,
   output logic [SLOT_W-1:0]                     release_slot
@@ -156,6 +157,7 @@ module rf_sched_slots
     if (!rst_n) begin
       slot_valid <= '0;
       slot_warp <= '0;
+      slot_warp_hot <= '0;
       draining <= '0;
       older <= '0;
       release_valid <= 1'b0;
@@ -172,6 +174,7 @@ module rf_sched_slots
       if (pop) begin
         slot_valid[free_slot] <= 1'b1;
         slot_warp[free_slot] <= head_warp;
+        slot_warp_hot[free_slot] <= NUM_WARPS'(1) << head_warp;
         for (int t = 0; t < ACTIVE_WARPS; t++) begin
           if (SLOT_W'(t) != free_slot) begin
             older[t*ACTIVE_WARPS+int'(free_slot)] <= 1'b1;

@@ -135,7 +135,7 @@ module rf_sched_tag
   logic [NUM_LINES-1:0]                  line_full;       // every lane valid
   logic [NUM_LINES-1:0][REG_W-1:0]       line_reg;
   logic [NUM_LINES-1:0][BANK_W-1:0]      line_bank;
-  logic [NUM_LINES-1:0][NUM_LANES-1:0]   line_lanes;
+  logic [NUM_LINES-1:0][NUM_LANES-1:0]   line_lanes;      // merged lanes, all valid when the line is full
   logic [ACTIVE_WARPS-1:0][2:0]          lru_older;
 
   // INSTRUCTION PROGRESS
@@ -151,18 +151,21 @@ module rf_sched_tag
   logic [WAYS-1:0][REG_W-1:0]            iv_reg;
   logic [WAYS-1:0][BANK_W-1:0]           iv_bank;
   logic [WAYS-1:0]                       iv_blocked;
+  logic [WAYS-1:0]                       iv_stage_free;
   logic [2:0]                            iv_older;
   logic [WAYS-1:0]                       wv_valid;
   logic [WAYS-1:0]                       wv_dirty;
   logic [WAYS-1:0][REG_W-1:0]            wv_reg;
   logic [WAYS-1:0][BANK_W-1:0]           wv_bank;
   logic [WAYS-1:0]                       wv_blocked;
+  logic [WAYS-1:0]                       wv_stage_free;
   logic [2:0]                            wv_older;
   logic [WARP_W-1:0]                     wv_warp;
   logic [WAYS-1:0]                       rv_valid;
   logic [WAYS-1:0]                       rv_dirty;
   logic [WAYS-1:0][BANK_W-1:0]           rv_bank;
   logic [WAYS-1:0]                       rv_pending;
+  logic [WAYS-1:0]                       rv_stage_free;
 
   // WRITEBACK
   logic [WAYS-1:0]                       wb_hit_way;
@@ -193,7 +196,7 @@ module rf_sched_tag
   logic [LOOKUPS-1:0][WAYS-1:0]          victim;
   logic [LOOKUPS-1:0]                    victim_found;
   logic [LOOKUPS-1:0]                    victim_dirty;
-  logic [LOOKUPS-1:0][BANK_W-1:0]        victim_bank;
+  logic [LOOKUPS-1:0]                    victim_usable;   // found, and clean or its staging entry free
   logic [LOOKUPS-1:0]                    needs_read;
   logic [LOOKUPS-1:0]                    needs_evict;
   logic [LOOKUPS-1:0]                    row_staged;
@@ -266,6 +269,15 @@ module rf_sched_tag
     end
   end
 
+  // Staging entry of each way's bank, ahead of the victim choice
+  always_comb begin
+    for (int j = 0; j < WAYS; j++) begin
+      iv_stage_free[j] = stage_empty[iv_bank[j]];
+      wv_stage_free[j] = stage_empty[wv_bank[j]];
+      rv_stage_free[j] = stage_empty[rv_bank[j]];
+    end
+  end
+
   // The instruction's own pins block the result victim too
   logic [WAYS-1:0] issue_pins;
   assign issue_pins = (issue_valid && head_slot == issue_slot) ? pin_q : '0;
@@ -279,14 +291,19 @@ module rf_sched_tag
   assign wb_hit = |wb_hit_way;
   assign wb_victim = pick_victim(~wv_blocked & ~issue_pins, wv_valid, wv_older, 2'd0);
   assign wb_victim_dirty = |(wb_victim & wv_valid & wv_dirty);
-  assign wb_victim_bank = wv_bank[way_index(wb_victim)];
   assign wb_way = wb_hit ? wb_hit_way : wb_victim;
+
+  always_comb begin
+    wb_victim_bank = '0;
+    for (int j = 0; j < WAYS; j++)
+      wb_victim_bank = wb_victim_bank | (wb_victim[j] ? wv_bank[j] : '0);
+  end
 
   // A miss waits for a free victim and, if the victim is dirty, for its staging entry
   assign wb_evict_request = head_valid && !wb_hit && wb_victim_dirty;
-  assign merge_valid = head_valid && (wb_hit || (|wb_victim && (!wb_victim_dirty || stage_empty[wb_victim_bank])));
+  assign merge_valid = head_valid && (wb_hit || |(wb_victim & (~(wv_valid & wv_dirty) | wv_stage_free)));
   assign wb_evict = merge_valid && !wb_hit && wb_victim_dirty;
-  assign wb_wait_valid = wb_evict_request && !stage_empty[wb_victim_bank];
+  assign wb_wait_valid = wb_evict_request && !(|(wb_victim & wv_stage_free));
   assign wb_wait_bank = wb_victim_bank;
 
   // The result's way is no victim or lookup for the instruction in this cycle, whether or not it merges
@@ -296,7 +313,7 @@ module rf_sched_tag
   assign release_dirty = rv_valid & rv_dirty & ~rv_pending;
   assign release_pick = release_dirty & ~(release_dirty - 1'b1);
   assign release_request = release_valid && |release_dirty;
-  assign release_evict = release_request && !wb_evict_request && stage_empty[rv_bank[way_index(release_pick)]];
+  assign release_evict = release_request && !wb_evict_request && |(release_pick & rv_stage_free);
   assign release_clean = release_valid && !(|(rv_valid & rv_dirty)) && !(|rv_pending);
 
   // INSTRUCTION LOOKUPS
@@ -323,12 +340,12 @@ module rf_sched_tag
   always_comb begin
     for (int k = 0; k < LOOKUPS; k++) begin
       miss_rank[k] = 2'd0;
-      for (int i = 0; i < k; i++)
-        miss_rank[k] = miss_rank[k] + 2'(miss[i]);
+      for (int i = 0; i < LOOKUPS; i++)
+        if (i < k)
+          miss_rank[k] = miss_rank[k] + 2'(miss[i]);
       victim[k] = pick_victim(eligible, iv_valid, iv_older, miss_rank[k]);
       victim_found[k] = |victim[k];
       victim_dirty[k] = |(victim[k] & iv_valid & iv_dirty);
-      victim_bank[k] = iv_bank[way_index(victim[k])];
     end
   end
 
@@ -339,13 +356,12 @@ module rf_sched_tag
       needs_evict[k] = miss[k] && victim_found[k] && victim_dirty[k];
       row_staged[k] = !stage_empty[issue_bank[k]] && stage_row[issue_bank[k]] == issue_row[k];
       wb_conflict[k] = |(hit_way[k] & wb_touch_issue);
-      evict_ok[k] = !wb_evict_request && !release_request && stage_empty[victim_bank[k]];
-      for (int i = 0; i < k; i++)
-        if (needs_evict[i])
+      evict_ok[k] = !wb_evict_request && !release_request;
+      for (int i = 0; i < LOOKUPS; i++)
+        if (i < k && needs_evict[i])
           evict_ok[k] = 1'b0;
-      ready[k] = active[k] && !wb_conflict[k]
-                 && (hit_full[k]
-                     || (!row_staged[k] && (hit[k] || (victim_found[k] && (!victim_dirty[k] || evict_ok[k])))));
+      victim_usable[k] = |(victim[k] & (~(iv_valid & iv_dirty) | (iv_stage_free & {WAYS{evict_ok[k]}})));
+      ready[k] = active[k] && !wb_conflict[k] && (hit_full[k] || (!row_staged[k] && (hit[k] || victim_usable[k])));
       read_request[k] = ready[k] && needs_read[k];
     end
   end
@@ -354,8 +370,8 @@ module rf_sched_tag
   always_comb begin
     for (int k = 0; k < LOOKUPS; k++) begin
       bank_ok[k] = !stage_urgent[issue_bank[k]];
-      for (int i = 0; i < k; i++)
-        if (read_request[i] && issue_bank[i] == issue_bank[k])
+      for (int i = 0; i < LOOKUPS; i++)
+        if (i < k && read_request[i] && issue_bank[i] == issue_bank[k])
           bank_ok[k] = 1'b0;
       step[k] = ready[k] && (!needs_read[k] || bank_ok[k]);
       read_now[k] = step[k] && needs_read[k];
@@ -419,40 +435,47 @@ module rf_sched_tag
   end
 
   // EVICTION
-  // At most one source uses the eviction bus: the result first, then release, then the instruction.
-  logic [LINE_W-1:0] evict_line;
+  // At most one source uses the eviction bus: the result first, then release, then the
+  // instruction. At most one lookup evicts in a cycle, so its line is picked without priority.
+  logic [LINE_W-1:0]                     evict_line;
+  logic [NUM_LINES-1:0]                  evict_pick;
+  logic [NUM_LINES-1:0][ROW_W-1:0]       line_row;
+
+  assign evict_valid = wb_evict || release_evict || |lookup_evict;
+
+  logic [WAYS-1:0]                       lookup_victim;
 
   always_comb begin
-    evict_valid = 1'b0;
-    evict_line = '0;
-    evict_bank = '0;
-    if (wb_evict) begin
-      evict_valid = 1'b1;
-      evict_line = line_number(head_slot, way_index(wb_victim));
-      evict_bank = wb_victim_bank;
-    end else if (release_evict) begin
-      evict_valid = 1'b1;
-      evict_line = line_number(release_slot, way_index(release_pick));
-      evict_bank = rv_bank[way_index(release_pick)];
-    end else begin
-      for (int k = LOOKUPS - 1; k >= 0; k--) begin
-        if (lookup_evict[k]) begin
-          evict_valid = 1'b1;
-          evict_line = line_number(issue_slot, way_index(victim[k]));
-          evict_bank = victim_bank[k];
-        end
+    lookup_victim = '0;
+    for (int k = 0; k < LOOKUPS; k++)
+      if (lookup_evict[k])
+        lookup_victim = lookup_victim | victim[k];
+  end
+
+  always_comb begin
+    for (int s = 0; s < ACTIVE_WARPS; s++) begin
+      for (int j = 0; j < WAYS; j++) begin
+        if (wb_evict)
+          evict_pick[s*WAYS+j] = head_slot == SLOT_W'(s) && wb_victim[j];
+        else if (release_evict)
+          evict_pick[s*WAYS+j] = release_slot == SLOT_W'(s) && release_pick[j];
+        else
+          evict_pick[s*WAYS+j] = issue_slot == SLOT_W'(s) && lookup_victim[j];
+        line_row[s*WAYS+j] = row_of(slot_warp[s], line_reg[s*WAYS+j]);
       end
     end
   end
 
   always_comb begin
+    evict_line = '0;
+    evict_bank = '0;
     evict_row = '0;
     evict_full = 1'b0;
     for (int l = 0; l < NUM_LINES; l++) begin
-      if (evict_line == LINE_W'(l)) begin
-        evict_row = row_of(slot_warp[l / WAYS], line_reg[l]);
-        evict_full = line_full[l];
-      end
+      evict_line = evict_line | (evict_pick[l] ? LINE_W'(l) : '0);
+      evict_bank = evict_bank | (evict_pick[l] ? line_bank[l] : '0);
+      evict_row = evict_row | (evict_pick[l] ? line_row[l] : '0);
+      evict_full = evict_full | (evict_pick[l] && line_full[l]);
     end
   end
 
@@ -530,7 +553,7 @@ module rf_sched_tag
           line_full[l] <= &head_mask;
         end else if (wb_line_hit[l]) begin
           line_dirty[l] <= 1'b1;
-          line_full[l] <= &(line_lanes[l] | head_mask);
+          line_full[l] <= line_full[l] || &(line_lanes[l] | head_mask);
         end else if (release_line_clean[l]) begin
           line_dirty[l] <= 1'b0;
         end else if (alloc_line[l]) begin
@@ -549,16 +572,21 @@ module rf_sched_tag
       if (wb_line_alloc[l]) begin
         line_reg[l] <= head_reg;
         line_bank[l] <= wb_bank;
-        line_lanes[l] <= head_mask;
-      end else if (wb_line_hit[l]) begin
-        line_lanes[l] <= line_lanes[l] | head_mask;
       end else if (alloc_line[l]) begin
         line_reg[l] <= alloc_reg[l];
         line_bank[l] <= alloc_bank[l];
-        line_lanes[l] <= '1;
-      end else if (fill_line_set[l]) begin
-        line_lanes[l] <= '1;
       end
+    end
+  end
+
+  // A fill or allocation sets only the full bit, so the instruction's late decisions never
+  // reach the 32 lane bits of a line. The lanes count only while the line is not full.
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < NUM_LINES; l++) begin
+      if (wb_line_alloc[l])
+        line_lanes[l] <= head_mask;
+      else if (wb_line_hit[l])
+        line_lanes[l] <= line_lanes[l] | head_mask;
     end
   end
 

@@ -47,25 +47,37 @@ module rf_sched_wb
   logic [COUNT_W-1:0]                   fill_count;
   logic [COUNT_W-1:0]                   outstanding;
   logic [WB_DEPTH-1:0][ENTRY_W-1:0]     entry;
-  logic [ENTRY_W-1:0]                   head;
+  logic                                 head_many;   // more than one entry
+  logic [WB_DEPTH-1:0]                  second_ptr;
+  logic [ENTRY_W-1:0]                   second;
+  logic [ENTRY_W-1:0]                   incoming;
+  logic [ENTRY_W-1:0]                   head_next;
+  logic [ENTRY_W-1:0]                   head_q;
 
   // ACCEPTANCE
+  // Both slots are looked up in parallel, so the late result tags never select a slot first.
+  logic [ACTIVE_WARPS-1:0] slot_hit;
+  logic [ACTIVE_WARPS-1:0] slot_expects;
+
   always_comb begin
-    slot_found = 1'b0;
-    slot_match = '0;
     for (int s = 0; s < ACTIVE_WARPS; s++) begin
-      if (slot_valid[s] && slot_warp[s] == wb_warp) begin
-        slot_found = 1'b1;
-        slot_match = SLOT_W'(s);
-      end
+      logic [NUM_REGS-1:0] slot_expected;
+      slot_expected = expected[s];
+      slot_hit[s] = slot_valid[s] && slot_warp[s] == wb_warp;
+      slot_expects[s] = slot_expected[wb_reg];
     end
   end
 
-  logic [NUM_REGS-1:0] slot_expected;
+  always_comb begin
+    slot_match = '0;
+    for (int s = 0; s < ACTIVE_WARPS; s++)
+      if (slot_hit[s])
+        slot_match = SLOT_W'(s);
+  end
 
-  assign slot_expected = expected[slot_match];
-  assign is_expected = slot_expected[wb_reg];
-  assign accept_valid = wb_valid && !quiet && slot_found && is_expected;
+  assign slot_found = |slot_hit;
+  assign is_expected = |(slot_hit & slot_expects);
+  assign accept_valid = wb_valid && !quiet && is_expected;
   assign accept_slot = slot_match;
   assign accept_reg = wb_reg;
 
@@ -87,15 +99,22 @@ module rf_sched_wb
       write_ptr <= WB_DEPTH'(1);
       read_ptr <= WB_DEPTH'(1);
       fill_count <= '0;
+      head_valid <= 1'b0;
+      head_many <= 1'b0;
     end else begin
       if (accept_valid)
         write_ptr <= {write_ptr[WB_DEPTH-2:0], write_ptr[WB_DEPTH-1]};
       if (merge_valid)
         read_ptr <= {read_ptr[WB_DEPTH-2:0], read_ptr[WB_DEPTH-1]};
-      if (accept_valid && !merge_valid)
+      if (accept_valid && !merge_valid) begin
         fill_count <= fill_count + COUNT_W'(1);
-      else if (merge_valid && !accept_valid)
+        head_valid <= 1'b1;
+        head_many <= head_valid;
+      end else if (merge_valid && !accept_valid) begin
         fill_count <= fill_count - COUNT_W'(1);
+        head_valid <= head_many;
+        head_many <= fill_count > COUNT_W'(2);
+      end
     end
   end
 
@@ -111,22 +130,37 @@ module rf_sched_wb
       .gated_clk   (entry_clk)
     );
 
-    always_ff @(posedge entry_clk) entry_q <= {slot_match, wb_reg, wb_mask};
+    always_ff @(posedge entry_clk) entry_q <= incoming;
 
     assign entry[e] = entry_q;
   end
 
   // HEAD
+  // The head is kept in its own register so that the tag stage reads it without the entry
+  // multiplexer. A merge loads the entry behind it, or the result accepted in the same cycle.
+  assign second_ptr = {read_ptr[WB_DEPTH-2:0], read_ptr[WB_DEPTH-1]};
+  assign incoming = {slot_match, wb_reg, wb_mask};
+
   always_comb begin
-    head = '0;
+    second = '0;
     for (int e = 0; e < WB_DEPTH; e++)
-      head = head | ({ENTRY_W{read_ptr[e]}} & entry[e]);
+      second = second | ({ENTRY_W{second_ptr[e]}} & entry[e]);
   end
 
-  assign head_valid = fill_count != '0;
-  assign head_slot = head[ENTRY_W-1 -: SLOT_W];
-  assign head_reg = head[NUM_LANES +: REG_W];
-  assign head_mask = head[NUM_LANES-1:0];
+  always_comb begin
+    if (merge_valid)
+      head_next = head_many ? second : incoming;
+    else if (!head_valid)
+      head_next = incoming;
+    else
+      head_next = head_q;
+  end
+
+  always_ff @(posedge clk) head_q <= head_next;
+
+  assign head_slot = head_q[ENTRY_W-1 -: SLOT_W];
+  assign head_reg = head_q[NUM_LANES +: REG_W];
+  assign head_mask = head_q[NUM_LANES-1:0];
 
   // RESULT CREDITS
   // A credit is taken when an instruction with a destination leaves the tag
