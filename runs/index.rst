@@ -24,3 +24,53 @@ Runs
      -
      - see record
      - ``synth-01-active-warps.rst``
+   * - busroute-01
+     - rf_slice (empty)
+     - global route
+     -
+     -
+     -
+     - 18,344
+     -
+     -
+     - ``busroute-01-empty-slice.rst``
+   * - place-01a
+     - rf_slice
+     - placement
+     - +43.4
+     - 0
+     - -9.7 (ideal clocks)
+     -
+     -
+     - 6,020
+     - ``place-01-partitions.rst``
+   * - place-01b
+     - rf_sched (first RTL)
+     - placement
+     - -161.7
+     - -72,087
+     -
+     -
+     -
+     - 2,994
+     - ``place-01-partitions.rst``
+   * - place-01c
+     - rf_sched (final RTL)
+     - placement
+     - +1.4
+     - 0
+     -
+     -
+     -
+     - 3,029
+     - ``place-01-partitions.rst``
+   * - xcheck-01
+     - sopris_rf
+     - RTL simulation
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``xcheck-01-reset.rst``
