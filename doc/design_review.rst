@@ -25,8 +25,8 @@ First review
      - serious
      - Credits count from the tag stage to the merge, ``WB_DEPTH`` is 12, and the
        interface states full rate for round trips up to 6 cycles.
-     - ``test=workload`` phase "credit" (one result per cycle at R = 6, STALLS
-       unchanged); ``test=stress`` (R = 40, throttle and no loss)
+     - ``test=workload`` phase "credit" (results that hit, one per cycle at
+       R = 6, STALLS unchanged); ``test=stress`` (R = 40, throttle and no loss)
    * - R2
      - With a dispatch stage, a hit directly behind a bank read left 7 cycles
        after capture.
@@ -165,3 +165,39 @@ Second review
      - A staging entry gets its bank ahead of fills when the writeback head waits
        for it or after it has waited 8 cycles.
      - ``test=hazards`` phase "hazard bank hammer"
+
+Protocol models
+---------------
+
+The pipeline model of the operand cache (see the protocol models document)
+found two further cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - An instruction that pinned its lines and then waited for a result credit
+       blocked the writeback head, whose merge was the only way to return a
+       credit.
+     - serious
+     - An instruction with a destination starts no lookup until a credit is free,
+       and takes the credit when it starts.
+     - The pipeline model; the credit phases of ``test=workload`` and
+       ``test=buffers``. A directed bench case of this exact trace is not
+       written yet.
+   * - M2
+     - A result presented before its instruction's operands had left was
+       accepted, because the expected bit is set at issue, and it changed the
+       instruction's own source lanes. The interface forbids such a result, so
+       only a faulty lane unit can send it.
+     - minor
+     - Planned: set the expected bit from the ``op_valid`` pipeline, so that a
+       result captured before the cycle after ``op_valid`` is dropped with
+       ``STATUS`` bit 1. Not built yet.
+     - Open, listed in ``signoff/pending``

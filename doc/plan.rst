@@ -234,7 +234,7 @@ Delivery
 
 An instruction that completes at tag edge e gets delivery edge
 ``d = max(previous d + 1, e)`` when none of its sources was read from a bank, and
-``d = max(previous d + 1, last read edge + 2)`` otherwise. The delivery command
+``d = max(previous d + 1, e, last read edge + 2)`` otherwise. The delivery command
 (operand selects) and the fill commands are emitted from a three-deep shift
 register at edge d. For each source, the operand takes lanes from the line where
 the line's lane is valid and from the read bus otherwise, when its read was at
