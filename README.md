@@ -10,10 +10,10 @@ partitions: the lane slice `rf_slice`, placed four times, and the scheduler
 
 ![Placed lane slice](runs/rf_slice_place.png)
 
-**Status: not signed off.** The RTL, the testbench, the constraints and the
-flow through placement are in place. Clock trees, routing, GDS and the sign-off
-runs of the layout are not done yet. Figures below come from commit
-`HEAD` of this file's history unless a run names another.
+**Status: not signed off.** The RTL, the testbench, the protocol models, the
+constraints and the flow through placement are in place. Clock trees, routing,
+GDS and the sign-off runs of the layout are not done yet. The figures below come
+from the commit that last changed this table, and each names its run record.
 
 ## Targets and results
 
@@ -22,14 +22,19 @@ runs of the layout are not done yet. Figures below come from commit
 | Peak rate, all-hit instructions | 100% | 100% | bench `test=workload` (`peak_ipc_pct`) |
 | Latency, all sources hit | 6 cycles | 6 (4 alone, 6 behind a bank read) | bench `test=workload` (`hit_latency_cycles`) |
 | Latency, a source from a bank | 8 cycles | 6 | bench `test=workload` (`miss_latency_cycles`) |
-| Setup at 900 MHz, SS, 5% OCV | 0 ps | placed: slice +43 ps, scheduler -162 ps (before RTL timing work), top not placed | `runs/index.rst` |
+| Setup at 900 MHz, SS, 5% OCV | 0 ps | placed, ideal clocks: slice +43.4 ps, scheduler +1.4 ps; top: see below | `runs/place-01-partitions.rst` |
 | Hold at FF | 0 ps | not run (needs the clock tree) | |
-| SLVT share | 32% of cells | placed: slice 0%, scheduler 6.5% | placement summaries |
+| SLVT share | 32% of cells | placed: slice 0%, scheduler 1.8% | `runs/place-01-partitions.rst` |
 | Skew | 100 ps | not run (needs the clock tree) | |
 | Insertion delay | 595 ps | not run (needs the clock tree) | |
 | Hold buffers | 10% of cell area | not run | |
 | Static IR drop | 3% per rail | not run | |
-| Cells | about 129,000 | 157,778 at synthesis (`ACTIVE_WARPS` 2) | `runs/synth-01-active-warps.rst` |
+| Utilization | slices 52%, scheduler 58% | slice 39.1%, scheduler 56.5% | `runs/place-01-partitions.rst` |
+| Cells | about 129,000 (estimate) | 157,778 at synthesis (`ACTIVE_WARPS` 2) | `runs/synth-01-active-warps.rst` |
+
+The bench figures come from `signoff run signoff/sopris_rf.toml --only
+lock,design,bench`, which passes with all twelve runs; coverage and mutants pass
+too (27 of 30 and 18 of 20 mutants caught).
 
 ## Tools
 
@@ -67,4 +72,19 @@ link to a cache folder.
 
 ## Open items
 
-Items that are not met stand in `signoff/pending` with their figures.
+Items that are not met stand in `signoff/pending` with their figures. The main
+ones:
+
+- The global route of the empty slice floorplan overflows by 18,344 (review
+  finding R11), so the outline is not frozen.
+- The slices sit at 39.1% utilization, since the 1.5 outline ratio and two SRAM
+  rows fix their size.
+- The block has 157,778 cells at synthesis against the estimate of 129,000.
+- No clock tree, routing or GDS yet, so hold, skew, insertion delay, IR drop,
+  flat timing and the scan shift simulation are not measured.
+- A result that arrives before its instruction's operands have left is accepted
+  (protocol model finding M2); the interface forbids it, and the drop rule is
+  not built.
+
+The sign-off command has not been run beyond the function groups and
+`--early`, so no level is signed off.
