@@ -251,6 +251,7 @@ foreach bterm [$block getBTerms] {
   }
   set length 0
   set reached ""
+  set end_flop ""
   set steps 0
   while {$net ne "NULL" && $steps < 200000} {
     incr steps
@@ -265,6 +266,9 @@ foreach bterm [$block getBTerms] {
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
     if {[string match SDF* $master]} {
+      if {$end_flop eq ""} {
+        set end_flop [$inst getName]
+      }
       incr length
       set net [[$inst findITerm SI] getNet]
     } elseif {[string match BUF* $master] || [string match INV* $master] || [string match HB* $master]} {
@@ -282,7 +286,7 @@ foreach bterm [$block getBTerms] {
   if {![string match scan_in* $reached]} {
     fail "chain $name does not start at a scan input"
   }
-  if {$level eq "sopris_rf" && [string match *u_*sync*meta* [[$driver getInst] getName]]} {
+  if {[string match *sync*meta* $end_flop]} {
     fail "chain $name ends on a synchronizer's first stage"
   }
 }

@@ -1,0 +1,152 @@
+set band_height [ord::microns_to_dbu 10.0]
+
+# PORT NETS
+# A port net that feeds a single port buffer is followed to the buffer's output.
+proc scan_input_net {port_name} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port_name]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $port_name]
+    $bterm connect $net
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [string match input* [[[lindex $loads 0] getInst] getName]]} {
+    set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+  }
+  return $net
+}
+
+proc load_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc scan_output_pin {port_name} {
+  set bterm [[ord::get_db_block] findBTerm $port_name]
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[string match output* [[$iterm getInst] getName]]} {
+      return [[$iterm getInst] findITerm A]
+    }
+  }
+  return $bterm
+}
+
+proc is_free_output {pin} {
+  set net [$pin getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && ![string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# CHAIN PORTS
+# The chains take the scan ports that the RTL leaves unused, in bit order.
+set free_inputs {}
+foreach port [get_port_names "scan_in*"] {
+  if {[load_count [scan_input_net $port]] == 0} {
+    lappend free_inputs $port
+  }
+}
+set free_outputs {}
+foreach port [get_port_names "scan_out*"] {
+  if {[is_free_output [scan_output_pin $port]]} {
+    lappend free_outputs $port
+  }
+}
+
+# FLOPS BY CHAIN
+set scan_flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    lappend scan_flops $inst
+  }
+}
+if {$level eq "sopris_rf"} {
+  set cfg_flops {}
+  foreach cell [all_registers -clock cfg_clk -cells] {
+    lappend cfg_flops [sta::sta_to_db_inst $cell]
+  }
+  set core_flops {}
+  foreach inst $scan_flops {
+    if {[lsearch -exact $cfg_flops $inst] < 0} {
+      lappend core_flops $inst
+    }
+  }
+  set chain_groups [list [list $core_flops 2] [list $cfg_flops 1]]
+} else {
+  set chain_groups [list [list $scan_flops 4]]
+}
+
+# ORDER BY LOCATION
+# Flops are taken in 10 um bands from south to north, alternately east and west. Each chain
+# takes every count-th flop of its group, and runs north on every other one and back south on
+# the rest, so that it begins and ends beside the scan ports. A chain that ended at the far
+# edge put 400 um of wire ahead of its scan output.
+set chains {}
+foreach group $chain_groups {
+  lassign $group flops count
+  set keyed {}
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    set band [expr {$y / $band_height}]
+    lappend keyed [list $band [expr {$band % 2 ? -$x : $x}] $inst]
+  }
+  set ordered {}
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend ordered [lindex $entry 2]
+  }
+  for {set i 0} {$i < $count} {incr i} {
+    set members {}
+    for {set k $i} {$k < [llength $ordered]} {incr k $count} {
+      lappend members [lindex $ordered $k]
+    }
+    set north {}
+    set south {}
+    foreach {up down} $members {
+      lappend north $up
+      if {$down ne ""} {
+        lappend south $down
+      }
+    }
+    lappend chains [concat $north [lreverse $south]]
+  }
+}
+
+# STITCHING
+if {[llength $chains] > [llength $free_inputs] || [llength $chains] > [llength $free_outputs]} {
+  utl::error FLW 3 "[llength $chains] chains but only [llength $free_inputs] scan inputs and [llength $free_outputs] scan outputs are free"
+}
+set enable_net [scan_input_net scan_en]
+foreach inst $scan_flops {
+  [$inst findITerm SE] connect $enable_net
+}
+foreach chain $chains input $free_inputs output $free_outputs {
+  if {$chain eq ""} {
+    continue
+  }
+  # The chain must not end on the first stage of a synchronizer.
+  if {[regexp {(^|\.)meta\$} [[lindex $chain end] getName]]} {
+    set chain [concat [lrange $chain 0 end-2] [lindex $chain end] [lindex $chain end-1]]
+  }
+  set previous_net [scan_input_net $input]
+  foreach inst $chain {
+    [$inst findITerm SI] connect $previous_net
+    set previous_net [[$inst findITerm QN] getNet]
+    if {$previous_net eq "NULL"} {
+      set previous_net [odb::dbNet_create $block "[$inst getName]_scan"]
+      [$inst findITerm QN] connect $previous_net
+    }
+  }
+  set end_pin [scan_output_pin $output]
+  $end_pin disconnect
+  $end_pin connect $previous_net
+  utl::info FLW 4 "Chain $input to $output: [llength $chain] flops."
+}
