@@ -74,3 +74,33 @@ Runs
      -
      -
      - ``xcheck-01-reset.rst``
+   * - place-02a
+     - rf_sched (final RTL, resynthesized)
+     - placement
+     - -4.8
+     - -18.1
+     -
+     -
+     -
+     - 3,029
+     - ``place-01-partitions.rst``
+   * - place-02b
+     - sopris_rf (first)
+     - placement
+     - -299.5
+     - -7,557
+     -
+     -
+     -
+     - 1,795
+     - ``place-01-partitions.rst``
+   * - place-02c
+     - sopris_rf
+     - placement
+     - +99.9
+     - 0
+     -
+     -
+     -
+     - 1,916
+     - ``place-01-partitions.rst``

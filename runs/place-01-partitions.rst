@@ -1,5 +1,5 @@
-Placement of the partitions
-===========================
+Placement of the three levels
+=============================
 
 ``make place-rf_slice`` and ``make place-rf_sched`` at ``ACTIVE_WARPS`` 2, slow
 corner (SS, 0.63 V, 100 C), 5% derates and 30 ps setup uncertainty from the SDC,
@@ -70,6 +70,71 @@ and no slew, capacitance or fanout violations. Rewrites that keep the logic move
 the placed figure by about 10 ps, so the margin is small. The worst placed paths
 now start at ``rst_n``, whose buffer chain spans the 300 um strip.
 
+Top
+---
+
+The top reads the partitions' placed abstracts (LEF and one Liberty view per
+corner, each written in a session of its own). Its first placement missed by
+299 ps, and 2,883 pins had slews of up to 79 ns. Two causes:
+
+- ``flow/place.tcl`` read the SDC before the scan swap, which deletes and
+  recreates every flop. Every exception that names a flop, the crossings'
+  ``set_max_delay 1000`` among them, was lost, and the crossings were timed as a
+  plain ``clk`` to ``cfg_clk`` pair with about 1 ps between edges. The SDC is now
+  read after the swap, and the crossings have 741 to 783 ps of slack against the
+  1,000 ps bound.
+- ``scan_en`` was under case analysis while the port buffers and
+  ``repair_design`` ran, so its tree was never built. It is released around both
+  now, as in the slice.
+
+The control port, its bridge and the control reset synchronizer are held in a
+24 um region in the north-west corner of the west strip, and each chain runs out
+and back so that it starts and ends beside its scan ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - WNS (ps)
+     - TNS (ps)
+     - Utilization
+     - SLVT
+     - Slew and capacitance violations
+   * - ``rf_slice``
+     - +43.4
+     - 0
+     - 39.1%
+     - 0%
+     - 0
+   * - ``rf_sched`` (resynthesized from the final RTL)
+     - -4.8
+     - -18.1
+     - 56.5%
+     - 1.5%
+     - 0
+   * - ``sopris_rf``, first run
+     - -299.5
+     - -7,557
+     - 14.8%
+     - 0.6%
+     - 2,894
+   * - ``sopris_rf``
+     - +99.9
+     - 0
+     - 16.1%
+     - 0%
+     - 0
+
+The top's own utilization is low by design: its cells sit in the strips and
+channels, while the core area counts the partitions' free space too. The
+scheduler's -4.8 ps lies within the 5% target and comes from placement noise of
+about 10 ps between runs of equal logic.
+
+``flow/check_place.tcl`` on the top still finds 16 unconstrained endpoints,
+``u_station0`` to ``u_station3`` bits of ``cmd_evict_line`` and ``cmd_op_bus``.
+Their scheduler outputs have no arc in the scheduler's timing view, most likely
+because they are constant at ``ACTIVE_WARPS`` 2. Not confirmed yet.
+
 Plan check
 ----------
 
@@ -79,7 +144,8 @@ partitions' supply pins stand on M1 and M2 as well as on the M6 straps::
    PLAN FAIL: supply pin VDD also on M2 M1, planned on M6 only
    PLAN FAIL: supply pin VSS also on M2 M1, planned on M6 only
 
-Everything else held: 8 SRAMs in facing pairs (MY and R0) across 14 um channels,
+After the flow removed the extra supply pin shapes, ``make check-plan-LEVEL``
+passes at all three levels. Everything else held from the start: 8 SRAMs in facing pairs (MY and R0) across 14 um channels,
 no cell inside a macro keep-out, all signal pins on their planned edge and on M4
 to M6, and four chains of 1,912 flops covering all 7,648 scan flops.
 

@@ -17,7 +17,7 @@ lefs = [os.path.join(platform, "lef", name) for name in (
     "asap7sc7p5t_28_L_1x_220121a.lef",
     "asap7sc7p5t_28_SL_1x_220121a.lef",
     "fakeram7_64x256.lef")]
-lefs += sys.argv[3:]
+lefs += [os.path.abspath(name) for name in sys.argv[3:]]
 config.lef_files = lefs
 config.read_lef_with_def = False
 
@@ -29,4 +29,7 @@ view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 view.zoom_fit()
-view.save_image(png_file, 900, 320)
+box = view.box()
+width = 600
+height = int(width * box.height() / box.width())
+view.save_image(png_file, width, height)

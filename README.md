@@ -8,7 +8,7 @@ cycle. It is built in ASAP7 at 900 MHz as a top (`sopris_rf`) and two hardened
 partitions: the lane slice `rf_slice`, placed four times, and the scheduler
 `rf_sched`.
 
-![Placed lane slice](runs/rf_slice_place.png)
+![Placed top: four lane slices, the scheduler between them, the west strip](runs/sopris_rf_place.png)
 
 **Status: not signed off.** The RTL, the testbench, the protocol models, the
 constraints and the flow through placement are in place. Clock trees, routing,
@@ -22,9 +22,9 @@ from the commit that last changed this table, and each names its run record.
 | Peak rate, all-hit instructions | 100% | 100% | bench `test=workload` (`peak_ipc_pct`) |
 | Latency, all sources hit | 6 cycles | 6 (4 alone, 6 behind a bank read) | bench `test=workload` (`hit_latency_cycles`) |
 | Latency, a source from a bank | 8 cycles | 6 | bench `test=workload` (`miss_latency_cycles`) |
-| Setup at 900 MHz, SS, 5% OCV | 0 ps | placed, ideal clocks: slice +43.4 ps, scheduler +1.4 ps; top: see below | `runs/place-01-partitions.rst` |
+| Setup at 900 MHz, SS, 5% OCV | 0 ps | placed, ideal clocks: slice +43.4 ps, scheduler -4.8 ps, top +99.9 ps | `runs/place-01-partitions.rst` |
 | Hold at FF | 0 ps | not run (needs the clock tree) | |
-| SLVT share | 32% of cells | placed: slice 0%, scheduler 1.8% | `runs/place-01-partitions.rst` |
+| SLVT share | 32% of cells | placed: slice 0%, scheduler 1.5%, top 0% | `runs/place-01-partitions.rst` |
 | Skew | 100 ps | not run (needs the clock tree) | |
 | Insertion delay | 595 ps | not run (needs the clock tree) | |
 | Hold buffers | 10% of cell area | not run | |
