@@ -104,3 +104,8 @@ Runs
      -
      - 1,916
      - ``place-01-partitions.rst``
+
+The pictures ``rf_slice_place.png`` and ``sopris_rf_place.png`` are generated:
+``scripts/write_def.tcl`` writes the placed database as DEF, and
+``scripts/layout_picture.py`` draws it in KLayout with the kit's LEFs and the
+partitions' abstracts.
