@@ -188,16 +188,21 @@ found two further cases.
      - serious
      - An instruction with a destination starts no lookup until a credit is free,
        and takes the credit when it starts.
-     - The pipeline model; the credit phases of ``test=workload`` and
-       ``test=buffers``. A directed bench case of this exact trace is not
-       written yet.
+     - The pipeline model; ``test=buffers`` phase "credit wait pinned lines",
+       which replays the trace with all twelve credits taken and an
+       instruction that would pin three lines, and fails when the lookup does
+       not wait for a credit.
    * - M2
      - A result presented before its instruction's operands had left was
        accepted, because the expected bit is set at issue, and it changed the
        instruction's own source lanes. The interface forbids such a result, so
        only a faulty lane unit can send it.
      - minor
-     - Planned: set the expected bit from the ``op_valid`` pipeline, so that a
-       result captured before the cycle after ``op_valid`` is dropped with
-       ``STATUS`` bit 1. Not built yet.
-     - Open, listed in ``signoff/pending``
+     - The expected bit is set from the ``op_valid`` pipeline, two edges after
+       ``op_valid`` rises. A result presented in the ``op_valid`` cycle or
+       earlier is dropped and counted as not outstanding (``STATUS`` bit 1,
+       ``DROPPED``).
+     - ``test=errors`` phase "early result": early results from 35 cycles
+       before ``op_valid`` to the ``op_valid`` cycle itself, with all result
+       credits taken and behind a bank read. It fails on the RTL without the
+       rule, where the instruction reads the early data.

@@ -258,6 +258,11 @@ no instruction of its warp with that destination is outstanding, or when the
 outstanding result for that register has already been received. A dropped
 result sets a sticky bit in ``STATUS`` and counts in ``DROPPED``.
 
+A result is accepted only from the cycle after its instruction's ``op_valid``
+cycle. One presented earlier, also in the ``op_valid`` cycle itself, is dropped
+like a result whose register is not outstanding (``STATUS`` bit 1), and the
+instruction's result that follows in the allowed window is still accepted.
+
 Results of one warp to different registers may arrive in any order. The
 scoreboard holds back any instruction that reads or writes a register whose result
 is outstanding, so a result never races a read of its own register.

@@ -116,8 +116,10 @@ when none of its valid sources and its valid destination is pending. Among
 passing candidates the slots are served round robin. A candidate is selected in
 every cycle in which the next register is empty, so the selection and the pop
 depend on registered state only and never wait for the tag stage. At the
-selection edge the destination's pending bit and expected bit are set and the
-buffer entry is popped.
+selection edge the destination's pending bit is set and the buffer entry is
+popped. The expected bit is set two edges after the instruction's ``op_valid``
+rises, from a register stage behind the delivery pipeline, so that a result
+presented before the cycle after ``op_valid`` finds it clear and is dropped.
 
 The issue register is loaded when it is empty or its instruction completes the
 tag stage in this cycle. It takes the next register if that is full, and the

@@ -90,6 +90,9 @@ module rf_sched
   logic [NUM_SOURCES-1:0][BANK_W-1:0]       issue_bank;
   logic [NUM_SOURCES-1:0][ROW_W-1:0]        issue_row;
   logic [ACTIVE_WARPS-1:0][NUM_REGS-1:0]    expected;
+  logic                                     expect_valid;
+  logic [SLOT_W-1:0]                        expect_slot;
+  logic [REG_W-1:0]                         expect_reg;
 
   // Writeback
   logic                                     accept_valid;
@@ -197,6 +200,9 @@ module rf_sched
     .accept_valid    (accept_valid),
     .accept_slot     (accept_slot),
     .accept_reg      (accept_reg),
+    .expect_valid    (expect_valid),
+    .expect_slot     (expect_slot),
+    .expect_reg      (expect_reg),
     .expected        (expected),
     .slot_pending    (slot_pending),
     .next_valid      (next_valid),
@@ -351,7 +357,10 @@ module rf_sched
     .cmd_op_bus_valid  (cmd_op_bus_valid),
     .cmd_op_bus        (cmd_op_bus),
     .op_valid          (op_valid),
-    .op_tag            (op_tag)
+    .op_tag            (op_tag),
+    .expect_valid      (expect_valid),
+    .expect_slot       (expect_slot),
+    .expect_reg        (expect_reg)
   );
 
   // CONTROL REGISTERS

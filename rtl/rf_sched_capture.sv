@@ -46,7 +46,6 @@ module rf_sched_capture
   logic                                 capture_load;
   logic                                 capture_from_skid;
   logic                                 skid_load;
-  logic                                 capture_clk;
   logic                                 skid_clk;
   logic [NUM_WARPS-1:0][1:0]            count;
   logic [NUM_WARPS-1:0]                 push;
@@ -127,14 +126,10 @@ module rf_sched_capture
     end
   end
 
-  rf_clock_gate u_capture_gate (
-    .clk         (clk),
-    .enable      (capture_load),
-    .test_enable (scan_en),
-    .gated_clk   (capture_clk)
-  );
-
-  always_ff @(posedge capture_clk) capture_instr <= capture_from_skid ? skid_instr : instr_data;
+  // A load enable, because capture_load follows the late instr_valid
+  always_ff @(posedge clk)
+    if (capture_load)
+      capture_instr <= capture_from_skid ? skid_instr : instr_data;
 
   rf_clock_gate u_skid_gate (
     .clk         (clk),
@@ -170,32 +165,22 @@ module rf_sched_capture
   for (genvar w = 0; w < NUM_WARPS; w++) begin : g_warp
     logic               head_load;
     logic               next_load;
-    logic               head_clk;
-    logic               next_clk;
     logic [ENTRY_W-1:0] head_q;
     logic [ENTRY_W-1:0] next_q;
 
     assign head_load = (push[w] && (count[w] == 2'd0 || (count[w] == 2'd1 && pop[w]))) || (pop[w] && count[w] == 2'd2);
     assign next_load = push[w] && count[w] == 2'd1;
 
-    rf_clock_gate u_head_gate (
-      .clk         (clk),
-      .enable      (head_load),
-      .test_enable (scan_en),
-      .gated_clk   (head_clk)
-    );
-
-    always_ff @(posedge head_clk) head_q <= (count[w] == 2'd2) ? next_q : front_entry;
+    // The loads depend on the late pop and push, so the entries take a load enable instead of
+    // a clock gate, whose clock pin arrives well ahead of its registers.
+    always_ff @(posedge clk)
+      if (head_load)
+        head_q <= (count[w] == 2'd2) ? next_q : front_entry;
 
     // Loaded on every push behind a single entry, whether or not that entry leaves
-    rf_clock_gate u_next_gate (
-      .clk         (clk),
-      .enable      (next_load),
-      .test_enable (scan_en),
-      .gated_clk   (next_clk)
-    );
-
-    always_ff @(posedge next_clk) next_q <= front_entry;
+    always_ff @(posedge clk)
+      if (next_load)
+        next_q <= front_entry;
 
     assign head_low[w] = head_q[PASS_LSB-WARP_W-1:0];
     assign head_high[w] = head_q[ENTRY_W-1:PASS_LSB-WARP_W];

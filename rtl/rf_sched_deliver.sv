@@ -41,7 +41,12 @@ module rf_sched_deliver
 
   // OPERAND PORT
   output logic                                  op_valid,
-  output logic [INSTR_W-1:0]                    op_tag
+  output logic [INSTR_W-1:0]                    op_tag,
+
+  // DESTINATION OF THE DELIVERED INSTRUCTION
+  output logic                                  expect_valid,
+  output logic [SLOT_W-1:0]                     expect_slot,
+  output logic [REG_W-1:0]                      expect_reg
 );
 
   typedef struct packed {
@@ -70,6 +75,9 @@ module rf_sched_deliver
   logic [INSTR_W-1:0]                  tag_head;
   logic [INSTR_W-1:0]                  out_tag_delay;
   logic                                op_valid_delay;
+  logic [SLOT_W-1:0]                   command_slot;
+  logic [SLOT_W-1:0]                   delay_slot;
+  logic [SLOT_W-1:0]                   op_slot;
   logic                                take_now;
   logic                                take_later;
   logic                                take_last;
@@ -191,17 +199,12 @@ module rf_sched_deliver
   end
 
   for (genvar e = 0; e < TAG_DEPTH; e++) begin : g_tag
-    logic               entry_clk;
     logic [INSTR_W-1:0] entry_q;
 
-    rf_clock_gate u_entry_gate (
-      .clk         (clk),
-      .enable      (tag_push & tag_write_ptr[e]),
-      .test_enable (scan_en),
-      .gated_clk   (entry_clk)
-    );
-
-    always_ff @(posedge entry_clk) entry_q <= tag_word;
+    // A load enable, because tag_push is the late pop of the issue stage
+    always_ff @(posedge clk)
+      if (tag_push && tag_write_ptr[e])
+        entry_q <= tag_word;
 
     assign tag_entry[e] = entry_q;
   end
@@ -241,5 +244,27 @@ module rf_sched_deliver
   );
 
   always_ff @(posedge tag_clk) op_tag <= out_tag_delay;
+
+  // RESULT WINDOW
+  // The destination is handed to the scoreboard one edge after op_valid, and its expected
+  // bit is set at the edge after that. A result presented in the op_valid cycle or earlier
+  // is therefore dropped, because the lanes may not answer before the next cycle.
+  always_ff @(posedge clk) begin
+    command_slot <= now.slot;
+    delay_slot <= command_slot;
+    op_slot <= delay_slot;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      expect_valid <= 1'b0;
+      expect_slot <= '0;
+      expect_reg <= '0;
+    end else begin
+      expect_valid <= op_valid && op_tag[I_DST_VALID];
+      expect_slot <= op_slot;
+      expect_reg <= op_tag[I_DST_LSB +: REG_W];
+    end
+  end
 
 endmodule

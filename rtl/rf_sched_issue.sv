@@ -23,6 +23,9 @@ module rf_sched_issue
   input  logic                                      accept_valid,
   input  logic [SLOT_W-1:0]                         accept_slot,
   input  logic [REG_W-1:0]                          accept_reg,
+  input  logic                                      expect_valid,
+  input  logic [SLOT_W-1:0]                         expect_slot,
+  input  logic [REG_W-1:0]                          expect_reg,
   output logic [ACTIVE_WARPS-1:0][NUM_REGS-1:0]     expected,
   output logic [ACTIVE_WARPS-1:0]                   slot_pending,
 
@@ -200,8 +203,9 @@ module rf_sched_issue
   assign issue_row = issue_decode.row;
 
   // PENDING AND EXPECTED BITS
-  // Pending clears at the merge and holds back issue, expected clears at
-  // acceptance and screens results.
+  // Pending is set at the pop, clears at the merge and holds back issue. Expected is set
+  // from the delivery pipeline two edges after op_valid, clears at acceptance and screens
+  // results, so a result that arrives before its instruction has left is dropped.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pending <= '0;
@@ -213,13 +217,15 @@ module rf_sched_issue
         pending_next = pending[s];
         expected_next = expected[s];
         for (int r = 0; r < NUM_REGS; r++) begin
-          logic set;
-          set = take && chosen_dst_valid && chosen == SLOT_W'(s) && chosen_dst == REG_W'(r);
-          if (set)
+          logic pending_set;
+          logic expected_set;
+          pending_set = take && chosen_dst_valid && chosen == SLOT_W'(s) && chosen_dst == REG_W'(r);
+          expected_set = expect_valid && expect_slot == SLOT_W'(s) && expect_reg == REG_W'(r);
+          if (pending_set)
             pending_next[r] = 1'b1;
           else if (merge_valid && merge_slot == SLOT_W'(s) && merge_reg == REG_W'(r))
             pending_next[r] = 1'b0;
-          if (set)
+          if (expected_set)
             expected_next[r] = 1'b1;
           else if (accept_valid && accept_slot == SLOT_W'(s) && accept_reg == REG_W'(r))
             expected_next[r] = 1'b0;

@@ -89,6 +89,10 @@ module rf_lane_model
     r.mask = record.mask_given ? record.mask : pick_mask();
     r.data = random_data();
     insert(r);
+
+    if (record.early_result) begin
+      send_early(cycle, r.warp, r.rnum);
+    end
   endfunction
 
   function automatic void inject(longint due, int warp, int rnum, logic [31:0] mask);
@@ -102,6 +106,23 @@ module rf_lane_model
     r.warp = 4'(warp);
     r.rnum = 5'(rnum);
     r.mask = mask;
+    r.data = random_data();
+    insert(r);
+  endfunction
+
+  // A faulty lane answers for a register before the cycle after its instruction's op_valid. The result
+  // leaves exactly at its due cycle, ahead of any other, so that the bench knows where it fell.
+  function automatic void send_early(longint due, logic [3:0] warp, logic [4:0] rnum);
+    result_t r;
+
+    r.due = due;
+    r.deadline = -1;
+    r.kind = RESULT_EARLY;
+    r.generation = -1;
+    r.serial = 0;
+    r.warp = warp;
+    r.rnum = rnum;
+    r.mask = '1;
     r.data = random_data();
     insert(r);
   endfunction
@@ -139,6 +160,10 @@ module rf_lane_model
     pick = -1;
     foreach (pending[i]) begin
       if (pending[i].due > cycle) begin
+        break;
+      end
+      if (pending[i].kind == RESULT_EARLY) begin
+        pick = i;
         break;
       end
       if (pending[i].kind != RESULT_STRAY) begin

@@ -10,9 +10,13 @@ module rf_ref_model
   instr_record_t records [int unsigned];
   int unsigned order [NUM_WARPS][$];             // accepted, not yet presented
   bit outstanding [NUM_WARPS][NUM_REGS];
+  longint outstanding_from [NUM_WARPS][NUM_REGS];  // op_valid cycle of the instruction that set it
   int outstanding_count;
   int generation;
   int unsigned next_serial;
+
+  // EARLY RESULTS
+  result_t early_results [$];                    // kept to name their data in a failure
 
   // OPERAND PORT HISTORY
   bit history_valid;
@@ -25,6 +29,7 @@ module rf_ref_model
   longint presented_count;
   longint results_applied;
   longint strays_dropped;
+  longint early_dropped;
   longint stale_results;
   logic [31:0] expected_status;
   int max_outstanding;
@@ -55,6 +60,7 @@ module rf_ref_model
       for (int r = 0; r < NUM_REGS; r++) begin
         known[w][r] = '0;
         outstanding[w][r] = 0;
+        outstanding_from[w][r] = -1;
       end
     end
   end
@@ -71,6 +77,7 @@ module rf_ref_model
     presented_count = 0;
     results_applied = 0;
     strays_dropped = 0;
+    early_dropped = 0;
     stale_results = 0;
     expected_status = '0;
   endfunction
@@ -95,6 +102,7 @@ module rf_ref_model
     record.round_trip = 0;
     record.mask_given = 0;
     record.mask = '1;
+    record.early_result = 0;
     records[serial] = record;
     return serial;
   endfunction
@@ -112,6 +120,10 @@ module rf_ref_model
     records[serial].round_trip = round_trip;
     records[serial].mask_given = mask_given;
     records[serial].mask = mask;
+  endfunction
+
+  function automatic void set_early_result(int unsigned serial);
+    records[serial].early_result = 1;
   endfunction
 
   function automatic instr_record_t record_of(int unsigned serial);
@@ -204,6 +216,7 @@ module rf_ref_model
     logic [4:0] rnum;
     int bad;
     int first;
+    string note;
 
     warp = warp_of(tag);
     rnum = src_of(tag, s);
@@ -218,9 +231,16 @@ module rf_ref_model
       end
     end
     if (bad > 0) begin
-      fail($sformatf("serial %0d warp %0d src%0d r%0d: %0d lanes wrong, lane %0d (slice %0d) is %h, expected %h",
+      note = "";
+      foreach (early_results[i]) begin
+        if (early_results[i].warp == warp && early_results[i].rnum == rnum &&
+            early_results[i].data[32 * first +: 32] === data[32 * first +: 32]) begin
+          note = ", the data of an early result that should have been dropped";
+        end
+      end
+      fail($sformatf("serial %0d warp %0d src%0d r%0d: %0d lanes wrong, lane %0d (slice %0d) is %h, expected %h%s",
                      serial_of(tag), warp, s, rnum, bad, first, first / 8,
-                     data[32 * first +: 32], value[warp][rnum][first]));
+                     data[32 * first +: 32], value[warp][rnum][first], note));
     end
     return bad == 0;
   endfunction
@@ -314,6 +334,7 @@ module rf_ref_model
                        outstanding_count));
       end
       outstanding[warp][dst_of(tag)] = 1;
+      outstanding_from[warp][dst_of(tag)] = cycle;
       outstanding_count++;
       if (outstanding_count > max_outstanding) begin
         max_outstanding = outstanding_count;
@@ -342,19 +363,33 @@ module rf_ref_model
 
   // RESULTS
   function automatic void result(result_t r);
+    bit early;
+
     if (r.kind == RESULT_STALE || (r.kind == RESULT_NORMAL && r.generation != generation)) begin
       stale_results++;
       return;
     end
+    // A result sent in its instruction's op_valid cycle or before finds no register outstanding.
+    early = outstanding[r.warp][r.rnum] && now <= outstanding_from[r.warp][r.rnum];
+    if (r.kind == RESULT_EARLY) begin
+      if (outstanding[r.warp][r.rnum] && !early) begin
+        fail($sformatf("bench sent an early result to warp %0d r%0d after its op_valid", r.warp, r.rnum));
+      end
+      early_results.push_back(r);
+      early_dropped++;
+      strays_dropped++;
+      return;
+    end
     if (r.kind == RESULT_STRAY) begin
-      if (outstanding[r.warp][r.rnum]) begin
+      if (outstanding[r.warp][r.rnum] && !early) begin
         fail($sformatf("bench sent a stray result to outstanding warp %0d r%0d", r.warp, r.rnum));
       end
       strays_dropped++;
       return;
     end
-    if (!outstanding[r.warp][r.rnum]) begin
-      fail($sformatf("bench sent a result to warp %0d r%0d with none outstanding", r.warp, r.rnum));
+    if (!outstanding[r.warp][r.rnum] || early) begin
+      fail($sformatf("bench sent a result to warp %0d r%0d %s", r.warp, r.rnum,
+                     early ? "in its op_valid cycle" : "with none outstanding"));
       return;
     end
     for (int lane = 0; lane < NUM_LANES; lane++) begin
@@ -385,8 +420,10 @@ module rf_ref_model
       for (int r = 0; r < NUM_REGS; r++) begin
         known[w][r] = '0;
         outstanding[w][r] = 0;
+        outstanding_from[w][r] = -1;
       end
     end
+    early_results.delete();
     foreach (records[serial]) begin
       if (records[serial].presented >= 0) begin
         finished.push_back(serial);

@@ -43,7 +43,8 @@ package rf_tb_pkg;
   typedef enum int {
     RESULT_NORMAL,
     RESULT_STRAY,
-    RESULT_STALE
+    RESULT_STALE,
+    RESULT_EARLY                                 // sent before the cycle after its instruction's op_valid
   } result_kind_t;
 
   typedef struct {
@@ -56,6 +57,7 @@ package rf_tb_pkg;
     int round_trip;                              // 0 takes the lane model's setting
     bit mask_given;
     logic [31:0] mask;
+    bit early_result;                            // a faulty lane also answers in the op_valid cycle
   } instr_record_t;
 
   typedef struct {

@@ -350,6 +350,19 @@ module sopris_rf_tb;
     u_model.set_latency(serial, latency_class, limit);
   endfunction
 
+  task automatic wait_accepted(int unsigned serial, int limit = 2000);
+    instr_record_t record;
+
+    for (int i = 0; i < limit; i++) begin
+      record = u_model.record_of(serial);
+      if (record.accepted >= 0) begin
+        return;
+      end
+      @(posedge clk);
+    end
+    fail($sformatf("serial %0d not accepted within %0d cycles", serial, limit));
+  endtask
+
   task automatic wait_presented(int unsigned serial, int limit = 2000);
     for (int i = 0; i < limit; i++) begin
       if (u_model.is_presented(serial)) begin
@@ -1091,6 +1104,74 @@ module sopris_rf_tb;
     for (int w = 0; w < 4; w++) begin
       read_all(w);
     end
+    drain();
+
+    set_phase("credit wait pinned lines");
+    credit_wait_phase();
+  endtask
+
+  // CREDIT WAIT WITH PINNED LINES
+  // Every result credit is taken when an instruction arrives that hits the line of r1 and misses on r3
+  // and r4, which would pin all three lines of warp 0. The head result is for r0, whose line would be
+  // the victim, so the instruction must not look up its sources until a credit is free.
+  task automatic credit_wait_phase();
+    localparam int TRIP = 40;
+    localparam int RELEASE_BOUND = 64;
+    int unsigned first;
+    int unsigned second;
+    int unsigned waiting;
+    int filler_warp;
+    longint due;
+    instr_record_t record;
+
+    for (int variant = 0; variant < 4; variant++) begin
+      filler_warp = variant % 2;
+
+      // lines of warp 0 hold r20 to r22, and warp 1 is active
+      void'(op(0, -1, 20, 21, 22));
+      void'(op(1, -1, 20));
+      drain();
+
+      // two misses with results, ten more results, then the instruction that must wait
+      first = op(0, 0, 0);
+      u_model.set_result(first, TRIP, 1, variant < 2 ? 32'h0000_FFFF : '1);
+      second = op(0, 2, 1);
+      u_model.set_result(second, TRIP + 2, 1, '1);
+      for (int k = 0; k < RESULT_CREDITS - 2; k++) begin
+        void'(write_reg(filler_warp, 10 + k, '1, TRIP + 4));
+      end
+      waiting = op(0, 1, 1, 3, 4);
+
+      // the case holds only if the instruction was accepted well before the first result
+      wait_presented(first);
+      due = u_model.presented_at(first) + TRIP;
+      wait_cycle(due - 1);
+      record = u_model.record_of(waiting);
+      if (u_model.outstanding_count != RESULT_CREDITS || record.accepted < 0 || record.accepted > due - 8 ||
+          record.presented >= 0) begin
+        fail($sformatf("setup missed the case: %0d results outstanding, serial %0d accepted at %0d, presented at %0d",
+                       u_model.outstanding_count, waiting, record.accepted, record.presented));
+      end
+
+      // bounded wait, since a deadlock holds every later instruction too
+      while (!u_model.is_presented(waiting) && cycle < due + RELEASE_BOUND) begin
+        @(posedge clk);
+      end
+      if (!u_model.is_presented(waiting)) begin
+        fail($sformatf("serial %0d not presented %0d cycles after the first result, %0d results still to send",
+                       waiting, RELEASE_BOUND, u_lanes.queued()));
+        finish_run();
+      end
+      drain();
+
+      // read back every register involved
+      void'(op(0, -1, 0, 1, 2));
+      void'(op(0, -1, 3, 4));
+      for (int k = 0; k < RESULT_CREDITS - 2; k += 3) begin
+        void'(op(filler_warp, -1, 10 + k, 11 + k, 12 + k));
+      end
+      drain();
+    end
   endtask
 
   // LONG ROUND TRIP
@@ -1335,6 +1416,133 @@ module sopris_rf_tb;
     end
   endtask
 
+  // EARLY RESULTS
+  // A faulty lane answers for the destination of an instruction before the cycle after its op_valid.
+  // The block must drop that result like one whose register is not outstanding, keep the old value
+  // and then take the proper result. Each early result is sent only while its instruction has not
+  // been presented, so it falls in the op_valid cycle at the latest.
+  int early_gaps [$];                            // cycles from an early result to its op_valid
+  int early_count;
+
+  task automatic send_early_at(int unsigned serial, longint due, bit credits_full);
+    instr_record_t record;
+
+    wait_cycle(due - 1);
+    record = u_model.record_of(serial);
+    if (record.accepted < 0) begin
+      fail($sformatf("setup missed the case: serial %0d not accepted before its early result", serial));
+    end
+    if (u_model.is_presented(serial)) begin
+      return;
+    end
+    if (credits_full && u_model.outstanding_count != RESULT_CREDITS) begin
+      fail($sformatf("setup missed the case: %0d results outstanding at the early result for serial %0d",
+                     u_model.outstanding_count, serial));
+    end
+    u_lanes.send_early(due, warp_of(record.word), dst_of(record.word));
+    u_model.note_stray(0);
+    early_count++;
+    wait_presented(serial);
+    early_gaps.push_back(int'(u_model.presented_at(serial) - due));
+  endtask
+
+  function automatic bit early_gap_seen(int low, int high);
+    foreach (early_gaps[i]) begin
+      if (early_gaps[i] >= low && early_gaps[i] <= high) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  task automatic early_result_phase();
+    int unsigned target;
+    int unsigned last_filler;
+    instr_record_t record;
+    longint dropped_before;
+    longint results_before;
+    longint early_before;
+    longint status;
+    longint dropped;
+    longint results;
+    string gaps;
+
+    drain();
+    control_write(ADDR_STATUS, 32'h3);
+    control_write(ADDR_DROPPED, '0);
+    control_write(ADDR_RESULTS, '0);
+    u_model.expected_status = '0;
+    dropped_before = u_model.strays_dropped;
+    results_before = u_model.results_applied;
+    early_before = u_model.early_dropped;
+    early_gaps.delete();
+    early_count = 0;
+
+    // every credit taken, so the instruction waits in the tag stage, and one more early result in the
+    // op_valid cycle followed by the proper result in the next cycle
+    for (int variant = 0; variant < 2; variant++) begin
+      for (int k = 0; k < RESULT_CREDITS; k++) begin
+        last_filler = write_reg(1, 10 + k, '1, 40);
+      end
+      target = op(0, 5 + variant, 5 + variant, 5 + variant);
+      u_model.set_result(target, 1, 1, '1);
+      u_model.set_early_result(target);
+      u_model.note_stray(0);
+      early_count++;
+      wait_presented(last_filler);
+      fork
+        send_early_at(target, u_model.presented_at(last_filler) + 2, 1);
+        send_early_at(target, u_model.presented_at(last_filler) + 12 + 4 * variant, 1);
+      join
+      early_gaps.push_back(0);
+      drain();
+      void'(op(0, -1, 5 + variant));
+      drain();
+    end
+
+    // behind a bank read, one early result per offset from acceptance up to the op_valid cycle
+    for (int offset = 1; offset <= 8; offset++) begin
+      void'(op(0, -1, 16 + offset));
+      target = op(0, 6 + offset, 6 + offset);
+      u_model.set_result(target, offset % 2 == 0 ? 1 : 6, 1, offset % 3 == 0 ? 32'h0000_FFFF : '1);
+      wait_accepted(target);
+      record = u_model.record_of(target);
+      send_early_at(target, record.accepted + offset, 0);
+      drain();
+      void'(op(0, -1, 6 + offset, 16 + offset));
+      drain();
+    end
+    tick(20);
+
+    control_value(ADDR_STATUS, status);
+    control_value(ADDR_DROPPED, dropped);
+    control_value(ADDR_RESULTS, results);
+    foreach (early_gaps[i]) begin
+      gaps = {gaps, $sformatf(" %0d", early_gaps[i])};
+    end
+    $display("early results: %0d sent, cycles before op_valid%s, STATUS %0h, DROPPED %0d, RESULTS %0d",
+             early_count, gaps, status, dropped, results);
+    if (u_model.early_dropped - early_before != early_count) begin
+      fail($sformatf("%0d early results were sent, %0d reached the reference model", early_count,
+                     u_model.early_dropped - early_before));
+    end
+    if (!early_gap_seen(0, 0) || !early_gap_seen(1, 1) || !early_gap_seen(2, 1000)) begin
+      fail($sformatf("early results fell%s cycles before op_valid, %s", gaps,
+                     "without the op_valid cycle, the one before or a longer wait"));
+    end
+    if (status != longint'(u_model.expected_status)) begin
+      fail($sformatf("STATUS reads %0h, expected %0h", status, u_model.expected_status));
+    end
+    if (dropped != u_model.strays_dropped - dropped_before) begin
+      fail($sformatf("DROPPED reads %0d, %0d early results should have been dropped", dropped,
+                     u_model.strays_dropped - dropped_before));
+    end
+    if (results != u_model.results_applied - results_before) begin
+      fail($sformatf("RESULTS reads %0d, %0d results should have been accepted", results,
+                     u_model.results_applied - results_before));
+    end
+  endtask
+
   task automatic run_errors();
     set_phase("strays setup");
     u_lanes.round_trip = 6;
@@ -1366,6 +1574,9 @@ module sopris_rf_tb;
       read_all(w);
     end
     drain();
+
+    set_phase("early result");
+    early_result_phase();
 
     // Results in the quiet period are dropped without a trace.
     set_phase("strays quiet period");

@@ -82,9 +82,6 @@ ones:
 - The block has 157,778 cells at synthesis against the estimate of 129,000.
 - No clock tree, routing or GDS yet, so hold, skew, insertion delay, IR drop,
   flat timing and the scan shift simulation are not measured.
-- A result that arrives before its instruction's operands have left is accepted
-  (protocol model finding M2); the interface forbids it, and the drop rule is
-  not built.
 
 The sign-off command has not been run beyond the function groups and
 `--early`, so no level is signed off.
