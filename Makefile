@@ -4,6 +4,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 BUILD_DIR ?= build
 SDC_DIR ?= constraints
 MODE ?= func
+PYTHON_EXE ?= python3
 
 export FLOW_HOME PLATFORM_DIR NUM_THREADS BUILD_DIR MODE
 
@@ -44,7 +45,7 @@ endef
 # Stamps of stages between two targets are kept, or make would delete them as intermediate files.
 .SECONDARY:
 
-.PHONY: FORCE all-place ci ci-place $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level)) \
+.PHONY: FORCE all-place ci ci-place $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) cts-$(level) grt-$(level) route-$(level) final-$(level)) \
   $(foreach partition,$(PARTITIONS),abstract-$(partition)) busroute-rf_slice
 
 # SYNTHESIS
@@ -61,10 +62,47 @@ $(BUILD_DIR)/sopris_rf/floorplan.sha: $(foreach partition,$(PARTITIONS),$(BUILD_
 $(BUILD_DIR)/%/place.sha: $(BUILD_DIR)/%/floorplan.sha FORCE
 	$(call run_stage,place,$(SETUP) flow/place.tcl flow/scan.tcl $(SDC_DIR)/$*.sdc,openroad -no_init -exit flow/place.tcl)
 
+# CLOCK TREE AND ROUTING
+# These stages time the slow and fast corners together.
+STAGE_CORNERS = CORNERS="slow fast"
+
+$(BUILD_DIR)/%/cts.sha: $(BUILD_DIR)/%/place.sha FORCE
+	$(call run_stage,cts,$(SETUP) flow/cts.tcl flow/clock_gates.tcl flow/scan_report.tcl $(SDC_DIR)/$*.sdc,$(STAGE_CORNERS) openroad -no_init -exit flow/cts.tcl)
+
+$(BUILD_DIR)/%/grt.sha: $(BUILD_DIR)/%/cts.sha FORCE
+	$(call run_stage,grt,$(SETUP) flow/global_route.tcl $(SDC_DIR)/$*.sdc,$(STAGE_CORNERS) openroad -no_init -exit flow/global_route.tcl)
+
+$(BUILD_DIR)/%/route.sha: $(BUILD_DIR)/%/grt.sha FORCE
+	$(call run_stage,route,$(SETUP) flow/detail_route.tcl $(SDC_DIR)/$*.sdc,$(STAGE_CORNERS) openroad -no_init -exit flow/detail_route.tcl)
+
+# FINAL VIEWS AND GDS
+# The SRAM has no layout in the kit, so its cell stays empty in the GDS.
+KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+CELL_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+rf_slice_GDS = $(CELL_GDS)
+rf_sched_GDS = $(CELL_GDS)
+sopris_rf_GDS = $(CELL_GDS) $(foreach partition,$(PARTITIONS),$(BUILD_DIR)/$(partition)/final.gds)
+rf_slice_LEFS = $(CELL_LEFS)
+rf_sched_LEFS = $(CELL_LEFS)
+sopris_rf_LEFS = $(CELL_LEFS) $(foreach partition,$(PARTITIONS),$(BUILD_DIR)/$(partition)/$(partition).lef)
+
+define write_gds
+$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) \
+  --output $(BUILD_DIR)/$(1)/klayout.lyt --lef-files $($(1)_LEFS) --reference-dir $(BUILD_DIR)/$(1) && \
+GDS_ALLOW_EMPTY=fakeram7_64x256 klayout -zz -rd design_name=$(1) -rd in_def=$(BUILD_DIR)/$(1)/final.def \
+  -rd in_files="$($(1)_GDS)" -rd seal_file="" -rd out_file=$(BUILD_DIR)/$(1)/final.gds \
+  -rd tech_file=$(BUILD_DIR)/$(1)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py
+endef
+
+$(BUILD_DIR)/%/final.sha: $(BUILD_DIR)/%/route.sha FORCE
+	$(call run_stage,final,$(SETUP) flow/final.tcl $(SDC_DIR)/$*.sdc $($*_GDS),$(STAGE_CORNERS) sh -c 'openroad -no_init -exit flow/final.tcl && $(call write_gds,$*)')
+
 # ABSTRACTS
 # One session for each corner, since a view written with both corners loaded takes the slow clock-to-output.
-$(BUILD_DIR)/%/abstract.sha: $(BUILD_DIR)/%/place.sha FORCE
-	$(call run_stage,abstract,$(SETUP) flow/abstract.tcl $(SDC_DIR)/$*.sdc,sh -c 'CORNER=slow openroad -no_init -exit flow/abstract.tcl && CORNER=fast openroad -no_init -exit flow/abstract.tcl')
+$(BUILD_DIR)/%/abstract.sha: $(BUILD_DIR)/%/final.sha FORCE
+	$(call run_stage,abstract,$(SETUP) flow/abstract.tcl $(SDC_DIR)/$*.sdc,sh -c 'for corner in slow typical fast; do CORNER=$$corner openroad -no_init -exit flow/abstract.tcl || exit 1; done')
 
 # BUS ROUTE OF THE EMPTY SLICE
 $(BUILD_DIR)/rf_slice/busroute.sha: $(BUILD_DIR)/%/busroute.sha: $(BUILD_DIR)/%/floorplan.sha FORCE
@@ -74,6 +112,10 @@ $(BUILD_DIR)/rf_slice/busroute.sha: $(BUILD_DIR)/%/busroute.sha: $(BUILD_DIR)/%/
 $(foreach level,$(LEVELS),synth-$(level)): synth-%: $(BUILD_DIR)/%/synth.sha
 $(foreach level,$(LEVELS),floorplan-$(level)): floorplan-%: $(BUILD_DIR)/%/floorplan.sha
 $(foreach level,$(LEVELS),place-$(level)): place-%: $(BUILD_DIR)/%/place.sha
+$(foreach level,$(LEVELS),cts-$(level)): cts-%: $(BUILD_DIR)/%/cts.sha
+$(foreach level,$(LEVELS),grt-$(level)): grt-%: $(BUILD_DIR)/%/grt.sha
+$(foreach level,$(LEVELS),route-$(level)): route-%: $(BUILD_DIR)/%/route.sha
+$(foreach level,$(LEVELS),final-$(level)): final-%: $(BUILD_DIR)/%/final.sha
 $(foreach partition,$(PARTITIONS),abstract-$(partition)): abstract-%: $(BUILD_DIR)/%/abstract.sha
 busroute-rf_slice: $(BUILD_DIR)/rf_slice/busroute.sha
 
@@ -110,3 +152,35 @@ $(foreach level,$(LEVELS),check-plan-$(level)): check-plan-%: $(BUILD_DIR)/%/pla
 	  grep -q "^PLAN CHECK PASS" $(BUILD_DIR)/$*/check_plan.log && [ $$status -eq 0 ]
 
 include model/model.mk
+include scripts/sta.mk
+include scripts/scan_shift.mk
+
+# SIGN-OFF
+# Every level from a clean checkout to GDS, then the sign-off command on each level and the
+# project's own checks. Every step runs, and the target fails if any of them failed.
+SIGNOFF_JOBS ?= 8
+SIGNOFF_OUT = $(BUILD_DIR)/signoff
+
+.PHONY: signoff $(foreach level,$(LEVELS),signoff-$(level))
+$(foreach level,$(LEVELS),signoff-$(level)): signoff-%: $(BUILD_DIR)/%/final.sha
+	@mkdir -p $(SIGNOFF_OUT)
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$* > $(SIGNOFF_OUT)/$*.log 2>&1; \
+	  status=$$?; tail -n 40 $(SIGNOFF_OUT)/$*.log; \
+	  [ $$status -eq 0 ] && grep -Eq '^SIGNOFF (PASS|OPEN)' $(SIGNOFF_OUT)/$*.log
+
+signoff: final-rf_slice final-rf_sched final-sopris_rf
+	@failed=""; \
+	for target in signoff-rf_slice signoff-rf_sched signoff-sopris_rf flat-timing clock-report cell-mix scan-shift xcheck; do \
+	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every level and check passed"
+
+# The feed points in the top's sign-off configuration are generated from its floorplan. This fails
+# when the committed points differ from those of the current grid.
+.PHONY: signoff-sources
+signoff-sources: $(BUILD_DIR)/sopris_rf/floorplan.sha
+	DATABASE=$(BUILD_DIR)/sopris_rf/floorplan.odb DEF=$(BUILD_DIR)/sopris_rf/floorplan.def \
+	  openroad -no_init -exit scripts/write_def.tcl > $(BUILD_DIR)/sopris_rf/floorplan_def.log 2>&1
+	python3 scripts/bump_sources.py $(BUILD_DIR)/sopris_rf/floorplan.def > $(BUILD_DIR)/sopris_rf/bump_sources.toml
+	sed -n '/^# 16 um pads/,$$p' signoff/sopris_rf.toml | diff -q - $(BUILD_DIR)/sopris_rf/bump_sources.toml

@@ -1,6 +1,7 @@
 source flow/setup.tcl
 
-read_db $out_dir/place.odb
+read_db $out_dir/final.odb
+set ::clock_tree_built 1
 
 # CONSTRAINTS
 # write_timing_model adds the clock port's driving cell to every arc, so the view is written
@@ -19,8 +20,8 @@ read_constraints $abstract_sdc
 unset_timing_derate
 
 # VIEWS
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${level}_$corner $out_dir/${level}_$corner.lib
 if {$corner eq "slow"} {

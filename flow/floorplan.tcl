@@ -89,12 +89,14 @@ if {$level ne "sopris_rf"} {
   add_pdn_connect -grid sram -layers {M4 M5}
 } else {
   # The bumps are 50 um apart for each rail, offset by 25 um, so each M9 strap lies under a bump column.
+  # With M7 every 10.8 um and M8 1.6 um wide every 25 um the top dropped 3.5% (runs/ir-02-top-grid.rst).
+  # M7 every 5.4 um gives the west strip two pairs, and M8 takes the widest strap that the deck allows.
   define_pdn_grid -name core -voltage_domains CORE -pins M9
   add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
   add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.352 -pitch 10.8 -offset 2.0
-  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 5.0
-  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 12.5
+  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.352 -pitch 5.4 -offset 0.9
+  add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 3.0 -pitch 10.0 -offset 3.0
+  add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 23.0 -pitch 50.0 -offset 12.5
   add_pdn_connect -grid core -layers {M1 M2}
   add_pdn_connect -grid core -layers {M2 M7}
   add_pdn_connect -grid core -layers {M7 M8}

@@ -7,8 +7,9 @@ set lef_dir $platform_dir/lef
 set vt_flavors {L R SL}
 
 # LIBERTY BY CORNER
-set corner_names {slow fast}
+set corner_names {slow typical fast}
 set corner_tag(slow) SS
+set corner_tag(typical) TT
 set corner_tag(fast) FF
 
 foreach corner $corner_names {

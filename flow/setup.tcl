@@ -11,13 +11,24 @@ set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 set macro_halo 2.0
 
 # LIBERTY
-foreach lib $liberty_files($corner) {
-  read_liberty $lib
+# The stages from the clock tree on time the slow and fast corners in one session.
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : $corner}]
+set corner_option {}
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
 }
-read_liberty $sram_liberty
-if {$level eq "sopris_rf"} {
-  foreach partition $partitions {
-    read_liberty $build_dir/$partition/${partition}_$corner.lib
+foreach library_corner $corners {
+  if {[llength $corners] > 1} {
+    set corner_option [list -corner $library_corner]
+  }
+  foreach lib $liberty_files($library_corner) {
+    read_liberty {*}$corner_option $lib
+  }
+  read_liberty {*}$corner_option $sram_liberty
+  if {$level eq "sopris_rf"} {
+    foreach partition $partitions {
+      read_liberty {*}$corner_option $build_dir/$partition/${partition}_$library_corner.lib
+    }
   }
 }
 

@@ -1,0 +1,59 @@
+source flow/setup.tcl
+
+read_db $out_dir/cts.odb
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use $dont_use_cells
+
+# ROUTING LAYERS
+# The partitions route up to M6, the top up to M7 under its M8 and M9 supply straps.
+set top_layer [expr {$level eq "sopris_rf" ? "M7" : "M6"}]
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3-$top_layer 0.25
+
+# GLOBAL ROUTE
+pin_access
+global_route -congestion_iterations 30 -allow_congestion -verbose \
+  -congestion_report_file $out_dir/grt_congestion.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max > $out_dir/grt_before_repair.rpt
+report_worst_slack -min >> $out_dir/grt_before_repair.rpt
+
+# REPAIR
+# scan_en is freed, without its setup, so that shift paths keep their hold repair.
+unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out_dir/grt_congestion_design.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 4
+repair_timing -hold -hold_margin 10 -max_buffer_percent 20
+set_case_analysis [expr {$mode eq "shift"}] [get_ports scan_en]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out_dir/grt_congestion_timing.rpt
+check_placement -verbose
+global_connect
+estimate_parasitics -global_routing
+
+# CHECKPOINT
+write_db $out_dir/grt.odb
+
+# REPORTS
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $out_dir/grt_timing.rpt
+report_checks -path_delay min -group_path_count 5 >> $out_dir/grt_timing.rpt
+report_tns > $out_dir/grt_summary.rpt
+report_wns >> $out_dir/grt_summary.rpt
+report_worst_slack -max >> $out_dir/grt_summary.rpt
+report_worst_slack -min >> $out_dir/grt_summary.rpt
+foreach corner_name $corners {
+  report_checks -path_delay max -corner $corner_name -format end >> $out_dir/grt_summary.rpt
+  report_checks -path_delay min -corner $corner_name -format end >> $out_dir/grt_summary.rpt
+}
+report_design_area >> $out_dir/grt_summary.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $out_dir/grt_summary.rpt
