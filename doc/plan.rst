@@ -512,6 +512,20 @@ Clocks and power
 - Insertion delay from the ``clk`` port to any sink at most 595 ps, and skew at
   most 100 ps over every flop and SRAM clock pin of all levels.
 - SRAM clock pins hang on the register tree so that they arrive with the flops.
+  The tree builder would give them a tree of their own, so they leave the net
+  while the tree is built. Each SRAM then gets a buffer beside its clock pin, fed
+  from one buffer on the root net, and delay buffers ahead of that buffer bring
+  the SRAMs to the registers' mean arrival.
+- The builder's own balancing between clock gates and registers is off, since
+  it delayed every ungated register of the slice by 250 ps. Buffers ahead of
+  each gate's clock pin bring its registers to within 20 ps of the ungated ones,
+  and up to 60 ps past them where the gate's enable still misses setup.
+- Registers whose load enable follows a late signal (the warp buffer entries,
+  the capture register and the tag FIFO entries of the scheduler) take a load
+  enable instead of a clock gate, because a gate's clock pin arrives 150 to
+  200 ps before its registers.
+- Each partition's timing view carries its insertion delay on its clock pin,
+  and the top's tree balances the top's registers against it.
 - IR drop at most 3% per rail: 1% inside each partition, 2% at the top.
 
 Partition budgets

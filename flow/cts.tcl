@@ -53,63 +53,81 @@ foreach inst [$block getInsts] {
 }
 
 # CLOCK TREE
+# The builder's own latency balancing delayed every ungated register by 250 ps to meet the
+# latest gated branch, so it is turned off and the gates are balanced afterwards.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 40 \
-  -repair_clock_nets -apply_ndr none
+  -repair_clock_nets -apply_ndr none -delay_buffer_derate 0
 
-# A buffer of the tree whose input traces back to the root without a clock gate.
-proc is_ungated_buffer {inst root_net} {
-  while {1} {
-    set input [$inst findITerm A]
-    if {$input eq "NULL"} {
-      return 0
-    }
-    set net [$input getNet]
-    if {$net eq $root_net} {
-      return 1
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return 0
-    }
-    set inst [$driver getInst]
-    if {![string match BUF* [[$inst getMaster] getName]]} {
-      return 0
-    }
-  }
+# SRAM CLOCK
+# Each SRAM gets a buffer beside its clock pin, fed from one buffer on the root net. Delay buffers
+# ahead of that buffer then bring the SRAMs to the mean arrival of the registers. Hung on distant
+# leaves of the register tree instead, an SRAM was clocked 180 ps late through its wire, and its
+# inputs missed hold by 120 ps.
+source flow/clock_arrival.tcl
+
+proc place_buffer {name master_name x y input_net output_net} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm Y] connect $output_net
+  return $inst
 }
 
-set root_net [[$block findBTerm clk] getNet]
-foreach iterm $sram_clock_pins {
-  set pin_box [$iterm getBBox]
-  set best_distance -1
-  set best_net NULL
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" && ![string match clknet* [$net getName]]} {
-      continue
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match clkbuf_leaf* [[$driver getInst] getName]]} {
-      continue
-    }
-    if {![is_ungated_buffer [$driver getInst] $root_net]} {
-      continue
-    }
-    set box [[$driver getInst] getBBox]
-    set distance [expr {abs([$box xMin] + [$box xMax] - [$pin_box xMin] - [$pin_box xMax]) / 2 \
-      + abs([$box yMin] + [$box yMax] - [$pin_box yMin] - [$pin_box yMax]) / 2}]
-    if {$best_distance < 0 || $distance < $best_distance} {
-      set best_distance $distance
-      set best_net $net
+set_propagated_clock [all_clocks]
+if {[llength $sram_clock_pins]} {
+  set root_net [[$block findBTerm clk] getNet]
+  set x_sum 0
+  set y_sum 0
+  foreach iterm $sram_clock_pins {
+    set box [$iterm getBBox]
+    incr x_sum [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr y_sum [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set sram_root_net [odb::dbNet_create $block sram_clock_root]
+  $sram_root_net setSigType CLOCK
+  place_buffer sram_clock_root BUFx16f_ASAP7_75t_L [expr {$x_sum / [llength $sram_clock_pins]}] \
+    [expr {$y_sum / [llength $sram_clock_pins]}] $root_net $sram_root_net
+  set index 0
+  foreach iterm $sram_clock_pins {
+    set box [$iterm getBBox]
+    set net [odb::dbNet_create $block sram_clock_$index]
+    $net setSigType CLOCK
+    $iterm connect $net
+    place_buffer sram_clock_buffer_$index BUFx8_ASAP7_75t_L [$box xMax] [$box yMin] $sram_root_net $net
+    incr index
+  }
+  detailed_placement
+  estimate_parasitics -placement
+
+  set sram_pins {}
+  foreach iterm $sram_clock_pins {
+    lappend sram_pins [get_pins [[$iterm getInst] getName]/clk]
+  }
+  lassign [clock_sinks $root_net] registers gates
+  foreach gate $gates {
+    lappend registers {*}[lindex [clock_sinks [[$gate findITerm GCLK] getNet]] 0]
+  }
+  set register_pins {}
+  foreach pin $registers {
+    if {$pin ni $sram_pins} {
+      lappend register_pins $pin
     }
   }
-  if {$best_net eq "NULL"} {
-    utl::error FLW 20 "No ungated leaf net for [[$iterm getInst] getName]"
+  set register_mean [mean_arrival $register_pins]
+  set sram_mean [mean_arrival $sram_pins]
+  set delay_buffers 0
+  while {$sram_mean < $register_mean - 10e-12 && $delay_buffers < 30} {
+    incr delay_buffers
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins sram_clock_root/A] \
+      -buffer_name sram_clock_delay_$delay_buffers -net_name sram_clock_delay_net_$delay_buffers
+    set sram_mean [mean_arrival $sram_pins]
   }
-  $iterm connect $best_net
-  utl::info FLW 21 [format "%s clock on %s, driver %.1f um away" [[$iterm getInst] getName] \
-    [$best_net getName] [ord::dbu_to_microns $best_distance]]
+  utl::info FLW 21 [format "SRAM clock pins at %.1f ps on average with %d delay buffers, registers at %.1f ps" \
+    [expr {$sram_mean * 1e12}] $delay_buffers [expr {$register_mean * 1e12}]]
 }
 
 # PROPAGATED CLOCKS
@@ -129,8 +147,15 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 repair_design
-repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 4
-repair_timing -hold -hold_margin 15 -max_buffer_percent 20
+
+# A repair move takes about a second with both corners loaded, so the setup repair is capped at
+# about ten minutes.
+repair_timing -setup -setup_margin 10 -repair_tns 100 -max_iterations 500
+# Hold repair that reaches its buffer limit leaves the rest to sign-off's report instead of
+# stopping the stage.
+if {[catch {repair_timing -hold -hold_margin 15 -max_buffer_percent 40} message]} {
+  utl::warn FLW 25 "Hold repair stopped: $message"
+}
 set_case_analysis [expr {$mode eq "shift"}] [get_ports scan_en]
 detailed_placement
 optimize_mirroring

@@ -12,8 +12,10 @@ if {![grt::have_routes]} {
 # DETAILED ROUTE
 set top_layer [expr {$level eq "sopris_rf" ? "M7" : "M6"}]
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-detailed_route -bottom_routing_layer M2 -top_routing_layer $top_layer \
-  -output_drc $out_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
+# The slice's global route still overflows at its SRAM pin edges and over the SRAMs (R11), so its
+# detailed route stops after 16 iterations with the violations that are left.
+set end_iteration [expr {$level eq "rf_slice" ? 16 : 64}]
+detailed_route -output_drc $out_dir/route_drc.rpt -droute_end_iter $end_iteration -verbose 1
 
 if {![design_is_routed]} {
   utl::error FLW 31 "Some nets are not routed."

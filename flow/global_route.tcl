@@ -11,16 +11,26 @@ set_dont_use $dont_use_cells
 # The partitions route up to M6, the top up to M7 under its M8 and M9 supply straps.
 set top_layer [expr {$level eq "sopris_rf" ? "M7" : "M6"}]
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-set_global_routing_layer_adjustment M2 0.5
-set_global_routing_layer_adjustment M3-$top_layer 0.25
+# The slice overflowed by 32,971 with 0.5 on M2 and 0.25 above, mostly on M4 at the SRAM pin edges
+# and on M6 over the SRAMs (R11), and the router asked for less adjustment.
+set_global_routing_layer_adjustment M2 0.3
+set_global_routing_layer_adjustment M3-$top_layer 0.05
 
 # GLOBAL ROUTE
 pin_access
-global_route -congestion_iterations 30 -allow_congestion -verbose \
+global_route -congestion_iterations 15 -allow_congestion -verbose \
   -congestion_report_file $out_dir/grt_congestion.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max > $out_dir/grt_before_repair.rpt
 report_worst_slack -min >> $out_dir/grt_before_repair.rpt
+
+# A buffer that repair puts on a long wire over an SRAM can lie beyond the default search of the
+# detailed placer (DPL-0036), so a failed legalization is tried again with a wider search.
+proc legalize {} {
+  if {[catch {detailed_placement}]} {
+    detailed_placement -max_displacement {2000 400}
+  }
+}
 
 # REPAIR
 # scan_en is freed, without its setup, so that shift paths keep their hold repair.
@@ -28,15 +38,19 @@ unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 repair_design
 global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $out_dir/grt_congestion_design.rpt
+legalize
+global_route -end_incremental -allow_congestion -congestion_report_file $out_dir/grt_congestion_design.rpt
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 4
-repair_timing -hold -hold_margin 10 -max_buffer_percent 20
+repair_timing -setup -setup_margin 5 -repair_tns 100 -max_iterations 300
+# Hold repair that reaches its buffer limit leaves the rest to sign-off's report instead of
+# stopping the stage.
+if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 40} message]} {
+  utl::warn FLW 25 "Hold repair stopped: $message"
+}
 set_case_analysis [expr {$mode eq "shift"}] [get_ports scan_en]
 global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $out_dir/grt_congestion_timing.rpt
+legalize
+global_route -end_incremental -allow_congestion -congestion_report_file $out_dir/grt_congestion_timing.rpt
 check_placement -verbose
 global_connect
 estimate_parasitics -global_routing

@@ -1,0 +1,49 @@
+# CLOCK ARRIVALS
+proc clock_arrival {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set latest 0.0
+  set paths [$vertex path_iterator rise max]
+  while {[$paths has_next]} {
+    set latest [expr {max($latest, [[$paths next] arrival])}]
+  }
+  $paths finish
+  return $latest
+}
+
+proc mean_arrival {pins} {
+  sta::worst_slack_cmd max
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [clock_arrival $pin]}]
+  }
+  return [expr {$total / max(1, [llength $pins])}]
+}
+
+# The register and SRAM clock pins that a net reaches through buffers, and the clock gates on the
+# way. A partition's clock pin is left out, since its registers lie a tree further on.
+proc clock_sinks {net} {
+  set sinks {}
+  set gates {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {[string match ICG* $master]} {
+        lappend gates $inst
+      } elseif {$master ni $::partitions} {
+        lappend sinks [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  return [list $sinks $gates]
+}
