@@ -12,18 +12,23 @@ if {![grt::have_routes]} {
 # DETAILED ROUTE
 set top_layer [expr {$level eq "sopris_rf" ? "M7" : "M6"}]
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-# The slice's global route still overflows at its SRAM pin edges and over the SRAMs (R11), so its
-# detailed route stops after 16 iterations with the violations that are left.
-set end_iteration [expr {$level eq "rf_slice" ? 16 : 64}]
+# The slice's global route still overflows at its SRAM pin edges and over the SRAMs (R11), and
+# the top's in its strips and channels, so their detailed routes stop early with the violations
+# that are left.
+set end_iteration [dict get {rf_slice 16 rf_sched 64 sopris_rf 8} $level]
 detailed_route -output_drc $out_dir/route_drc.rpt -droute_end_iter $end_iteration -verbose 1
 
 if {![design_is_routed]} {
   utl::error FLW 31 "Some nets are not routed."
 }
 
+write_db $out_dir/route_unfilled.odb
+
 # FILL
-# Fillers only. Decap cells placed after routing can break spacing to the wires.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Fillers only, of every flavor, since the rows take the flavor of their cells. Decap cells
+# placed after routing can break spacing to the wires.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R \
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
 

@@ -1,6 +1,7 @@
 source flow/setup.tcl
 
 read_db $out_dir/route.odb
+global_connect
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 

@@ -20,6 +20,7 @@ set_global_routing_layer_adjustment M3-$top_layer 0.05
 pin_access
 global_route -congestion_iterations 15 -allow_congestion -verbose \
   -congestion_report_file $out_dir/grt_congestion.rpt
+write_db $out_dir/grt_unrepaired.odb
 estimate_parasitics -global_routing
 report_worst_slack -max > $out_dir/grt_before_repair.rpt
 report_worst_slack -min >> $out_dir/grt_before_repair.rpt
@@ -33,7 +34,7 @@ proc legalize {} {
 }
 
 # REPAIR
-# scan_en is freed, without its setup, so that shift paths keep their hold repair.
+# scan_en is freed, without its setup, so that repair_design keeps its buffer tree.
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 repair_design
@@ -42,11 +43,8 @@ legalize
 global_route -end_incremental -allow_congestion -congestion_report_file $out_dir/grt_congestion_design.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_iterations 300
-# Hold repair that reaches its buffer limit leaves the rest to sign-off's report instead of
-# stopping the stage.
-if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 40} message]} {
-  utl::warn FLW 25 "Hold repair stopped: $message"
-}
+# Hold is repaired after the clock tree only. Here a hold repair had not ended after 20 minutes
+# on the slice and 30 on the top, so what the routes add is left to the ECO stage.
 set_case_analysis [expr {$mode eq "shift"}] [get_ports scan_en]
 global_route -start_incremental
 legalize

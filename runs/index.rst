@@ -104,6 +104,56 @@ Runs
      -
      - 1,916
      - ``place-01-partitions.rst``
+   * - cts-01
+     - rf_slice, rf_sched
+     - clock tree (trial)
+     - sched -283.7 (gate enables)
+     -
+     - slice -119.2 (SRAM inputs)
+     -
+     -
+     -
+     - ``cts-01-clock-gates.rst``
+   * - route-01a
+     - rf_sched
+     - GDS
+     - -66.6
+     - -15,796
+     - +7.9
+     - 0
+     - 0
+     - see record
+     - ``route-01-first-pass.rst``
+   * - route-01b
+     - rf_slice
+     - global route
+     - +12.9 (tree)
+     - 0 (tree)
+     - -23.3 (tree)
+     - 12,943
+     -
+     -
+     - ``route-01-first-pass.rst``
+   * - route-01c
+     - sopris_rf
+     - global route
+     - -643.9
+     - -8,519
+     - -292.8
+     - 45,859
+     -
+     -
+     - ``route-01-first-pass.rst``
+   * - ir-01, ir-02
+     - sopris_rf
+     - IR on the placed top
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``ir-01-top-grid.rst``, ``ir-02-top-grid.rst``
 
 The pictures ``rf_slice_place.png`` and ``sopris_rf_place.png`` are generated:
 ``scripts/write_def.tcl`` writes the placed database as DEF, and

@@ -92,3 +92,14 @@ input_ns = [0.0, 4.5]
 output_ns = [0.0, 4.5]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
+
+# CONSTANT OUTPUTS
+[[allow]]
+what = "constant_output"
+names = ["cmd_evict_line[3]"]
+reason = "Line numbers are four bits wide for up to twelve lines; with ACTIVE_WARPS 2 there are six, so the top bit is always 0."
+
+[[allow]]
+what = "constant_output"
+names = ["cmd_op_bus[0]", "cmd_op_bus[1]", "cmd_op_bus[3]"]
+reason = "Source N is served by its own lookup or an earlier one, so source 0 always reads bus 0 and source 1 never reads a bus above 1."

@@ -10,10 +10,34 @@ partitions: the lane slice `rf_slice`, placed four times, and the scheduler
 
 ![Placed top: four lane slices, the scheduler between them, the west strip](runs/sopris_rf_place.png)
 
-**Status: not signed off.** The RTL, the testbench, the protocol models, the
-constraints and the flow through placement are in place. Clock trees, routing,
-GDS and the sign-off runs of the layout are not done yet. The figures below come
-from the commit that last changed this table, and each names its run record.
+**Status: not signed off. RTL frozen.** Every stage of the flow exists, from
+synthesis to GDS, for all three levels, and the partitions have been taken
+through it once. The first pass left the scheduler routed without violations
+but short of setup, the slice's route overflowing at its SRAM pin edges and over
+its SRAMs, and the top's clock tree far over its insertion budget. The open items
+below list what is left. The figures come from the commit that last changed this
+table, and each names its run record.
+
+## RTL freeze
+
+The RTL is frozen at this commit. Its last changes were the drop rule for early
+results (protocol model finding M2) and the load enables of the scheduler's warp
+buffer entries, capture register and tag FIFO entries, which the first clock tree
+asked for (`u_capture.g_warp[5].u_head_gate.u_icg/ENA` missed setup by 284 ps,
+`runs/cts-01-clock-gates.rst`). From now on an RTL change needs a reason from a
+report, a review or a failing test.
+
+The outline at freeze:
+
+| Level | Width (um) | Height (um) | Area (um2) | Utilization | Planned |
+|---|---|---|---|---|---|
+| `sopris_rf` die | 311.04 | 466.368 | 145,059 | 16.1% (top cells over the top's free area, placed) | |
+| `rf_slice` | 296.352 | 101.52 | 30,085 | 39.1% (placed) | 52% |
+| `rf_sched` | 296.352 | 19.2 | 5,690 | 65.4% (placed) | 58% |
+
+The die is 1.499 tall to wide. Neither partition meets its planned utilization:
+the outline ratio and two SRAM rows fix the slice's size (review finding R12), and
+the load enables above grew the scheduler by 5,537 cells after its height was set.
 
 ## Targets and results
 
@@ -22,19 +46,19 @@ from the commit that last changed this table, and each names its run record.
 | Peak rate, all-hit instructions | 100% | 100% | bench `test=workload` (`peak_ipc_pct`) |
 | Latency, all sources hit | 6 cycles | 6 (4 alone, 6 behind a bank read) | bench `test=workload` (`hit_latency_cycles`) |
 | Latency, a source from a bank | 8 cycles | 6 | bench `test=workload` (`miss_latency_cycles`) |
-| Setup at 900 MHz, SS, 5% OCV | 0 ps | placed, ideal clocks: slice +43.4 ps, scheduler -4.8 ps, top +99.9 ps | `runs/place-01-partitions.rst` |
-| Hold at FF | 0 ps | not run (needs the clock tree) | |
-| SLVT share | 32% of cells | placed: slice 0%, scheduler 1.5%, top 0% | `runs/place-01-partitions.rst` |
-| Skew | 100 ps | not run (needs the clock tree) | |
-| Insertion delay | 595 ps | not run (needs the clock tree) | |
-| Hold buffers | 10% of cell area | not run | |
-| Static IR drop | 3% per rail | not run | |
-| Utilization | slices 52%, scheduler 58% | slice 39.1%, scheduler 56.5% | `runs/place-01-partitions.rst` |
-| Cells | about 129,000 (estimate) | 157,778 at synthesis (`ACTIVE_WARPS` 2) | `runs/synth-01-active-warps.rst` |
+| Setup at 900 MHz, SS, 5% OCV | 0 ps | scheduler routed and extracted -66.6 ps (sign-off the same); slice after the clock tree +12.9 ps; top after global route -643.9 ps | `runs/route-01-first-pass.rst` |
+| Hold at FF | 0 ps | scheduler routed +7.9 ps; slice after the clock tree -23.3 ps; top after global route -292.8 ps | `runs/route-01-first-pass.rst` |
+| Insertion delay | 595 ps | slice 295 to 400 ps at its pin (view), top registers 967 ps | `runs/route-01-first-pass.rst` |
+| Skew | 100 ps | slice registers 295 to 400 ps (105 ps) before the top | `runs/route-01-first-pass.rst` |
+| SLVT share | 32% of cells | placed: slice 0%, scheduler 4.6% | `runs/place-01-partitions.rst` |
+| Hold buffers | 10% of cell area | see `runs/route-01-first-pass.rst` | |
+| Static IR drop, top share | 2% per rail | 1.37% VDD, 1.46% VSS (placed top, estimated power) | `runs/ir-02-top-grid.rst` |
+| Global route overflow | 0 | scheduler 0, slice 12,943, top 45,859 | `runs/route-01-first-pass.rst` |
+| Cells | about 129,000 (estimate) | 164,951 at synthesis (`ACTIVE_WARPS` 2) | `runs/route-01-first-pass.rst` |
 
 The bench figures come from `signoff run signoff/sopris_rf.toml --only
-lock,design,bench`, which passes with all twelve runs; coverage and mutants pass
-too (27 of 30 and 18 of 20 mutants caught).
+lock,design,bench,coverage,mutants`, which passes with all twelve runs,
+coverage and mutants.
 
 ## Tools
 
@@ -52,7 +76,10 @@ place, never copied), and the sign-off command `signoff`. Only a run of
 | `make ci` | The test command: sign-off function checks (lock, design, bench, coverage, mutants), the four-state reset check, synthesis and placement of `rf_slice` with its checks, synthesis of the other levels, and `signoff --early` on every level |
 | `make -f tb/bench.mk bench` | The twelve bench runs on the RTL in Verilator |
 | `make xcheck` | Four-state reset simulation in Icarus: no control output unknown after reset |
-| `make synth-LEVEL`, `floorplan-LEVEL`, `place-LEVEL` | One flow stage of `rf_slice`, `rf_sched` or `sopris_rf` |
+| `make STAGE-LEVEL` | One flow stage (`synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final`) of `rf_slice`, `rf_sched` or `sopris_rf`; `abstract-PARTITION` writes a partition's views, one corner a session |
+| `make signoff` | Every level from a clean checkout to GDS, `signoff run` on each level, then flat timing, the clock report, the cell mix, the scan shift simulation and the reset check |
+| `make flat-timing`, `clock-report`, `cell-mix`, `scan-shift` | The project's own sign-off scripts, on the sign-off output of each level |
+| `make signoff-sources` | Checks the top's bump feed points in its sign-off configuration against its grid |
 | `make busroute-rf_slice` | Global route of the empty slice floorplan with the buses as pins |
 | `make model` | The two Murphi protocol models (outside CI) |
 
@@ -75,13 +102,19 @@ link to a cache folder.
 Items that are not met stand in `signoff/pending` with their figures. The main
 ones:
 
-- The global route of the empty slice floorplan overflows by 18,344 (review
-  finding R11), so the outline is not frozen.
-- The slices sit at 39.1% utilization, since the 1.5 outline ratio and two SRAM
-  rows fix their size.
-- The block has 157,778 cells at synthesis against the estimate of 129,000.
-- No clock tree, routing or GDS yet, so hold, skew, insertion delay, IR drop,
-  flat timing and the scan shift simulation are not measured.
+- The slice's global route overflows by 12,943, on M4 at the SRAM pin edges and
+  on M6 over the SRAMs (review finding R11), and its detailed route stops after
+  16 iterations with violations left.
+- The top's clock tree puts its registers at 967 ps, against 595 ps, because the
+  tree builder balances them against the partitions' insertion delays on top of
+  a long trunk to the partition clock pins. Its hold repair then reached its
+  buffer limit, and its global route overflows by 45,859, mostly on M3.
+- The scheduler is routed with no router violation, but misses setup by
+  66.6 ps, has 46 pins over the slew limit and no buffers at its ports.
+- The slices sit at 39.1% and the scheduler at 65.4% utilization.
+- The block has 164,951 cells at synthesis against the estimate of 129,000.
+- The first pass ran its stages by hand from the committed scripts as they were
+  being fixed; `make signoff` has not yet run from a clean checkout.
 
-The sign-off command has not been run beyond the function groups and
-`--early`, so no level is signed off.
+The sign-off command's results of the first pass are in
+`runs/route-01-first-pass.rst`. No level is signed off.
