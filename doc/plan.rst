@@ -519,7 +519,7 @@ Clocks and power
 - The builder's own balancing between clock gates and registers is off, since
   it delayed every ungated register of the slice by 250 ps. Buffers ahead of
   each gate's clock pin bring its registers to within 20 ps of the ungated ones,
-  and up to 60 ps past them where the gate's enable still misses setup.
+  and up to 40 ps past them where the gate's enable still misses setup.
 - Registers whose load enable follows a late signal (the warp buffer entries,
   the capture register and the tag FIFO entries of the scheduler) take a load
   enable instead of a clock gate, because a gate's clock pin arrives 150 to

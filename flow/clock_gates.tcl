@@ -2,9 +2,10 @@
 # The tree builder starts a gate's branch anywhere from 100 ps before the other registers to about
 # level with them, and a gate's clock pin arrives 150 to 200 ps before the registers that launch
 # its enable. Buffers ahead of a gate's clock pin bring its registers to within 20 ps of the
-# ungated ones, and, where the enable still misses setup, up to 60 ps past them.
+# ungated ones, and, where the enable still misses setup, up to 40 ps past them. Sign-off holds
+# port registers to 5% of the period from the mean, and 60 ps broke that on the scheduler.
 set gate_balance_limit 20e-12
-set gate_skew_limit 60e-12
+set gate_skew_limit 40e-12
 set gate_buffer_limit 16
 
 proc enable_slack {gate} {
