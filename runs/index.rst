@@ -126,22 +126,22 @@ Runs
      - ``route-01-first-pass.rst``
    * - route-01b
      - rf_slice
-     - global route
-     - +12.9 (tree)
-     - 0 (tree)
-     - -23.3 (tree)
+     - GDS (two route iterations)
+     - -93.5
+     - -3,928
+     - -53.6
      - 12,943
-     -
+     - 21,443
      -
      - ``route-01-first-pass.rst``
    * - route-01c
      - sopris_rf
-     - global route
-     - -643.9
-     - -8,519
-     - -292.8
+     - detailed route (two iterations)
+     - -643.9 (global route)
+     - -8,519 (global route)
+     - -292.8 (global route)
      - 45,859
-     -
+     - 5,720
      -
      - ``route-01-first-pass.rst``
    * - ir-01, ir-02
@@ -155,7 +155,7 @@ Runs
      -
      - ``ir-01-top-grid.rst``, ``ir-02-top-grid.rst``
 
-The pictures ``rf_slice_place.png`` and ``sopris_rf_place.png`` are generated:
-``scripts/write_def.tcl`` writes the placed database as DEF, and
+The pictures ``rf_slice_place.png``, ``sopris_rf_place.png`` and ``rf_slice_route.png`` are generated:
+``scripts/write_def.tcl`` writes the placed database as DEF (the routed one comes from the final stage), and
 ``scripts/layout_picture.py`` draws it in KLayout with the kit's LEFs and the
 partitions' abstracts.

@@ -53,6 +53,12 @@ Results
      - +7.9
      -
      - 0
+   * - ``rf_slice``, final, extracted (two route iterations)
+     - -93.5
+     - -3,928
+     - -53.6
+     -
+     - 21,443
    * - ``sopris_rf``, clock tree
      - -131.8
      - -654
@@ -65,6 +71,12 @@ Results
      - -292.8
      - 45,859 (M3 41,576, M5 4,169)
      -
+   * - ``sopris_rf``, detailed route (two iterations)
+     -
+     -
+     -
+     -
+     - 5,720
 
 Cells at synthesis: 34,302 per slice, 22,010 in the scheduler and 5,733 in the
 top, 164,951 in all against the estimate of 129,000.
@@ -85,7 +97,10 @@ Slice
 Lower layer adjustments (0.3 on M2, 0.05 above, from 0.5 and 0.25) took the
 slice's overflow from 32,971 to 12,943, still on M4 at the SRAM pin edges and on
 M6 over the SRAMs, as the empty-floorplan route of review finding R11 had shown.
-Its detailed route stops after 16 iterations with the violations that are left.
+Its detailed route was to stop after 16 iterations, but the first iteration alone
+took half an hour with 48,012 violations, so this pass stopped it after two
+(21,443 violations left) to write the final views and a GDS. That GDS is a
+record of the pass, not a clean layout: ``runs/rf_slice_route.png`` shows it.
 
 Top
 ---
@@ -96,7 +111,9 @@ registers at 967 ps, against the partition clock pins at 417 ps and the 595 ps
 budget. The hold repair after the tree stopped at its buffer limit with 8,163
 buffers, and the global route then overflowed by 45,859, most of it on M3 in the
 west strip and the channels, where the hold buffers sit. The top needs its own
-trunk to the partition pins before its timing means anything.
+trunk to the partition pins before its timing means anything. Its detailed route
+was stopped after two iterations as well (56,991 violations after the first,
+5,720 after the second), and its GDS merged with the partitions' GDS.
 
 Script fixes found by this pass
 -------------------------------
@@ -148,8 +165,11 @@ slack +7.8 ps.
 Not run or not met
 ------------------
 
-- Sign-off of the slice and the top: neither was routed when this record was
-  written.
+- Sign-off of the slice and the top: both have a GDS from a two-iteration
+  detailed route with violations, and neither sign-off run was made.
+- Flat timing, the clock report, the cell mix and the scan shift simulation on
+  the final netlists: not run, since they read the sign-off output of every
+  level.
 - The top's timing views of the partitions were written from their clock tree
   databases, not from the routed ones.
 - No ECO stage yet for the remaining setup and hold misses.

@@ -11,12 +11,14 @@ partitions: the lane slice `rf_slice`, placed four times, and the scheduler
 ![Placed top: four lane slices, the scheduler between them, the west strip](runs/sopris_rf_place.png)
 
 **Status: not signed off. RTL frozen.** Every stage of the flow exists, from
-synthesis to GDS, for all three levels, and the partitions have been taken
-through it once. The first pass left the scheduler routed without violations
-but short of setup, the slice's route overflowing at its SRAM pin edges and over
-its SRAMs, and the top's clock tree far over its insertion budget. The open items
-below list what is left. The figures come from the commit that last changed this
+synthesis to GDS, and every level has been taken through it once. The scheduler
+is routed without a router violation and has had a full sign-off run; the slice
+and the top have a GDS from a detailed route stopped after two iterations, with
+21,443 and 5,720 violations left, and no sign-off run yet. The open items below
+list what is left. The figures come from the commit that last changed this
 table, and each names its run record.
+
+![Routed slice: SRAM pairs, channels and the logic in the east part](runs/rf_slice_route.png)
 
 ## RTL freeze
 
@@ -46,14 +48,15 @@ the load enables above grew the scheduler by 5,537 cells after its height was se
 | Peak rate, all-hit instructions | 100% | 100% | bench `test=workload` (`peak_ipc_pct`) |
 | Latency, all sources hit | 6 cycles | 6 (4 alone, 6 behind a bank read) | bench `test=workload` (`hit_latency_cycles`) |
 | Latency, a source from a bank | 8 cycles | 6 | bench `test=workload` (`miss_latency_cycles`) |
-| Setup at 900 MHz, SS, 5% OCV | 0 ps | scheduler routed and extracted -66.6 ps (sign-off the same); slice after the clock tree +12.9 ps; top after global route -643.9 ps | `runs/route-01-first-pass.rst` |
-| Hold at FF | 0 ps | scheduler routed +7.9 ps; slice after the clock tree -23.3 ps; top after global route -292.8 ps | `runs/route-01-first-pass.rst` |
+| Setup at 900 MHz, SS, 5% OCV | 0 ps | routed and extracted: scheduler -66.6 ps (sign-off the same), slice -93.5 ps; top after global route -643.9 ps | `runs/route-01-first-pass.rst` |
+| Hold at FF | 0 ps | routed: scheduler +7.9 ps, slice -53.6 ps; top after global route -292.8 ps | `runs/route-01-first-pass.rst` |
 | Insertion delay | 595 ps | slice 295 to 400 ps at its pin (view), top registers 967 ps | `runs/route-01-first-pass.rst` |
 | Skew | 100 ps | slice registers 295 to 400 ps (105 ps) before the top | `runs/route-01-first-pass.rst` |
 | SLVT share | 32% of cells | placed: slice 0%, scheduler 4.6% | `runs/place-01-partitions.rst` |
 | Hold buffers | 10% of cell area | see `runs/route-01-first-pass.rst` | |
 | Static IR drop, top share | 2% per rail | 1.37% VDD, 1.46% VSS (placed top, estimated power) | `runs/ir-02-top-grid.rst` |
 | Global route overflow | 0 | scheduler 0, slice 12,943, top 45,859 | `runs/route-01-first-pass.rst` |
+| Router violations | 0 | scheduler 0, slice 21,443, top 5,720 (two iterations) | `runs/route-01-first-pass.rst` |
 | Cells | about 129,000 (estimate) | 164,951 at synthesis (`ACTIVE_WARPS` 2) | `runs/route-01-first-pass.rst` |
 
 The bench figures come from `signoff run signoff/sopris_rf.toml --only
@@ -103,8 +106,8 @@ Items that are not met stand in `signoff/pending` with their figures. The main
 ones:
 
 - The slice's global route overflows by 12,943, on M4 at the SRAM pin edges and
-  on M6 over the SRAMs (review finding R11), and its detailed route stops after
-  16 iterations with violations left.
+  on M6 over the SRAMs (review finding R11); its detailed route left 21,443
+  violations after two iterations.
 - The top's clock tree puts its registers at 967 ps, against 595 ps, because the
   tree builder balances them against the partitions' insertion delays on top of
   a long trunk to the partition clock pins. Its hold repair then reached its
