@@ -136,10 +136,10 @@ Runs
      - ``route-01-first-pass.rst``
    * - route-01c
      - sopris_rf
-     - detailed route (two iterations)
-     - -643.9 (global route)
-     - -8,519 (global route)
-     - -292.8 (global route)
+     - GDS (two route iterations)
+     - -679.6
+     - -38,894
+     - -420.9
      - 45,859
      - 5,720
      -
@@ -155,7 +155,7 @@ Runs
      -
      - ``ir-01-top-grid.rst``, ``ir-02-top-grid.rst``
 
-The pictures ``rf_slice_place.png``, ``sopris_rf_place.png`` and ``rf_slice_route.png`` are generated:
+The pictures ``rf_slice_place.png``, ``sopris_rf_place.png``, ``rf_slice_route.png`` and ``sopris_rf_route.png`` are generated:
 ``scripts/write_def.tcl`` writes the placed database as DEF (the routed one comes from the final stage), and
 ``scripts/layout_picture.py`` draws it in KLayout with the kit's LEFs and the
 partitions' abstracts.

@@ -71,10 +71,10 @@ Results
      - -292.8
      - 45,859 (M3 41,576, M5 4,169)
      -
-   * - ``sopris_rf``, detailed route (two iterations)
-     -
-     -
-     -
+   * - ``sopris_rf``, final, extracted (two route iterations)
+     - -679.6
+     - -38,894
+     - -420.9
      -
      - 5,720
 
@@ -113,7 +113,9 @@ buffers, and the global route then overflowed by 45,859, most of it on M3 in the
 west strip and the channels, where the hold buffers sit. The top needs its own
 trunk to the partition pins before its timing means anything. Its detailed route
 was stopped after two iterations as well (56,991 violations after the first,
-5,720 after the second), and its GDS merged with the partitions' GDS.
+5,720 after the second), and its GDS merged with the partitions' GDS
+(``runs/sopris_rf_route.png``). The top's timing comes from its own session
+with the partitions' clock-tree views, so it is not the flat figure.
 
 Script fixes found by this pass
 -------------------------------

@@ -20,6 +20,8 @@ table, and each names its run record.
 
 ![Routed slice: SRAM pairs, channels and the logic in the east part](runs/rf_slice_route.png)
 
+![Routed top: four slices and the scheduler between them](runs/sopris_rf_route.png)
+
 ## RTL freeze
 
 The RTL is frozen at this commit. Its last changes were the drop rule for early
@@ -48,8 +50,8 @@ the load enables above grew the scheduler by 5,537 cells after its height was se
 | Peak rate, all-hit instructions | 100% | 100% | bench `test=workload` (`peak_ipc_pct`) |
 | Latency, all sources hit | 6 cycles | 6 (4 alone, 6 behind a bank read) | bench `test=workload` (`hit_latency_cycles`) |
 | Latency, a source from a bank | 8 cycles | 6 | bench `test=workload` (`miss_latency_cycles`) |
-| Setup at 900 MHz, SS, 5% OCV | 0 ps | routed and extracted: scheduler -66.6 ps (sign-off the same), slice -93.5 ps; top after global route -643.9 ps | `runs/route-01-first-pass.rst` |
-| Hold at FF | 0 ps | routed: scheduler +7.9 ps, slice -53.6 ps; top after global route -292.8 ps | `runs/route-01-first-pass.rst` |
+| Setup at 900 MHz, SS, 5% OCV | 0 ps | routed and extracted: scheduler -66.6 ps (sign-off the same), slice -93.5 ps; top routed and extracted -679.6 ps | `runs/route-01-first-pass.rst` |
+| Hold at FF | 0 ps | routed: scheduler +7.9 ps, slice -53.6 ps; top routed -420.9 ps | `runs/route-01-first-pass.rst` |
 | Insertion delay | 595 ps | slice 295 to 400 ps at its pin (view), top registers 967 ps | `runs/route-01-first-pass.rst` |
 | Skew | 100 ps | slice registers 295 to 400 ps (105 ps) before the top | `runs/route-01-first-pass.rst` |
 | SLVT share | 32% of cells | placed: slice 0%, scheduler 4.6% | `runs/place-01-partitions.rst` |
