@@ -81,3 +81,7 @@ max = 6
 [[goal]]
 figure = "bench_miss_latency_cycles"
 max = 8
+
+[[goal]]
+figure = "die_area_um2"
+max = 145060
