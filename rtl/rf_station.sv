@@ -67,7 +67,6 @@ module rf_station
     cmd_bank_row_q <= cmd_bank_row;
     cmd_bank_dst_q <= cmd_bank_dst;
     cmd_evict_valid_q <= cmd_evict_valid;
-    cmd_evict_line_q <= cmd_evict_line;
     cmd_evict_bank_q <= cmd_evict_bank;
     cmd_line_clear_q <= cmd_line_clear;
     cmd_merge_valid_q <= cmd_merge_valid;
@@ -79,7 +78,45 @@ module rf_station
     cmd_op_src_valid_q <= cmd_op_src_valid;
     cmd_op_line_q <= cmd_op_line;
     cmd_op_bus_valid_q <= cmd_op_bus_valid;
-    cmd_op_bus_q <= cmd_op_bus;
+  end
+
+  // CONSTANT COMMAND BITS
+  // The scheduler builds the eviction line by OR-ing the numbers of its NUM_LINES lines, and gives
+  // source N the bus of the lookup that serves it, which is lookup N or an earlier one, so the bits
+  // above those numbers are always 0. They are tied low here instead of registered, since the
+  // scheduler's timing view has no arc to a constant pin and a register behind one is unconstrained.
+  function automatic logic [NUM_SOURCES*BUS_W-1:0] op_bus_used();
+    logic [NUM_SOURCES*BUS_W-1:0] used;
+    for (int n = 0; n < NUM_SOURCES; n++)
+      used[n*BUS_W +: BUS_W] = BUS_W'((1 << $clog2(n + 1)) - 1);
+    return used;
+  endfunction
+
+  localparam logic [LINE_W-1:0] EVICT_LINE_USED = LINE_W'((1 << $clog2(NUM_LINES)) - 1);
+  localparam logic [NUM_SOURCES*BUS_W-1:0] OP_BUS_USED = op_bus_used();
+
+  for (genvar i = 0; i < LINE_W; i++) begin : g_evict_line
+    if (EVICT_LINE_USED[i]) begin : g_register
+      (* keep *)
+      always_ff @(posedge clk) begin
+        cmd_evict_line_q[i] <= cmd_evict_line[i];
+      end
+    end else begin : g_tie
+      // Tied in a process, because Icarus rejects a continuous assignment to a variable
+      // that an always_ff also writes.
+      always_comb cmd_evict_line_q[i] = 1'b0;
+    end
+  end
+
+  for (genvar i = 0; i < NUM_SOURCES*BUS_W; i++) begin : g_op_bus
+    if (OP_BUS_USED[i]) begin : g_register
+      (* keep *)
+      always_ff @(posedge clk) begin
+        cmd_op_bus_q[i] <= cmd_op_bus[i];
+      end
+    end else begin : g_tie
+      always_comb cmd_op_bus_q[i] = 1'b0;
+    end
   end
 
   // WRITEBACK STAGE
