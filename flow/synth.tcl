@@ -19,10 +19,12 @@ if {$level eq "sopris_rf"} {
 read_slang {*}$slang_args {*}$::env(RTL_FILES)
 hierarchy -check -top $level
 
-# read_slang hands the black-boxed slice the genvar of its bank loop as a parameter, which the
-# netlist reader of OpenROAD cannot take, so it is removed.
+# read_slang hands the black-boxed partitions their local parameters (the genvar of the slice's
+# bank loop, the scheduler's count of warp select copies), which the netlist reader of OpenROAD
+# cannot take, so they are removed.
 if {$level eq "sopris_rf"} {
   setparam -unset b t:rf_slice
+  setparam -unset SELECT_COPIES t:rf_sched
 }
 
 # GENERIC SYNTHESIS

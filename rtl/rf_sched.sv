@@ -65,9 +65,11 @@ module rf_sched
   logic [NUM_WARPS-1:0]                     warp_held;
 
   // Slots
+  localparam int SELECT_COPIES = 4;         // warp select copies, about 16 loads each
+
   logic [ACTIVE_WARPS-1:0]                  slot_valid;
   logic [ACTIVE_WARPS-1:0][WARP_W-1:0]      slot_warp;
-  logic [ACTIVE_WARPS-1:0][NUM_WARPS-1:0]   slot_warp_hot;
+  logic [SELECT_COPIES-1:0][ACTIVE_WARPS-1:0][NUM_WARPS-1:0] slot_warp_hot;
   logic [ACTIVE_WARPS-1:0]                  slot_issue_ok;
   logic [ACTIVE_WARPS-1:0]                  slot_busy;
   logic [ACTIVE_WARPS-1:0]                  slot_pending;
@@ -139,7 +141,9 @@ module rf_sched
   assign scan_out = '0;
 
   // CAPTURE
-  rf_sched_capture u_capture (
+  rf_sched_capture #(
+    .SELECT_COPIES (SELECT_COPIES)
+  ) u_capture (
     .clk           (clk),
     .rst_n         (rst_n),
     .scan_en       (scan_en),
@@ -164,7 +168,9 @@ module rf_sched
       slot_busy[s] = (next_valid && next_slot == SLOT_W'(s)) || (issue_valid && issue_slot == SLOT_W'(s)) || slot_scheduled[s];
   end
 
-  rf_sched_slots u_slots (
+  rf_sched_slots #(
+    .SELECT_COPIES (SELECT_COPIES)
+  ) u_slots (
     .clk           (clk),
     .rst_n         (rst_n),
     .warp_buffered (warp_buffered),

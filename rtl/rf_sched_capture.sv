@@ -1,6 +1,9 @@
 // Instruction capture, skid register and per-warp instruction buffers.
 module rf_sched_capture
   import rf_pkg::*;
+#(
+  parameter int SELECT_COPIES = 4
+)
 (
   input  logic                                      clk,
   input  logic                                      rst_n,
@@ -14,7 +17,7 @@ module rf_sched_capture
 
   // SLOT HEADS
   input  logic [ACTIVE_WARPS-1:0][WARP_W-1:0]       slot_warp,
-  input  logic [ACTIVE_WARPS-1:0][NUM_WARPS-1:0]    slot_warp_hot,
+  input  logic [SELECT_COPIES-1:0][ACTIVE_WARPS-1:0][NUM_WARPS-1:0] slot_warp_hot,
   output logic [ACTIVE_WARPS-1:0]                   head_valid,
   output logic [ACTIVE_WARPS-1:0][I_SRC2_VALID:0]   head_fields,     // decoded fields of each slot's head
   output logic [ACTIVE_WARPS-1:0][INSTR_W-1:I_SRC2_VALID+1] head_pass,  // pass-through bits of each slot's head
@@ -29,6 +32,7 @@ module rf_sched_capture
   localparam int QUIET_W = 7;
   localparam int ENTRY_W = INSTR_W - WARP_W;     // the warp number is the buffer's own
   localparam int PASS_LSB = I_SRC2_VALID + 1;
+  localparam int GROUP_W = (ENTRY_W + SELECT_COPIES - 1) / SELECT_COPIES;  // head bits per select copy
 
   logic [QUIET_W-1:0]                   quiet_count;
   logic [QUIET_W-1:0]                   quiet_next;
@@ -50,8 +54,7 @@ module rf_sched_capture
   logic [NUM_WARPS-1:0][1:0]            count;
   logic [NUM_WARPS-1:0]                 push;
   logic [NUM_WARPS-1:0]                 pop;
-  logic [NUM_WARPS-1:0][PASS_LSB-WARP_W-1:0]  head_low;   // fields that issue decodes
-  logic [NUM_WARPS-1:0][INSTR_W-PASS_LSB-1:0] head_high;  // pass-through bits
+  logic [NUM_WARPS-1:0][ENTRY_W-1:0]    head_entry;
 
   // QUIET PERIOD
   assign quiet_next = (quiet_count != '0) ? quiet_count - QUIET_W'(1) : '0;
@@ -182,32 +185,40 @@ module rf_sched_capture
       if (next_load)
         next_q <= front_entry;
 
-    assign head_low[w] = head_q[PASS_LSB-WARP_W-1:0];
-    assign head_high[w] = head_q[ENTRY_W-1:PASS_LSB-WARP_W];
+    assign head_entry[w] = head_q;
   end
 
   // SLOT HEADS
+  // Select copy c drives head bits from c * GROUP_W up, and the last copy also the buffered flag.
   for (genvar s = 0; s < ACTIVE_WARPS; s++) begin : g_slot_head
-    logic [PASS_LSB-WARP_W-1:0]   low;
-    logic [INSTR_W-PASS_LSB-1:0]  high;
-    logic                         buffered;
+    logic [ENTRY_W-1:0] entry;
+    logic               buffered;
+
+    for (genvar c = 0; c < SELECT_COPIES; c++) begin : g_group
+      localparam int LSB = c * GROUP_W;
+      localparam int WIDTH = (ENTRY_W - LSB < GROUP_W) ? ENTRY_W - LSB : GROUP_W;
+      logic [WIDTH-1:0] bits;
+
+      always_comb begin
+        bits = '0;
+        for (int w = 0; w < NUM_WARPS; w++)
+          if (slot_warp_hot[c][s][w])
+            bits = bits | WIDTH'(head_entry[w] >> LSB);
+      end
+
+      assign entry[LSB +: WIDTH] = bits;
+    end
 
     always_comb begin
-      low = '0;
-      high = '0;
       buffered = 1'b0;
-      for (int w = 0; w < NUM_WARPS; w++) begin
-        if (slot_warp_hot[s][w]) begin
-          low = low | head_low[w];
-          high = high | head_high[w];
+      for (int w = 0; w < NUM_WARPS; w++)
+        if (slot_warp_hot[SELECT_COPIES-1][s][w])
           buffered = buffered | (count[w] != 2'd0);
-        end
-      end
     end
 
     assign head_valid[s] = buffered;
-    assign head_fields[s] = {low, slot_warp[s]};
-    assign head_pass[s] = high;
+    assign head_fields[s] = {entry[PASS_LSB-WARP_W-1:0], slot_warp[s]};
+    assign head_pass[s] = entry[ENTRY_W-1:PASS_LSB-WARP_W];
   end
 
   // WARP STATE

@@ -1,6 +1,9 @@
 // Active-warp slots, wait queue, draining and release of the scheduler.
 module rf_sched_slots
   import rf_pkg::*;
+#(
+  parameter int SELECT_COPIES = 4
+)
 (
   input  logic                                  clk,
   input  logic                                  rst_n,
@@ -16,7 +19,7 @@ module rf_sched_slots
   input  logic                                  release_clean,
   output logic [ACTIVE_WARPS-1:0]               slot_valid,
   output logic [ACTIVE_WARPS-1:0][WARP_W-1:0]   slot_warp,
-  output logic [ACTIVE_WARPS-1:0][NUM_WARPS-1:0] slot_warp_hot,
+  output logic [SELECT_COPIES-1:0][ACTIVE_WARPS-1:0][NUM_WARPS-1:0] slot_warp_hot,  // equal copies
   output logic [ACTIVE_WARPS-1:0]               slot_issue_ok,
   output logic                                  release_valid,
   output logic [SLOT_W-1:0]                     release_slot
@@ -157,7 +160,6 @@ module rf_sched_slots
     if (!rst_n) begin
       slot_valid <= '0;
       slot_warp <= '0;
-      slot_warp_hot <= '0;
       draining <= '0;
       older <= '0;
       release_valid <= 1'b0;
@@ -174,7 +176,6 @@ module rf_sched_slots
       if (pop) begin
         slot_valid[free_slot] <= 1'b1;
         slot_warp[free_slot] <= head_warp;
-        slot_warp_hot[free_slot] <= NUM_WARPS'(1) << head_warp;
         for (int t = 0; t < ACTIVE_WARPS; t++) begin
           if (SLOT_W'(t) != free_slot) begin
             older[t*ACTIVE_WARPS+int'(free_slot)] <= 1'b1;
@@ -184,6 +185,19 @@ module rf_sched_slots
       end
       if (drain_start)
         draining <= oldest;
+    end
+  end
+
+  // WARP SELECT COPIES
+  // Each copy drives one group of head bits, since a single register fanned out to 55 loads and
+  // set the worst setup path. The keep attribute stops synthesis from merging the copies.
+  for (genvar c = 0; c < SELECT_COPIES; c++) begin : g_select_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        slot_warp_hot[c] <= '0;
+      else if (pop)
+        slot_warp_hot[c][free_slot] <= NUM_WARPS'(1) << head_warp;
     end
   end
 
