@@ -65,9 +65,12 @@ $(BUILD_DIR)/%/place.sha: $(BUILD_DIR)/%/floorplan.sha FORCE
 # CLOCK TREE AND ROUTING
 # These stages time the slow and fast corners together.
 STAGE_CORNERS = CORNERS="slow fast"
+CLOCK_SCRIPTS_rf_slice = flow/clock_gates.tcl
+CLOCK_SCRIPTS_rf_sched = flow/clock_gates.tcl
+CLOCK_SCRIPTS_sopris_rf = flow/clock_trunk.tcl
 
 $(BUILD_DIR)/%/cts.sha: $(BUILD_DIR)/%/place.sha FORCE
-	$(call run_stage,cts,$(SETUP) flow/cts.tcl flow/clock_gates.tcl flow/scan_report.tcl $(SDC_DIR)/$*.sdc,$(STAGE_CORNERS) openroad -no_init -exit flow/cts.tcl)
+	$(call run_stage,cts,$(SETUP) flow/cts.tcl flow/clock_arrival.tcl $(CLOCK_SCRIPTS_$*) flow/scan_report.tcl $(SDC_DIR)/$*.sdc,$(STAGE_CORNERS) openroad -no_init -exit flow/cts.tcl)
 
 $(BUILD_DIR)/%/grt.sha: $(BUILD_DIR)/%/cts.sha FORCE
 	$(call run_stage,grt,$(SETUP) flow/global_route.tcl $(SDC_DIR)/$*.sdc,$(STAGE_CORNERS) openroad -no_init -exit flow/global_route.tcl)
@@ -188,3 +191,5 @@ signoff-sources: $(BUILD_DIR)/sopris_rf/floorplan.sha
 	  openroad -no_init -exit scripts/write_def.tcl > $(BUILD_DIR)/sopris_rf/floorplan_def.log 2>&1
 	python3 scripts/bump_sources.py $(BUILD_DIR)/sopris_rf/floorplan.def > $(BUILD_DIR)/sopris_rf/bump_sources.toml
 	sed -n '/^# 16 um pads/,$$p' signoff/sopris_rf.toml | diff -q - $(BUILD_DIR)/sopris_rf/bump_sources.toml
+include scripts/handoff.mk
+include scripts/views.mk

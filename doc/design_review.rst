@@ -166,6 +166,79 @@ Second review
        for it or after it has waited 8 cycles.
      - ``test=hazards`` phase "hazard bank hammer"
 
+Third review: clock structure and scan ports
+--------------------------------------------
+
+The clock structure, the scan port placement and a change of the top's routing
+layers were reviewed from the requirements and the changed plan alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Trunk 150 ps and partition 420 ps add up to 570 ps, 598.5 ps with the 5%
+       derate, over the 595 ps limit. A gate allowed 40 ps past its target puts
+       the latest flop at 619 ps, and the spread inside a partition (-15 to
+       +40 ps) is wider than the 40 ps allotted.
+     - serious
+     - The budget is stated in derated late arrivals, as the flow and the flat
+       clock report measure them, with the latest flop and the full spread in
+       it. Skew is the spread of the late arrivals, 65 ps planned. The trunk and
+       the gates' branches are where insertion is gained: clock gates move to
+       the centre of their registers before the tree is built.
+     - Flat clock report of the third pass (``runs/route-03-third-pass.rst``)
+   * - C2
+     - Port delays counted from the clock port edge leave no room for the
+       outputs after 570 ps of insertion, and the west inputs would need about
+       300 ps of hold delay each (review case S2).
+     - serious
+     - Port budgets count from the registers' mean arrival, as sign-off times
+       them. The neighbors must clock their registers at the block's insertion
+       delay, which the integration notes give for each corner.
+     - Sign-off ``slack`` and ``clocks`` (port skew) on the top; the
+       insertion-delay report
+   * - C3
+     - Minimum input delays of 0 at a partition let a station clocked up to
+       50 ps before the partition's mean arrival break hold at the partition's
+       inputs, which the partition's own run cannot see.
+     - minor
+     - The trunk matches the top's register groups to the partitions within
+       10 ps, and flat timing at the fast corner times these paths.
+     - Flat timing of the third pass, fast corner
+   * - C4
+     - A scan chain that joins gated branches up to 55 ps apart can miss hold
+       at the fast corner.
+     - minor
+     - Chains keep each gate's registers together, so a chain joins about one
+       branch in 60 flops, and the shift paths get hold repair with
+       ``scan_en`` free.
+     - Sign-off hold in shift mode at the fast corner
+   * - C5
+     - The control port's fields could settle after the core samples them if
+       the crossing bound allowed a slow field path.
+     - serious
+     - Holds: the SDC bounds the request, the acknowledge, the held fields and
+       the read data to 1,000 ps each, and the fields are loaded two cycles of
+       the receiving clock after their request. The plan now says so.
+     - Sign-off ``crossings`` and ``exceptions``
+   * - C6
+     - Signals on M8 break the requirement that M8 and M9 carry power only.
+     - serious
+     - The change was withdrawn before any run: the top routes on M1 to M7.
+     - Routing layers in the flow and the plan check
+   * - C7
+     - The plan gave the trunk spread as 30 ps in one place and 10 ps in another,
+       and understated the distance from the centre buffer to the far slices.
+     - minor
+     - Both corrected, with the distances of the floorplan.
+     - The plan
+
 Protocol models
 ---------------
 

@@ -490,9 +490,14 @@ The die is about 1.5 times as tall as wide, because the east edge carries the
 operand bus. From north to south: slice 0 (R0), slice 1 (R0), scheduler, slice 2
 (MX), slice 3 (MX). Horizontal channels of at most 12 um between partitions hold
 the spine stations and the writeback data. A 10 um west strip holds the
-writeback input stage, the clock and reset entry, the control port (north-west)
-and the scan port buffers (south-west). A 4 um east strip holds the output port
-buffers.
+writeback input stage, the clock and reset entry and the control port
+(north-west). A 4 um east strip holds the output port buffers.
+
+Scan ports sit beside the partition that holds their chains: each slice's four
+chains on the east edge next to the slice's command edge, below its operand
+pins; the scheduler's four chains, the top's two core chains and ``scan_en`` on
+the west edge with the scheduler's other pins; the control port's chain on the
+north edge with the control port.
 
 Each slice takes commands and writeback data on its south edge, which faces the
 scheduler in both orientations. The SRAMs sit in two rows of four in the slice's
@@ -516,26 +521,104 @@ south edges.
 Clocks and power
 ----------------
 
-- Insertion delay from the ``clk`` port to any sink at most 595 ps, and skew at
-  most 100 ps over every flop and SRAM clock pin of all levels.
+The core clock must reach every flop and SRAM clock pin of all levels within
+595 ps of the ``clk`` port at the slow corner, with at most 100 ps between the
+earliest and the latest of them, in the flat design. We split that into three
+parts that are built and measured on their own.
+
+.. list-table:: Core clock budget at the slow corner, late arrivals with the 5% derate
+   :header-rows: 1
+
+   * - Part
+     - From, to
+     - Budget (ps)
+     - Spread (ps)
+   * - Top trunk
+     - ``clk`` port to the five partition clock pins
+     - 150
+     - 10 between the partitions, after matching
+   * - Partition tree
+     - partition clock pin to its flops and SRAM clock pins
+     - 415 to the target, 455 to the latest flop
+     - target -15 to +40
+   * - Top register tree
+     - ``clk`` port to the top's flops
+     - the partitions' total
+     - target -15 to +40
+   * - Margin
+     - routed against estimated parasitics
+     - 0 to 30
+     -
+
+Every figure is a late arrival with the SDC's 5% derate, as the tree is
+measured in the flow and in the flat clock report, so the derate is inside the
+budget rather than on top of it. Insertion and skew are both read from the late
+arrivals, since the early ones differ by the 10% between the derates, which is
+on-chip variation rather than skew. The skew over all sinks is then the spread
+inside a tree (55 ps) plus the trunk's 10 ps, 65 ps against 100 ps. The limit on
+insertion is the tighter one: 150 ps and 455 ps leave nothing for a late gate
+past its +40 ps, so the trunk and the slice's gate tree are the places to gain.
+
+The partitions' mean arrival is the reference for every port budget, so the
+insertion delay itself takes nothing from the port budgets (review case S2);
+what reaches them is the spread around that mean. The neighbors of the block
+must see the same reference: their registers are assumed to be clocked at the
+block's insertion delay, which the integration notes state for each corner from
+the insertion-delay report.
+
+Top trunk (``flow/clock_trunk.tcl``):
+
+- A root buffer beside the ``clk`` port on the west edge drives one wire east
+  (about 190 um) to a center buffer in the channel north of the scheduler. The
+  slices' clock pins lie on one vertical line at their command edges (x = 199 um
+  on the top): the near slices' pins are about 10 um and 40 um from the center
+  buffer, the far slices' about 120 um and 150 um. The scheduler's clock pin is
+  on its west edge, beside the port, about 190 um back west.
+- The center buffer feeds one leaf buffer beside each partition clock pin, in
+  the channel or the west strip. Each leaf net carries that pin alone.
+- Each partition's timing view carries its insertion on its clock pin (the
+  earliest and latest clock tree paths of the slow view). Their mean added to
+  the pin's arrival is the arrival of the partition's flops. Delay buffers ahead
+  of the leaf buffers bring every partition to within 10 ps of the latest one.
+- The top's own flops (writeback input stage, spine stations, reset and the
+  control port's core side) hang on a root buffer of their own at their
+  centroid, with a tree below it and below each of the top's clock gates. Their
+  gates are balanced as in a partition, and delay buffers ahead of the root bring
+  their mean to the partitions' total.
+
+Partition trees (``flow/cts.tcl``, ``flow/clock_gates.tcl``):
+
+- Nearly every flop sits behind one of the RTL's clock gates (99 in the slice),
+  each with 32 to 268 flops. The tree builder makes one tree from the clock pin
+  to the gates and the few ungated flops, and one below each gate. Its own
+  latency balancing treats the gates as macros and only delays the ungated
+  flops, so it is turned off (``-no_insertion_delay``).
+- Measured after the tree, the gates' flops arrive 100 to 180 ps after their
+  gate, by their count and spread. The mean arrival below which 90% of the gated
+  flops lie is the partition's target; a gate later than that is reported. Delay buffers ahead of each earlier gate's clock pin and
+  ahead of the ungated subtrees bring their flops to within 15 ps of it. A gate
+  whose enable misses setup may go up to 40 ps past the target.
+- The slice's target came out near 400 ps in a trial tree on the second pass's
+  placement, with the gates at 210 to 260 ps.
 - SRAM clock pins hang on the register tree so that they arrive with the flops.
   The tree builder would give them a tree of their own, so they leave the net
   while the tree is built. Each SRAM then gets a buffer beside its clock pin, fed
   from one buffer on the root net, and delay buffers ahead of that buffer bring
   the SRAMs to the registers' mean arrival.
-- The builder's own balancing between clock gates and registers was meant to be
-  off (``-delay_buffer_derate 0``), since it delayed every ungated register of
-  the slice by 250 ps. It is not: the builder still balances the gated subtrees
-  and puts delay buffers ahead of the register tree (36 to 51 in the slice runs
-  of ``runs/route-02-second-pass.rst``, about 180 ps at the slow corner). Buffers ahead of
-  each gate's clock pin bring its registers to within 20 ps of the ungated ones,
-  and up to 40 ps past them where the gate's enable still misses setup.
 - Registers whose load enable follows a late signal (the warp buffer entries,
   the capture register and the tag FIFO entries of the scheduler) take a load
   enable instead of a clock gate, because a gate's clock pin arrives 150 to
   200 ps before its registers.
-- Each partition's timing view carries its insertion delay on its clock pin,
-  and the top's tree balances the top's registers against it.
+- Scan chains are ordered by clock gate first and by place second, so that a
+  shift path rarely joins two gated branches.
+
+``cfg_clk`` has its own tree at the top, built with the top's register tree. The
+control port's request and acknowledge levels cross through two-flop
+synchronizers, and the held address, data and read data are loaded at least two
+cycles of the receiving clock after the level that announces them. Every one of
+these crossings is bounded to 1,000 ps (``set_max_delay -ignore_clock_latency``),
+one core cycle, which keeps the fields settled before they are loaded.
+
 - IR drop at most 3% per rail: 1% inside each partition, 2% at the top.
 
 Partition budgets
@@ -550,10 +633,12 @@ registers. Every minimum delay is 0.
 We derive them from the top's share of each path, at the slow corner with the 5%
 derate. A core cycle leaves 1,081 ps after the 30 ps setup uncertainty. A flop's
 clock-to-output takes about 105 ps, a buffer with a short wire about 60 ps, and a
-scan flop's setup about 45 ps. The clock plan allows 30 ps of spread on the top
-trunk and 40 ps of skew inside a partition, so a top register can be clocked up
-to 50 ps away from a partition's mean arrival. Every budget below carries that
-offset. What a budget leaves is the partition's share, so the top's part and the
+scan flop's setup about 45 ps. The clock plan matches the trunk's branches to
+10 ps and holds each tree to -15 to +40 ps of its target, so a top register can
+be clocked up to 50 ps away from a partition's mean arrival. Every maximum below
+carries that offset. The minimum delays are 0, so a top register clocked up to
+50 ps early would take that from a partition input's hold; flat timing at the
+fast corner checks it (review case C3). What a budget leaves is the partition's share, so the top's part and the
 partition's part of a path add up to one cycle, and flat timing checks the sum.
 
 .. list-table:: ``rf_slice`` in functional mode
@@ -581,14 +666,15 @@ partition's part of a path add up to one cycle, and flat timing checks the sum.
      - in
      - 750
      - 0
-     - 444 ps outside the top port (40% of the period), about 250 ps from the
-       scan buffers at the south-west corner up to slice 0, and the offset. The
-       slice keeps 331 ps to its first chain flop.
+     - 444 ps outside the top port (40% of the period), up to 250 ps for the
+       top's wire (the scan ports sit on the east edge beside the slice, about
+       110 um away, and ``scan_en`` comes from the west edge), and the offset.
+       The slice keeps 331 ps to its first chain flop.
    * - ``scan_out``
      - out
      - 750
      - 0
-     - The same route back to the south-west corner.
+     - The same route back to the port.
 
 .. list-table:: ``rf_sched`` in functional mode
    :header-rows: 1

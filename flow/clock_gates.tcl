@@ -1,49 +1,171 @@
-# CLOCK GATES
-# The tree builder starts a gate's branch anywhere from 100 ps before the other registers to about
-# level with them, and a gate's clock pin arrives 150 to 200 ps before the registers that launch
-# its enable. Buffers ahead of a gate's clock pin bring its registers to within 20 ps of the
-# ungated ones, and, where the enable still misses setup, up to 40 ps past them. Sign-off holds
-# port registers to 5% of the period from the mean, and 60 ps broke that on the scheduler.
-set gate_balance_limit 20e-12
+# CLOCK BALANCE
+# The tree builder builds each gate's branch on its own and leaves the gates' registers 100 to
+# 180 ps apart, with the few ungated registers 150 ps ahead of them. Every register is brought to
+# one target instead, the mean arrival below which 90% of the gated registers lie. Buffers go
+# ahead of each early gate's clock pin and ahead of the ungated subtrees, until their registers
+# are within 15 ps of the target. Where a gate's enable still misses setup, its clock may go up
+# to 40 ps past it.
+set balance_limit 15e-12
+set target_share 0.9
 set gate_skew_limit 40e-12
-set gate_buffer_limit 16
+set buffer_limit 12
 
 proc enable_slack {gate} {
   sta::worst_slack_cmd max
   return [get_property [get_pins [$gate getName]/ENA] slack_max]
 }
 
-set clock_net [[[ord::get_db_block] findBTerm clk] getNet]
-lassign [clock_sinks $clock_net] ungated_sinks clock_gates
-set ungated_mean [mean_arrival $ungated_sinks]
-utl::info FLW 22 [format "%d ungated clock sinks at %.1f ps on average, %d clock gates" \
-  [llength $ungated_sinks] [expr {$ungated_mean * 1e12}] [llength $clock_gates]]
-
-set gate_buffers 0
-foreach gate $clock_gates {
-  set gate_name [$gate getName]
-  set gated_sinks [lindex [clock_sinks [[$gate findITerm GCLK] getNet]] 0]
-  set slack [enable_slack $gate]
-  set start_slack $slack
-  set offset [expr {[mean_arrival $gated_sinks] - $ungated_mean}]
-  set start_offset $offset
-  set step 0.0
-  set added 0
-  while {$added < $gate_buffer_limit && ($offset < -$gate_balance_limit \
-      || ($slack < 0 && $offset + $step <= $gate_skew_limit))} {
-    incr gate_buffers
-    incr added
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $gate_name/CLK] \
-      -buffer_name gate_delay_$gate_buffers -net_name gate_delay_net_$gate_buffers
-    set previous $offset
-    set offset [expr {[mean_arrival $gated_sinks] - $ungated_mean}]
-    set step [expr {$offset - $previous}]
-    set slack [enable_slack $gate]
+# The input pins of the buffers below a net whose subtrees reach registers only. The builder's
+# dummy loads reach nothing and are left out.
+proc ungated_roots {net} {
+  set roots {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output_net [[$inst findITerm Y] getNet]
+    lassign [clock_sinks $output_net] sinks gates
+    if {[llength $sinks] == 0 && [llength $gates] == 0} {
+      continue
+    }
+    set srams 0
+    foreach pin $sinks {
+      if {[get_property [get_cells -of_objects $pin] ref_name] eq "fakeram7_64x256"} {
+        incr srams
+      }
+    }
+    if {[llength $gates] == 0 && $srams == 0} {
+      lappend roots [get_pins [$inst getName]/A]
+    } elseif {[llength $sinks] > $srams} {
+      lappend roots {*}[ungated_roots $output_net]
+    }
   }
-  if {$added} {
-    utl::info FLW 23 [format "%s: %d registers from %.1f to %.1f ps, enable slack %.1f to %.1f ps, %d buffers" \
-      $gate_name [llength $gated_sinks] [expr {$start_offset * 1e12}] [expr {$offset * 1e12}] \
-      $start_slack $slack $added]
+  return $roots
+}
+
+# The top names its register tree's root net here, a partition balances from its clock pin.
+if {![info exists balance_net]} {
+  set balance_net [[[ord::get_db_block] findBTerm clk] getNet]
+}
+lassign [clock_sinks $balance_net] ungated_sinks clock_gates
+set ungated_mean [mean_arrival $ungated_sinks]
+foreach gate $clock_gates {
+  set gated_sinks($gate) [lindex [clock_sinks [[$gate findITerm GCLK] getNet]] 0]
+  set gate_mean($gate) [mean_arrival $gated_sinks($gate)]
+}
+
+# TARGET
+# The gates' means are weighed by their registers, so that a few late lanes do not set the
+# target for all. Gates past the target stay as they are and are reported.
+set target $ungated_mean
+if {[llength $clock_gates]} {
+  set weighted {}
+  set total 0
+  foreach gate $clock_gates {
+    lappend weighted [list $gate_mean($gate) [llength $gated_sinks($gate)]]
+    incr total [llength $gated_sinks($gate)]
+  }
+  set counted 0
+  foreach entry [lsort -real -index 0 $weighted] {
+    lassign $entry mean count
+    incr counted $count
+    if {$counted >= $target_share * $total} {
+      set target [expr {max($target, $mean)}]
+      break
+    }
+  }
+  foreach gate $clock_gates {
+    if {$gate_mean($gate) > $target + $balance_limit} {
+      utl::warn FLW 26 [format "%s: %d registers at %.1f ps, %.1f ps past the target" \
+        [$gate getName] [llength $gated_sinks($gate)] [expr {$gate_mean($gate) * 1e12}] \
+        [expr {($gate_mean($gate) - $target) * 1e12}]]
+    }
   }
 }
+utl::info FLW 22 [format "%d ungated clock sinks at %.1f ps on average, %d clock gates, target %.1f ps" \
+  [llength $ungated_sinks] [expr {$ungated_mean * 1e12}] [llength $clock_gates] [expr {$target * 1e12}]]
+
+# DELAY BUFFERS
+# insert_buffer drops the parasitics of the net it splits, so arrivals read between insertions are
+# too early (by 52 ps in the slice) until parasitics are estimated again, which takes about 20 s
+# here. Buffers are therefore added in rounds: each round estimates once, reads every branch, and
+# gives each early branch as many buffers as its gap needs at the delay that a buffer added in
+# the rounds before. A branch whose gate enable misses setup aims up to 40 ps past the target.
+proc add_delay {pins count prefix} {
+  global delay_count
+  for {set k 0} {$k < $count} {incr k} {
+    foreach pin $pins {
+      incr delay_count
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pin -location [pin_microns $pin] \
+        -buffer_name ${prefix}_$delay_count -net_name ${prefix}_net_$delay_count
+    }
+  }
+}
+
+if {![info exists delay_count]} {
+  set delay_count 0
+}
+set branches {}
+set roots [ungated_roots $balance_net]
+if {[llength $roots] && [llength $ungated_sinks]} {
+  lappend branches [list ungated $roots $ungated_sinks $target]
+}
+foreach gate $clock_gates {
+  set aim $target
+  if {[enable_slack $gate] < 0} {
+    set aim [expr {$target + $gate_skew_limit}]
+  }
+  lappend branches [list [$gate getName] [list [get_pins [$gate getName]/CLK]] $gated_sinks($gate) $aim]
+}
+
+set step 18e-12
+set added_total 0
+for {set round 0} {$round < 6} {incr round} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set pending {}
+  foreach branch $branches {
+    lassign $branch name pins sinks aim
+    set mean [mean_arrival $sinks]
+    set mean_now($name) $mean
+    if {$round > 0 && [info exists added_now($name)] && $added_now($name) > 0} {
+      lappend gains [expr {($mean - $mean_before($name)) / $added_now($name)}]
+    }
+    set gap [expr {$aim - $balance_limit / 2 - $mean}]
+    if {$gap > $balance_limit / 2} {
+      lappend pending [list $branch [expr {max(1, int($gap / $step))}]]
+    }
+  }
+  if {[info exists gains] && [llength $gains]} {
+    set step [expr {max(5e-12, [tcl::mathop::+ {*}$gains] / [llength $gains])}]
+  }
+  unset -nocomplain gains added_now
+  if {[llength $pending] == 0} {
+    break
+  }
+  foreach entry $pending {
+    lassign $entry branch count
+    lassign $branch name pins
+    set count [expr {min($count, $buffer_limit)}]
+    set mean_before($name) $mean_now($name)
+    set added_now($name) $count
+    add_delay $pins $count [expr {$name eq "ungated" ? "ungated_delay" : "gate_delay"}]
+    incr added_total [expr {$count * [llength $pins]}]
+  }
+  utl::info FLW 27 [format "Clock balance round %d: %d branches early, %.1f ps a buffer" $round \
+    [llength $pending] [expr {$step * 1e12}]]
+}
 estimate_parasitics -placement
+foreach branch $branches {
+  lassign $branch name pins sinks aim
+  set mean [mean_arrival $sinks]
+  if {abs($mean - $aim) > $balance_limit} {
+    utl::warn FLW 23 [format "%s: %d registers at %.1f ps, %.1f ps from its aim" $name [llength $sinks] \
+      [expr {$mean * 1e12}] [expr {($mean - $aim) * 1e12}]]
+  }
+}
+utl::info FLW 28 [format "Clock balance: %d delay buffers, target %.1f ps" $added_total [expr {$target * 1e12}]]

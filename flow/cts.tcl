@@ -61,30 +61,56 @@ foreach inst [$block getInsts] {
   $iterm disconnect
 }
 
+# CLOCK GATE PLACEMENT
+# The placer puts a clock gate by its enable logic, up to 150 um from its registers, and the
+# builder then starts the gate's branch there (a slice gate's registers came 180 ps after the gate,
+# a top gate's 350 ps). Each gate moves to the centre of its registers before the tree is built.
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set x_sum 0
+  set y_sum 0
+  set loads 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    incr x_sum $x
+    incr y_sum $y
+    incr loads
+  }
+  if {$loads > 0} {
+    $inst setLocation [expr {$x_sum / $loads}] [expr {$y_sum / $loads}]
+  }
+}
+legalize
+
 # CLOCK TREE
-# The builder's own latency balancing delayed every ungated register by 250 ps to meet the
-# latest gated branch, so it is turned off and the gates are balanced afterwards.
+# The top's trunk and register tree are built by flow/clock_trunk.tcl. In a partition, the
+# builder treats the clock gates as macros and delays the ungated registers to the latency of
+# the gated branches it assumes, 180 ps of delay buffers in the slice, so -no_insertion_delay
+# turns that off and flow/clock_gates.tcl balances every branch against the measured arrivals.
+source flow/clock_arrival.tcl
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $clock_buffers \
-  -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 40 \
-  -repair_clock_nets -apply_ndr none -delay_buffer_derate 0
+if {$level eq "sopris_rf"} {
+  source flow/clock_trunk.tcl
+} else {
+  clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $clock_buffers \
+    -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 40 \
+    -repair_clock_nets -apply_ndr none -no_insertion_delay
+  legalize
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  source flow/clock_gates.tcl
+}
 
 # SRAM CLOCK
 # Each SRAM gets a buffer beside its clock pin, fed from one buffer on the root net. Delay buffers
 # ahead of that buffer then bring the SRAMs to the mean arrival of the registers. Hung on distant
 # leaves of the register tree instead, an SRAM was clocked 180 ps late through its wire, and its
 # inputs missed hold by 120 ps.
-source flow/clock_arrival.tcl
-
-proc place_buffer {name master_name x y input_net output_net} {
-  set block [ord::get_db_block]
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  [$inst findITerm A] connect $input_net
-  [$inst findITerm Y] connect $output_net
-  return $inst
-}
 
 set_propagated_clock [all_clocks]
 if {[llength $sram_clock_pins]} {
@@ -132,7 +158,9 @@ if {[llength $sram_clock_pins]} {
   while {$sram_mean < $register_mean - 10e-12 && $delay_buffers < 30} {
     incr delay_buffers
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins sram_clock_root/A] \
+      -location [pin_microns [get_pins sram_clock_root/A]] \
       -buffer_name sram_clock_delay_$delay_buffers -net_name sram_clock_delay_net_$delay_buffers
+    estimate_parasitics -placement
     set sram_mean [mean_arrival $sram_pins]
   }
   utl::info FLW 21 [format "SRAM clock pins at %.1f ps on average with %d delay buffers, registers at %.1f ps" \
@@ -146,7 +174,6 @@ read_constraints $::env(SDC_FILE)
 estimate_parasitics -placement
 report_clock_skew > $out_dir/cts_skew.rpt
 report_clock_latency -include_internal_latency > $out_dir/cts_latency.rpt
-source flow/clock_gates.tcl
 
 # TIMING REPAIR
 # scan_en is freed so that shift paths get hold repair too. Its setup is left out, because the

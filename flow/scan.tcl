@@ -85,24 +85,61 @@ if {$level eq "sopris_rf"} {
   set chain_groups [list [list $scan_flops 4]]
 }
 
-# ORDER BY LOCATION
-# Flops are taken in 10 um bands from south to north, alternately east and west. Each chain
-# takes every count-th flop of its group, and runs north on every other one and back south on
-# the rest, so that it begins and ends beside the scan ports. A chain that ended at the far
-# edge put 400 um of wire ahead of its scan output.
+# CLOCK DOMAINS
+# A flop's clock net before the tree is built names its clock gate, or the root. The chains
+# keep the flops of one gate together, because a shift path between two gated branches carries
+# their skew, which gave -48 ps of hold at the fast corner where location alone set the order.
+proc clock_domain {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  return [expr {$net eq "NULL" ? "" : [$net getName]}]
+}
+
+# ORDER BY DOMAIN AND LOCATION
+# Domains are taken by the 10 um band of their centre from south to north, and within a domain
+# flops are taken in 10 um bands, alternately east and west. Each chain takes every count-th
+# flop of its group, and runs north on every other one and back south on the rest, so that it
+# begins and ends beside the scan ports. A chain that ended at the far edge put 400 um of wire
+# ahead of its scan output.
 set chains {}
 foreach group $chain_groups {
   lassign $group flops count
+  array unset domain_x
+  array unset domain_y
+  array unset domain_count
+  foreach inst $flops {
+    set domain [clock_domain $inst]
+    lassign [$inst getLocation] x y
+    if {![info exists domain_count($domain)]} {
+      set domain_x($domain) 0
+      set domain_y($domain) 0
+      set domain_count($domain) 0
+    }
+    incr domain_x($domain) $x
+    incr domain_y($domain) $y
+    incr domain_count($domain)
+  }
+  set domain_keys {}
+  foreach domain [array names domain_count] {
+    set band [expr {$domain_y($domain) / $domain_count($domain) / $band_height}]
+    set x [expr {$domain_x($domain) / $domain_count($domain)}]
+    lappend domain_keys [list $band [expr {$band % 2 ? -$x : $x}] $domain]
+  }
+  set rank 0
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $domain_keys]] {
+    set domain_rank([lindex $entry 2]) $rank
+    incr rank
+  }
   set keyed {}
   foreach inst $flops {
     lassign [$inst getLocation] x y
     set band [expr {$y / $band_height}]
-    lappend keyed [list $band [expr {$band % 2 ? -$x : $x}] $inst]
+    lappend keyed [list $domain_rank([clock_domain $inst]) $band [expr {$band % 2 ? -$x : $x}] $inst]
   }
   set ordered {}
-  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-    lappend ordered [lindex $entry 2]
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]] {
+    lappend ordered [lindex $entry 3]
   }
+  utl::info FLW 5 "[llength $flops] flops in [array size domain_count] clock domains."
   for {set i 0} {$i < $count} {incr i} {
     set members {}
     for {set k $i} {$k < [llength $ordered]} {incr k $count} {

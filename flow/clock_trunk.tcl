@@ -1,0 +1,249 @@
+# TRUNK SINKS
+# The clk port drives the five partition clock pins, the top's clock gates and its ungated
+# registers. Each group gets a branch of its own, so that the partitions' latency can be matched
+# before the registers' tree is built.
+set port_net [[$block findBTerm clk] getNet]
+set partition_pins {}
+set register_pins {}
+foreach iterm [$port_net getITerms] {
+  if {[$iterm getIoType] ne "INPUT"} {
+    continue
+  }
+  if {[[[$iterm getInst] getMaster] getName] in $partitions} {
+    lappend partition_pins $iterm
+  } else {
+    lappend register_pins $iterm
+  }
+}
+if {[llength $partition_pins] != 5} {
+  utl::error FLW 40 "The clk port reaches [llength $partition_pins] partition clock pins, not five."
+}
+foreach iterm [concat $partition_pins $register_pins] {
+  $iterm disconnect
+}
+
+proc pin_location {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc core_location {x y} {
+  set core [[ord::get_db_block] getCoreArea]
+  return [list [expr {min(max($x, [$core xMin]), [$core xMax] - 2000)}] \
+    [expr {min(max($y, [$core yMin]), [$core yMax] - 1000)}]]
+}
+
+proc clock_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+# ROOT AND CENTER
+# The root buffer stands beside the port on the west edge. The center buffer stands at the mean of
+# the partition pins, in the channel north of the scheduler, and feeds a leaf buffer beside
+# each partition pin. The slices' pins lie on one vertical line at their command edges, so the
+# branches differ only by the distance to the far slices.
+set trunk_net [clock_net clock_trunk_net]
+lassign [core_location {*}[pin_location [lindex [$port_net getBTerms] 0]]] x y
+place_buffer clock_trunk_root BUFx16f_ASAP7_75t_L $x $y $port_net $trunk_net
+
+set x_sum 0
+set y_sum 0
+foreach iterm $partition_pins {
+  lassign [pin_location $iterm] x y
+  incr x_sum $x
+  incr y_sum $y
+}
+set center_net [clock_net clock_center_net]
+set sched_box [[lindex [$block findInst u_sched] 0] getBBox]
+place_buffer clock_center BUFx16f_ASAP7_75t_L [expr {$x_sum / 5}] [expr {[$sched_box yMax] + 1000}] \
+  $trunk_net $center_net
+
+# PARTITION BRANCHES
+# A leaf buffer outside the partition's edge, beside its clock pin.
+set index 0
+foreach iterm $partition_pins {
+  set inst [$iterm getInst]
+  lassign [pin_location $iterm] x y
+  set box [$inst getBBox]
+  if {$x - [$box xMin] < 1000} {
+    set x [expr {[$box xMin] - 2000}]
+  } elseif {$y - [$box yMin] < 1000} {
+    set y [expr {[$box yMin] - 1000}]
+  } else {
+    set y [expr {[$box yMax] + 300}]
+  }
+  set net [clock_net partition_clock_net_$index]
+  place_buffer partition_clock_buffer_$index BUFx16f_ASAP7_75t_L {*}[core_location $x $y] $center_net $net
+  $iterm connect $net
+  set branch([$inst getName]) partition_clock_buffer_$index
+  incr index
+}
+
+# REGISTER TREES
+# The top's registers sit in the channels and the west strip beside each partition. Each goes to
+# the group of the nearest partition, by the partition's vertical span, and each group hangs on a
+# root of its own at its centroid, fed from the center buffer, with a tree below it and below each
+# of its clock gates. One tree over the whole die height left the top's registers at 566 ps.
+proc nearest_partition {y partition_pins} {
+  set best ""
+  set best_distance ""
+  foreach iterm $partition_pins {
+    set box [[$iterm getInst] getBBox]
+    set distance [expr {$y < [$box yMin] ? [$box yMin] - $y : ($y > [$box yMax] ? $y - [$box yMax] : 0)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best [[$iterm getInst] getName]
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# The top's clock gates each get a leaf buffer of their own beside them, like a partition pin,
+# since a gate's registers lie a whole tree further on: hung on a register tree, the station gates'
+# registers came 260 ps after the ungated registers beside them.
+array unset group_pins
+set gate_branches {}
+set tree_net_names [list [[[$block findBTerm cfg_clk] getNet] getName]]
+foreach iterm $register_pins {
+  set inst [$iterm getInst]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set index [llength $gate_branches]
+    set net [clock_net gate_clock_net_$index]
+    lassign [pin_location $iterm] x y
+    place_buffer gate_clock_buffer_$index BUFx16f_ASAP7_75t_L {*}[core_location $x $y] $center_net $net
+    $iterm connect $net
+    lappend gate_branches [list $inst gate_clock_buffer_$index]
+    lappend tree_net_names [[[$inst findITerm GCLK] getNet] getName]
+    continue
+  }
+  lassign [pin_location $iterm] x y
+  lappend group_pins([nearest_partition $y $partition_pins]) $iterm
+}
+set register_groups {}
+foreach group [lsort [array names group_pins]] {
+  set x_sum 0
+  set y_sum 0
+  foreach iterm $group_pins($group) {
+    lassign [pin_location $iterm] x y
+    incr x_sum $x
+    incr y_sum $y
+  }
+  set count [llength $group_pins($group)]
+  set net [clock_net top_register_clock_$group]
+  place_buffer top_register_root_$group BUFx16f_ASAP7_75t_L [expr {$x_sum / $count}] \
+    [expr {$y_sum / $count}] $center_net $net
+  lappend register_groups [list $group $net]
+  lappend tree_net_names [$net getName]
+  foreach iterm $group_pins($group) {
+    $iterm connect $net
+  }
+  utl::info FLW 45 "Top register group beside $group: $count clock pins."
+}
+
+# The names go as one string, since a Tcl list would brace the names with escaped brackets.
+clock_tree_synthesis -clk_nets [join $tree_net_names " "] -root_buf BUFx16f_ASAP7_75t_L -buf_list $clock_buffers \
+  -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 40 \
+  -repair_clock_nets -apply_ndr none -no_insertion_delay
+
+# The trunk's long nets are buffered before the branches are matched, since buffers added by the
+# repairs after matching would move the arrivals again.
+estimate_parasitics -placement
+repair_clock_nets
+legalize
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# REGISTER ARRIVALS
+proc gate_sinks {gate} {
+  return [lindex [clock_sinks [[$gate findITerm GCLK] getNet]] 0]
+}
+
+set top_target 0.0
+foreach entry $register_groups {
+  lassign $entry group net
+  set top_target [expr {max($top_target, [mean_arrival [lindex [clock_sinks $net] 0]])}]
+}
+foreach entry $gate_branches {
+  lassign $entry gate buffer_name
+  set top_target [expr {max($top_target, [mean_arrival [gate_sinks $gate]])}]
+}
+
+# PARTITION LATENCY
+# Each partition's timing view carries its own insertion on the clock pin, as the earliest and
+# latest clock tree paths. Their mean is taken as the arrival of the partition's registers.
+proc view_insertion {partition} {
+  global build_dir
+  set channel [open $build_dir/$partition/${partition}_slow.lib]
+  set text [read $channel]
+  close $channel
+  set values {}
+  foreach kind {min_clock_tree_path max_clock_tree_path} {
+    if {![regexp "timing_type : $kind;\[^\}\]*?values\\(\"(\[0-9.\]+)\"\\)" $text -> value]} {
+      utl::error FLW 41 "The slow view of $partition has no $kind."
+    }
+    lappend values $value
+  }
+  return [expr {([lindex $values 0] + [lindex $values 1]) / 2 * 1e-12}]
+}
+
+proc partition_arrival {inst} {
+  sta::worst_slack_cmd max
+  set partition [[$inst getMaster] getName]
+  return [expr {[clock_arrival [get_pins [$inst getName]/clk]] + [view_insertion $partition]}]
+}
+
+set target $top_target
+foreach iterm $partition_pins {
+  set inst [$iterm getInst]
+  set target [expr {max($target, [partition_arrival $inst])}]
+}
+utl::info FLW 42 [format "Top registers at %.1f ps, common target %.1f ps" [expr {$top_target * 1e12}] \
+  [expr {$target * 1e12}]]
+
+# TRUNK BALANCE
+# Delay buffers ahead of each leaf buffer, and ahead of the register root, bring every group to
+# within 10 ps of the latest one.
+set delay_buffers 0
+proc delay_branch {buffer_name} {
+  global delay_buffers
+  incr delay_buffers
+  set pin [get_pins $buffer_name/A]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pin -location [pin_microns $pin] \
+    -buffer_name trunk_delay_$delay_buffers -net_name trunk_delay_net_$delay_buffers
+  estimate_parasitics -placement
+}
+foreach iterm $partition_pins {
+  set inst [$iterm getInst]
+  set added 0
+  while {[partition_arrival $inst] < $target - 10e-12 && $added < 24} {
+    delay_branch $branch([$inst getName])
+    incr added
+  }
+  utl::info FLW 43 [format "%s: registers at %.1f ps with %d delay buffers" [$inst getName] \
+    [expr {[partition_arrival $inst] * 1e12}] $added]
+}
+foreach entry $gate_branches {
+  lassign $entry gate buffer_name
+  set added 0
+  while {[mean_arrival [gate_sinks $gate]] < $target - 10e-12 && $added < 24} {
+    delay_branch $buffer_name
+    incr added
+  }
+  utl::info FLW 46 [format "%s: registers at %.1f ps with %d delay buffers" [$gate getName] \
+    [expr {[mean_arrival [gate_sinks $gate]] * 1e12}] $added]
+}
+foreach entry $register_groups {
+  lassign $entry group net
+  set top_sinks [lindex [clock_sinks $net] 0]
+  set added 0
+  while {[mean_arrival $top_sinks] < $target - 10e-12 && $added < 24} {
+    delay_branch top_register_root_$group
+    incr added
+  }
+  utl::info FLW 44 [format "Top registers beside %s at %.1f ps with %d delay buffers" $group \
+    [expr {[mean_arrival $top_sinks] * 1e12}] $added]
+}
+legalize
+estimate_parasitics -placement
