@@ -11,10 +11,12 @@ set_dont_use $dont_use_cells
 # The partitions route up to M6, the top up to M7 under its M8 and M9 supply straps.
 set top_layer [expr {$level eq "sopris_rf" ? "M7" : "M6"}]
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-# The slice overflowed by 32,971 with 0.5 on M2 and 0.25 above, mostly on M4 at the SRAM pin edges
-# and on M6 over the SRAMs (R11), and the router asked for less adjustment.
+# With 0.05 above M2 the slice's global route overflowed by 99, and its detailed route still left
+# 9,898 violations after three iterations, 40% of them in the 18 um channel beside the eastern
+# SRAM column. At 0.2 the global route sees the vias and end-of-line keep-outs that the detailed
+# router needs, and puts its overflow where they are.
 set_global_routing_layer_adjustment M2 0.3
-set_global_routing_layer_adjustment M3-$top_layer 0.05
+set_global_routing_layer_adjustment M3-$top_layer 0.2
 
 # GLOBAL ROUTE
 pin_access
@@ -34,10 +36,18 @@ proc legalize {} {
 }
 
 # REPAIR
-# scan_en is freed, without its setup, so that repair_design keeps its buffer tree.
+# scan_en is freed, without its setup, so that repair_design keeps its buffer tree. The top's long
+# nets run through channels and strips up to 460 um, and the partitions' views give their inputs
+# no slew limit, so the top takes the kit's 320 ps as its own again and buffers every wire longer
+# than 150 um; the first pass left 291 pins over the limit, up to 1.21 ns.
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
-repair_design
+if {$level eq "sopris_rf"} {
+  set_max_transition 320 [current_design]
+  repair_design -max_wire_length 150
+} else {
+  repair_design
+}
 global_route -start_incremental
 legalize
 global_route -end_incremental -allow_congestion -congestion_report_file $out_dir/grt_congestion_design.rpt

@@ -57,7 +57,10 @@ buffer_ports -inputs -outputs -buffer_cell $buffer_cell
 set_case_analysis [expr {$mode eq "shift"}] [get_ports scan_en]
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -density 0.62 -pad_left 1 -pad_right 1
+# The slice is 39% full, and at a density of 0.62 its logic packed into the eastern part left
+# 3,500 router violations spread there.
+set density [dict get {rf_slice 0.5 rf_sched 0.62 sopris_rf 0.62} $level]
+global_placement -timing_driven -density $density -pad_left 1 -pad_right 1
 write_db $out_dir/place_global.odb
 estimate_parasitics -placement
 

@@ -54,13 +54,23 @@ set east_pins [concat op_valid [get_port_names "op_tag*"]]
 set east_length [expr {[llength $east_pins] * 0.096}]
 place_pin_row $east_pins M4 east [expr {($sched_top + $sched_bottom + $east_length) / 2}] -0.096
 
+# The scheduler's scan chains, the top's two core chains and the scan enable enter here too,
+# beside the scheduler's own scan pins at its west edge.
+set west_scan_pins [list scan_en]
+foreach chain {16 17 18 19 20 21} {
+  lappend west_scan_pins "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
 set west_pins [concat clk rst_n instr_valid instr_ready [get_port_names "instr_data*"] \
-  wb_valid [get_port_names "wb_warp*"] [get_port_names "wb_reg*"]]
+  wb_valid [get_port_names "wb_warp*"] [get_port_names "wb_reg*"] $west_scan_pins]
 set west_length [expr {[llength $west_pins] * 0.096}]
 place_pin_row $west_pins M4 west [expr {($sched_top + $sched_bottom + $west_length) / 2}] -0.096
 
 # WRITEBACK DATA
 # The data and mask of each slice enter beside it, lane 0 first from the north as on the slice.
+# Slice 0's pins stop below the control port region in the north-west corner: spread over the
+# corner too, their input stage crowded the region's edge, where the first pass left 1,600 of
+# its 4,766 router violations.
+set control_height 24.0
 foreach index {0 1 2 3} {
   set pins {}
   for {set lane [expr {8 * $index}]} {$lane < 8 * ($index + 1)} {incr lane} {
@@ -72,6 +82,9 @@ foreach index {0 1 2 3} {
   set box [$slice($index) getBBox]
   set slice_top [ord::dbu_to_microns [$box yMax]]
   set slice_bottom [ord::dbu_to_microns [$box yMin]]
+  if {$index == 0} {
+    set slice_top [expr {$core_top - $control_height - 2.0}]
+  }
   set pitch [expr {($slice_top - $slice_bottom) / [llength $pins]}]
   if {$index < 2} {
     place_pin_row $pins M4 west [expr {$slice_top - $pitch / 2}] -$pitch
@@ -80,17 +93,32 @@ foreach index {0 1 2 3} {
   }
 }
 
-# CONTROL PORT AND SCAN
+# CONTROL PORT
+# The control port's scan chain enters beside it.
 set control_pins [concat cfg_clk cfg_rst_n cfg_req cfg_write [get_port_names "cfg_addr*"] \
-  [get_port_names "cfg_wdata*"] cfg_ack [get_port_names "cfg_rdata*"]]
+  [get_port_names "cfg_wdata*"] cfg_ack [get_port_names "cfg_rdata*"] "scan_in\[22\]" "scan_out\[22\]"]
 place_pin_row $control_pins M5 north 2.0 0.192
-set scan_pins [concat scan_en [get_port_names "scan_in*"] [get_port_names "scan_out*"]]
-place_pin_row $scan_pins M5 south 2.0 0.192
+
+# SLICE SCAN PORTS
+# Each slice's four chains enter on the east edge beside the slice's command edge, where its own
+# scan pins are, below the operand pins. Ports on the south edge put 466 um of wire ahead of
+# slice 0 (setup -705 ps in the first pass).
+foreach index {0 1 2 3} {
+  set pins {}
+  for {set chain [expr {4 * $index}]} {$chain < 4 * ($index + 1)} {incr chain} {
+    lappend pins "scan_in\[$chain\]" "scan_out\[$chain\]"
+  }
+  set box [$slice($index) getBBox]
+  if {$index < 2} {
+    place_pin_row $pins M4 east [expr {[ord::dbu_to_microns [$box yMin]] + 2.0}] 0.192
+  } else {
+    place_pin_row $pins M4 east [expr {[ord::dbu_to_microns [$box yMax]] - 2.0}] -0.192
+  }
+}
 
 # CONTROL PORT REGION
 # The control port, the bridge and the cfg_clk reset synchronizer are kept in the north-west corner
 # of the west strip, beside the cfg_ pins, so that the bounded crossings between the clocks stay short.
-set control_height 24.0
 set control_region [odb::dbRegion_create $block control]
 $control_region setRegionType INCLUSIVE
 odb::dbBox_create $control_region 0 [ord::microns_to_dbu [expr {$core_top - $control_height}]] \

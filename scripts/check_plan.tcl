@@ -57,7 +57,11 @@ set pin_sides(sopris_rf) {
   {rst_n} west
   {op_*} east
   {cfg_*} north
-  {scan_*} south
+  {scan_*\[22\]} north
+  {scan_en} west
+  {scan_*\[1[6-9]\]} west
+  {scan_*\[2[01]\]} west
+  {scan_*} east
 }
 
 # INSTANCES
