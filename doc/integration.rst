@@ -1,0 +1,530 @@
+Sopris-RF integration notes
+===========================
+
+Sopris-RF is the two-level register file of one GPU processing block. It takes
+decoded warp instructions from the issue stage on its west edge, reads up to
+three source registers per instruction from its operand cache or from its 32
+SRAMs, and presents the operands with the instruction to the execution lanes on
+its east edge. Results come back from the lanes on the west edge. The block holds
+16 warps of 32 registers of 32 lanes (64 KB), runs at 900 MHz on ``clk`` and has
+a register port on its own 100 MHz clock (``cfg_clk``) on the north edge. It is
+311.04 um wide and 466.368 um tall in ASAP7, and contains four lane slices
+(``rf_slice``, ``u_slice0`` to ``u_slice3``, slice k holding lanes 8k to 8k+7),
+the scheduler (``rf_sched``, ``u_sched``) between slices 1 and 2, and the top's
+own logic in the channels and the edge strips. The port behaviour is specified
+in the Sopris-RF interface document.
+
+The block is not signed off. The layout figures below come from the first-pass
+top and, inside it, the second-pass slice and scheduler, and each names the run
+record that made it. They will change with the next pass of the top.
+
+Clocks
+------
+
+``clk`` enters on the west edge (M4, y = 236.844 um), as the first pin of the
+scheduler's group. The top's tree drives the clock pin of every partition and the
+top's own flops: the writeback input stage in the west strip, the spine stations
+in the channels and the reset distribution. Each partition has its own tree
+behind its pin, and its SRAM clock pins are brought to the mean arrival of its
+flops. ``cfg_clk`` enters on the north edge (M5, x = 1.980 um) and clocks only
+the control port and its reset synchronizer in the north-west corner of the top
+(77 flops). The two clocks are asynchronous.
+
+The specification allows at most 595 ps from the ``clk`` port to any flop or
+SRAM clock pin, with at most 100 ps between the earliest and the latest, at the
+slow corner. The insertion report of the development databases ends with this
+summary::
+
+   SUMMARY
+   Late arrival of the rising edge from the clock port, ps: range over the cells behind the partition
+   clock pins, range over the SRAM clock pins, and min, max and mean over every flop on the clock.
+   corner mode   clock    partition_pins      sram_pins  flop_min  flop_max flop_mean   flops
+   SS     func   clk         480.0-831.4   920.5-1314.1     833.6    1420.7    1124.1   37540
+   SS     func   cfg_clk            none           none      91.4      95.5      93.5      77
+   SS     shift  clk         480.0-831.4   920.5-1314.1     833.6    1420.7    1124.1   37540
+   SS     shift  cfg_clk            none           none      91.4      95.5      93.5      77
+   FF     func   clk         294.5-607.9    558.4-885.9     506.3     972.3     737.0   37540
+   FF     func   cfg_clk            none           none      50.9      54.7      53.0      77
+   FF     shift  clk         294.5-607.9    558.4-885.9     506.3     972.3     737.0   37540
+   FF     shift  cfg_clk            none           none      50.9      54.7      53.0      77
+
+These figures come from ``make insertion-report`` on the sign-off output of the
+first-pass top (``runs/signoff-01-first-pass.rst``) with the second-pass slice
+and scheduler (``runs/route-02-second-pass.rst``). They are far outside both
+limits (open items below), so they show where the delay sits rather than what to
+plan for. Most of the excess is in the top's trunk, which alone reaches the
+partition clock pins at 480 to 831 ps at the slow corner. The shift mode gives
+the same tree as the functional mode. Its figures are taken with the case
+analysis on ``scan_en`` lifted, since OpenSTA stops the clock at a clock gate
+whose test enable is held high.
+
+The port budgets below count from the mean clock arrival at the block's flops,
+so the chip's clock tree must clock the neighbors' port registers at that
+insertion delay for each corner. In the development run it is 1,124.1 ps at SS
+and 737.0 ps at FF on ``clk``, and 93.5 ps and 53.0 ps on ``cfg_clk``.
+
+``make insertion-report`` writes
+``$(BUILD_DIR)/handoff/insertion/insertion_report.rpt``. For each corner and
+mode it lists every partition clock pin (by the first cell inputs behind it,
+since a partition pin has no arrival of its own in the flat netlist), every SRAM
+clock pin, and the early and late range over each partition's flops and the
+top's own flops, for both clocks. The summary above closes the file. The target
+fails, and writes no summary, when a corner's SPEF is missing, a clock is ideal
+or a pin is reached by no clock.
+
+Port timing
+-----------
+
+Every core port is timed on ``clk`` and every control port on ``cfg_clk``. The
+delays are what the block allows outside its pins, at the slow corner with 5%
+on-chip variation, 30 ps of setup and 10 ps of hold uncertainty. Every minimum
+delay is 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Dir
+     - Clock
+     - Max delay, functional (ps)
+     - Max delay, shift (ps)
+   * - ``instr_valid``, ``instr_data``
+     - west
+     - in
+     - ``clk``
+     - 440
+     - 4,000
+   * - ``instr_ready``
+     - west
+     - out
+     - ``clk``
+     - 440
+     - 4,000
+   * - ``wb_valid``, ``wb_warp``, ``wb_reg``, ``wb_mask``, ``wb_data``
+     - west
+     - in
+     - ``clk``
+     - 610
+     - 4,000
+   * - ``op_valid``, ``op_tag``, ``op_src0`` to ``op_src2``
+     - east
+     - out
+     - ``clk``
+     - 445
+     - 4,000
+   * - ``scan_en``, ``scan_in[21:0]``
+     - see Scan
+     - in
+     - ``clk``
+     - 444
+     - 4,000
+   * - ``scan_out[21:0]``
+     - see Scan
+     - out
+     - ``clk``
+     - 444
+     - 4,000
+   * - ``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
+     - north
+     - in
+     - ``cfg_clk``
+     - 5,000
+     - 5,000
+   * - ``cfg_ack``, ``cfg_rdata``
+     - north
+     - out
+     - ``cfg_clk``
+     - 5,000
+     - 5,000
+   * - ``scan_in[22]``, ``scan_out[22]``
+     - see Scan
+     - in, out
+     - ``cfg_clk``
+     - 4,000
+     - 4,000
+
+The budgets count from the clock edge at the block's flops, not at the ``clk``
+pin. The SDC takes as reference pin the flop whose arrival is nearest the mean
+arrival of the clock, so the insertion delay costs the neighbors nothing (design
+review case S2). A neighbor register clocked at that mean has the full budget,
+and any difference between the two arrivals comes out of it. ``scan_en`` is held
+by case analysis in both modes (low in functional operation, high in shift), so
+its budget binds nothing.
+
+The resets are not timed against a clock edge. ``rst_n`` and ``cfg_rst_n`` each
+reach only their two-flop synchronizer, bounded to 1,000 ps from the pin, with
+no hold check.
+
+The block assumes a ``BUFx2_ASAP7_75t_R`` driving every input and 4 fF on every
+output.
+
+Pin orders
+----------
+
+``make pin-order`` reads the top's final database and writes one CSV file per
+edge into ``$(BUILD_DIR)/handoff/pin_order``: ``west.csv``, ``east.csv``,
+``north.csv`` and, while pins remain there, ``south.csv``. Each row gives a pin's
+order along the edge (from the north on the west and east edges, from the west on
+the north and south edges), its name, direction, layer, side and centre in um.
+The target fails when a port has no placed pin or a pin is off the die boundary.
+Every signal pin is on M4 on the west and east edges and on M5 on the north and
+south edges. The first-pass top has 1,134 pins on the west edge, 3,137 on the
+east edge, 73 on the north edge and the 47 scan pins on the south edge.
+
+West edge
+~~~~~~~~~
+
+From the north, the west edge carries:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Order
+     - Pins
+     - y (um), first-pass top
+   * - 1 to 264
+     - writeback lanes 0 to 7, beside slice 0
+     - 465.564 to 364.428
+   * - 265 to 528
+     - writeback lanes 8 to 15, beside slice 1
+     - 354.012 to 252.876
+   * - 529 to 606
+     - ``clk``, ``rst_n``, ``instr_valid``, ``instr_ready``, ``instr_data[0:63]``,
+       ``wb_valid``, ``wb_warp[0:3]``, ``wb_reg[0:4]``, beside the scheduler
+     - 236.844 to 229.452
+   * - 607 to 870
+     - writeback lanes 23 down to 16, beside slice 2
+     - 213.468 to 112.332
+   * - 871 to 1,134
+     - writeback lanes 31 down to 24, beside slice 3
+     - 101.916 to 0.780
+
+Each lane's group is its ``wb_mask`` bit and its 32 ``wb_data`` bits, about
+0.384 um apart. In slices 0 and 1 a lane runs from north to south as
+``wb_mask[i]``, ``wb_data[32i]`` to ``wb_data[32i+31]``. In slices 2 and 3 the
+whole band is reversed, so that from the north lane 23 reads ``wb_data[767]``
+down to ``wb_data[736]`` and then ``wb_mask[23]``.
+
+The order follows the lanes of each slice because a result lane goes only to the
+slice that holds it, so each slice's 264 writeback pins sit level with that
+slice and its input registers, and no writeback wire crosses another slice's
+band. Slices 2 and 3 are mirrored north to south, so that their command edge
+faces the scheduler, and their bands are mirrored with them. Every slice then
+sees its lanes in the same order from its outer edge towards its command edge,
+and the wires from the pins to its station are alike in all four copies of the
+one slice netlist. The issue stage's pins are in the middle, level with the
+scheduler that captures them.
+
+East edge
+~~~~~~~~~
+
+The operand pins follow the same rule. Each ``op_src`` pin is level with the
+slice pin that drives it: slices 0 and 1 from lane 0 at the north, each lane as
+``op_src0``, ``op_src1`` and ``op_src2`` with rising bit numbers, then
+``op_valid`` and ``op_tag[0:63]`` beside the scheduler (y = 236.220 to
+230.076 um), then slices 2 and 3 mirrored, from lane 23 and ``op_src2[767]`` at
+the north.
+
+Power
+-----
+
+The block is fed from flip-chip bumps through its M9 straps, which are its only
+supply pins. The grid is built in ``flow/floorplan.tcl``:
+
+- M9 straps 2.0 um wide, one per rail every 50 um, VSS at x = 12.5 um and VDD at
+  x = 37.5 um, each under a bump column.
+- M8 straps 2.0 um wide, one per rail every 10 um. The top routes no signal on M8
+  or M9.
+- M7 strap pairs every 5.4 um, joined to the partitions' M6 grid, and M1 and M2
+  rails for the top's own cells.
+
+The bumps are 16 um pads at 50 um pitch per rail, with the VDD pads 25 um from the
+VSS pads in both directions: 54 VDD pads and 60 VSS pads over the die. The
+sign-off configuration of the top feeds each pad at points along the M9 strap
+under it. The offset of 25 um in y is our assumption, since the straps fix only
+x, and the chip's bump map must match it.
+
+The specification allows 3% static IR drop per rail for the whole block. We share
+it as 1% inside each partition and 2% at the top, since the drops add. The
+figures so far:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - VDD
+     - VSS
+     - Run
+   * - Top, sign-off ``ir`` (first pass)
+     - 1.56%
+     - 1.43%
+     - ``runs/signoff-01-first-pass.rst``
+   * - Top, placed, estimate with 3.0 mW per SRAM
+     - 1.37%
+     - 1.46%
+     - ``runs/ir-02-top-grid.rst``
+   * - Slice, sign-off ``ir`` (first pass)
+     - 0.69%
+     - 0.82%
+     - ``runs/signoff-01-first-pass.rst``
+
+The drop is counted from the pads down, so the chip's package and bump drop is
+not in these figures. The top's sign-off power check gave 235.2 mW at the typical
+corner (``runs/signoff-01-first-pass.rst``), and the vectorless estimate of the
+whole block behind the IR runs is 207.3 mW (``runs/ir-02-top-grid.rst``).
+
+Resets
+------
+
+Both resets are asynchronous inputs. Each is synchronized by two flops on its own
+clock, and both clocks must run while their reset is low. The core reset then
+passes one distribution register per partition, so that every partition leaves
+reset at the same edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Effect
+   * - ``rst_n``
+     - 8 ``clk`` cycles
+     - Clears the core: every instruction in the block is discarded, every warp
+       becomes inactive, the operand cache is emptied and the control registers
+       return to their reset values. Register contents are undefined afterwards.
+       The control port keeps running.
+   * - ``cfg_rst_n``
+     - 4 ``cfg_clk`` cycles
+     - Clears the control port and abandons a transfer in progress. The core
+       keeps running.
+
+The core acts on ``rst_n`` at the third ``clk`` edge that samples it low. From
+then on, and for 64 cycles after ``rst_n`` has been synchronized high (the quiet
+period), ``instr_ready`` and ``op_valid`` are low and every result is dropped
+without setting a status bit. This discards results of instructions issued before
+the reset, since their round trip is at most 48 cycles. The first instruction is
+accepted about 67 cycles after ``rst_n`` rises. ``cfg_ack`` falls at the second
+``cfg_clk`` edge that samples ``cfg_rst_n`` low, and the next transfer may start
+in the first cycle after the control reset ends. A transfer that meets a core
+reset waits until the core is out of reset and then completes (Sopris-RF
+interface, section Resets).
+
+Scan
+----
+
+The block has 23 scan chains with full scan. ``scan_en`` high shifts every chain
+by one bit per ``clk`` edge, or per ``cfg_clk`` edge for chain 22. Shift runs at
+100 MHz and ``scan_en`` must be low in functional operation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``scan_in``, ``scan_out`` bits
+     - Chains of
+     - Clock
+   * - 4k+3 to 4k, k = 0 to 3
+     - lane slice k
+     - ``clk``
+   * - 19 to 16
+     - scheduler
+     - ``clk``
+   * - 21, 20
+     - top
+     - ``clk``
+   * - 22
+     - top, control port
+     - ``cfg_clk``
+
+The first pass has 37,617 scan flops, and its longest chain holds 1,912 of them.
+A shift simulation of its final netlists through every chain took 1,976 cycles
+(``runs/signoff-01-first-pass.rst``).
+
+In the first-pass top every scan pin is on the south edge, from x = 1.980 um at
+0.192 um pitch: ``scan_en``, then ``scan_in[0:22]`` and ``scan_out[0:22]``. The
+floorplan now puts each chain's pins beside the partition that holds it (the
+implementation plan, section Floorplan), and the pin-order files list them under
+whichever edge holds them.
+
+Control port
+------------
+
+The control port is a four-phase request and acknowledge handshake on
+``cfg_clk`` into the block's register map (Sopris-RF interface, sections Control
+port and Registers). Its pins are on the north edge in this order from the west.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``cfg_clk``
+     - in
+     - 1
+     - Control clock, 100 MHz, asynchronous to ``clk``
+   * - ``cfg_rst_n``
+     - in
+     - 1
+     - Control reset, active low
+   * - ``cfg_req``
+     - in
+     - 1
+     - Request
+   * - ``cfg_write``
+     - in
+     - 1
+     - 1 for a write
+   * - ``cfg_addr``
+     - in
+     - 4
+     - Register address
+   * - ``cfg_wdata``
+     - in
+     - 32
+     - Write data
+   * - ``cfg_ack``
+     - out
+     - 1
+     - Acknowledge
+   * - ``cfg_rdata``
+     - out
+     - 32
+     - Read data, valid while ``cfg_ack`` is high after a read
+
+The host holds ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` from the edge at
+which ``cfg_req`` is first sampled high until ``cfg_ack`` is high, then lowers
+``cfg_req``, and may raise it again in the cycle after ``cfg_ack`` is sampled
+low. A transfer takes about ten ``cfg_clk`` cycles. Every ``cfg_`` input is
+registered on ``cfg_clk`` before it crosses to the core, and only the registered
+request crosses through a synchronizer.
+
+Hand-off views
+--------------
+
+``make views`` writes the hand-off views of every level into
+``$(BUILD_DIR)/views``: GDS, LEF, the Verilog netlist, Liberty and SPEF at the
+slow and fast corners, and the SDC of each mode, with a manifest that names the
+source database and the commit of every file. It rebuilds what is out of date
+first, through the stages of each level. The two hand-off reports are built
+alike:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Output
+   * - ``make views``
+     - ``$(BUILD_DIR)/views``, with its manifest
+   * - ``make insertion-report``
+     - ``$(BUILD_DIR)/handoff/insertion/insertion_report.rpt``
+   * - ``make pin-order``
+     - ``$(BUILD_DIR)/handoff/pin_order/*.csv``
+
+Note that the kit has no layout for the SRAM (``fakeram7_64x256``), so its cell is
+empty in every GDS, and its Liberty view is a typical one used at both corners
+(the SDC derates it by 10% each way). Timing that rests on the SRAM is therefore
+an estimate.
+
+Open items
+----------
+
+Every miss stands in ``signoff/pending`` with its figure and the run that measured
+it. At this writing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Run
+   * - ``rf_slice:routing``
+     - 9,593 router violations after three of sixteen detailed-route iterations,
+       and global route overflow 99
+     - ``runs/route-02-second-pass.rst``
+   * - ``rf_slice:drc``
+     - 658 violations in the GDS, mostly M4 spacing and bends in the east channel
+     - ``runs/route-02-second-pass.rst``
+   * - ``rf_slice:lvs``
+     - 577 shorts in the GDS
+     - ``runs/route-02-second-pass.rst``
+   * - ``rf_slice:slack``
+     - setup -55.4 ps (156 of 17,507 endpoints), hold -48.4 ps at FF
+     - ``runs/route-02-second-pass.rst``
+   * - ``rf_slice:clocks``
+     - port register skew 155.1 ps against 55.6 ps, and clock slew 177 ps against
+       60 ps at 142 of 7,648 clock pins
+     - ``runs/route-02-second-pass.rst``
+   * - ``rf_slice:electrical``
+     - 299 pins over the 320 ps slew limit at SS, worst 625 ps
+     - ``runs/route-02-second-pass.rst``
+   * - ``rf_sched:slack``
+     - setup -41.5 ps at SS (225 of 8,661 endpoints, -2.89 ns in all)
+     - ``runs/route-02-second-pass.rst``
+   * - ``rf_sched:electrical``
+     - 5 pins at up to 334 ps against the 320 ps slew limit at FF
+     - ``runs/route-02-second-pass.rst``
+   * - ``sopris_rf:slack``
+     - setup -705.2 ps (310 of 7,038 endpoints), hold -420.9 ps (1,495
+       endpoints)
+     - ``runs/signoff-01-first-pass.rst``
+   * - ``sopris_rf:clocks``
+     - port register skew 184.1 ps against 55.6 ps, top register latency
+       1,025 ps, and clock slew 364 ps at 2 station pins
+     - ``runs/signoff-01-first-pass.rst``
+   * - ``sopris_rf:electrical``
+     - 291 pins over the slew limit at SS, worst 1.21 ns
+     - ``runs/signoff-01-first-pass.rst``
+   * - ``sopris_rf:crossings``, ``sopris_rf:constrained``
+     - 16 station registers fed from four constant scheduler outputs that have no
+       timing arc, so their inputs are unconstrained
+     - ``runs/signoff-01-first-pass.rst``
+   * - ``sopris_rf:macros``
+     - the top was placed with the partitions' clock-tree abstracts, whose LEFs
+       differ from the final ones in their implant obstructions
+     - ``runs/signoff-01-first-pass.rst``
+   * - ``sopris_rf:routing``
+     - 5,490 router violations after two iterations
+     - ``runs/signoff-01-first-pass.rst``
+   * - ``sopris_rf:levels``
+     - the slice's and the scheduler's own sign-off runs do not pass
+     - ``runs/route-02-second-pass.rst``
+   * - ``sopris_rf:drc``
+     - not run to its end, because the check grew to 44 GB on a 47 GB machine. The
+       router's own check gave 5,720 violations after two iterations.
+     - ``runs/signoff-01-first-pass.rst``, ``runs/route-01-first-pass.rst``
+   * - ``sopris_rf:lvs``
+     - not run to its end, because it passed 30 GB and was stopped. It is to be run
+       alone.
+     - ``runs/signoff-01-first-pass.rst``
+   * - ``r11_bus_route_overflow``
+     - slice global route overflow 99, 71 of it over the eastern SRAM column
+     - ``runs/route-02-second-pass.rst``
+   * - ``slice_utilization``
+     - 39.1% placed against the planned 52%
+     - ``runs/place-01-partitions.rst``
+   * - ``sched_utilization``
+     - 65.4% placed against the planned 58%
+     - ``runs/cts-01-clock-gates.rst``
+   * - ``block_cells``
+     - 164,951 cells at synthesis against the estimate of 129,000
+     - ``runs/route-01-first-pass.rst``
+   * - ``clock_insertion_and_skew``
+     - flat insertion 855 to 1,379 ps at SS against 595 ps, skew 524 ps against
+       100 ps over 37,572 sinks
+     - ``runs/signoff-01-first-pass.rst``
+   * - ``hold_buffer_area``
+     - 14.27% of the cell area against 10%
+     - ``runs/signoff-01-first-pass.rst``
+   * - ``flat_timing``
+     - setup -818.6 ps and hold -420.9 ps at SS in func, and hold -307.9 ps at FF in
+       shift
+     - ``runs/signoff-01-first-pass.rst``
+
+For integration the items that matter most are the insertion delay and skew,
+which set the clock that the neighbors must match, and the top's timing and
+routing, which have not been run again with the second-pass partitions. The
+clock figures in ``clock_insertion_and_skew`` come from the first-pass slice
+and scheduler, so they differ from the insertion report above, which reads the
+second-pass partitions.
