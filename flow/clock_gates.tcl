@@ -16,15 +16,58 @@ proc enable_slack {gate} {
 }
 
 # The input pins of the buffers below a net whose subtrees reach registers only. The builder's
-# dummy loads reach nothing and are left out.
+# dummy loads reach nothing and are left out. Registers that share a net with a clock gate or an
+# SRAM branch get a buffer of their own first, so that they can be delayed apart: 1,500 of the
+# scheduler's registers were left 185 ps early that way.
 proc ungated_roots {net} {
   set roots {}
+  set direct {}
+  set mixed 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[string match BUF* $master]} {
+      continue
+    }
+    if {![string match ICG* $master] && $master ne "fakeram7_64x256" && $master ni $::partitions} {
+      lappend direct [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set first_direct $iterm
+    }
+  }
+  lassign [clock_sinks $net] sinks gates
+  foreach pin $sinks {
+    if {[get_property [get_cells -of_objects $pin] ref_name] eq "fakeram7_64x256"} {
+      set mixed 1
+    }
+  }
+  if {[llength $gates]} {
+    set mixed 1
+  }
+  if {[llength $direct] && $mixed} {
+    global split_count
+    incr split_count
+    set x_sum 0.0
+    set y_sum 0.0
+    foreach pin $direct {
+      lassign [pin_microns $pin] x y
+      set x_sum [expr {$x_sum + $x}]
+      set y_sum [expr {$y_sum + $y}]
+    }
+    insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins $direct \
+      -location [list [expr {$x_sum / [llength $direct]}] [expr {$y_sum / [llength $direct]}]] \
+      -buffer_name ungated_split_$split_count -net_name ungated_split_net_$split_count
+    # insert_buffer appends a number to the names, so the new buffer is found from its load.
+    set split_buffer [[[$first_direct getNet] getFirstOutput] getInst]
+    lappend roots [get_pins [$split_buffer getName]/A]
+  }
   foreach iterm [$net getITerms] {
     if {[$iterm getIoType] ne "INPUT"} {
       continue
     }
     set inst [$iterm getInst]
-    if {![string match BUF* [[$inst getMaster] getName]]} {
+    if {![string match BUF* [[$inst getMaster] getName]] || [string match ungated_split_* [$inst getName]]} {
       continue
     }
     set output_net [[$inst findITerm Y] getNet]
@@ -109,10 +152,17 @@ proc add_delay {pins count prefix} {
 if {![info exists delay_count]} {
   set delay_count 0
 }
+if {![info exists split_count]} {
+  set split_count 0
+}
+# Each ungated subtree is a branch of its own, since their arrivals differ by up to 200 ps.
 set branches {}
-set roots [ungated_roots $balance_net]
-if {[llength $roots] && [llength $ungated_sinks]} {
-  lappend branches [list ungated $roots $ungated_sinks $target]
+foreach root [ungated_roots $balance_net] {
+  set root_inst [sta::sta_to_db_inst [get_cells -of_objects $root]]
+  set root_sinks [lindex [clock_sinks [[$root_inst findITerm Y] getNet]] 0]
+  if {[llength $root_sinks]} {
+    lappend branches [list [$root_inst getName] [list $root] $root_sinks $target]
+  }
 }
 foreach gate $clock_gates {
   set aim $target
@@ -153,7 +203,9 @@ for {set round 0} {$round < 6} {incr round} {
     set count [expr {min($count, $buffer_limit)}]
     set mean_before($name) $mean_now($name)
     set added_now($name) $count
-    add_delay $pins $count [expr {$name eq "ungated" ? "ungated_delay" : "gate_delay"}]
+    set driven [[sta::sta_to_db_pin [lindex $pins 0]] getInst]
+    set prefix [expr {[string match ICG* [[$driven getMaster] getName]] ? "gate_delay" : "ungated_delay"}]
+    add_delay $pins $count $prefix
     incr added_total [expr {$count * [llength $pins]}]
   }
   utl::info FLW 27 [format "Clock balance round %d: %d branches early, %.1f ps a buffer" $round \

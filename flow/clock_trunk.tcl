@@ -39,26 +39,23 @@ proc clock_net {name} {
   return $net
 }
 
-# ROOT AND CENTER
-# The root buffer stands beside the port on the west edge. The center buffer stands at the mean of
-# the partition pins, in the channel north of the scheduler, and feeds a leaf buffer beside
-# each partition pin. The slices' pins lie on one vertical line at their command edges, so the
-# branches differ only by the distance to the far slices.
+# ROOT AND STRIP FEEDS
+# The root buffer stands beside the clk port on the west edge. Each branch then starts from a
+# feed buffer in the west strip at the branch's own height and runs east along its channel, so
+# no trunk wire crosses a partition. Fed from one centre buffer across the slices and the
+# scheduler, the branches to the southern slices came out 230 ps later than the northern ones
+# once routed, since the global route put such crossings on the layers that the partitions block.
 set trunk_net [clock_net clock_trunk_net]
 lassign [core_location {*}[pin_location [lindex [$port_net getBTerms] 0]]] x y
 place_buffer clock_trunk_root BUFx16f_ASAP7_75t_L $x $y $port_net $trunk_net
+set strip_x [ord::microns_to_dbu 4.0]
 
-set x_sum 0
-set y_sum 0
-foreach iterm $partition_pins {
-  lassign [pin_location $iterm] x y
-  incr x_sum $x
-  incr y_sum $y
+proc strip_feed {name y} {
+  global trunk_net strip_x
+  set net [clock_net ${name}_feed_net]
+  place_buffer ${name}_feed BUFx16f_ASAP7_75t_L $strip_x $y $trunk_net $net
+  return $net
 }
-set center_net [clock_net clock_center_net]
-set sched_box [[lindex [$block findInst u_sched] 0] getBBox]
-place_buffer clock_center BUFx16f_ASAP7_75t_L [expr {$x_sum / 5}] [expr {[$sched_box yMax] + 1000}] \
-  $trunk_net $center_net
 
 # PARTITION BRANCHES
 # A leaf buffer outside the partition's edge, beside its clock pin.
@@ -75,7 +72,8 @@ foreach iterm $partition_pins {
     set y [expr {[$box yMax] + 300}]
   }
   set net [clock_net partition_clock_net_$index]
-  place_buffer partition_clock_buffer_$index BUFx16f_ASAP7_75t_L {*}[core_location $x $y] $center_net $net
+  lassign [core_location $x $y] x y
+  place_buffer partition_clock_buffer_$index BUFx16f_ASAP7_75t_L $x $y [strip_feed partition_$index $y] $net
   $iterm connect $net
   set branch([$inst getName]) partition_clock_buffer_$index
   incr index
@@ -84,8 +82,8 @@ foreach iterm $partition_pins {
 # REGISTER TREES
 # The top's registers sit in the channels and the west strip beside each partition. Each goes to
 # the group of the nearest partition, by the partition's vertical span, and each group hangs on a
-# root of its own at its centroid, fed from the center buffer, with a tree below it and below each
-# of its clock gates. One tree over the whole die height left the top's registers at 566 ps.
+# root of its own, level with the partition's leaf buffer and fed from the west strip. One tree
+# over the whole die height left the top's registers at 566 ps.
 proc nearest_partition {y partition_pins} {
   set best ""
   set best_distance ""
@@ -111,8 +109,8 @@ foreach iterm $register_pins {
   if {[string match ICG* [[$inst getMaster] getName]]} {
     set index [llength $gate_branches]
     set net [clock_net gate_clock_net_$index]
-    lassign [pin_location $iterm] x y
-    place_buffer gate_clock_buffer_$index BUFx16f_ASAP7_75t_L {*}[core_location $x $y] $center_net $net
+    lassign [core_location {*}[pin_location $iterm]] x y
+    place_buffer gate_clock_buffer_$index BUFx16f_ASAP7_75t_L $x $y [strip_feed gate_$index $y] $net
     $iterm connect $net
     lappend gate_branches [list $inst gate_clock_buffer_$index]
     lappend tree_net_names [[[$inst findITerm GCLK] getNet] getName]
@@ -132,8 +130,9 @@ foreach group [lsort [array names group_pins]] {
   }
   set count [llength $group_pins($group)]
   set net [clock_net top_register_clock_$group]
-  place_buffer top_register_root_$group BUFx16f_ASAP7_75t_L [expr {$x_sum / $count}] \
-    [expr {$y_sum / $count}] $center_net $net
+  lassign [[$block findInst $branch($group)] getLocation] leaf_x y
+  place_buffer top_register_root_$group BUFx16f_ASAP7_75t_L [expr {$x_sum / $count}] $y \
+    [strip_feed group_$group $y] $net
   lappend register_groups [list $group $net]
   lappend tree_net_names [$net getName]
   foreach iterm $group_pins($group) {

@@ -101,31 +101,23 @@ if {$level eq "sopris_rf"} {
     -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 40 \
     -repair_clock_nets -apply_ndr none -no_insertion_delay
   legalize
-  set_propagated_clock [all_clocks]
-  estimate_parasitics -placement
-  source flow/clock_gates.tcl
 }
 
 # SRAM CLOCK
-# Each SRAM gets a buffer beside its clock pin, fed from one buffer on the root net. Delay buffers
-# ahead of that buffer then bring the SRAMs to the mean arrival of the registers. Hung on distant
-# leaves of the register tree instead, an SRAM was clocked 180 ps late through its wire, and its
-# inputs missed hold by 120 ps.
-
+# Each SRAM gets a buffer beside its clock pin, fed from one buffer beside the clock pin of the
+# partition. Delay buffers ahead of that buffer then bring the SRAMs to the mean arrival of the
+# registers. Hung on distant leaves of the register tree instead, an SRAM was clocked 180 ps late
+# through its wire, and its inputs missed hold by 120 ps. With the first buffer at the SRAMs'
+# centre, its wire from the clock pin delayed every register by 74 ps, so it stands at the pin.
 set_propagated_clock [all_clocks]
 if {[llength $sram_clock_pins]} {
   set root_net [[$block findBTerm clk] getNet]
-  set x_sum 0
-  set y_sum 0
-  foreach iterm $sram_clock_pins {
-    set box [$iterm getBBox]
-    incr x_sum [expr {([$box xMin] + [$box xMax]) / 2}]
-    incr y_sum [expr {([$box yMin] + [$box yMax]) / 2}]
-  }
+  set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+  set core [$block getCoreArea]
   set sram_root_net [odb::dbNet_create $block sram_clock_net]
   $sram_root_net setSigType CLOCK
-  place_buffer sram_clock_root BUFx16f_ASAP7_75t_L [expr {$x_sum / [llength $sram_clock_pins]}] \
-    [expr {$y_sum / [llength $sram_clock_pins]}] $root_net $sram_root_net
+  place_buffer sram_clock_root BUFx16f_ASAP7_75t_L [$pin_box xMin] \
+    [expr {max([$pin_box yMin], [$core yMin])}] $root_net $sram_root_net
   set index 0
   foreach iterm $sram_clock_pins {
     set box [$iterm getBBox]
@@ -136,8 +128,17 @@ if {[llength $sram_clock_pins]} {
     incr index
   }
   legalize
-  estimate_parasitics -placement
+}
 
+# CLOCK BALANCE
+if {$level ne "sopris_rf"} {
+  estimate_parasitics -placement
+  source flow/clock_gates.tcl
+}
+
+# SRAM DELAY
+if {[llength $sram_clock_pins]} {
+  estimate_parasitics -placement
   set sram_pins {}
   foreach iterm $sram_clock_pins {
     lappend sram_pins [get_pins [[$iterm getInst] getName]/clk]
