@@ -19,9 +19,46 @@ read_constraints $abstract_sdc
 # The top derates the model's arcs itself, so the view is written without derates.
 unset_timing_derate
 
-# VIEWS
+# PARASITICS
+# extract_parasitics fills the database but not the timer, so the result is read back from a SPEF.
+# Without it the view was timed with no wires at all, and the slice's outputs came 151 to 443 ps early
+# at SS, its clock tree included.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+set spef_file $out_dir/abstract_$corner.spef
+write_spef $spef_file
+read_spef $spef_file
+file delete $spef_file
+
+# A driver without loads, such as a clock tree's dummy load cell, has no net to annotate.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+if {![regexp {Found (\d+) unannotated drivers\.\n(.*)Found (\d+) partially unannotated drivers\.} \
+    $annotation -> unannotated_count unannotated_list partial_count]} {
+  utl::error FLW 63 "report_parasitic_annotation gave no driver counts."
+}
+set unannotated_names [regexp -all -inline -line {^ \S+$} $unannotated_list]
+if {[llength $unannotated_names] != $unannotated_count} {
+  utl::error FLW 64 "report_parasitic_annotation listed [llength $unannotated_names] of $unannotated_count drivers."
+}
+set unannotated $partial_count
+foreach name $unannotated_names {
+  set pin [get_pins -quiet [string trim $name]]
+  if {[llength $pin] != 1} {
+    incr unannotated
+    continue
+  }
+  set net [$pin net]
+  if {$net ne "NULL" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
+    incr unannotated
+  }
+}
+if {$unannotated > 0} {
+  utl::error FLW 65 "$unannotated drivers with loads have no parasitics after extraction."
+}
+
+# VIEWS
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${level}_$corner $out_dir/${level}_$corner.lib
 if {$corner eq "slow"} {
