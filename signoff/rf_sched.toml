@@ -2,10 +2,15 @@ include = "signoff/rf_sched.limits.toml"
 design = "designs/rf_sched.json"
 patience = 2
 
+# The partition's build folder; a run built outside the make stages names its own with
+# -D level_dir=FOLDER.
+[vars]
+level_dir = "build/rf_sched"
+
 [files]
-synth = "build/rf_sched/synth.v"
-odb = "build/rf_sched/final.odb"
-gds = "build/rf_sched/final.gds"
+synth = "$level_dir/synth.v"
+odb = "$level_dir/final.odb"
+gds = "$level_dir/final.gds"
 
 # MODES
 [[mode]]

@@ -2,10 +2,15 @@ include = "signoff/rf_slice.limits.toml"
 design = "designs/rf_slice.json"
 patience = 2
 
+# The partition's build folder; a run built outside the make stages names its own with
+# -D level_dir=FOLDER.
+[vars]
+level_dir = "build/rf_slice"
+
 [files]
-synth = "build/rf_slice/synth.v"
-odb = "build/rf_slice/final.odb"
-gds = "build/rf_slice/final.gds"
+synth = "$level_dir/synth.v"
+odb = "$level_dir/final.odb"
+gds = "$level_dir/final.gds"
 
 # MODES
 [[mode]]
