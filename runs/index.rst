@@ -194,8 +194,28 @@ Runs
      - 0
      - 3,895
      - ``route-02-second-pass.rst``
+   * - route-03a
+     - sopris_rf (first trunk, old partition views)
+     - GDS (five route iterations), ECO, sign-off without bench, coverage, mutants, drc, lvs
+     - -56.8 (sign-off)
+     - -76.9 (sign-off)
+     - -209.8 (sign-off, FF)
+     - 41,008
+     - 335 (router)
+     - 2,458
+     - ``route-03-third-pass.rst``
+   * - route-03b
+     - rf_slice (new tree, density 0.5, adjustment 0.2)
+     - global route
+     - -155.5
+     - -426
+     - -103.5
+     - 21,451
+     -
+     -
+     - ``route-03-third-pass.rst``
 
-The pictures ``rf_slice_place.png``, ``sopris_rf_place.png``, ``rf_slice_route.png`` (first pass), ``rf_slice_route_02.png`` (second pass) and ``sopris_rf_route.png`` are generated:
+The pictures ``rf_slice_place.png``, ``sopris_rf_place.png``, ``rf_slice_route.png`` (first pass), ``rf_slice_route_02.png`` (second pass), ``sopris_rf_route.png`` (first pass) and ``sopris_rf_route_03.png`` (third pass) are generated:
 ``scripts/write_def.tcl`` writes the placed database as DEF (the routed one comes from the final stage), and
 ``scripts/layout_picture.py`` draws it in KLayout with the kit's LEFs and the
 partitions' abstracts.

@@ -10,23 +10,25 @@ partitions: the lane slice `rf_slice`, placed four times, and the scheduler
 
 ![Placed top: four lane slices, the scheduler between them, the west strip](runs/sopris_rf_place.png)
 
-**Status: not signed off. RTL frozen.** Every stage of the flow exists, from
-synthesis to GDS, and every level has been taken through it and through the
-sign-off command in both modes (`runs/signoff-01-first-pass.rst`). The second
-pass made the slice routable (global route overflow from 12,943 to 99), buffered
-the partitions' ports and added an ECO stage (`runs/route-02-second-pass.rst`):
-the slice's sign-off run ends SIGNOFF OPEN, every failing check on the pending
-list (routing, drc, lvs, slack, clocks, electrical). The scheduler's run failed
-only on a pending row for clocks that had nothing left under it; with the row
-removed, clocks alone passes, and slack and electrical are open. The top, not yet rerun with these partitions,
-fails eight checks, and its `drc` and `lvs` did not run to their end on this
-machine. The open items below list what is left.
+**Status: not signed off. No level passes the sign-off command.** Every stage
+of the flow exists, from synthesis to GDS, and every level has been through it
+and through `signoff` (`runs/signoff-01-first-pass.rst`,
+`runs/route-02-second-pass.rst`). The third pass
+(`runs/route-03-third-pass.rst`) rebuilt the clock of every level as a matched
+structure, fixed the partitions' timing views (they had been written with no
+wires), moved the scan ports beside their partitions, tied the constant station
+bits and split the scheduler's worst fanout. The top routed on the second pass's
+partitions now misses setup by 56.8 ps at two endpoints (705.2 ps in the first
+pass) and keeps 335 router violations, but its hold, slew, clock skew and IR drop
+fail, and its flat clock reaches 1,245.6 ps. The slice's global route shows the
+real limit of its floorplan (overflow 21,451 over its eastern SRAM column), and
+the third pass's slice was not routed. The open items below list what is left.
 The figures come from the commit that last changed this table, and each names
 its run record.
 
-![Routed slice, second pass: the abutting SRAM pairs, the 14 um west and 17.9 um east channels, the logic in the east part](runs/rf_slice_route_02.png)
+![Routed top, third pass: the slices, the scheduler between them, the west strip, and the M7 wires over slices 1 and 2](runs/sopris_rf_route_03.png)
 
-![Routed top: four slices and the scheduler between them](runs/sopris_rf_route.png)
+![Routed slice, second pass: the abutting SRAM pairs, the 14 um west and 17.9 um east channels, the logic in the east part](runs/rf_slice_route_02.png)
 
 ## RTL freeze
 
@@ -35,7 +37,11 @@ results (protocol model finding M2) and the load enables of the scheduler's warp
 buffer entries, capture register and tag FIFO entries, which the first clock tree
 asked for (`u_capture.g_warp[5].u_head_gate.u_icg/ENA` missed setup by 284 ps,
 `runs/cts-01-clock-gates.rst`). From now on an RTL change needs a reason from a
-report, a review or a failing test.
+report, a review or a failing test. Two have been made since, each for a sign-off
+report (`runs/route-03-third-pass.rst`): the stations tie the command bits that
+the scheduler holds constant instead of registering them (crossings and
+constrained, 16 registers), and the scheduler's warp select takes four copies of
+its one-hot register (setup, a 55-load net).
 
 The outline at freeze:
 
@@ -56,15 +62,15 @@ the load enables above grew the scheduler by 5,537 cells after its height was se
 | Peak rate, all-hit instructions | 100% | 100% | bench `test=workload` (`peak_ipc_pct`) |
 | Latency, all sources hit | 6 cycles | 6 (4 alone, 6 behind a bank read) | bench `test=workload` (`hit_latency_cycles`) |
 | Latency, a source from a bank | 8 cycles | 6 | bench `test=workload` (`miss_latency_cycles`) |
-| Setup at 900 MHz, SS, 5% OCV | 0 ps | sign-off, first pass: slice -108.6 ps, scheduler -66.6 ps, top -705.2 ps; second pass, sign-off: slice -55.4 ps, scheduler -41.5 ps (225 of 8,661 endpoints); flat timing of the first pass -818.6 ps | `runs/signoff-01-first-pass.rst`, `runs/route-02-second-pass.rst` |
-| Hold at FF | 0 ps | sign-off, first pass: slice -53.6 ps, scheduler +7.8 ps, top -420.9 ps; second pass, sign-off: slice -48.4 ps, scheduler +4.1 ps; flat timing of the first pass -420.9 ps (slow, func) | `runs/signoff-01-first-pass.rst`, `runs/route-02-second-pass.rst` |
-| Insertion delay | 595 ps | flat clock report of the first pass: 855 to 1,379 ps at the slow corner | `runs/signoff-01-first-pass.rst` |
-| Skew | 100 ps | flat clock report of the first pass: 524 ps over 37,572 sinks | `runs/signoff-01-first-pass.rst` |
-| SLVT share | 32% of cells | first pass, final databases: 1.35% | `runs/signoff-01-first-pass.rst` |
-| Hold buffers | 10% of cell area | first pass, final databases: 14.27% (slice 14.40%, top 22.78%, scheduler 7.76%) | `runs/signoff-01-first-pass.rst` |
-| Static IR drop, top share | 2% per rail | sign-off `ir` on the first pass's top: 1.56% VDD, 1.43% VSS | `runs/signoff-01-first-pass.rst` |
-| Global route overflow | 0 | scheduler 0; slice 99 in the second pass (12,943 in the first); top 45,859 (first pass) | `runs/route-02-second-pass.rst` |
-| Router violations | 0 | scheduler 0; slice 9,898 after three iterations of the second pass (21,443 in the first); top 5,490 (first pass, two iterations) | `runs/route-02-second-pass.rst` |
+| Setup at 900 MHz, SS, 5% OCV | 0 ps | sign-off, second pass: slice -55.4 ps, scheduler -41.5 ps (225 of 8,661 endpoints); third pass, top on second-pass views: -56.8 ps (2 of 7,006 endpoints; first pass -705.2 ps); flat timing of the first pass -818.6 ps | `runs/route-02-second-pass.rst`, `runs/route-03-third-pass.rst` |
+| Hold at FF | 0 ps | sign-off, second pass: slice -48.4 ps, scheduler +4.1 ps; third pass, top: -209.8 ps (990 endpoints) and output hold -103.6 ps | `runs/route-02-second-pass.rst`, `runs/route-03-third-pass.rst` |
+| Insertion delay | 595 ps | flat clock report, third pass's first routed top with the second-pass partitions: 408.9 to 1,245.6 ps at SS (first pass 855 to 1,379 ps); partition trees of the third pass at their tree stage: slice 373 to 478 ps, scheduler 384 to 439 ps | `runs/route-03-third-pass.rst` |
+| Skew | 100 ps | flat clock report, same run: 836.7 ps (first pass 524 ps); inside the third pass's partitions at their tree stage: slice 105 ps, scheduler 54 ps | `runs/route-03-third-pass.rst` |
+| SLVT share | 32% of cells | third pass's first routed top with the second-pass partitions: 3.70% | `runs/route-03-third-pass.rst` |
+| Hold buffers | 10% of cell area | third pass's first routed top with the second-pass partitions: 15.28% (top 21.83%, slice 15.73%, scheduler 7.82%); first pass 14.27% | `runs/route-03-third-pass.rst` |
+| Static IR drop, top share | 2% per rail | sign-off `ir`, third pass's first routed top: 2.115% VDD (first pass 1.56%) | `runs/route-03-third-pass.rst` |
+| Global route overflow | 0 | scheduler 0; slice 21,451 at an adjustment of 0.2 above M2 in the third pass (99 at 0.05 in the second); top 41,008 (third pass) | `runs/route-03-third-pass.rst` |
+| Router violations | 0 | scheduler 0 (second pass); slice 9,898 after three iterations (second pass); top 335 after five iterations (third pass) | `runs/route-02-second-pass.rst`, `runs/route-03-third-pass.rst` |
 | Cells | about 129,000 (estimate) | 164,951 at synthesis (`ACTIVE_WARPS` 2); 255,329 in the first pass's final databases, four slices counted | `runs/signoff-01-first-pass.rst` |
 
 The bench figures come from `signoff run signoff/sopris_rf.toml --only
@@ -92,6 +98,8 @@ place, never copied), and the sign-off command `signoff`. Only a run of
 | `make flat-timing`, `clock-report`, `cell-mix`, `scan-shift` | The project's own sign-off scripts, on the sign-off output of each level |
 | `make views` | The hand-off views of every level in `build/views`, from the final databases: GDS, LEF, Liberty and SPEF at the slow and fast corners, netlist, the SDC of each mode, and `manifest.tsv` with the database, commit and sha256 of each file |
 | `make model-compare` | Times the top on the partitions' Liberty views and flat on the sign-off output, and writes the worst slack of each path group side by side (`build/sta/model_compare/model_compare.txt`) |
+| `make insertion-report` | Clock insertion at SS and FF in both modes from the `clk` port to every partition clock pin, every SRAM clock pin and over each level's flops, flat, with a summary (`build/handoff/insertion`) |
+| `make pin-order` | The west, east, north and south pin orders of the top's final database as CSV files (`build/handoff/pin_order`) |
 | `make signoff-sources` | Checks the top's bump feed points in its sign-off configuration against its grid |
 | `make busroute-rf_slice` | Global route of the empty slice floorplan with the buses as pins |
 | `make model` | The two Murphi protocol models (outside CI) |
@@ -107,6 +115,9 @@ link to a cache folder.
   partition budgets, floorplan, clocks and power.
 - `doc/design_review.rst`: review findings with their fixes and tests.
 - `doc/protocol_models.rst`: the Murphi models of the cache protocol.
+- `doc/integration.rst`: notes for chip integration: clock entry and latency,
+  port budgets, power, resets, scan, the control port, the views and the open
+  items.
 - `runs/index.rst`: the table of runs, with a record of each run that decided
   something.
 
@@ -115,28 +126,34 @@ link to a cache folder.
 Items that are not met stand in `signoff/pending` with their figures. The main
 ones:
 
-- The sign-off command fails every level (`runs/signoff-01-first-pass.rst`). The
-  first pass's slice and top were routed only two detailed-route iterations and
-  keep thousands of router violations, shorts and DRC markers.
-- The top's clock tree clocks its registers at about 1,025 ps, and the flat clock
-  report gives 855 to 1,379 ps of insertion and 524 ps of skew over every sink,
-  against 595 ps and 100 ps: the tree builder balances the top's registers
-  against the partitions' insertion on a long trunk, and inside the slice it
-  still puts about 180 ps of delay buffers ahead of the register tree (its
-  balancing of gated subtrees is not off, as the plan meant). Hold buffers are
-  14.27% of the cell area against 10%.
-- The top's global route overflows by 45,859, mostly on M3 in its strips and
-  channels; it has not been run again with the second pass's partitions.
-- The top's `drc` and `lvs` did not run to their end on this 47 GB machine (44 GB
-  and more than 30 GB of memory); they are to be run alone.
-- The scheduler misses setup by 41.5 ps in the second pass (its sign-off run is
-  open on slack and on five pins 14 ps over the slew limit at FF). The ECO stage
-  swaps flavors only, and in its trial on the first pass the worst path that was
-  left ran through a 55-load enable net whose slew a swap cannot mend. An ECO that
-  buffered and routed again broke the route.
-- The slices sit at 39.0% and the scheduler at 65.4% utilization; the block has
+- No level passes the sign-off command. The third pass's slice and scheduler
+  were not signed off in this pass; the top was signed off without bench,
+  coverage, mutants, drc and lvs, on the second pass's partitions.
+- Clock insertion and skew. The partitions of the third pass balance their
+  registers within 105 ps (slice) and 54 ps (scheduler) at 373 to 478 ps at
+  their tree stage, but a top built on them has not been routed. The routed top
+  of this pass, on the second-pass partitions, reached 1,245.6 ps and 836.7 ps of
+  skew: its trunk's southern branches ran over the scheduler and slice 2, and the
+  partition views it balanced against had no wires. Both causes are fixed in the
+  flow (trunk along the west strip, views read back with their parasitics), and
+  a run of the top with both was still routing when this table was written.
+- The slice's eastern SRAM column: about 1,330 nets must cross it where only M6
+  and the row gap run east and west, and the global route overflows by 21,451
+  there at a realistic adjustment. Three floorplan attempts reduced it but did
+  not remove it; a floorplan whose read buses cross no SRAM column is needed.
+- The top's global route puts the nets that cross a slice on M3 and M5, which the
+  slices block; the detailed router moves them to M7 in its first iterations.
+  The cause inside the global router was not found (trials in the run record).
+- Hold buffers at 15.28% of the cell area against 10%; the top's tree stage
+  still inserts about 8,100 of them with fixed views, cause not yet traced.
+- IR drop at the top 2.115% against 2%, since the slice's M6 straps were spread
+  to 10.8 um for its routing.
+- The top's `drc` and `lvs` were not run again (44 GB and more than 30 GB in the
+  first pass; the machine ran the partitions' routes beside them).
+- The slices sit at 39.1% and the scheduler at 65.4% utilization; the block has
   164,951 cells at synthesis against the estimate of 129,000.
-- `make signoff` has not run from a clean checkout: each level's stages were run
-  by make, but the passes were put together by hand (the run records say how).
+- `make signoff` has not run from a clean checkout, so there is no release run;
+  each level's stages were run by make, and the passes were put together by
+  hand as the run records say.
 
 No level is signed off.
