@@ -568,23 +568,32 @@ the insertion-delay report.
 
 Top trunk (``flow/clock_trunk.tcl``):
 
-- A root buffer beside the ``clk`` port on the west edge drives one wire east
-  (about 190 um) to a center buffer in the channel north of the scheduler. The
-  slices' clock pins lie on one vertical line at their command edges (x = 199 um
-  on the top): the near slices' pins are about 10 um and 40 um from the center
-  buffer, the far slices' about 120 um and 150 um. The scheduler's clock pin is
-  on its west edge, beside the port, about 190 um back west.
-- The center buffer feeds one leaf buffer beside each partition clock pin, in
-  the channel or the west strip. Each leaf net carries that pin alone.
+- A root buffer beside the ``clk`` port on the west edge drives the west
+  strip. Each branch starts from a feed buffer in the strip at its own height
+  and runs east along its channel, so no trunk wire crosses a partition. The
+  global route puts wires that cross a partition on the layers that the
+  partition blocks, and a trunk fed from one centre buffer north of the
+  scheduler came out 230 ps slower to the southern slices than to the northern
+  ones once routed (``runs/route-03-third-pass.rst``).
+- The slices' clock pins lie on one vertical line at their command edges
+  (x = 199 um on the top), so a slice branch is a feed in the strip, about
+  190 um of channel and a leaf buffer beside the pin. The scheduler's clock pin
+  is on its west edge, beside the strip. Each leaf net carries its pin alone.
 - Each partition's timing view carries its insertion on its clock pin (the
-  earliest and latest clock tree paths of the slow view). Their mean added to
-  the pin's arrival is the arrival of the partition's flops. Delay buffers ahead
-  of the leaf buffers bring every partition to within 10 ps of the latest one.
-- The top's own flops (writeback input stage, spine stations, reset and the
-  control port's core side) hang on a root buffer of their own at their
-  centroid, with a tree below it and below each of the top's clock gates. Their
-  gates are balanced as in a partition, and delay buffers ahead of the root bring
-  their mean to the partitions' total.
+  earliest and latest clock tree paths of the slow view, written with the
+  partition's extracted parasitics). Their mean added to the pin's arrival is
+  the arrival of the partition's flops. Delay buffers ahead of the leaf buffers
+  bring every partition to within 10 ps of the latest one.
+- Each of the top's eight clock gates gets a leaf buffer of its own beside it,
+  fed the same way, and the top's ungated flops (writeback input stage, spine
+  stations, reset and the control port's core side) hang on one register root
+  beside each partition. Delay buffers ahead of these bring them to the same
+  total as the partitions.
+- The trunk's branches are about 290 ps long at the slow corner in the tree
+  stage's estimate, twice the budget, and the second-pass slice's tree is about
+  440 ps on average, so the 595 ps limit needs both a shorter trunk and a
+  shorter slice tree. Putting the slices' clock pins on their west edges, beside
+  the strip, would take the 190 um of channel out of every slice branch.
 
 Partition trees (``flow/cts.tcl``, ``flow/clock_gates.tcl``):
 
