@@ -170,7 +170,10 @@ the north and south edges), its name, direction, layer, side and centre in um.
 The target fails when a port has no placed pin or a pin is off the die boundary.
 Every signal pin is on M4 on the west and east edges and on M5 on the north and
 south edges. The first-pass top has 1,134 pins on the west edge, 3,137 on the
-east edge, 73 on the north edge and the 47 scan pins on the south edge.
+east edge, 73 on the north edge and the 47 scan pins on the south edge. With the
+scan ports beside their partitions, the third pass's second routed top
+(``runs/route-03-third-pass.rst``) has 1,147 on the west edge, 3,169 on the east
+edge, 75 on the north edge and none on the south edge.
 
 West edge
 ~~~~~~~~~

@@ -176,6 +176,26 @@ estimate_parasitics -placement
 report_clock_skew > $out_dir/cts_skew.rpt
 report_clock_latency -include_internal_latency > $out_dir/cts_latency.rpt
 
+# CLOCK TREE FROZEN
+# Timing repair cloned a top register root to speed an input path, and the clone fed 13 input
+# stage registers from ahead of their 18 delay buffers (clocked at 121 ps against a mean of
+# 832 ps at sign-off). Every buffer and net of the clock is kept from the repairs.
+set clock_cells 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  $net setDoNotTouch 1
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+      incr clock_cells
+    }
+  }
+}
+utl::info FLW 29 "Clock tree frozen: $clock_cells buffers."
+
 # TIMING REPAIR
 # scan_en is freed so that shift paths get hold repair too. Its setup is left out, because the
 # functional clock would time the enable tree, which only shift mode uses.

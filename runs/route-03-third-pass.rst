@@ -327,3 +327,90 @@ budgets count from the registers' mean arrival) and hold with 3,432 buffers
 (6.9% of its area); before the split of mixed nets the same stage had started
 from -141.5 ps. The global route ended at -33.8 ps setup and +5.5 ps hold, with
 no overflow.
+
+Top, second routed run of this pass (``build/top4``)
+----------------------------------------------------
+
+The same placement as ``build/top3``, with the trunk fed along the west strip
+and the second-pass partitions' fixed views (their clock tree paths now about
+440 ps on average, against about 260 ps without wires). Routed in five
+iterations (77,789, 3,184, 1,933, 666, 463 violations) and signed off without
+bench, coverage, mutants, drc and lvs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``build/top3``
+     - ``build/top4``
+   * - Tree-stage common target (estimate)
+     - 530.7 ps
+     - 730.3 ps
+   * - Partition clock pins, flat, SS (late)
+     - 385 to 446 ps north, 628 to 685 ps south
+     - 299 to 375 ps for the slices, 468 ps for the scheduler
+   * - Partitions' registers, flat, SS (mean)
+     - 777 to 1,083 ps
+     - 741 to 838 ps
+   * - Top's registers, flat, SS
+     - 408.9 to 969.5 ps
+     - 130.5 to 1,004.8 ps
+   * - Insertion / skew, flat, SS
+     - 1,245.6 / 836.7 ps
+     - 1,004.8 / 874.3 ps
+   * - Sign-off setup, SS
+     - -56.8 ps (2 endpoints)
+     - -366.4 ps (66 endpoints, west inputs into the input stage)
+   * - Sign-off hold, FF
+     - -209.8 ps (990)
+     - -240.2 ps (1,101)
+   * - Port register skew, SS
+     - 320.9 ps
+     - 711.0 ps
+   * - Router violations
+     - 335
+     - 463
+   * - IR drop, VDD
+     - 2.115%
+     - 2.116%
+
+The strip trunk matched the slices: their clock pins now arrive within 76 ps of
+each other in the routed top, and their registers' means within 32 ps. What
+broke the top's own registers was the tree stage's setup repair: it cloned the
+register root beside the scheduler, and the clone fed 13 input stage registers
+from ahead of their 18 delay buffers, so they were clocked at 121 ps against a
+mean of 832 ps. That one clone accounts for the setup, port skew and skew
+figures above. The clock tree's nets and buffers are now kept from every repair
+(``flow/cts.tcl``); a tree stage of the top with that change ran before this
+record was written (below), a routed one did not. The insertion is still over
+the limit by the trunk (300 to 470 ps to the partition pins) plus the
+second-pass slice's tree (about 440 ps).
+
+.. figure:: sopris_rf_route_03b.png
+
+   The second routed top of this pass.
+
+Scheduler, routed (``build/s3``)
+--------------------------------
+
+Routed to zero router violations, and its ECO took setup from -40.8 ps to
+-35.5 ps. ``signoff run signoff/rf_sched.toml -D level_dir=build/s3/rf_sched``
+gave SIGNOFF FAIL with 24 checks passed, among them drc, lvs, routing, clocks
+(port skew and clock slew now pass), equiv, gatesim, bench, coverage, mutants
+and ir:
+
+::
+
+   OPEN  slack        29 of 30 items passed
+         fail setup/func/SS: -0.034976 ns, instr_valid to u_capture.capture_instr[42]; 60 of 8853 endpoints miss
+   OPEN  electrical   11 of 13 items passed
+         fail slew/func/SS: 3 pins over; worst u_capture.skid_instr[1]/SI 0.3809 ns (at most 0.32)
+   FAIL  record       19 of 21 items passed
+         fail power_mw: 10.18, recorded as 9.8901
+         fail timed_endpoints: 18108, recorded as 17724
+
+The worst path is now an input whose budget counts from the registers' mean
+arrival, captured by registers clocked up to 27 ps below it. The ``record``
+check compares with the figures that ``runs/signoff.csv`` holds from the second
+pass; the run was not made with ``--record``, for lack of time, so the file
+still holds the second pass's figures.

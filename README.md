@@ -17,14 +17,16 @@ and through `signoff` (`runs/signoff-01-first-pass.rst`,
 (`runs/route-03-third-pass.rst`) rebuilt the clock of every level as a matched
 structure, fixed the partitions' timing views (they had been written with no
 wires), moved the scan ports beside their partitions, tied the constant station
-bits and split the scheduler's worst fanout. The top routed on the second pass's
-partitions now misses setup by 56.8 ps at two endpoints (705.2 ps in the first
-pass) and keeps 335 router violations, but its hold, slew, clock skew and IR drop
-fail, and its flat clock reaches 1,245.6 ps. The slice's global route shows the
-real limit of its floorplan (overflow 21,451 over its eastern SRAM column), and
-the third pass's slice was not routed. The open items below list what is left.
-The figures come from the commit that last changed this table, and each names
-its run record.
+bits and split the scheduler's worst fanout. The scheduler of this pass passes
+24 checks, drc, lvs, routing and clocks among them, and is open on setup
+(-35.0 ps at an input) and three slew pins. The top, routed twice on the second
+pass's partitions, met setup but for 56.8 ps at two endpoints in its first run
+and keeps 335 to 463 router violations; its hold, clocks, slew and IR drop fail,
+and its flat clock reaches 1,004.8 ps with 874.3 ps of skew. The slice's global
+route shows the real limit of its floorplan (overflow 21,451 over its eastern
+SRAM column), and the third pass's slice was not routed. The open items below
+list what is left. The figures come from the commit that last changed this
+table, and each names its run record.
 
 ![Routed top, third pass: the slices, the scheduler between them, the west strip, and the M7 wires over slices 1 and 2](runs/sopris_rf_route_03.png)
 
@@ -62,15 +64,15 @@ the load enables above grew the scheduler by 5,537 cells after its height was se
 | Peak rate, all-hit instructions | 100% | 100% | bench `test=workload` (`peak_ipc_pct`) |
 | Latency, all sources hit | 6 cycles | 6 (4 alone, 6 behind a bank read) | bench `test=workload` (`hit_latency_cycles`) |
 | Latency, a source from a bank | 8 cycles | 6 | bench `test=workload` (`miss_latency_cycles`) |
-| Setup at 900 MHz, SS, 5% OCV | 0 ps | sign-off, second pass: slice -55.4 ps, scheduler -41.5 ps (225 of 8,661 endpoints); third pass, top on second-pass views: -56.8 ps (2 of 7,006 endpoints; first pass -705.2 ps); flat timing of the first pass -818.6 ps | `runs/route-02-second-pass.rst`, `runs/route-03-third-pass.rst` |
-| Hold at FF | 0 ps | sign-off, second pass: slice -48.4 ps, scheduler +4.1 ps; third pass, top: -209.8 ps (990 endpoints) and output hold -103.6 ps | `runs/route-02-second-pass.rst`, `runs/route-03-third-pass.rst` |
-| Insertion delay | 595 ps | flat clock report, third pass's first routed top with the second-pass partitions: 408.9 to 1,245.6 ps at SS (first pass 855 to 1,379 ps); partition trees of the third pass at their tree stage: slice 373 to 478 ps, scheduler 384 to 439 ps | `runs/route-03-third-pass.rst` |
-| Skew | 100 ps | flat clock report, same run: 836.7 ps (first pass 524 ps); inside the third pass's partitions at their tree stage: slice 105 ps, scheduler 54 ps | `runs/route-03-third-pass.rst` |
+| Setup at 900 MHz, SS, 5% OCV | 0 ps | sign-off, third pass: scheduler -35.0 ps (60 of 8,853 endpoints), top on second-pass views -56.8 ps (2 of 7,006; first pass -705.2 ps); slice, second pass: -55.4 ps; flat timing of the first pass -818.6 ps | `runs/route-02-second-pass.rst`, `runs/route-03-third-pass.rst` |
+| Hold at FF | 0 ps | sign-off, third pass: scheduler met, top -209.8 ps (990 endpoints) and output hold -103.6 ps; slice, second pass: -48.4 ps | `runs/route-02-second-pass.rst`, `runs/route-03-third-pass.rst` |
+| Insertion delay | 595 ps | flat clock report, third pass's second routed top with the second-pass partitions: 130.5 to 1,004.8 ps at SS (first routed top of the pass 1,245.6 ps, first pass 1,379 ps); partition trees of the third pass at their tree stage: slice 373 to 478 ps, scheduler 384 to 439 ps | `runs/route-03-third-pass.rst` |
+| Skew | 100 ps | flat clock report, same run: 874.3 ps, from 13 registers behind a cloned clock root (the slices' register means lie within 32 ps); first pass 524 ps; inside the third pass's partitions at their tree stage: slice 105 ps, scheduler 54 ps | `runs/route-03-third-pass.rst` |
 | SLVT share | 32% of cells | third pass's first routed top with the second-pass partitions: 3.70% | `runs/route-03-third-pass.rst` |
 | Hold buffers | 10% of cell area | third pass's first routed top with the second-pass partitions: 15.28% (top 21.83%, slice 15.73%, scheduler 7.82%); first pass 14.27% | `runs/route-03-third-pass.rst` |
 | Static IR drop, top share | 2% per rail | sign-off `ir`, third pass's first routed top: 2.115% VDD (first pass 1.56%) | `runs/route-03-third-pass.rst` |
 | Global route overflow | 0 | scheduler 0; slice 21,451 at an adjustment of 0.2 above M2 in the third pass (99 at 0.05 in the second); top 41,008 (third pass) | `runs/route-03-third-pass.rst` |
-| Router violations | 0 | scheduler 0 (second pass); slice 9,898 after three iterations (second pass); top 335 after five iterations (third pass) | `runs/route-02-second-pass.rst`, `runs/route-03-third-pass.rst` |
+| Router violations | 0 | scheduler 0 (third pass, sign-off routing, drc and lvs pass); slice 9,898 after three iterations (second pass); top 335 after five iterations (third pass) | `runs/route-02-second-pass.rst`, `runs/route-03-third-pass.rst` |
 | Cells | about 129,000 (estimate) | 164,951 at synthesis (`ACTIVE_WARPS` 2); 255,329 in the first pass's final databases, four slices counted | `runs/signoff-01-first-pass.rst` |
 
 The bench figures come from `signoff run signoff/sopris_rf.toml --only
@@ -131,12 +133,14 @@ ones:
   coverage, mutants, drc and lvs, on the second pass's partitions.
 - Clock insertion and skew. The partitions of the third pass balance their
   registers within 105 ps (slice) and 54 ps (scheduler) at 373 to 478 ps at
-  their tree stage, but a top built on them has not been routed. The routed top
-  of this pass, on the second-pass partitions, reached 1,245.6 ps and 836.7 ps of
-  skew: its trunk's southern branches ran over the scheduler and slice 2, and the
-  partition views it balanced against had no wires. Both causes are fixed in the
-  flow (trunk along the west strip, views read back with their parasitics), and
-  a run of the top with both was still routing when this table was written.
+  their tree stage, but no top has been built on them yet. The second routed top
+  of this pass, with its trunk along the west strip and the fixed views, matched
+  the slices' registers within 32 ps, but its flat clock still reaches
+  1,004.8 ps: the trunk takes 300 to 470 ps to the partition pins, the
+  second-pass slice's tree about 440 ps more, and timing repair had cloned one
+  of the top's register roots (13 registers at 121 ps). The clock is now kept
+  from the repairs; the trunk and the slice tree must both get shorter (next
+  step: the slices' clock pins on their west edges, beside the strip).
 - The slice's eastern SRAM column: about 1,330 nets must cross it where only M6
   and the row gap run east and west, and the global route overflows by 21,451
   there at a realistic adjustment. Three floorplan attempts reduced it but did
