@@ -75,7 +75,7 @@ foreach iterm $partition_pins {
   lassign [core_location $x $y] x y
   place_buffer partition_clock_buffer_$index BUFx16f_ASAP7_75t_L $x $y [strip_feed partition_$index $y] $net
   $iterm connect $net
-  set branch([$inst getName]) partition_clock_buffer_$index
+  set branch([$inst getName]) partition_${index}_feed
   incr index
 }
 
@@ -112,7 +112,7 @@ foreach iterm $register_pins {
     lassign [core_location {*}[pin_location $iterm]] x y
     place_buffer gate_clock_buffer_$index BUFx16f_ASAP7_75t_L $x $y [strip_feed gate_$index $y] $net
     $iterm connect $net
-    lappend gate_branches [list $inst gate_clock_buffer_$index]
+    lappend gate_branches [list $inst gate_${index}_feed]
     lappend tree_net_names [[[$inst findITerm GCLK] getNet] getName]
     continue
   }
@@ -202,8 +202,10 @@ utl::info FLW 42 [format "Top registers at %.1f ps, common target %.1f ps" [expr
   [expr {$target * 1e12}]]
 
 # TRUNK BALANCE
-# Delay buffers ahead of each leaf buffer, and ahead of the register root, bring every group to
-# within 10 ps of the latest one.
+# Delay buffers ahead of each branch's feed buffer bring every branch to within 10 ps of the latest
+# one. They go ahead of the feed rather than the leaf or register root, since a register root can
+# be cloned while its tree is built, and a clone fed 13 registers from ahead of 18 delay buffers (121 ps
+# against a mean of 832 ps at sign-off).
 set delay_buffers 0
 proc delay_branch {buffer_name} {
   global delay_buffers
@@ -238,7 +240,7 @@ foreach entry $register_groups {
   set top_sinks [lindex [clock_sinks $net] 0]
   set added 0
   while {[mean_arrival $top_sinks] < $target - 10e-12 && $added < 24} {
-    delay_branch top_register_root_$group
+    delay_branch group_${group}_feed
     incr added
   }
   utl::info FLW 44 [format "Top registers beside %s at %.1f ps with %d delay buffers" $group \

@@ -177,9 +177,8 @@ report_clock_skew > $out_dir/cts_skew.rpt
 report_clock_latency -include_internal_latency > $out_dir/cts_latency.rpt
 
 # CLOCK TREE FROZEN
-# Timing repair cloned a top register root to speed an input path, and the clone fed 13 input
-# stage registers from ahead of their 18 delay buffers (clocked at 121 ps against a mean of
-# 832 ps at sign-off). Every buffer and net of the clock is kept from the repairs.
+# The branches now carry their matching delays, so every buffer and net of the clock is kept from
+# the repairs that follow.
 set clock_cells 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {

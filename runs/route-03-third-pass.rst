@@ -376,15 +376,19 @@ bench, coverage, mutants, drc and lvs.
 
 The strip trunk matched the slices: their clock pins now arrive within 76 ps of
 each other in the routed top, and their registers' means within 32 ps. What
-broke the top's own registers was the tree stage's setup repair: it cloned the
-register root beside the scheduler, and the clone fed 13 input stage registers
-from ahead of their 18 delay buffers, so they were clocked at 121 ps against a
-mean of 832 ps. That one clone accounts for the setup, port skew and skew
-figures above. The clock tree's nets and buffers are now kept from every repair
-(``flow/cts.tcl``); a tree stage of the top with that change ran before this
-record was written (below), a routed one did not. The insertion is still over
-the limit by the trunk (300 to 470 ps to the partition pins) plus the
-second-pass slice's tree (about 440 ps).
+broke the top's own registers was a clone of the register root beside the
+scheduler, made while that group's tree was built (by the tree builder or the
+clock net repair right after it), and the delay
+buffers that matched the group went ahead of the original root only, so the
+clone fed 13 input stage registers at 121 ps against a mean of 832 ps. That one
+clone accounts for the setup, port skew and skew figures above. A first fix,
+which kept the repairs off the clock, did not remove it (a tree stage with it,
+``build/top5``, still had the clone), which showed that the clone is made before the
+repairs. The trunk's delay buffers now go ahead of each branch's feed
+buffer in the west strip, upstream of any clone; a tree stage of the top with
+that change was started as this record was written and is not part of it. The
+insertion is still over the limit by the trunk (300 to 470 ps to the partition
+pins) plus the second-pass slice's tree (about 440 ps).
 
 .. figure:: sopris_rf_route_03b.png
 

@@ -137,10 +137,11 @@ ones:
   of this pass, with its trunk along the west strip and the fixed views, matched
   the slices' registers within 32 ps, but its flat clock still reaches
   1,004.8 ps: the trunk takes 300 to 470 ps to the partition pins, the
-  second-pass slice's tree about 440 ps more, and timing repair had cloned one
-  of the top's register roots (13 registers at 121 ps). The clock is now kept
-  from the repairs; the trunk and the slice tree must both get shorter (next
-  step: the slices' clock pins on their west edges, beside the strip).
+  second-pass slice's tree about 440 ps more, and a clone of one of the top's
+  register roots, made while its tree was built, sat ahead of its delay buffers (13 registers at
+  121 ps); the delay buffers now go ahead of each branch's feed. The trunk and
+  the slice tree must both get shorter (next step: the slices' clock pins on
+  their west edges, beside the strip).
 - The slice's eastern SRAM column: about 1,330 nets must cross it where only M6
   and the row gap run east and west, and the global route overflows by 21,451
   there at a realistic adjustment. Three floorplan attempts reduced it but did
