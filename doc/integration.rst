@@ -14,9 +14,10 @@ the scheduler (``rf_sched``, ``u_sched``) between slices 1 and 2, and the top's
 own logic in the channels and the edge strips. The port behaviour is specified
 in the Sopris-RF interface document.
 
-The block is not signed off. The layout figures below come from the first-pass
-top and, inside it, the second-pass slice and scheduler, and each names the run
-record that made it. They will change with the next pass of the top.
+The block is not signed off. The layout figures below come from the tops of the
+first and third passes with the second-pass slice and scheduler inside them,
+and each names the run record that made it. They will change with the next pass
+of the top.
 
 Clocks
 ------
@@ -32,36 +33,37 @@ the control port and its reset synchronizer in the north-west corner of the top
 
 The specification allows at most 595 ps from the ``clk`` port to any flop or
 SRAM clock pin, with at most 100 ps between the earliest and the latest, at the
-slow corner. The insertion report of the development databases ends with this
-summary::
+slow corner. The insertion report ends with this summary::
 
    SUMMARY
    Late arrival of the rising edge from the clock port, ps: range over the cells behind the partition
    clock pins, range over the SRAM clock pins, and min, max and mean over every flop on the clock.
    corner mode   clock    partition_pins      sram_pins  flop_min  flop_max flop_mean   flops
-   SS     func   clk         480.0-831.4   920.5-1314.1     833.6    1420.7    1124.1   37540
-   SS     func   cfg_clk            none           none      91.4      95.5      93.5      77
-   SS     shift  clk         480.0-831.4   920.5-1314.1     833.6    1420.7    1124.1   37540
-   SS     shift  cfg_clk            none           none      91.4      95.5      93.5      77
-   FF     func   clk         294.5-607.9    558.4-885.9     506.3     972.3     737.0   37540
-   FF     func   cfg_clk            none           none      50.9      54.7      53.0      77
-   FF     shift  clk         294.5-607.9    558.4-885.9     506.3     972.3     737.0   37540
-   FF     shift  cfg_clk            none           none      50.9      54.7      53.0      77
+   SS     func   clk         299.1-468.4    735.5-799.6     130.5    1004.8     777.3   37524
+   SS     func   cfg_clk            none           none      94.2      96.7      95.5      77
+   SS     shift  clk         299.1-468.4    735.5-799.6     130.5    1004.8     777.3   37524
+   SS     shift  cfg_clk            none           none      94.2      96.7      95.5      77
+   FF     func   clk         212.0-287.8    474.4-525.0      78.1     688.6     490.3   37524
+   FF     func   cfg_clk            none           none      51.7      54.2      53.2      77
+   FF     shift  clk         212.0-287.8    474.4-525.0      78.1     688.6     490.3   37524
+   FF     shift  cfg_clk            none           none      51.7      54.2      53.2      77
 
 These figures come from ``make insertion-report`` on the sign-off output of the
-first-pass top (``runs/signoff-01-first-pass.rst``) with the second-pass slice
-and scheduler (``runs/route-02-second-pass.rst``). They are far outside both
-limits (open items below), so they show where the delay sits rather than what to
-plan for. Most of the excess is in the top's trunk, which alone reaches the
-partition clock pins at 480 to 831 ps at the slow corner. The shift mode gives
-the same tree as the functional mode. Its figures are taken with the case
-analysis on ``scan_en`` lifted, since OpenSTA stops the clock at a clock gate
-whose test enable is held high.
+third pass's second routed top (``runs/route-03-third-pass.rst``) with the
+second-pass slice and scheduler. They are outside both limits (open items
+below). The trunk reaches the partition clock pins at 299 to 468 ps at the slow
+corner, the second-pass slice's own tree adds about 440 ps, and the 130.5 ps
+minimum belongs to 13 input stage registers that a clone of their register root
+fed from ahead of its delay buffers, which the flow no longer allows. The first
+pass gave 833.6 to 1,420.7 ps. The shift mode gives the same tree as the
+functional mode. Its figures are taken with the case analysis on ``scan_en``
+lifted, since OpenSTA stops the clock at a clock gate whose test enable is held
+high.
 
 The port budgets below count from the mean clock arrival at the block's flops,
 so the chip's clock tree must clock the neighbors' port registers at that
-insertion delay for each corner. In the development run it is 1,124.1 ps at SS
-and 737.0 ps at FF on ``clk``, and 93.5 ps and 53.0 ps on ``cfg_clk``.
+insertion delay for each corner. In the run above it is 777.3 ps at SS and
+490.3 ps at FF on ``clk``, and 95.5 ps and 53.2 ps on ``cfg_clk``.
 
 ``make insertion-report`` writes
 ``$(BUILD_DIR)/handoff/insertion/insertion_report.rpt``. For each corner and
