@@ -385,8 +385,11 @@ clone accounts for the setup, port skew and skew figures above. A first fix,
 which kept the repairs off the clock, did not remove it (a tree stage with it,
 ``build/top5``, still had the clone), which showed that the clone is made before the
 repairs. The trunk's delay buffers now go ahead of each branch's feed
-buffer in the west strip, upstream of any clone; a tree stage of the top with
-that change was started as this record was written and is not part of it. The
+buffer in the west strip, upstream of any clone. A tree stage of the top with
+that change (``build/top6``, not routed) moved the earliest of the top's clk
+registers from 127.3 to 267.3 ps in the stage's estimate, with p1 to p99 at 678
+to 761 ps (686 to 768 ps before); the few registers still early were not traced.
+It still inserted 8,176 hold buffers. The
 insertion is still over the limit by the trunk (300 to 470 ps to the partition
 pins) plus the second-pass slice's tree (about 440 ps).
 
