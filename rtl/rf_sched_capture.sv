@@ -95,17 +95,22 @@ module rf_sched_capture
         held_drain = 1'b1;
   end
 
+  // The capture register's content counts only while capture_valid is high. It therefore loads
+  // the port's data on every cycle while it is empty and whenever its instruction drains, so that
+  // its load and select come from registered state alone. Loaded only on an accepted instruction,
+  // its load had followed the late instr_valid through the drain decision and missed setup by
+  // 35.0 ps at sign-off (runs/route-03-third-pass.rst). The skid register is only ever full
+  // behind a full capture register.
+  assign capture_load = !capture_valid || held_drain;
+  assign capture_from_skid = skid_valid;
+
   always_comb begin
-    capture_load = 1'b0;
-    capture_from_skid = 1'b0;
     skid_load = 1'b0;
     capture_valid_next = capture_valid;
     skid_valid_next = skid_valid;
     if (capture_valid) begin
       if (held_drain) begin
         capture_valid_next = skid_valid || accept;
-        capture_load = skid_valid || accept;
-        capture_from_skid = skid_valid;
         skid_valid_next = 1'b0;
       end else if (accept) begin
         skid_valid_next = 1'b1;
@@ -113,7 +118,6 @@ module rf_sched_capture
       end
     end else if (accept && !drain) begin
       capture_valid_next = 1'b1;
-      capture_load = 1'b1;
     end
   end
 
@@ -129,7 +133,7 @@ module rf_sched_capture
     end
   end
 
-  // A load enable, because capture_load follows the late instr_valid
+  // A load enable rather than a clock gate, whose clock pin would arrive well ahead of its registers
   always_ff @(posedge clk)
     if (capture_load)
       capture_instr <= capture_from_skid ? skid_instr : instr_data;
