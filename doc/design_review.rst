@@ -1,10 +1,11 @@
 Design review
 =============
 
-The plan was reviewed twice from the requirements and the plan alone. Each
-finding below is a concrete case that broke the plan, the fix that the
-implementation carries, and the bench run or flow run that covers it. Bench runs
-are named by their plusargs and phase, as the testbench prints them.
+The plan and each later change of it were reviewed from the requirements and
+the plan alone. Each finding below is a concrete case that broke the plan, the
+fix that the implementation carries, and the bench run or flow run that covers
+it. Bench runs are named by their plusargs and phase, as the testbench prints
+them.
 
 First review
 ------------
@@ -237,6 +238,50 @@ layers were reviewed from the requirements and the changed plan alone.
        and understated the distance from the centre buffer to the far slices.
      - minor
      - Both corrected, with the distances of the floorplan.
+     - The plan
+
+Fourth review: slice floorplan
+------------------------------
+
+A slice floorplan with the logic between two facing bank pairs, the south pin
+row moved west with it and the scheduler's command pins, was reviewed from the
+requirements and the changed plan alone, before any run past placement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The operand buses (768 nets) cross the whole eastern pair, its inner
+       column too, which also carries that pair's read data (512) and the
+       eviction bus (264): about 1,544 nets against about 1,400 tracks, worse
+       than the 1,330 that failed in the third pass.
+     - serious
+     - Banks 1 and 3 each take one column of two stacked SRAMs whose pins face
+       the logic, one on each side of it. Each column is then crossed by about
+       790 nets at most.
+     - ``scripts/column_crossings.tcl`` and the global route of the fourth pass
+       (``runs/route-04-slice-columns.rst``)
+   * - F2
+     - Moving the slices' clock pins west shortens each slice branch of the
+       trunk by about 84 um, which saves 15 to 30 ps, so the trunk stays over
+       its 150 ps and the flat insertion over 595 ps with the slice tree at
+       440 ps.
+     - serious
+     - Holds. The plan now says that the move saves only that wire and that the
+       slice tree must give the rest.
+     - Tree stage of the slice and the top's flat clock report
+   * - F3
+     - The plan's slice port budget still gives the scan ports' top wire as
+       110 um, which the moved pin row contradicts.
+     - minor
+     - The scan pins close the south pin row at its east end, about 80 um from
+       the top's scan ports, and the table says so.
      - The plan
 
 Protocol models

@@ -500,19 +500,37 @@ the west edge with the scheduler's other pins; the control port's chain on the
 north edge with the control port.
 
 Each slice takes commands and writeback data on its south edge, which faces the
-scheduler in both orientations. The SRAMs sit in two rows of four in the slice's
-west part, flush with its north and south edges, with a logic band between the
-rows. Each bank is a facing pair, one SRAM mirrored (MY) so both pin edges face a
-channel; the south row is also flipped north to south (R180 and MX), so that the
-read data pins of every SRAM lie next to the row gap. The west channel is 14 um
-wide; the two pairs of a row abut, and the east channel takes the gap between
-them (17.9 um), because at 14 um it pushed part of the cells of banks 1 and 3 east
-of the SRAMs. Over the SRAMs only M6 runs east and west, so only the three read
-buses and the eviction bus should cross them, and the slice's M6 straps stand
-10.8 um apart (5.4 um in the scheduler) to leave it more tracks
-(``runs/route-02-second-pass.rst``). The lines, writeback FIFO, operand select
-and output registers fill the east part, with the output registers at the east
-edge.
+scheduler in both orientations. The SRAMs sit in two rows, flush with the slice's
+north and south edges, and the south row is flipped north to south (R180 and MX),
+so that the read data pins of every SRAM lie next to the 6.7 um row gap. Banks 0
+and 2 form the western pair: one SRAM of each is mirrored (MY) so that both pin
+edges face a 14 um channel, which holds the two banks' read select and write
+staging. Banks 1 and 3 each take one column of two SRAMs, stacked north and
+south, whose pins face the logic: bank 1 back to back with the western pair, bank
+3 at the east edge ahead of an 8 um operand strip. The lines, writeback FIFO,
+operand select and output registers, and the selects and staging of banks 1 and
+3, fill the 137 um of logic between these two columns.
+
+Over the SRAMs only M6 runs east and west, with the 6.7 um row gap beside it,
+about 1,400 tracks for each column. The plan of the third pass put both bank
+pairs at the west edge, so that the read data of all four banks and the
+eviction bus crossed the eastern column (1,590 nets at placement, scan
+included), and the slice did not route (R11, ``runs/route-03-third-pass.rst``).
+Now the read data of banks 0 and 2 and the eviction bus cross bank 1's column
+(about 790 nets), and the three operand buses cross bank 3's (768 nets). An
+arrangement with the logic between two facing pairs was rejected before global
+route, since the operand buses would also have crossed the inner column of the
+eastern pair with that pair's read data, about 1,540 nets (review case F1).
+Scan chains are stitched region by region between the SRAM columns, so that they
+cross each column only on their way out and back. The slice's M6 straps stand
+10.8 um apart (5.4 um in the scheduler) to leave M6 more tracks
+(``runs/route-02-second-pass.rst``).
+
+The south pin row starts at the west end of the logic (118 um into the slice):
+the command bundle, the clock and the reset, then the writeback bus, then the
+scan pins at the row's east end (about 220 um), nearest the top's scan ports on
+the east edge. The scheduler's command pins start at the same x, so that the
+spine runs straight north and south.
 
 Partitions route on M1 to M6, the top on M1 to M7. M8 and M9 carry power only.
 Partition pins are on M4 and M6 on east and west edges and on M5 on north and
@@ -576,24 +594,32 @@ Top trunk (``flow/clock_trunk.tcl``):
   scheduler came out 230 ps slower to the southern slices than to the northern
   ones once routed (``runs/route-03-third-pass.rst``).
 - The slices' clock pins lie on one vertical line at their command edges
-  (x = 199 um on the top), so a slice branch is a feed in the strip, about
-  190 um of channel and a leaf buffer beside the pin. The scheduler's clock pin
+  (x = 148 um on the top, 199 um before the slice floorplan of the fourth
+  pass), so a slice branch is a feed in the strip, about 140 um of channel and
+  a leaf buffer beside the pin. The scheduler's clock pin
   is on its west edge, beside the strip. Each leaf net carries its pin alone.
 - Each partition's timing view carries its insertion on its clock pin (the
   earliest and latest clock tree paths of the slow view, written with the
   partition's extracted parasitics). Their mean added to the pin's arrival is
   the arrival of the partition's flops. Delay buffers ahead of the leaf buffers
   bring every partition to within 10 ps of the latest one.
-- Each of the top's eight clock gates gets a leaf buffer of its own beside it,
+- Each of the top's clock gates gets a leaf buffer of its own beside it,
   fed the same way, and the top's ungated flops (writeback input stage, spine
   stations, reset and the control port's core side) hang on one register root
   beside each partition. Delay buffers ahead of these bring them to the same
   total as the partitions.
+- The writeback input stage's gates aim 35 ps before that total. The west
+  inputs have a minimum delay of 0 from the registers' mean arrival, so an input
+  stage register clocked at or after the mean misses hold by its own lateness,
+  and the tree stage of the third pass repaired that with most of its 8,176 hold
+  buffers. The 35 ps stay inside the 55.6 ps that sign-off allows between a port
+  register and the mean, and the input stage's setup has over 400 ps to spare.
 - The trunk's branches are about 290 ps long at the slow corner in the tree
   stage's estimate, twice the budget, and the second-pass slice's tree is about
   440 ps on average, so the 595 ps limit needs both a shorter trunk and a
-  shorter slice tree. Putting the slices' clock pins on their west edges, beside
-  the strip, would take the 190 um of channel out of every slice branch.
+  shorter slice tree. The slice floorplan of the fourth pass moved the slices'
+  clock pins 51 um west, which saves only the wire of that length, about
+  15 to 30 ps (review case F2): the slice tree is where the rest must come from.
 
 Partition trees (``flow/cts.tcl``, ``flow/clock_gates.tcl``):
 
@@ -602,6 +628,11 @@ Partition trees (``flow/cts.tcl``, ``flow/clock_gates.tcl``):
   to the gates and the few ungated flops, and one below each gate. Its own
   latency balancing treats the gates as macros and only delays the ungated
   flops, so it is turned off (``-no_insertion_delay``).
+- A gate with more than 48 flops is split into copies of at most 48, each at
+  the centre of its own cluster, before the tree is built. The slice's 19 gates
+  of the operand buses and the writeback FIFO drive 256 to 264 flops each, two
+  thirds of its flops, and the builder put two to three buffer levels below
+  each of them.
 - Measured after the tree, the gates' flops arrive 100 to 180 ps after their
   gate, by their count and spread. The mean arrival below which 90% of the gated
   flops lie is the partition's target; a gate later than that is reported. Delay buffers ahead of each earlier gate's clock pin and
@@ -677,7 +708,8 @@ partition's part of a path add up to one cycle, and flat timing checks the sum.
      - 0
      - 444 ps outside the top port (40% of the period), up to 250 ps for the
        top's wire (the scan ports sit on the east edge beside the slice, about
-       110 um away, and ``scan_en`` comes from the west edge), and the offset.
+       80 um from its scan pins, and ``scan_en`` comes from the west edge,
+       about 230 um away), and the offset.
        The slice keeps 331 ps to its first chain flop.
    * - ``scan_out``
      - out

@@ -4,14 +4,20 @@ set sram_width [ord::dbu_to_microns [$sram_master getWidth]]
 set sram_height [ord::dbu_to_microns [$sram_master getHeight]]
 
 # SLICE
+# Banks 0 and 2 stand at the west edge as facing pairs around a channel. Banks 1 and 3 each take
+# one column of two SRAMs whose pins face the logic, bank 1 from the west and bank 3 from the east,
+# so that no bus crosses more than one SRAM column (R11, runs/route-04-slice-columns.rst). The
+# operand pins lie east of bank 3, in a strip where the operand wires drop from M6 to their M4 pins.
 set channel_width 14.0
-set pair_gap 4.0
+set operand_strip 8.0
 set slice_height 101.52                  ;# 2115 M4 tracks
 set slice_margin 0.54                    ;# two rows
 set pair_width [expr {2 * $sram_width + $channel_width}]
-set west_width [expr {2 * $pair_width + $pair_gap}]
+set column_gap 0.216                     ;# back to back, inside the halos
+set west_width [expr {$pair_width + $column_gap + $sram_width}]
 
-# The command pins of both partitions start here, so that the spine runs straight north and south.
+# The command pins of both partitions start here, at the west end of the slice's logic, so that
+# the spine runs straight north and south.
 set command_start [expr {$west_width + $macro_halo + 2.0}]
 
 # TOP

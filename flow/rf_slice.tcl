@@ -5,42 +5,137 @@ initialize_floorplan -die_area "0 0 $slice_width $slice_height" \
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
 # SRAMS
-# Each SRAM stands on a multiple of the M4 pitch so that its pins are on tracks.
-# Banks 0 and 1 are along the north edge and banks 2 and 3 along the south edge. In each
-# bank u_sram0 is mirrored so that its pins face those of u_sram1 across the channel. The
-# south row is also flipped north to south, so that the read data pins of every SRAM lie next
-# to the row gap rather than on the slice's edge (the read pins are the bottom 12 um of the
-# pin edge; runs/busroute-01-empty-slice.rst).
+# Each SRAM stands on a multiple of the M4 pitch so that its pins are on tracks. Banks 0 and 2 are
+# the north and south rows of the western pair; u_sram0 is mirrored so that its pins face those of
+# u_sram1 across the channel, which holds the banks' read select and write staging. Banks 1 and 3
+# each take one column, u_sram0 north and u_sram1 south, with their pins on the logic: bank 1 east
+# of the pair, bank 3 west of the operand strip. The south row is flipped north to south, so that
+# the read data pins of every SRAM lie next to the row gap rather than on the slice's edge (the
+# read pins are the bottom 12 um of the pin edge; runs/busroute-01-empty-slice.rst).
+set north_y [snap_down [expr {$slice_height - $slice_margin - $sram_height}] 0.048]
+set south_y [snap_up $slice_margin 0.048]
+set east_column_x [snap_down [expr {$slice_width - $operand_strip - $sram_width}] 0.054]
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getName] ne "fakeram7_64x256"} {
     continue
   }
   set name [$inst getName]
   regexp {g_bank\\?\[(\d)\\?\]\.u_bank\.u_sram(\d)} $name -> bank half
-  # The two pairs of a row abut, and the east channel takes the gap between them: at 14 um it
-  # pushed part of the cells of banks 1 and 3 east of the SRAMs, so that their pin nets crossed
-  # the eastern SRAM column as well (runs/route-02-second-pass.rst).
-  if {$bank % 2 == 0} {
-    set pair_x 0.0
-    set pair_channel $channel_width
-  } else {
-    set pair_x [snap_up $pair_width 0.054]
-    set pair_channel [expr {$channel_width + $pair_gap - ($pair_x - $pair_width)}]
+  switch $bank {
+    0 - 2 {
+      set x [expr {$half == 0 ? 0.0 : $sram_width + $channel_width}]
+      set y [expr {$bank == 0 ? $north_y : $south_y}]
+      set pins_east [expr {$half == 0}]
+    }
+    1 {
+      set x [expr {$pair_width + $column_gap}]
+      set y [expr {$half == 0 ? $north_y : $south_y}]
+      set pins_east 1
+    }
+    3 {
+      set x $east_column_x
+      set y [expr {$half == 0 ? $north_y : $south_y}]
+      set pins_east 0
+    }
   }
-  if {$half == 0} {
-    set x $pair_x
-    set orientation [expr {$bank < 2 ? "MY" : "R180"}]
+  if {$y == $north_y} {
+    set orientation [expr {$pins_east ? "MY" : "R0"}]
   } else {
-    set x [expr {$pair_x + $sram_width + $pair_channel}]
-    set orientation [expr {$bank < 2 ? "R0" : "MX"}]
-  }
-  if {$bank < 2} {
-    set y [snap_down [expr {$slice_height - $slice_margin - $sram_height}] 0.048]
-  } else {
-    set y [snap_up $slice_margin 0.048]
+    set orientation [expr {$pins_east ? "R180" : "MX"}]
   }
   place_macro -macro_name $name -location [list [snap_down $x 0.054] $y] -orientation $orientation
 }
+
+# WESTERN BANKS
+# The cells of banks 0 and 2 are held in the channel between their SRAMs: their registers and
+# clock gates, the read selects on the SRAMs' read pins, the write staging's input selects and
+# the inverters from the staging registers to the SRAMs' write pins. Left free, the placer put
+# 141 staging registers east of the pair; with only the registers held, it put their selects and
+# inverters there, and the SRAM pin nets crossed bank 1's column as well
+# (runs/route-04-slice-columns.rst).
+set block [ord::get_db_block]
+set channel_region [odb::dbRegion_create $block west_banks]
+$channel_region setRegionType INCLUSIVE
+set channel_x0 [expr {$sram_width + $macro_halo}]
+set channel_x1 [expr {$sram_width + $channel_width - $macro_halo}]
+odb::dbBox_create $channel_region [ord::microns_to_dbu $channel_x0] [ord::microns_to_dbu $slice_margin] \
+  [ord::microns_to_dbu $channel_x1] [ord::microns_to_dbu [expr {$slice_height - $slice_margin}]]
+set channel_group [odb::dbGroup_create $channel_region west_banks]
+
+proc is_logic {inst} {
+  set master [$inst getMaster]
+  return [expr {![$master isBlock] && ![$master isSequential] && [$inst getGroup] eq "NULL"}]
+}
+
+proc load_count {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
+# Gates behind an input pin, as long as each drives at most two loads, so that nets shared with
+# other banks stay out.
+proc hold_fanin {iterm depth} {
+  set net [$iterm getNet]
+  if {$depth == 0 || $net eq "NULL" || [load_count $net] > 2} {
+    return
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![is_logic [$driver getInst]]} {
+    return
+  }
+  $::channel_group addInst [$driver getInst]
+  foreach input [[$driver getInst] getITerms] {
+    if {[$input getIoType] eq "INPUT"} {
+      hold_fanin $input [expr {$depth - 1}]
+    }
+  }
+}
+
+# Gates ahead of an output pin, up to the next register or SRAM.
+proc hold_fanout {iterm depth} {
+  set net [$iterm getNet]
+  if {$depth == 0 || $net eq "NULL"} {
+    return
+  }
+  foreach load [$net getITerms] {
+    if {[$load getIoType] ne "INPUT" || ![is_logic [$load getInst]]} {
+      continue
+    }
+    $::channel_group addInst [$load getInst]
+    foreach output [[$load getInst] getITerms] {
+      if {[$output getIoType] eq "OUTPUT"} {
+        hold_fanout $output [expr {$depth - 1}]
+      }
+    }
+  }
+}
+
+foreach inst [$block getInsts] {
+  if {![regexp {^g_bank\\?\[[02]\\?\]\.u_bank\.} [$inst getName]]} {
+    continue
+  }
+  if {[[$inst getMaster] isBlock]} {
+    foreach iterm [$inst getITerms] {
+      if {[string match rd_out* [[$iterm getMTerm] getName]]} {
+        hold_fanout $iterm 1
+      }
+    }
+    continue
+  }
+  if {[$inst getGroup] eq "NULL"} {
+    $channel_group addInst $inst
+  }
+  if {[string match *lane_q* [$inst getName]]} {
+    hold_fanin [$inst findITerm D] 3
+    hold_fanout [$inst findITerm QN] 2
+  }
+}
+utl::info FLW 71 "[llength [$channel_group getInsts]] cells of banks 0 and 2 held in their channel."
 
 # OPERAND PINS
 # The operands use M4 alone, because a mirrored copy can put only one of M4 and M6 on the top's tracks.
@@ -56,8 +151,10 @@ set column_length [expr {[llength $operand_pins] * 0.096}]
 place_pin_row $operand_pins M4 east [expr {($slice_height + $column_length) / 2}] -0.096
 
 # COMMAND EDGE
-set command_pins [concat [get_port_names "cmd_*"] clk rst_n scan_en \
-  [get_port_names "scan_in*"] [get_port_names "scan_out*"]]
+# The command bundle, the clock and the reset come first, from the west end of the logic; the
+# writeback bus follows, and the scan pins close the row at its east end, nearest the top's scan
+# ports on the east edge.
+set command_pins [concat [get_port_names "cmd_*"] clk rst_n]
 place_pin_row $command_pins M5 south $command_start 0.192
 
 set writeback_pins {wb_valid}
@@ -68,4 +165,14 @@ for {set lane 0} {$lane < 8} {incr lane} {
   }
 }
 set command_end [expr {$command_start + [llength $command_pins] * 0.192}]
-place_pin_row $writeback_pins M5 south [expr {$command_end + 4.0}] 0.288
+set writeback_start [expr {$command_end + 4.0}]
+place_pin_row $writeback_pins M5 south $writeback_start 0.288
+
+set scan_pins [concat scan_en [get_port_names "scan_in*"] [get_port_names "scan_out*"]]
+set scan_start [expr {$writeback_start + [llength $writeback_pins] * 0.288 + 2.0}]
+place_pin_row $scan_pins M5 south $scan_start 0.192
+set row_end [expr {$scan_start + [llength $scan_pins] * 0.192}]
+if {$row_end > $east_column_x - $macro_halo} {
+  utl::error FLW 70 [format "The south pin row ends at %.1f um, over the eastern SRAM column at %.1f um" \
+    $row_end $east_column_x]
+}

@@ -94,12 +94,34 @@ proc clock_domain {inst} {
   return [expr {$net eq "NULL" ? "" : [$net getName]}]
 }
 
+# SRAM COLUMNS
+# A chain that runs across the whole slice in every band crossed its SRAM columns about 160
+# times, on the tracks that the buses need there (runs/route-04-slice-columns.rst). Domains are
+# therefore taken region by region, the regions being the spaces between SRAM columns.
+set column_centres {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram7_64x256"} {
+    set box [$inst getBBox]
+    lappend column_centres [expr {([$box xMin] + [$box xMax]) / 2}]
+  }
+}
+
+proc region_of {x} {
+  set region 0
+  foreach centre $::column_centres {
+    if {$x > $centre} {
+      incr region
+    }
+  }
+  return $region
+}
+
 # ORDER BY DOMAIN AND LOCATION
-# Domains are taken by the 10 um band of their centre from south to north, and within a domain
-# flops are taken in 10 um bands, alternately east and west. Each chain takes every count-th
-# flop of its group, and runs north on every other one and back south on the rest, so that it
-# begins and ends beside the scan ports. A chain that ended at the far edge put 400 um of wire
-# ahead of its scan output.
+# Domains are taken by region from west to east, and within a region by the 10 um band of their
+# centre from south to north. Within a domain flops are taken region by region, and within a
+# region in 10 um bands, alternately east and west. Each chain takes every count-th flop of its group, and runs north on every other one and
+# back south on the rest, so that it begins and ends beside the scan ports. A chain that ended at
+# the far edge put 400 um of wire ahead of its scan output.
 set chains {}
 foreach group $chain_groups {
   lassign $group flops count
@@ -122,22 +144,22 @@ foreach group $chain_groups {
   foreach domain [array names domain_count] {
     set band [expr {$domain_y($domain) / $domain_count($domain) / $band_height}]
     set x [expr {$domain_x($domain) / $domain_count($domain)}]
-    lappend domain_keys [list $band [expr {$band % 2 ? -$x : $x}] $domain]
+    lappend domain_keys [list [region_of $x] $band [expr {$band % 2 ? -$x : $x}] $domain]
   }
   set rank 0
-  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $domain_keys]] {
-    set domain_rank([lindex $entry 2]) $rank
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $domain_keys]]] {
+    set domain_rank([lindex $entry 3]) $rank
     incr rank
   }
   set keyed {}
   foreach inst $flops {
     lassign [$inst getLocation] x y
     set band [expr {$y / $band_height}]
-    lappend keyed [list $domain_rank([clock_domain $inst]) $band [expr {$band % 2 ? -$x : $x}] $inst]
+    lappend keyed [list $domain_rank([clock_domain $inst]) [region_of $x] $band [expr {$band % 2 ? -$x : $x}] $inst]
   }
   set ordered {}
-  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]] {
-    lappend ordered [lindex $entry 3]
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 [lsort -integer -index 3 $keyed]]]] {
+    lappend ordered [lindex $entry 4]
   }
   utl::info FLW 5 "[llength $flops] flops in [array size domain_count] clock domains."
   for {set i 0} {$i < $count} {incr i} {

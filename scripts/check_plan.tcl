@@ -139,25 +139,43 @@ if {$level eq "rf_slice"} {
       fail "bank $bank has SRAMs {$pair}"
       continue
     }
-    # Both pin edges face the channel; the south row is also flipped, so that its read pins lie
-    # next to the row gap.
-    set mirrored $pair_inst(0)
-    set plain $pair_inst(1)
-    set expected [expr {$bank < 2 ? {MY R0} : {R180 MX}}]
-    if {[list [$mirrored getOrient] [$plain getOrient]] ne $expected} {
-      fail "bank $bank orientations [$mirrored getOrient] and [$plain getOrient], expected $expected"
+    # Banks 0 and 2 face each other across the channel. Banks 1 and 3 are stacked columns whose
+    # pins face the logic. The south row is flipped, so that its read pins lie next to the row gap.
+    set first $pair_inst(0)
+    set second $pair_inst(1)
+    set expected [dict get {0 {MY R0} 1 {MY R180} 2 {R180 MX} 3 {R0 MX}} $bank]
+    if {[list [$first getOrient] [$second getOrient]] ne $expected} {
+      fail "bank $bank orientations [$first getOrient] and [$second getOrient], expected $expected"
     }
-    set gap [microns [expr {[[$plain getBBox] xMin] - [[$mirrored getBBox] xMax]}]]
-    if {$gap < $channel_um - 0.1} {
-      fail "bank $bank pin channel is $gap um, narrower than $channel_um"
+    if {$bank % 2 == 0} {
+      set gap [microns [expr {[[$second getBBox] xMin] - [[$first getBBox] xMax]}]]
+      if {$gap < $channel_um - 0.1} {
+        fail "bank $bank pin channel is $gap um, narrower than $channel_um"
+      }
+      if {[[$first getBBox] yMin] != [[$second getBBox] yMin]} {
+        fail "bank $bank SRAMs are not in one row"
+      }
+    } elseif {[[$first getBBox] xMin] != [[$second getBBox] xMin]} {
+      fail "bank $bank SRAMs are not in one column"
     }
-    if {[[$mirrored getBBox] yMin] != [[$plain getBBox] yMin]} {
-      fail "bank $bank SRAMs are not in one row"
+    foreach inst [list $first $second] {
+      set north [expr {[$inst getOrient] in {R0 MY}}]
+      set edge [expr {$north ? [[$inst getBBox] yMax] - [$core yMax] : [[$inst getBBox] yMin] - [$core yMin]}]
+      if {abs($edge) > [ord::microns_to_dbu 0.1]} {
+        fail "[$inst getName] is not flush with the [expr {$north ? "north" : "south"}] core edge"
+      }
     }
-    set flush_north [expr {abs([[$plain getBBox] yMax] - [$core yMax]) <= [ord::microns_to_dbu 0.1]}]
-    set flush_south [expr {abs([[$plain getBBox] yMin] - [$core yMin]) <= [ord::microns_to_dbu 0.1]}]
-    if {!$flush_north && !$flush_south} {
-      fail "bank $bank is flush with neither the north nor the south core edge"
+  }
+  # Bank 3 stands east of every other SRAM, beside the operand strip.
+  set east_column [ord::microns_to_dbu 1e9]
+  foreach inst $macros {
+    if {[regexp {g_bank\\?\[3\\?\]} [$inst getName]]} {
+      set east_column [[$inst getBBox] xMin]
+    }
+  }
+  foreach inst $macros {
+    if {![regexp {g_bank\\?\[3\\?\]} [$inst getName]] && [[$inst getBBox] xMax] > $east_column} {
+      fail "[$inst getName] stands east of bank 3's column"
     }
   }
 }
