@@ -225,10 +225,16 @@ foreach iterm $partition_pins {
   utl::info FLW 43 [format "%s: registers at %.1f ps with %d delay buffers" [$inst getName] \
     [expr {[partition_arrival $inst] * 1e12}] $added]
 }
+# The writeback input stage captures the west inputs, whose minimum delay of 0 counts from the
+# registers' mean arrival, so its gates aim 35 ps early: at the mean, half of its 1,131 registers
+# missed hold by up to 109 ps at FF, and took most of the 8,176 hold buffers of the tree stage
+# (runs/route-04-slice-columns.rst). The port register skew allows 55.6 ps.
+set input_lead 35e-12
 foreach entry $gate_branches {
   lassign $entry gate buffer_name
+  set aim [expr {[string match u_wb_stage.* [$gate getName]] ? $target - $input_lead : $target}]
   set added 0
-  while {[mean_arrival [gate_sinks $gate]] < $target - 10e-12 && $added < 24} {
+  while {[mean_arrival [gate_sinks $gate]] < $aim - 10e-12 && $added < 24} {
     delay_branch $buffer_name
     incr added
   }

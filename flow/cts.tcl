@@ -85,6 +85,7 @@ foreach inst [$block getInsts] {
     $inst setLocation [expr {$x_sum / $loads}] [expr {$y_sum / $loads}]
   }
 }
+source flow/clock_gate_split.tcl
 legalize
 
 # CLOCK TREE
