@@ -60,7 +60,7 @@ $(BUILD_DIR)/sopris_rf/floorplan.sha: $(foreach partition,$(PARTITIONS),$(BUILD_
 
 # PLACEMENT
 $(BUILD_DIR)/%/place.sha: $(BUILD_DIR)/%/floorplan.sha FORCE
-	$(call run_stage,place,$(SETUP) flow/place.tcl flow/scan.tcl $(SDC_DIR)/$*.sdc,openroad -no_init -exit flow/place.tcl)
+	$(call run_stage,place,$(SETUP) flow/place.tcl flow/clock_gate_split.tcl flow/scan.tcl $(SDC_DIR)/$*.sdc,openroad -no_init -exit flow/place.tcl)
 
 # CLOCK TREE AND ROUTING
 # These stages time the slow and fast corners together.
@@ -70,7 +70,7 @@ CLOCK_SCRIPTS_rf_sched = flow/clock_gates.tcl
 CLOCK_SCRIPTS_sopris_rf = flow/clock_trunk.tcl
 
 $(BUILD_DIR)/%/cts.sha: $(BUILD_DIR)/%/place.sha FORCE
-	$(call run_stage,cts,$(SETUP) flow/cts.tcl flow/clock_arrival.tcl flow/clock_gate_split.tcl $(CLOCK_SCRIPTS_$*) flow/scan_report.tcl $(SDC_DIR)/$*.sdc,$(STAGE_CORNERS) openroad -no_init -exit flow/cts.tcl)
+	$(call run_stage,cts,$(SETUP) flow/cts.tcl flow/clock_arrival.tcl $(CLOCK_SCRIPTS_$*) flow/scan_report.tcl $(SDC_DIR)/$*.sdc,$(STAGE_CORNERS) openroad -no_init -exit flow/cts.tcl)
 
 $(BUILD_DIR)/%/grt.sha: $(BUILD_DIR)/%/cts.sha FORCE
 	$(call run_stage,grt,$(SETUP) flow/global_route.tcl $(SDC_DIR)/$*.sdc,$(STAGE_CORNERS) openroad -no_init -exit flow/global_route.tcl)

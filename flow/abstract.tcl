@@ -1,6 +1,9 @@
 source flow/setup.tcl
 
-read_db $out_dir/final.odb
+# An early view for a trial top can be written from the global route (EARLY_VIEW=1); its wires
+# are then estimated from the placement, and it goes beside the database with an _early suffix.
+set early [expr {[info exists ::env(EARLY_VIEW)] && $::env(EARLY_VIEW)}]
+read_db $out_dir/[expr {$early ? "grt" : "final"}].odb
 set ::clock_tree_built 1
 
 # CONSTRAINTS
@@ -23,6 +26,17 @@ unset_timing_derate
 # extract_parasitics fills the database but not the timer, so the result is read back from a SPEF.
 # Without it the view was timed with no wires at all, and the slice's outputs came 151 to 443 ps early
 # at SS, its clock tree included.
+if {$early} {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  set_clock_latency -source 0 [all_clocks]
+  write_timing_model -library_name ${level}_$corner $out_dir/${level}_${corner}_early.lib
+  if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $out_dir/${level}_early.lef
+  }
+  return
+}
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 set spef_file $out_dir/abstract_$corner.spef

@@ -3,7 +3,8 @@
 # split_size registers, and each copy stands at the centre of its cluster. The slice's 19 gates
 # of the operand buses and the writeback FIFO drive 256 to 264 registers each, two thirds of the
 # slice's, and the tree builder put two to three buffer levels below them, which set the
-# partition's insertion (runs/route-04-slice-columns.rst).
+# partition's insertion (runs/route-04-slice-columns.rst). The copies are placed again with
+# the other cells.
 set split_size 48
 
 # Halves a list of {x y iterm} along its longer side until every part is small enough.

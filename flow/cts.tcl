@@ -38,6 +38,7 @@ repair_tie_fanout -separation 2 [lindex [get_lib_pins */$tie_high_cell/H] 0]
 # Clock buffers that the tree puts in a full SRAM channel can lie beyond the default search of
 # the detailed placer (DPL-0036), so a failed legalization is tried again with a wider search.
 proc legalize {} {
+  join_regions
   if {[catch {detailed_placement}]} {
     detailed_placement -max_displacement {2000 400}
   }
@@ -85,7 +86,6 @@ foreach inst [$block getInsts] {
     $inst setLocation [expr {$x_sum / $loads}] [expr {$y_sum / $loads}]
   }
 }
-source flow/clock_gate_split.tcl
 legalize
 
 # CLOCK TREE
@@ -138,6 +138,12 @@ if {$level ne "sopris_rf"} {
 }
 
 # SRAM DELAY
+# The SRAMs are clocked 30 ps ahead of the registers. Their inputs need about 50 ps of hold at
+# every corner, and at the registers' mean arrival 4,300 of the slice's 5,866 hold buffers went
+# to their write, address and enable pins, whose registers sit beside them in the bank channels
+# (runs/route-04-slice-columns.rst). The read data leave the SRAMs that much earlier, which their
+# setup paths can take.
+set sram_lead 30e-12
 if {[llength $sram_clock_pins]} {
   estimate_parasitics -placement
   set sram_pins {}
@@ -157,7 +163,7 @@ if {[llength $sram_clock_pins]} {
   set register_mean [mean_arrival $register_pins]
   set sram_mean [mean_arrival $sram_pins]
   set delay_buffers 0
-  while {$sram_mean < $register_mean - 10e-12 && $delay_buffers < 30} {
+  while {$sram_mean < $register_mean - $sram_lead - 10e-12 && $delay_buffers < 30} {
     incr delay_buffers
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins sram_clock_root/A] \
       -location [pin_microns [get_pins sram_clock_root/A]] \
@@ -210,7 +216,15 @@ repair_design
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_iterations 500
 # Hold repair that reaches its buffer limit leaves the rest to sign-off's report instead of
 # stopping the stage.
+# Functional paths are repaired to a margin of 15 ps first, with scan_en held low, and shift
+# paths then to sign-off's own margin: the scan inputs sit a wire away from the previous flop,
+# and a margin on them alone took 3,145 of the scheduler's 3,637 hold buffers.
+set_case_analysis 0 [get_ports scan_en]
 if {[catch {repair_timing -hold -hold_margin 15 -max_buffer_percent 40} message]} {
+  utl::warn FLW 25 "Hold repair stopped: $message"
+}
+unset_case_analysis [get_ports scan_en]
+if {[catch {repair_timing -hold -hold_margin 0 -max_buffer_percent 40} message]} {
   utl::warn FLW 25 "Hold repair stopped: $message"
 }
 set_case_analysis [expr {$mode eq "shift"}] [get_ports scan_en]

@@ -30,6 +30,7 @@ report_worst_slack -min >> $out_dir/grt_before_repair.rpt
 # A buffer that repair puts on a long wire over an SRAM can lie beyond the default search of the
 # detailed placer (DPL-0036), so a failed legalization is tried again with a wider search.
 proc legalize {} {
+  join_regions
   if {[catch {detailed_placement}]} {
     detailed_placement -max_displacement {2000 400}
   }

@@ -8,7 +8,7 @@ set sram_height [ord::dbu_to_microns [$sram_master getHeight]]
 # one column of two SRAMs whose pins face the logic, bank 1 from the west and bank 3 from the east,
 # so that no bus crosses more than one SRAM column (R11, runs/route-04-slice-columns.rst). The
 # operand pins lie east of bank 3, in a strip where the operand wires drop from M6 to their M4 pins.
-set channel_width 14.0
+set channel_width 18.0
 set operand_strip 8.0
 set slice_height 101.52                  ;# 2115 M4 tracks
 set slice_margin 0.54                    ;# two rows

@@ -64,6 +64,12 @@ global_placement -timing_driven -density $density -pad_left 1 -pad_right 1
 write_db $out_dir/place_global.odb
 estimate_parasitics -placement
 
+# CLOCK GATE COPIES
+# Large gates are split before the chains are stitched, since the chains keep each gate's
+# registers together: split after stitching, a chain ran back and forth between the copies'
+# branches, and the slice's tree stage repaired 4,392 hold misses with 7,211 buffers.
+source flow/clock_gate_split.tcl
+
 # SCAN CHAINS
 source flow/scan.tcl
 estimate_parasitics -placement
@@ -124,6 +130,7 @@ repair_design
 # Global placement leaves some of the top's cells over the partitions, up to half a slice from
 # the nearest free row, where the default reach of 27 um found no site (DPL-0036). Those moves
 # break slew limits, so the nets are repaired and placed again, at most three times.
+join_regions
 detailed_placement -max_displacement {100 100}
 estimate_parasitics -placement
 for {set round 0} {$round < 3} {incr round} {
@@ -131,6 +138,7 @@ for {set round 0} {$round < 3} {incr round} {
     break
   }
   repair_design
+  join_regions
   detailed_placement -max_displacement {100 100}
   estimate_parasitics -placement
 }

@@ -47,20 +47,17 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # WESTERN BANKS
-# The cells of banks 0 and 2 are held in the channel between their SRAMs: their registers and
-# clock gates, the read selects on the SRAMs' read pins, the write staging's input selects and
-# the inverters from the staging registers to the SRAMs' write pins. Left free, the placer put
-# 141 staging registers east of the pair; with only the registers held, it put their selects and
-# inverters there, and the SRAM pin nets crossed bank 1's column as well
-# (runs/route-04-slice-columns.rst).
+# The cells of banks 0 and 2 are held in the channel between their SRAMs, each bank in the half
+# of its own row: their registers and clock gates, the read selects on the SRAMs' read pins, the
+# write staging's input selects and the inverters from the staging registers to the SRAMs' write
+# pins. Left free, the placer put 141 staging registers east of the pair, and with only the
+# registers held it put their selects and inverters there, so that the SRAM pin nets crossed bank
+# 1's column as well. Held in one region for both banks, the cells of the two rows mixed over the
+# channel's height, and their wires overflowed it north to south (runs/route-04-slice-columns.rst).
 set block [ord::get_db_block]
-set channel_region [odb::dbRegion_create $block west_banks]
-$channel_region setRegionType INCLUSIVE
-set channel_x0 [expr {$sram_width + $macro_halo}]
-set channel_x1 [expr {$sram_width + $channel_width - $macro_halo}]
-odb::dbBox_create $channel_region [ord::microns_to_dbu $channel_x0] [ord::microns_to_dbu $slice_margin] \
-  [ord::microns_to_dbu $channel_x1] [ord::microns_to_dbu [expr {$slice_height - $slice_margin}]]
-set channel_group [odb::dbGroup_create $channel_region west_banks]
+set channel_x0 [ord::microns_to_dbu [expr {$sram_width + $macro_halo}]]
+set channel_x1 [ord::microns_to_dbu [expr {$sram_width + $channel_width - $macro_halo}]]
+set row_split [ord::microns_to_dbu [expr {($south_y + $sram_height + $north_y) / 2}]]
 
 proc is_logic {inst} {
   set master [$inst getMaster]
@@ -79,7 +76,7 @@ proc load_count {net} {
 
 # Gates behind an input pin, as long as each drives at most two loads, so that nets shared with
 # other banks stay out.
-proc hold_fanin {iterm depth} {
+proc hold_fanin {group iterm depth} {
   set net [$iterm getNet]
   if {$depth == 0 || $net eq "NULL" || [load_count $net] > 2} {
     return
@@ -88,16 +85,16 @@ proc hold_fanin {iterm depth} {
   if {$driver eq "NULL" || ![is_logic [$driver getInst]]} {
     return
   }
-  $::channel_group addInst [$driver getInst]
+  $group addInst [$driver getInst]
   foreach input [[$driver getInst] getITerms] {
     if {[$input getIoType] eq "INPUT"} {
-      hold_fanin $input [expr {$depth - 1}]
+      hold_fanin $group $input [expr {$depth - 1}]
     }
   }
 }
 
 # Gates ahead of an output pin, up to the next register or SRAM.
-proc hold_fanout {iterm depth} {
+proc hold_fanout {group iterm depth} {
   set net [$iterm getNet]
   if {$depth == 0 || $net eq "NULL"} {
     return
@@ -106,36 +103,46 @@ proc hold_fanout {iterm depth} {
     if {[$load getIoType] ne "INPUT" || ![is_logic [$load getInst]]} {
       continue
     }
-    $::channel_group addInst [$load getInst]
+    $group addInst [$load getInst]
     foreach output [[$load getInst] getITerms] {
       if {[$output getIoType] eq "OUTPUT"} {
-        hold_fanout $output [expr {$depth - 1}]
+        hold_fanout $group $output [expr {$depth - 1}]
       }
     }
   }
 }
 
-foreach inst [$block getInsts] {
-  if {![regexp {^g_bank\\?\[[02]\\?\]\.u_bank\.} [$inst getName]]} {
-    continue
+foreach bank {0 2} {
+  set region [odb::dbRegion_create $block bank_$bank]
+  $region setRegionType INCLUSIVE
+  if {$bank == 0} {
+    odb::dbBox_create $region $channel_x0 $row_split $channel_x1 [ord::microns_to_dbu [expr {$slice_height - $slice_margin}]]
+  } else {
+    odb::dbBox_create $region $channel_x0 [ord::microns_to_dbu $slice_margin] $channel_x1 $row_split
   }
-  if {[[$inst getMaster] isBlock]} {
-    foreach iterm [$inst getITerms] {
-      if {[string match rd_out* [[$iterm getMTerm] getName]]} {
-        hold_fanout $iterm 1
-      }
+  set group [odb::dbGroup_create $region bank_$bank]
+  foreach inst [$block getInsts] {
+    if {![regexp "^g_bank\\\\?\\\[$bank\\\\?\\\]\\.u_bank\\." [$inst getName]]} {
+      continue
     }
-    continue
+    if {[[$inst getMaster] isBlock]} {
+      foreach iterm [$inst getITerms] {
+        if {[string match rd_out* [[$iterm getMTerm] getName]]} {
+          hold_fanout $group $iterm 1
+        }
+      }
+      continue
+    }
+    if {[$inst getGroup] eq "NULL"} {
+      $group addInst $inst
+    }
+    if {[string match *lane_q* [$inst getName]]} {
+      hold_fanin $group [$inst findITerm D] 3
+      hold_fanout $group [$inst findITerm QN] 2
+    }
   }
-  if {[$inst getGroup] eq "NULL"} {
-    $channel_group addInst $inst
-  }
-  if {[string match *lane_q* [$inst getName]]} {
-    hold_fanin [$inst findITerm D] 3
-    hold_fanout [$inst findITerm QN] 2
-  }
+  utl::info FLW 71 "[llength [$group getInsts]] cells of bank $bank held in its half of the channel."
 }
-utl::info FLW 71 "[llength [$channel_group getInsts]] cells of banks 0 and 2 held in their channel."
 
 # OPERAND PINS
 # The operands use M4 alone, because a mirrored copy can put only one of M4 and M6 on the top's tracks.

@@ -52,3 +52,62 @@ proc read_constraints {sdc_file} {
     utl::error FLW 1 "[llength $sdc_warnings] warnings while reading $sdc_file"
   }
 }
+
+# PLACEMENT REGIONS
+# A buffer that repair puts between cells of one placement region, or between such a cell and an
+# SRAM, joins the region's group, so that it is legalized inside the region. Left outside, the
+# slice's hold buffers on the bank channel's SRAM pins were legalized up to 120 um away, and their
+# wires overflowed the western columns (runs/route-04-slice-columns.rst). Buffers on wires that
+# leave the region stay free.
+proc is_buffer {inst} {
+  return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+}
+
+proc ends_in_group {inst group depth} {
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL" || $depth > 40} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set load [$iterm getInst]
+    if {[[$load getMaster] isBlock] || [$load getGroup] eq $group} {
+      continue
+    }
+    if {[$load getGroup] ne "NULL" || ![is_buffer $load] || ![ends_in_group $load $group [expr {$depth + 1}]]} {
+      return 0
+    }
+  }
+  return [expr {[llength [$net getBTerms]] == 0}]
+}
+
+proc join_regions {} {
+  set joined 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getGroup] ne "NULL" || ![is_buffer $inst]} {
+      continue
+    }
+    set source $inst
+    for {set depth 0} {$depth < 40} {incr depth} {
+      set input [$source findITerm A]
+      if {$input eq "NULL" || [$input getNet] eq "NULL" || [[$input getNet] getFirstOutput] eq "NULL"} {
+        break
+      }
+      set source [[[$input getNet] getFirstOutput] getInst]
+      set group [$source getGroup]
+      if {$group ne "NULL"} {
+        if {[ends_in_group $inst $group 0]} {
+          $group addInst $inst
+          incr joined
+        }
+        break
+      }
+      if {![is_buffer $source]} {
+        break
+      }
+    }
+  }
+  return $joined
+}
