@@ -35,7 +35,7 @@ if {$early} {
   if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $out_dir/${level}_early.lef
   }
-  return
+  exit
 }
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules

@@ -88,12 +88,50 @@ foreach inst [$block getInsts] {
 }
 legalize
 
+source flow/clock_arrival.tcl
+
+# REGION FEEDS
+# The clock gates and registers of a partition's placement region hang on a buffer of their own at
+# the region's centre. The slice's bank channel lies 100 um west of its clock pin, and the tree
+# builder clocked its 16 lane gates' registers 64 to 123 ps past the common target
+# (runs/route-04-slice-columns.rst).
+if {$level ne "sopris_rf"} {
+  set root_net [[$block findBTerm clk] getNet]
+  foreach group [$block getGroups] {
+    set pins {}
+    set x_sum 0
+    set y_sum 0
+    foreach inst [$group getInsts] {
+      set iterm [$inst findITerm CLK]
+      if {$iterm ne "NULL" && [$iterm getNet] eq $root_net} {
+        lappend pins $iterm
+        lassign [$inst getLocation] x y
+        incr x_sum $x
+        incr y_sum $y
+      }
+    }
+    if {![llength $pins]} {
+      continue
+    }
+    set net [odb::dbNet_create $block [$group getName]_clock_net]
+    $net setSigType CLOCK
+    set feed [place_buffer [$group getName]_clock_feed BUFx16f_ASAP7_75t_L \
+      [expr {$x_sum / [llength $pins]}] [expr {$y_sum / [llength $pins]}] $root_net $net]
+    $group addInst $feed
+    foreach iterm $pins {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    utl::info FLW 73 "[llength $pins] clock pins of region [$group getName] on a feed of their own."
+  }
+  legalize
+}
+
 # CLOCK TREE
 # The top's trunk and register tree are built by flow/clock_trunk.tcl. In a partition, the
 # builder treats the clock gates as macros and delays the ungated registers to the latency of
 # the gated branches it assumes, 180 ps of delay buffers in the slice, so -no_insertion_delay
 # turns that off and flow/clock_gates.tcl balances every branch against the measured arrivals.
-source flow/clock_arrival.tcl
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 if {$level eq "sopris_rf"} {
   source flow/clock_trunk.tcl
@@ -216,14 +254,16 @@ repair_design
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_iterations 500
 # Hold repair that reaches its buffer limit leaves the rest to sign-off's report instead of
 # stopping the stage.
-# Functional paths are repaired to a margin of 15 ps first, with scan_en held low, and shift
-# paths then to sign-off's own margin: the scan inputs sit a wire away from the previous flop,
-# and a margin on them alone took 3,145 of the scheduler's 3,637 hold buffers.
-set_case_analysis 0 [get_ports scan_en]
+# Functional paths are repaired to a margin of 15 ps first, and the scan inputs then to sign-off's
+# own margin: they sit a wire away from the previous flop, and the margin on them took 3,145 of
+# the scheduler's 3,637 hold buffers. Case analysis on scan_en does not stop the kit's scan
+# inputs' hold checks, so they are taken out of the first pass by a false path.
+set scan_inputs [get_pins -hierarchical */SI]
+set_false_path -hold -to $scan_inputs
 if {[catch {repair_timing -hold -hold_margin 15 -max_buffer_percent 40} message]} {
   utl::warn FLW 25 "Hold repair stopped: $message"
 }
-unset_case_analysis [get_ports scan_en]
+unset_path_exceptions -hold -to $scan_inputs
 if {[catch {repair_timing -hold -hold_margin 0 -max_buffer_percent 40} message]} {
   utl::warn FLW 25 "Hold repair stopped: $message"
 }

@@ -74,6 +74,11 @@ proc swap_round {check} {
   # once a round rather than once a swap.
   set swaps {}
   foreach instance $instances {
+    # The clock tree is frozen after it is matched, so its cells keep their flavor.
+    set db_instance [sta::sta_to_db_inst $instance]
+    if {$db_instance eq "NULL" || [$db_instance isDoNotTouch]} {
+      continue
+    }
     set master [get_property $instance ref_name]
     if {![regexp {^(.+)_ASAP7_75t_(L|R|SL)$} $master -> base flavor]} {
       continue

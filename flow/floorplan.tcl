@@ -101,7 +101,9 @@ if {$level ne "sopris_rf"} {
   add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 3.0 -pitch 10.0 -offset 3.0
   add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 23.0 -pitch 50.0 -offset 12.5
   add_pdn_connect -grid core -layers {M1 M2}
-  add_pdn_connect -grid core -layers {M2 M7}
+  # The V6 cuts of the rail stacks stood 34 nm apart under each M7 strap, and the deck wants 45 nm
+  # (51,829 markers of V6.S.1-2-3 in the third pass's top, runs/route-04-slice-columns.rst).
+  add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.34 0.08}
   add_pdn_connect -grid core -layers {M7 M8}
   add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 

@@ -106,22 +106,32 @@ foreach inst [$block getInsts] {
   }
 }
 
-proc region_of {x} {
-  set region 0
+proc column_index {x} {
+  set index 0
   foreach centre $::column_centres {
     if {$x > $centre} {
-      incr region
+      incr index
     }
   }
-  return $region
+  return $index
+}
+
+# The region of the scan ports comes first and the farthest last, so that a chain leaves and
+# returns beside its ports. Ending in the bank channel, three chains missed their scan outputs'
+# setup by up to 151 ps after global route.
+set port_column [column_index [[[$block findBTerm [lindex $free_inputs 0]] getBBox] xMin]]
+
+proc region_of {x} {
+  set index [column_index $x]
+  return [expr {2 * abs($index - $::port_column) + ($index > $::port_column)}]
 }
 
 # ORDER BY DOMAIN AND LOCATION
-# Domains are taken by region from west to east, and within a region by the 10 um band of their
-# centre from south to north. Within a domain flops are taken region by region, and within a
-# region in 10 um bands, alternately east and west. Each chain takes every count-th flop of its group, and runs north on every other one and
-# back south on the rest, so that it begins and ends beside the scan ports. A chain that ended at
-# the far edge put 400 um of wire ahead of its scan output.
+# Domains are taken by region, and within a region by the 10 um band of their centre from south
+# to north. Within a domain flops are taken region by region, and within a region in 10 um
+# bands, alternately east and west. Each chain takes every count-th flop of its group, and runs
+# north on every other one and back south on the rest, so that it begins and ends beside the scan
+# ports. A chain that ended at the far edge put 400 um of wire ahead of its scan output.
 set chains {}
 foreach group $chain_groups {
   lassign $group flops count

@@ -60,13 +60,17 @@ proc read_constraints {sdc_file} {
 # wires overflowed the western columns (runs/route-04-slice-columns.rst). Buffers on wires that
 # leave the region stay free.
 proc is_buffer {inst} {
-  return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+  return [regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]
 }
 
 proc ends_in_group {inst group depth} {
   set net [[$inst findITerm Y] getNet]
-  if {$net eq "NULL" || $depth > 40} {
+  if {$depth > 40} {
     return 0
+  }
+  # The tree builder's dummy loads drive nothing.
+  if {$net eq "NULL"} {
+    return 1
   }
   foreach iterm [$net getITerms] {
     if {[$iterm getIoType] ne "INPUT"} {
