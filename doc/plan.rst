@@ -504,12 +504,14 @@ scheduler in both orientations. The SRAMs sit in two rows, flush with the slice'
 north and south edges, and the south row is flipped north to south (R180 and MX),
 so that the read data pins of every SRAM lie next to the 6.7 um row gap. Banks 0
 and 2 form the western pair: one SRAM of each is mirrored (MY) so that both pin
-edges face a 14 um channel, which holds the two banks' read select and write
-staging. Banks 1 and 3 each take one column of two SRAMs, stacked north and
+edges face an 18 um channel, which holds the two banks' read selects, write
+staging and the buffers between them, each bank in its own row's half of it (a
+placement region; at 14 um, or with both banks in one region, the channel's
+north-south wires overflowed it). Banks 1 and 3 each take one column of two SRAMs, stacked north and
 south, whose pins face the logic: bank 1 back to back with the western pair, bank
 3 at the east edge ahead of an 8 um operand strip. The lines, writeback FIFO,
 operand select and output registers, and the selects and staging of banks 1 and
-3, fill the 137 um of logic between these two columns.
+3, fill the 133 um of logic between these two columns.
 
 Over the SRAMs only M6 runs east and west, with the 6.7 um row gap beside it,
 about 1,400 tracks for each column. The plan of the third pass put both bank
@@ -526,7 +528,7 @@ cross each column only on their way out and back. The slice's M6 straps stand
 10.8 um apart (5.4 um in the scheduler) to leave M6 more tracks
 (``runs/route-02-second-pass.rst``).
 
-The south pin row starts at the west end of the logic (118 um into the slice):
+The south pin row starts at the west end of the logic (122 um into the slice):
 the command bundle, the clock and the reset, then the writeback bus, then the
 scan pins at the row's east end (about 220 um), nearest the top's scan ports on
 the east edge. The scheduler's command pins start at the same x, so that the
@@ -594,7 +596,7 @@ Top trunk (``flow/clock_trunk.tcl``):
   scheduler came out 230 ps slower to the southern slices than to the northern
   ones once routed (``runs/route-03-third-pass.rst``).
 - The slices' clock pins lie on one vertical line at their command edges
-  (x = 148 um on the top, 199 um before the slice floorplan of the fourth
+  (x = 152 um on the top, 199 um before the slice floorplan of the fourth
   pass), so a slice branch is a feed in the strip, about 140 um of channel and
   a leaf buffer beside the pin. The scheduler's clock pin
   is on its west edge, beside the strip. Each leaf net carries its pin alone.

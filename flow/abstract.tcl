@@ -1,7 +1,8 @@
 source flow/setup.tcl
 
 # An early view for a trial top can be written from the global route (EARLY_VIEW=1); its wires
-# are then estimated from the placement, and it goes beside the database with an _early suffix.
+# are then estimated from the placement, and it goes to the folder early, since the GDS step
+# reads every LEF beside the database.
 set early [expr {[info exists ::env(EARLY_VIEW)] && $::env(EARLY_VIEW)}]
 read_db $out_dir/[expr {$early ? "grt" : "final"}].odb
 set ::clock_tree_built 1
@@ -31,9 +32,10 @@ if {$early} {
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
   set_clock_latency -source 0 [all_clocks]
-  write_timing_model -library_name ${level}_$corner $out_dir/${level}_${corner}_early.lib
+  file mkdir $out_dir/early
+  write_timing_model -library_name ${level}_$corner $out_dir/early/${level}_$corner.lib
   if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $out_dir/${level}_early.lef
+    write_abstract_lef -bloat_occupied_layers $out_dir/early/$level.lef
   }
   exit
 }

@@ -223,7 +223,9 @@ report_clock_latency -include_internal_latency > $out_dir/cts_latency.rpt
 
 # CLOCK TREE FROZEN
 # The branches now carry their matching delays, so every buffer and net of the clock is kept from
-# the repairs that follow.
+# the repairs that follow. global_connect passes over do-not-touch cells, so the supplies are
+# connected first.
+global_connect
 set clock_cells 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {

@@ -1,6 +1,12 @@
 source flow/setup.tcl
 
 read_db $out_dir/eco.odb
+
+# The clock tree was kept from the repairs as do-not-touch, which global_connect passes over, so
+# it is released before the supply pins are connected.
+foreach inst [[ord::get_db_block] getInsts] {
+  $inst setDoNotTouch 0
+}
 global_connect
 
 # NAMES

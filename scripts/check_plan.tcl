@@ -29,7 +29,7 @@ set pin_layers(rf_slice) {M4 M5 M6}
 set pin_layers(rf_sched) {M4 M5 M6}
 set pin_layers(sopris_rf) {M4 M5 M6 M7}
 set halo_um 2.0
-set channel_um 14.0
+set channel_um 18.0
 
 # Port name pattern and the edge it must stand on.
 set pin_sides(rf_slice) {
