@@ -435,8 +435,9 @@ an estimate.
 Open items
 ----------
 
-Every miss stands in ``signoff/pending`` with its figure and the run that measured
-it. At this writing:
+Every miss stands in ``signoff/pending`` with its figure and the run that
+measured it, and that list is the complete one. The items that matter to
+integration, as of the fourth pass:
 
 .. list-table::
    :header-rows: 1
@@ -444,92 +445,32 @@ it. At this writing:
    * - Item
      - Figure
      - Run
-   * - ``rf_slice:routing``
-     - 9,593 router violations after three of sixteen detailed-route iterations,
-       and global route overflow 99
-     - ``runs/route-02-second-pass.rst``
-   * - ``rf_slice:drc``
-     - 658 violations in the GDS, mostly M4 spacing and bends in the east channel
-     - ``runs/route-02-second-pass.rst``
-   * - ``rf_slice:lvs``
-     - 577 shorts in the GDS
-     - ``runs/route-02-second-pass.rst``
-   * - ``rf_slice:slack``
-     - setup -55.4 ps (156 of 17,507 endpoints), hold -48.4 ps at FF
-     - ``runs/route-02-second-pass.rst``
-   * - ``rf_slice:clocks``
-     - port register skew 155.1 ps against 55.6 ps, and clock slew 177 ps against
-       60 ps at 142 of 7,648 clock pins
-     - ``runs/route-02-second-pass.rst``
-   * - ``rf_slice:electrical``
-     - 299 pins over the 320 ps slew limit at SS, worst 625 ps
-     - ``runs/route-02-second-pass.rst``
-   * - ``rf_sched:slack``
-     - setup -41.5 ps at SS (225 of 8,661 endpoints, -2.89 ns in all)
-     - ``runs/route-02-second-pass.rst``
-   * - ``rf_sched:electrical``
-     - 5 pins at up to 334 ps against the 320 ps slew limit at FF
-     - ``runs/route-02-second-pass.rst``
-   * - ``sopris_rf:slack``
-     - setup -705.2 ps (310 of 7,038 endpoints), hold -420.9 ps (1,495
-       endpoints)
-     - ``runs/signoff-01-first-pass.rst``
-   * - ``sopris_rf:clocks``
-     - port register skew 184.1 ps against 55.6 ps, top register latency
-       1,025 ps, and clock slew 364 ps at 2 station pins
-     - ``runs/signoff-01-first-pass.rst``
-   * - ``sopris_rf:electrical``
-     - 291 pins over the slew limit at SS, worst 1.21 ns
-     - ``runs/signoff-01-first-pass.rst``
-   * - ``sopris_rf:crossings``, ``sopris_rf:constrained``
-     - 16 station registers fed from four constant scheduler outputs that have no
-       timing arc, so their inputs are unconstrained
-     - ``runs/signoff-01-first-pass.rst``
-   * - ``sopris_rf:macros``
-     - the top was placed with the partitions' clock-tree abstracts, whose LEFs
-       differ from the final ones in their implant obstructions
-     - ``runs/signoff-01-first-pass.rst``
-   * - ``sopris_rf:routing``
-     - 5,490 router violations after two iterations
-     - ``runs/signoff-01-first-pass.rst``
-   * - ``sopris_rf:levels``
-     - the slice's and the scheduler's own sign-off runs do not pass
-     - ``runs/route-02-second-pass.rst``
-   * - ``sopris_rf:drc``
-     - not run to its end, because the check grew to 44 GB on a 47 GB machine. The
-       router's own check gave 5,720 violations after two iterations.
-     - ``runs/signoff-01-first-pass.rst``, ``runs/route-01-first-pass.rst``
-   * - ``sopris_rf:lvs``
-     - not run to its end, because it passed 30 GB and was stopped. It is to be run
-       alone.
-     - ``runs/signoff-01-first-pass.rst``
-   * - ``r11_bus_route_overflow``
-     - slice global route overflow 99, 71 of it over the eastern SRAM column
-     - ``runs/route-02-second-pass.rst``
-   * - ``slice_utilization``
-     - 39.1% placed against the planned 52%
-     - ``runs/place-01-partitions.rst``
-   * - ``sched_utilization``
-     - 65.4% placed against the planned 58%
-     - ``runs/cts-01-clock-gates.rst``
-   * - ``block_cells``
-     - 164,951 cells at synthesis against the estimate of 129,000
-     - ``runs/route-01-first-pass.rst``
-   * - ``clock_insertion_and_skew``
-     - flat insertion 855 to 1,379 ps at SS against 595 ps, skew 524 ps against
-       100 ps over 37,572 sinks
-     - ``runs/signoff-01-first-pass.rst``
-   * - ``hold_buffer_area``
-     - 14.27% of the cell area against 10%
-     - ``runs/signoff-01-first-pass.rst``
-   * - ``flat_timing``
-     - setup -818.6 ps and hold -420.9 ps at SS in func, and hold -307.9 ps at FF in
-       shift
-     - ``runs/signoff-01-first-pass.rst``
+   * - Clock insertion and skew
+     - not measured flat on the fourth pass's partitions. Their trees reach a
+       common target of about 358 ps inside the slice, with its western lanes up
+       to 123 ps later, and a trial top puts the partitions' registers at about
+       600 ps with a trunk of about 310 ps. The third pass's routed top measured
+       130.5 to 1,004.8 ps at SS and 874.3 ps of skew
+     - ``runs/route-04-slice-columns.rst``, ``runs/route-03-third-pass.rst``
+   * - Setup and hold of the partitions
+     - scheduler -24.2 ps setup at SS (its warp select); slice -12.9 ps
+       setup, -86.5 ps at its scan outputs and -28.7 ps hold at FF
+     - ``runs/route-04-slice-columns.rst``
+   * - The top's timing, routing, drc and lvs
+     - not rebuilt on the fourth pass's partitions. The third pass's routed top
+       missed setup by 56.8 ps and hold by 209.8 ps, kept 335 router violations,
+       and its drc found 51,829 V6 spacing markers at its rail stacks (since given
+       a cut pitch) and about 400 others
+     - ``runs/route-03-third-pass.rst``, ``runs/route-04-slice-columns.rst``
+   * - Static IR drop
+     - 2.115% VDD against 2% in the third pass's routed top
+     - ``runs/route-03-third-pass.rst``
+   * - Hold buffers
+     - 15.28% of the cell area against 10% in the third pass; 4,438 in the
+       fourth pass's slice and 3,637 in its scheduler after their tree stages
+     - ``runs/route-04-slice-columns.rst``
 
-For integration the items that matter most are the insertion delay and skew,
-which set the clock that the neighbors must match, and the top's timing and
-routing, which have not been run again with the second-pass partitions. The
-clock figures in ``clock_insertion_and_skew`` come from the first-pass slice
-and scheduler, so they differ from the insertion report above, which reads the
-second-pass partitions.
+The pin orders and the insertion report above were made from the third pass's
+second routed top, whose slices had the second pass's floorplan. The fourth
+pass moved the slices' command edge, clock and scan pins (the clock pins to
+x = 152 um on the top), so both must be made again from the next routed top.

@@ -214,8 +214,58 @@ Runs
      -
      -
      - ``route-03-third-pass.rst``
+   * - route-04a
+     - rf_slice (columns; one region, then one a bank; ``build/p4``, ``build/p5``)
+     - global route
+     - -185.0 (p4, before repair)
+     -
+     -
+     - 62,156 and 55,965
+     -
+     -
+     - ``route-04-slice-columns.rst``
+   * - route-04b
+     - rf_slice (18 um channel, buffers kept in their region, SRAM lead; ``build/p6``)
+     - GDS, ECO, sign-off
+     - -12.9 (sign-off), -86.5 at scan outputs
+     - -62.6, outputs -157.9
+     - -28.7 (sign-off, FF)
+     - 13
+     - 0 (router)
+     - see record
+     - ``route-04-slice-columns.rst``
+   * - route-04c
+     - rf_slice (region feeds, chains from the ports; ``build/p7``)
+     - global route
+     - -238.7 (before repair)
+     -
+     - -123.6 (before repair)
+     - 4,439
+     -
+     -
+     - ``route-04-slice-columns.rst``
+   * - route-04d
+     - rf_sched (capture register, new command edge; ``build/s4``)
+     - GDS, ECO, sign-off
+     - -24.2 (sign-off)
+     -
+     - +4.2 (sign-off)
+     - 0
+     - 0 (router, drc)
+     - 3,931
+     - ``route-04-slice-columns.rst``
+   * - route-04e
+     - sopris_rf (trial on early views; ``build/t7``)
+     - tree stage
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``route-04-slice-columns.rst``
 
-The pictures ``rf_slice_place.png``, ``sopris_rf_place.png``, ``rf_slice_route.png`` (first pass), ``rf_slice_route_02.png`` (second pass), ``sopris_rf_route.png`` (first pass) and ``sopris_rf_route_03.png`` (third pass) are generated:
+The pictures ``rf_slice_place.png``, ``sopris_rf_place.png``, ``rf_slice_route.png`` (first pass), ``rf_slice_route_02.png`` (second pass), ``sopris_rf_route.png`` (first pass), ``sopris_rf_route_03.png`` (third pass) and ``rf_slice_route_04.png`` (fourth pass) are generated:
 ``scripts/write_def.tcl`` writes the placed database as DEF (the routed one comes from the final stage), and
 ``scripts/layout_picture.py`` draws it in KLayout with the kit's LEFs and the
 partitions' abstracts.

@@ -160,3 +160,134 @@ the flow's 15 ps margin, since case analysis on ``scan_en`` does not stop the
 kit's scan-input hold checks. The count did not fall as far as that share
 promised: 4,438 and 4,834 buffers in ``build/p6`` and ``build/p7``, of which
 100 or fewer in the second pass. The rest were not broken down again.
+
+Slice, routed (``build/p6``)
+----------------------------
+
+``build/p6`` was built with the flow of commit 724df9a (the gate copies before
+stitching, the 18 um channel, repair buffers kept in their region, the SRAM
+lead). Its detailed route ended with no violation after eight counts
+(29,237, 6,895, 5,801, 301, 3, 1, 1, 0) in 48 minutes on ten threads; the third
+pass's slice was never routed, and the second pass's kept 9,898 violations after
+three iterations. Routed and extracted, it missed setup by 133.4 ps (the scan
+outputs, from the chain ends in the bank channel) and hold by 47.7 ps at FF; the
+ECO's flavor swaps left -106.6 ps and -28.7 ps.
+
+The flow after that commit added the region feeds and the chain order from the
+ports (``build/p7``, same floorplan). Its tree came out better balanced, but its
+global route overflowed by 4,439, all of it in the bank channel (x = 20 to
+60 um, y = 25 to 75 um), against 13 in ``build/p6``, and its timing at global
+route before repair was -238.7 ps setup and -123.6 ps hold. ``build/p7`` adds
+the feed buffers and the tree builder's buffers of the channel's branches to the
+regions and keeps more hold buffers there, and the channel was already near its
+capacity in ``build/p6``. Which of these filled it was not separated.
+
+Scheduler (``build/s4``)
+------------------------
+
+The scheduler was rebuilt with the new capture register, its command pins at the
+slice's new command edge (x = 118 um of the fourth-pass slice's first floorplan;
+the 18 um channel has since moved that edge to 122 um), and the gate copies split
+after stitching. Its global route had no overflow, its detailed route ended
+with no violation after 34 minutes (10,636, 1,528, 1,104, 41, 11, 6, 6, 0),
+and its ECO took setup from -41.8 ps to -24.2 ps. The capture register is off
+the worst path; the warp select is back on it (``u_slots.slot_warp_hot[4]`` to
+``u_capture.g_warp[6].head_q[58]``).
+
+Trial top on early views (``build/t7``)
+---------------------------------------
+
+A top was placed and its tree stage started on views of ``build/p6`` and
+``build/s4`` written from their global routes with wires estimated from the
+placement (``EARLY_VIEW=1`` in ``flow/abstract.tcl``), to judge the trunk with
+the slices' clock pins at their new place. Its floorplan passed pdngen with the
+new cut pitch, and the top's eight clock gates were split into 64. In the tree
+stage's estimate the partitions' registers came to 595.9 to 615.1 ps, the
+common target to 601.8 ps (730.3 ps in the third pass) and the top's own
+registers to 397.4 ps before their delay buffers. The farthest slice took no
+delay buffer, so its trunk is about 313 ps to the clock pin. The target counts
+a partition's registers at the mean of the earliest and latest clock tree paths
+of its view (182.9 and 393.9 ps for the slice), while the slice's registers sit
+near 360 ps, so the flat arrival would be nearer 670 ps: the trunk must shrink
+by about 80 ps and the trunk's target should use the registers' mean, which the
+view does not carry. The gate copies' branches are matched one delay buffer
+and one parasitic estimate at a time, about a minute for each of the 64 wb
+stage copies, so the stage took 73 minutes. The top's registers came to 592.1
+to 616.7 ps, the input stage's copies 35 ps earlier as planned. Its hold repair
+inserted 860 buffers for 1,904 functional endpoints and 928 for 295 scan
+inputs, 1,788 in all, against 8,176 in the third pass's tree stage. The global
+route of this trial was stopped to give the machine to the partitions' sign-off
+runs.
+
+Sign-off of the fourth pass's partitions
+----------------------------------------
+
+``signoff run`` on ``build/s4`` (``-D level_dir=build/s4/rf_sched``):
+
+::
+
+   SIGNOFF FAIL rf_sched (not signed off): 24 passed; failed: record; open: slack, electrical
+   fail setup/func/SS: -0.024179 ns, u_slots.slot_warp_hot[4]$_SDFFE_PN0P_/QN to
+        u_capture.g_warp[6].head_q[58]$_DFFE_PP_/D; 43 of 8856 endpoints miss
+   fail slew/func/SS: 4 pins over; worst place6160/A 0.3649 ns (at most 0.32)
+
+``record`` fails because the run was not made with ``--record`` and its power,
+endpoint count and wire length differ from the figures in ``runs/signoff.csv``.
+A first run of this database failed ``power`` with ``the current of
+clkbuf_leaf_0_clk ... and 522 more cannot be counted, since their supply pins
+are on no supply net``: the clock tree is frozen as do-not-touch after it is
+matched, and ``global_connect`` passes over such cells. The tree stage now
+connects the supplies before the freeze and the final stage releases it; both
+partitions' final stages were run again before the runs quoted here.
+
+``signoff run`` on ``build/p6`` (``-D level_dir=build/p6/rf_slice``), the first
+sign-off of a routed slice since the second pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Second pass
+     - Fourth pass
+   * - routing
+     - 9,593 router violations
+     - passes (its pending row is now stale and removed)
+   * - lvs
+     - 577 shorts
+     - passes (the same)
+   * - setup, SS
+     - -55.4 ps (156 endpoints)
+     - -12.9 ps (11 endpoints), -86.5 ps at 3 scan outputs
+   * - hold, FF
+     - -48.4 ps
+     - -28.7 ps (6 endpoints)
+   * - port register skew, SS
+     - 155.1 ps
+     - 171.5 ps (the western lanes)
+   * - clock slew, TT
+     - 177 ps at 142 pins
+     - 71.1 ps at 7 pins
+   * - slew, SS
+     - 299 pins, worst 625 ps
+     - 1,047 pins, worst 573.5 ps
+
+The slice's worst functional setup path at SS (``timing/func/SS/setup.rpt`` of
+the sign-off run, shortened):
+
+::
+
+   Startpoint: cmd_evict_line[0] (input port clocked by clk)
+   Endpoint: g_bank[3].u_bank.g_stage_lane[6].lane_q[5]$_DFF_P_
+        0.3809 ^ u_operand.g_source[0].source_q[210]$_DFF_P_/CLK   (reference register)
+        0.6309 ^ input external delay
+        0.8991 v place13787/Y (BUFx5_ASAP7_75t_L)   fanout 22, the eviction line select
+        1.2947 ^ place11277/Y (BUFx2_ASAP7_75t_L)   slew 169 ps, on its way to bank 3
+        1.3910 ^ g_bank[3].u_bank.g_stage_lane[6].lane_q[5]$_DFF_P_/D
+        1.4343 ^ g_bank[3].u_bank.g_stage_lane[6].lane_q[5]$_DFF_P_/CLK
+       -0.0129   slack (VIOLATED)
+
+The eviction bus is selected from the cache lines by ``cmd_evict_line`` and
+runs to all four banks' staging, so bank 3's column at the east edge takes the
+longest wire of it. What the routed slice did not check: the flat timing, the
+clock report and the scan shift simulation were not run on it, and the top has
+not been rebuilt on its views.

@@ -13,24 +13,19 @@ partitions: the lane slice `rf_slice`, placed four times, and the scheduler
 **Status: not signed off. No level passes the sign-off command.** Every stage
 of the flow exists, from synthesis to GDS, and every level has been through it
 and through `signoff` (`runs/signoff-01-first-pass.rst`,
-`runs/route-02-second-pass.rst`). The third pass
-(`runs/route-03-third-pass.rst`) rebuilt the clock of every level as a matched
-structure, fixed the partitions' timing views (they had been written with no
-wires), moved the scan ports beside their partitions, tied the constant station
-bits and split the scheduler's worst fanout. The scheduler of this pass passes
-24 checks, drc, lvs, routing and clocks among them, and is open on setup
-(-35.0 ps at an input) and three slew pins. The top, routed twice on the second
-pass's partitions, met setup but for 56.8 ps at two endpoints in its first run
-and keeps 335 to 463 router violations; its hold, clocks, slew and IR drop fail,
-and its flat clock reaches 1,004.8 ps with 874.3 ps of skew. The slice's global
-route shows the real limit of its floorplan (overflow 21,451 over its eastern
-SRAM column), and the third pass's slice was not routed. The open items below
-list what is left. The figures come from the commit that last changed this
-table, and each names its run record.
+`runs/route-02-second-pass.rst`, `runs/route-03-third-pass.rst`). The fourth
+pass (`runs/route-04-slice-columns.rst`) gave the slice a floorplan that routes:
+banks 1 and 3 now stand in columns whose pins face the logic, and its global
+route overflow fell from 21,451 to 13, its detailed route to 0 violations. The
+scheduler of this pass routes clean too, and its sign-off is open on setup
+(-24.2 ps at the warp select) and four slew pins. The top has not been rebuilt
+on these partitions: a trial top on their early views is at its tree stage. The
+open items below list what is left. The figures come from the commit that last
+changed this table, and each names its run record.
 
 ![Routed top, third pass: the slices, the scheduler between them, the west strip, and the M7 wires over slices 1 and 2](runs/sopris_rf_route_03.png)
 
-![Routed slice, second pass: the abutting SRAM pairs, the 14 um west and 17.9 um east channels, the logic in the east part](runs/rf_slice_route_02.png)
+![Routed slice, fourth pass: banks 0 and 2 around their channel in the west, bank 1's column beside them, the logic, bank 3's column and the operand strip in the east](runs/rf_slice_route_04.png)
 
 ## RTL freeze
 
@@ -39,11 +34,13 @@ results (protocol model finding M2) and the load enables of the scheduler's warp
 buffer entries, capture register and tag FIFO entries, which the first clock tree
 asked for (`u_capture.g_warp[5].u_head_gate.u_icg/ENA` missed setup by 284 ps,
 `runs/cts-01-clock-gates.rst`). From now on an RTL change needs a reason from a
-report, a review or a failing test. Two have been made since, each for a sign-off
-report (`runs/route-03-third-pass.rst`): the stations tie the command bits that
-the scheduler holds constant instead of registering them (crossings and
-constrained, 16 registers), and the scheduler's warp select takes four copies of
-its one-hot register (setup, a 55-load net).
+report, a review or a failing test. Three have been made since, each for a
+sign-off report: the stations tie the command bits that the scheduler holds
+constant instead of registering them (crossings and constrained, 16 registers),
+the scheduler's warp select takes four copies of its one-hot register (setup, a
+55-load net; both `runs/route-03-third-pass.rst`), and the scheduler's capture
+register loads whenever it is empty or drains, so that its load no longer
+follows `instr_valid` (setup -35.0 ps; `runs/route-04-slice-columns.rst`).
 
 The outline at freeze:
 
@@ -64,15 +61,15 @@ the load enables above grew the scheduler by 5,537 cells after its height was se
 | Peak rate, all-hit instructions | 100% | 100% | bench `test=workload` (`peak_ipc_pct`) |
 | Latency, all sources hit | 6 cycles | 6 (4 alone, 6 behind a bank read) | bench `test=workload` (`hit_latency_cycles`) |
 | Latency, a source from a bank | 8 cycles | 6 | bench `test=workload` (`miss_latency_cycles`) |
-| Setup at 900 MHz, SS, 5% OCV | 0 ps | sign-off, third pass: scheduler -35.0 ps (60 of 8,853 endpoints), top on second-pass views -56.8 ps (2 of 7,006; first pass -705.2 ps); slice, second pass: -55.4 ps; flat timing of the first pass -818.6 ps | `runs/route-02-second-pass.rst`, `runs/route-03-third-pass.rst` |
-| Hold at FF | 0 ps | sign-off, third pass: scheduler met, top -209.8 ps (990 endpoints) and output hold -103.6 ps; slice, second pass: -48.4 ps | `runs/route-02-second-pass.rst`, `runs/route-03-third-pass.rst` |
-| Insertion delay | 595 ps | flat clock report, third pass's second routed top with the second-pass partitions: 130.5 to 1,004.8 ps at SS (first routed top of the pass 1,245.6 ps, first pass 1,379 ps); partition trees of the third pass at their tree stage: slice 373 to 478 ps, scheduler 384 to 439 ps | `runs/route-03-third-pass.rst` |
-| Skew | 100 ps | flat clock report, same run: 874.3 ps, from 13 registers behind a cloned clock root (the slices' register means lie within 32 ps); first pass 524 ps; inside the third pass's partitions at their tree stage: slice 105 ps, scheduler 54 ps | `runs/route-03-third-pass.rst` |
+| Setup at 900 MHz, SS, 5% OCV | 0 ps | sign-off, fourth pass: scheduler -24.2 ps (43 of 8,856 endpoints, the warp select), slice -12.9 ps (11 of 17,640 endpoints) and -86.5 ps at its scan outputs (3 endpoints); third pass: top on second-pass views -56.8 ps (2 of 7,006; first pass -705.2 ps); flat timing of the first pass -818.6 ps | `runs/route-04-slice-columns.rst`, `runs/route-03-third-pass.rst` |
+| Hold at FF | 0 ps | sign-off, fourth pass: scheduler met (+4.2 ps), slice -28.7 ps (6 endpoints); third pass: top -209.8 ps (990 endpoints) and output hold -103.6 ps | `runs/route-04-slice-columns.rst`, `runs/route-03-third-pass.rst` |
+| Insertion delay | 595 ps | no top on the fourth pass's partitions yet; partition trees of the fourth pass at their tree stage (estimated parasitics): slice target 358.9 ps with its western lanes up to 482 ps (`build/p6`), 357.5 ps with them up to 418 ps (`build/p7`, region feeds); flat clock report of the third pass's second routed top: 130.5 to 1,004.8 ps at SS | `runs/route-04-slice-columns.rst`, `runs/route-03-third-pass.rst` |
+| Skew | 100 ps | flat clock report of the third pass's second routed top: 874.3 ps (first pass 524 ps); inside the fourth pass's slice at its tree stage, lanes past the common target by up to 123 ps (`build/p6`) and 61 ps (`build/p7`) | `runs/route-04-slice-columns.rst`, `runs/route-03-third-pass.rst` |
 | SLVT share | 32% of cells | third pass's first routed top with the second-pass partitions: 3.70% | `runs/route-03-third-pass.rst` |
-| Hold buffers | 10% of cell area | third pass's first routed top with the second-pass partitions: 15.28% (top 21.83%, slice 15.73%, scheduler 7.82%); first pass 14.27% | `runs/route-03-third-pass.rst` |
+| Hold buffers | 10% of cell area | fourth pass, tree stage: slice 4,438 buffers (`build/p6`; 7,211 before the gate copies moved ahead of the chains), scheduler 3,637, share not measured; third pass's first routed top with the second-pass partitions: 15.28% (top 21.83%, slice 15.73%, scheduler 7.82%) | `runs/route-04-slice-columns.rst`, `runs/route-03-third-pass.rst` |
 | Static IR drop, top share | 2% per rail | sign-off `ir`, third pass's first routed top: 2.115% VDD (first pass 1.56%) | `runs/route-03-third-pass.rst` |
-| Global route overflow | 0 | scheduler 0; slice 21,451 at an adjustment of 0.2 above M2 in the third pass (99 at 0.05 in the second); top 41,008 (third pass) | `runs/route-03-third-pass.rst` |
-| Router violations | 0 | scheduler 0 (third pass, sign-off routing, drc and lvs pass); slice 9,898 after three iterations (second pass); top 335 after five iterations (third pass) | `runs/route-02-second-pass.rst`, `runs/route-03-third-pass.rst` |
+| Global route overflow | 0 | fourth pass: slice 13 (`build/p6`; third pass 21,451), 4,439 with the region feeds (`build/p7`); scheduler 0; top 41,008 (third pass) | `runs/route-04-slice-columns.rst`, `runs/route-03-third-pass.rst` |
+| Router violations | 0 | fourth pass: slice 0 (`build/p6`, first routed slice since the second pass), scheduler 0; top 335 after five iterations (third pass) | `runs/route-04-slice-columns.rst`, `runs/route-03-third-pass.rst` |
 | Cells | about 129,000 (estimate) | 164,951 at synthesis (`ACTIVE_WARPS` 2); 255,329 in the first pass's final databases, four slices counted | `runs/signoff-01-first-pass.rst` |
 
 The bench figures come from `signoff run signoff/sopris_rf.toml --only
@@ -128,37 +125,34 @@ link to a cache folder.
 Items that are not met stand in `signoff/pending` with their figures. The main
 ones:
 
-- No level passes the sign-off command. The third pass's slice and scheduler
-  were not signed off in this pass; the top was signed off without bench,
-  coverage, mutants, drc and lvs, on the second pass's partitions.
-- Clock insertion and skew. The partitions of the third pass balance their
-  registers within 105 ps (slice) and 54 ps (scheduler) at 373 to 478 ps at
-  their tree stage, but no top has been built on them yet. The second routed top
-  of this pass, with its trunk along the west strip and the fixed views, matched
-  the slices' registers within 32 ps, but its flat clock still reaches
-  1,004.8 ps: the trunk takes 300 to 470 ps to the partition pins, the
-  second-pass slice's tree about 440 ps more, and a clone of one of the top's
-  register roots, made while its tree was built, sat ahead of its delay buffers (13 registers at
-  121 ps); the delay buffers now go ahead of each branch's feed. The trunk and
-  the slice tree must both get shorter (next step: the slices' clock pins on
-  their west edges, beside the strip).
-- The slice's eastern SRAM column: about 1,330 nets must cross it where only M6
-  and the row gap run east and west, and the global route overflows by 21,451
-  there at a realistic adjustment. Three floorplan attempts reduced it but did
-  not remove it; a floorplan whose read buses cross no SRAM column is needed.
+- No level passes the sign-off command. The fourth pass's slice (`build/p6`) and
+  scheduler (`build/s4`) were signed off with their own configurations; the top
+  has not been rebuilt on them.
+- The scheduler misses setup by 24.2 ps at its warp select and has four pins
+  over the slew limit. The slice's chains ended in its bank channel, 180 um from
+  their scan outputs (fixed in the flow since, not yet routed).
+- Clock insertion and skew. Inside the slice the western banks' lanes came
+  64 to 123 ps past the common target of 358.9 ps; region feeds brought them to
+  33 to 53 ps past it, but filled the bank channel so that its global route
+  overflowed by 4,439 (`build/p7`). A trial top on the fourth pass's early views
+  puts the partitions' registers at about 600 ps in its tree stage's estimate,
+  with a trunk of about 310 ps to the partition pins (the 595 ps limit counts to
+  every flop).
+- Hold buffers: 4,438 in the slice and 3,637 in the scheduler after their tree
+  stages; their share of the cell area was not measured in this pass.
 - The top's global route puts the nets that cross a slice on M3 and M5, which the
   slices block; the detailed router moves them to M7 in its first iterations.
-  The cause inside the global router was not found (trials in the run record).
-- Hold buffers at 15.28% of the cell area against 10%; the top's tree stage
-  still inserts about 8,100 of them with fixed views, cause not yet traced.
-- IR drop at the top 2.115% against 2%, since the slice's M6 straps were spread
-  to 10.8 um for its routing.
-- The top's `drc` and `lvs` were not run again (44 GB and more than 30 GB in the
-  first pass; the machine ran the partitions' routes beside them).
-- The slices sit at 39.1% and the scheduler at 65.4% utilization; the block has
-  164,951 cells at synthesis against the estimate of 129,000.
+  The cause inside the global router was not found (trials in the third pass's
+  record).
+- IR drop at the top 2.115% against 2% (third pass), since the slice's M6 straps
+  stand 10.8 um apart for its routing.
+- The top's `drc` now runs to its end (2 h 33 min, 7.2 GB peak): 51,829 V6
+  spacing markers at the top's rail via stacks, now given a cut pitch, and about
+  400 from the route's own violations; `lvs` of the top was not run again.
+- The slices sit at 41.3% and the scheduler at about 74% utilization; the block
+  has 164,951 cells at synthesis against the estimate of 129,000.
 - `make signoff` has not run from a clean checkout, so there is no release run;
-  each level's stages were run by make, and the passes were put together by
-  hand as the run records say.
+  each level's stages were run by make or by the same scripts stage by stage, as
+  the run records say.
 
 No level is signed off.
