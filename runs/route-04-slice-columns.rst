@@ -164,6 +164,12 @@ promised: 4,438 and 4,834 buffers in ``build/p6`` and ``build/p7``, of which
 Slice, routed (``build/p6``)
 ----------------------------
 
+.. figure:: rf_slice_route_04.png
+
+   The routed slice of this pass: banks 0 and 2 around their channel at the west
+   edge, bank 1's column beside them, the logic, bank 3's column and the operand
+   strip at the east edge.
+
 ``build/p6`` was built with the flow of commit 724df9a (the gate copies before
 stitching, the 18 um channel, repair buffers kept in their region, the SRAM
 lead). Its detailed route ended with no violation after eight counts
@@ -243,6 +249,16 @@ partitions' final stages were run again before the runs quoted here.
 ``signoff run`` on ``build/p6`` (``-D level_dir=build/p6/rf_slice``), the first
 sign-off of a routed slice since the second pass:
 
+::
+
+   SIGNOFF FAIL rf_slice (not signed off): 21 passed; failed: routing, drc, lvs, record; open: slack, clocks, electrical
+   fail pending/*: nothing fails under the pending row rf_slice:routing: remove the row
+
+``routing``, ``drc`` and ``lvs`` failed only on their pending rows from the second
+pass, which nothing fails under any more; the rows are removed. ``record``
+fails as for the scheduler. Bench, coverage, mutants, gatesim, equiv and ir
+pass.
+
 .. list-table::
    :header-rows: 1
 
@@ -254,6 +270,9 @@ sign-off of a routed slice since the second pass:
      - passes (its pending row is now stale and removed)
    * - lvs
      - 577 shorts
+     - passes (the same)
+   * - drc
+     - 658 violations
      - passes (the same)
    * - setup, SS
      - -55.4 ps (156 endpoints)

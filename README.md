@@ -16,9 +16,11 @@ and through `signoff` (`runs/signoff-01-first-pass.rst`,
 `runs/route-02-second-pass.rst`, `runs/route-03-third-pass.rst`). The fourth
 pass (`runs/route-04-slice-columns.rst`) gave the slice a floorplan that routes:
 banks 1 and 3 now stand in columns whose pins face the logic, and its global
-route overflow fell from 21,451 to 13, its detailed route to 0 violations. The
-scheduler of this pass routes clean too, and its sign-off is open on setup
-(-24.2 ps at the warp select) and four slew pins. The top has not been rebuilt
+route overflow fell from 21,451 to 13, its detailed route to 0 violations, and
+its sign-off passes routing, drc and lvs; it is open on setup (-12.9 ps, and
+-86.5 ps at its scan outputs), hold (-28.7 ps at six endpoints), port register
+skew (171.5 ps) and slew. The scheduler of this pass routes clean too, and its
+sign-off is open on setup (-24.2 ps at the warp select) and four slew pins. The top has not been rebuilt
 on these partitions: a trial top on their early views is at its tree stage. The
 open items below list what is left. The figures come from the commit that last
 changed this table, and each names its run record.
