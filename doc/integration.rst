@@ -466,8 +466,8 @@ integration, as of the fourth pass:
      - 2.115% VDD against 2% in the third pass's routed top
      - ``runs/route-03-third-pass.rst``
    * - Hold buffers
-     - 15.28% of the cell area against 10% in the third pass; 4,438 in the
-       fourth pass's slice and 3,637 in its scheduler after their tree stages
+     - 6.18% of the cell area against 10% with the fourth pass's partitions and
+       a trial top at its tree stage (an estimate); 15.28% in the third pass
      - ``runs/route-04-slice-columns.rst``
 
 The pin orders and the insertion report above were made from the third pass's

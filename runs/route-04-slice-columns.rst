@@ -220,8 +220,22 @@ view does not carry. The gate copies' branches are matched one delay buffer
 and one parasitic estimate at a time, about a minute for each of the 64 wb
 stage copies, so the stage took 73 minutes. The top's registers came to 592.1
 to 616.7 ps, the input stage's copies 35 ps earlier as planned. Its hold repair
-inserted 860 buffers for 1,904 functional endpoints and 928 for 295 scan
-inputs, 1,788 in all, against 8,176 in the third pass's tree stage. The global
+reported 860 buffers for 1,904 functional endpoints and 928 for 295 scan
+inputs, against 8,176 in the third pass's tree stage, but the database it wrote
+holds 7,277 cells named as hold buffers (530.5 um2); the difference was not
+traced.
+
+The project's cell mix (``scripts/cell_mix.tcl``) on this trial top with the
+routed ``build/p6`` and ``build/s4``, an estimate since the top is not routed:
+
+::
+
+   level      copies    cells   slvt slvt_pct    area_um2 hold_cells   hold    hold_pct
+   sopris_rf       1    21104    110    0.52      2517.0       7277  530.5       21.08
+   rf_slice        4    43925    260    0.59      6838.4       4438  323.5        4.73
+   rf_sched        1    27712   2557    9.23      3930.6       3637  265.1        6.75
+   block: 224516 cells, 3707 SLVT, 33801.3 um2, 28666 hold buffers of 2089.8 um2
+   hold buffer area 6.18%, limit 10%: PASS The global
 route of this trial was stopped to give the machine to the partitions' sign-off
 runs.
 

@@ -68,7 +68,7 @@ the load enables above grew the scheduler by 5,537 cells after its height was se
 | Insertion delay | 595 ps | no top on the fourth pass's partitions yet; partition trees of the fourth pass at their tree stage (estimated parasitics): slice target 358.9 ps with its western lanes up to 482 ps (`build/p6`), 357.5 ps with them up to 418 ps (`build/p7`, region feeds); flat clock report of the third pass's second routed top: 130.5 to 1,004.8 ps at SS | `runs/route-04-slice-columns.rst`, `runs/route-03-third-pass.rst` |
 | Skew | 100 ps | flat clock report of the third pass's second routed top: 874.3 ps (first pass 524 ps); inside the fourth pass's slice at its tree stage, lanes past the common target by up to 123 ps (`build/p6`) and 61 ps (`build/p7`) | `runs/route-04-slice-columns.rst`, `runs/route-03-third-pass.rst` |
 | SLVT share | 32% of cells | third pass's first routed top with the second-pass partitions: 3.70% | `runs/route-03-third-pass.rst` |
-| Hold buffers | 10% of cell area | fourth pass, tree stage: slice 4,438 buffers (`build/p6`; 7,211 before the gate copies moved ahead of the chains), scheduler 3,637, share not measured; third pass's first routed top with the second-pass partitions: 15.28% (top 21.83%, slice 15.73%, scheduler 7.82%) | `runs/route-04-slice-columns.rst`, `runs/route-03-third-pass.rst` |
+| Hold buffers | 10% of cell area | cell mix of the trial top's tree stage (`build/t7`, not routed) with the routed fourth-pass partitions: 6.18% (top 21.08%, slice 4.73%, scheduler 6.75%), an estimate; third pass's first routed top: 15.28% | `runs/route-04-slice-columns.rst`, `runs/route-03-third-pass.rst` |
 | Static IR drop, top share | 2% per rail | sign-off `ir`, third pass's first routed top: 2.115% VDD (first pass 1.56%) | `runs/route-03-third-pass.rst` |
 | Global route overflow | 0 | fourth pass: slice 13 (`build/p6`; third pass 21,451), 4,439 with the region feeds (`build/p7`); scheduler 0; top 41,008 (third pass) | `runs/route-04-slice-columns.rst`, `runs/route-03-third-pass.rst` |
 | Router violations | 0 | fourth pass: slice 0 (`build/p6`, first routed slice since the second pass), scheduler 0; top 335 after five iterations (third pass) | `runs/route-04-slice-columns.rst`, `runs/route-03-third-pass.rst` |
@@ -140,8 +140,9 @@ ones:
   puts the partitions' registers at about 600 ps in its tree stage's estimate,
   with a trunk of about 310 ps to the partition pins (the 595 ps limit counts to
   every flop).
-- Hold buffers: 4,438 in the slice and 3,637 in the scheduler after their tree
-  stages; their share of the cell area was not measured in this pass.
+- Hold buffers: 6.18% of the cell area in a cell mix with the trial top's tree
+  stage (an estimate, since that top is not routed); the trial top alone holds
+  21.08% of its own area in hold buffers.
 - The top's global route puts the nets that cross a slice on M3 and M5, which the
   slices block; the detailed router moves them to M7 in its first iterations.
   The cause inside the global router was not found (trials in the third pass's
