@@ -47,8 +47,8 @@ cross the inner column of the eastern pair as well (F1 in
 the western pair with its 14 um channel, and banks 1 and 3 each take one column
 of two stacked SRAMs whose pins face the logic, bank 1 back to back with the
 pair and bank 3 beside the operand strip. The south pin row starts at the west
-end of the logic, which puts the slices' clock pins at x = 148 um on the top
-(199 um before).
+end of the logic, which puts the slices' clock pins at x = 152 um on the top
+with the 18 um channel (199 um before).
 
 Left free, the placer put 141 staging registers of banks 0 and 2 in the logic,
 and their write data crossed bank 1's column. With only the banks' registers
