@@ -235,9 +235,10 @@ routed ``build/p6`` and ``build/s4``, an estimate since the top is not routed:
    rf_slice        4    43925    260    0.59      6838.4       4438  323.5        4.73
    rf_sched        1    27712   2557    9.23      3930.6       3637  265.1        6.75
    block: 224516 cells, 3707 SLVT, 33801.3 um2, 28666 hold buffers of 2089.8 um2
-   hold buffer area 6.18%, limit 10%: PASS The global
-route of this trial was stopped to give the machine to the partitions' sign-off
-runs.
+   hold buffer area 6.18%, limit 10%: PASS
+
+The global route of this trial was stopped to give the machine to the
+partitions' sign-off runs.
 
 Sign-off of the fourth pass's partitions
 ----------------------------------------
