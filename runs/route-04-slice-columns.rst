@@ -252,8 +252,11 @@ Sign-off of the fourth pass's partitions
         u_capture.g_warp[6].head_q[58]$_DFFE_PP_/D; 43 of 8856 endpoints miss
    fail slew/func/SS: 4 pins over; worst place6160/A 0.3649 ns (at most 0.32)
 
-``record`` fails because the run was not made with ``--record`` and its power,
-endpoint count and wire length differ from the figures in ``runs/signoff.csv``.
+``record`` failed because the run was not made with ``--record`` and its power,
+endpoint count and wire length differed from the figures in ``runs/signoff.csv``.
+A second run with ``--record`` wrote this run's figures there; it gave the same
+verdict, with ``record`` failing only on the pending row that had listed it,
+now removed.
 A first run of this database failed ``power`` with ``the current of
 clkbuf_leaf_0_clk ... and 522 more cannot be counted, since their supply pins
 are on no supply net``: the clock tree is frozen as do-not-touch after it is
