@@ -152,8 +152,9 @@ ones:
 - The top's `drc` now runs to its end (2 h 33 min, 7.2 GB peak): 51,829 V6
   spacing markers at the top's rail via stacks, now given a cut pitch, and about
   400 from the route's own violations; `lvs` of the top was not run again.
-- The slices sit at 41.3% and the scheduler at about 74% utilization; the block
-  has 164,951 cells at synthesis against the estimate of 129,000.
+- By the plan check the slices sit at 41.3% (fourth pass) and the scheduler at
+  65.4% (third pass) utilization; the block has 164,951 cells at synthesis
+  against the estimate of 129,000.
 - `make signoff` has not run from a clean checkout, so there is no release run;
   each level's stages were run by make or by the same scripts stage by stage, as
   the run records say.
