@@ -206,51 +206,67 @@ utl::info FLW 42 [format "Top registers at %.1f ps, common target %.1f ps" [expr
 # one. They go ahead of the feed rather than the leaf or register root, since a register root can
 # be cloned while its tree is built, and a clone fed 13 registers from ahead of 18 delay buffers (121 ps
 # against a mean of 832 ps at sign-off).
+# The buffers go in rounds: each round gives every branch as many buffers as its shortfall at
+# 25 ps a buffer (about what one adds here), and the arrivals are estimated again once a round.
+# One estimate a buffer took most of the trial top's 73 minutes in this stage (build/t7).
 set delay_buffers 0
-proc delay_branch {buffer_name} {
+proc delay_branch {buffer_name count} {
   global delay_buffers
-  incr delay_buffers
-  set pin [get_pins $buffer_name/A]
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pin -location [pin_microns $pin] \
-    -buffer_name trunk_delay_$delay_buffers -net_name trunk_delay_net_$delay_buffers
-  estimate_parasitics -placement
-}
-foreach iterm $partition_pins {
-  set inst [$iterm getInst]
-  set added 0
-  while {[partition_arrival $inst] < $target - 10e-12 && $added < 24} {
-    delay_branch $branch([$inst getName])
-    incr added
+  for {set i 0} {$i < $count} {incr i} {
+    incr delay_buffers
+    set pin [get_pins $buffer_name/A]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pin -location [pin_microns $pin] \
+      -buffer_name trunk_delay_$delay_buffers -net_name trunk_delay_net_$delay_buffers
   }
-  utl::info FLW 43 [format "%s: registers at %.1f ps with %d delay buffers" [$inst getName] \
-    [expr {[partition_arrival $inst] * 1e12}] $added]
 }
-# The writeback input stage captures the west inputs, whose minimum delay of 0 counts from the
-# registers' mean arrival, so its gates aim 35 ps early: at the mean, half of its 1,131 registers
-# missed hold by up to 109 ps at FF, and took most of the 8,176 hold buffers of the tree stage
+
+# Each branch: its feed buffer, how its arrival is measured, and its aim. The writeback input
+# stage captures the west inputs, whose minimum delay of 0 counts from the registers' mean
+# arrival, so its gates aim 35 ps early: at the mean, half of its 1,131 registers missed hold by
+# up to 109 ps at FF, and took most of the 8,176 hold buffers of the tree stage
 # (runs/route-04-slice-columns.rst). The port register skew allows 55.6 ps.
 set input_lead 35e-12
+set branches {}
+foreach iterm $partition_pins {
+  set inst [$iterm getInst]
+  lappend branches [list [$inst getName] $branch([$inst getName]) [list partition_arrival $inst] $target 43]
+}
 foreach entry $gate_branches {
   lassign $entry gate buffer_name
   set aim [expr {[string match u_wb_stage.* [$gate getName]] ? $target - $input_lead : $target}]
-  set added 0
-  while {[mean_arrival [gate_sinks $gate]] < $aim - 10e-12 && $added < 24} {
-    delay_branch $buffer_name
-    incr added
-  }
-  utl::info FLW 46 [format "%s: registers at %.1f ps with %d delay buffers" [$gate getName] \
-    [expr {[mean_arrival [gate_sinks $gate]] * 1e12}] $added]
+  lappend branches [list [$gate getName] $buffer_name [list mean_arrival [gate_sinks $gate]] $aim 46]
 }
 foreach entry $register_groups {
   lassign $entry group net
-  set top_sinks [lindex [clock_sinks $net] 0]
-  set added 0
-  while {[mean_arrival $top_sinks] < $target - 10e-12 && $added < 24} {
-    delay_branch group_${group}_feed
-    incr added
+  lappend branches [list "top registers beside $group" group_${group}_feed \
+    [list mean_arrival [lindex [clock_sinks $net] 0]] $target 44]
+}
+array unset branch_added
+foreach entry $branches {
+  set branch_added([lindex $entry 1]) 0
+}
+for {set round 0} {$round < 12} {incr round} {
+  set inserted 0
+  foreach entry $branches {
+    lassign $entry name buffer_name measure aim
+    set shortfall [expr {$aim - [{*}$measure]}]
+    if {$shortfall > 10e-12 && $branch_added($buffer_name) < 24} {
+      set count [expr {min(24 - $branch_added($buffer_name), max(1, int($shortfall / 25e-12)))}]
+      delay_branch $buffer_name $count
+      incr branch_added($buffer_name) $count
+      incr inserted $count
+    }
   }
-  utl::info FLW 44 [format "Top registers beside %s at %.1f ps with %d delay buffers" $group \
-    [expr {[mean_arrival $top_sinks] * 1e12}] $added]
+  utl::info FLW 76 "Trunk balance round $round: $inserted delay buffers."
+  if {!$inserted} {
+    break
+  }
+  estimate_parasitics -placement
+}
+foreach entry $branches {
+  lassign $entry name buffer_name measure aim
+  utl::info FLW [lindex $entry 4] [format "%s: registers at %.1f ps against %.1f ps with %d delay buffers" \
+    $name [expr {[{*}$measure] * 1e12}] [expr {$aim * 1e12}] $branch_added($buffer_name)]
 }
 legalize
 estimate_parasitics -placement

@@ -176,21 +176,24 @@ if {$level ne "sopris_rf"} {
 }
 
 # SRAM DELAY
-# The SRAMs are clocked 30 ps ahead of the registers. Their inputs need about 50 ps of hold at
-# every corner, and at the registers' mean arrival 4,300 of the slice's 5,866 hold buffers went
-# to their write, address and enable pins, whose registers sit beside them in the bank channels
-# (runs/route-04-slice-columns.rst). The read data leave the SRAMs that much earlier, which their
-# setup paths can take.
+# Each SRAM is clocked 30 ps ahead of the registers that drive its inputs, or of the registers'
+# mean if that is earlier. Its inputs need about 50 ps of hold at every corner, and at the
+# registers' mean arrival 4,300 of the slice's 5,866 hold buffers went to its write, address and
+# enable pins (runs/route-04-slice-columns.rst). Measured against the common mean alone, the
+# western banks' SRAMs, whose write registers sit on the channel's own clock feed and so came
+# earlier, took 985 hold buffers on their write data in the channel (build/p7). A shared chain
+# ahead of the SRAM root brings the earliest aim in, and each later SRAM gets delay buffers of its
+# own. The read data leave the SRAMs that much earlier, which their setup paths can take.
 set sram_lead 30e-12
 if {[llength $sram_clock_pins]} {
   estimate_parasitics -placement
-  set sram_pins {}
-  foreach iterm $sram_clock_pins {
-    lappend sram_pins [get_pins [[$iterm getInst] getName]/clk]
-  }
   lassign [clock_sinks $root_net] registers gates
   foreach gate $gates {
     lappend registers {*}[lindex [clock_sinks [[$gate findITerm GCLK] getNet]] 0]
+  }
+  set sram_pins {}
+  foreach iterm $sram_clock_pins {
+    lappend sram_pins [get_pins [[$iterm getInst] getName]/clk]
   }
   set register_pins {}
   foreach pin $registers {
@@ -199,18 +202,70 @@ if {[llength $sram_clock_pins]} {
     }
   }
   set register_mean [mean_arrival $register_pins]
-  set sram_mean [mean_arrival $sram_pins]
-  set delay_buffers 0
-  while {$sram_mean < $register_mean - $sram_lead - 10e-12 && $delay_buffers < 30} {
-    incr delay_buffers
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins sram_clock_root/A] \
-      -location [pin_microns [get_pins sram_clock_root/A]] \
-      -buffer_name sram_clock_delay_$delay_buffers -net_name sram_clock_delay_net_$delay_buffers
-    estimate_parasitics -placement
-    set sram_mean [mean_arrival $sram_pins]
+  set sram_entries {}
+  set index 0
+  foreach iterm $sram_clock_pins {
+    set name [[$iterm getInst] getName]
+    set data_pins {}
+    foreach pin [get_pins $name/* -filter "direction == input"] {
+      if {[get_full_name $pin] ne "$name/clk"} {
+        lappend data_pins $pin
+      }
+    }
+    set driver_pins {}
+    foreach pin [get_fanin -to $data_pins -startpoints_only -flat] {
+      if {[string match */CLK [get_full_name $pin]]} {
+        lappend driver_pins $pin
+      }
+    }
+    if {![llength $driver_pins]} {
+      utl::error FLW 74 "No register drives the inputs of SRAM $name."
+    }
+    set aim [expr {min($register_mean, [mean_arrival $driver_pins]) - $sram_lead}]
+    lappend sram_entries [list [get_pins $name/clk] sram_clock_buffer_$index $aim]
+    incr index
   }
-  utl::info FLW 21 [format "SRAM clock pins at %.1f ps on average with %d delay buffers, registers at %.1f ps" \
-    [expr {$sram_mean * 1e12}] $delay_buffers [expr {$register_mean * 1e12}]]
+  proc sram_margins {entries} {
+    set margins {}
+    foreach entry $entries {
+      lassign $entry pin buffer aim
+      lappend margins [expr {$aim - [mean_arrival [list $pin]]}]
+    }
+    return $margins
+  }
+  set delay_buffers 0
+  proc sram_delay {buffer} {
+    global delay_buffers
+    incr delay_buffers
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $buffer/A] \
+      -location [pin_microns [get_pins $buffer/A]] \
+      -buffer_name sram_clock_delay_$delay_buffers -net_name sram_clock_delay_net_$delay_buffers
+  }
+  while {[tcl::mathfunc::min {*}[sram_margins $sram_entries]] > 10e-12 && $delay_buffers < 30} {
+    sram_delay sram_clock_root
+    estimate_parasitics -placement
+  }
+  set shared $delay_buffers
+  # One round inserts a buffer on every SRAM still more than 10 ps before its aim.
+  for {set round 0} {$round < 12} {incr round} {
+    set inserted 0
+    foreach entry $sram_entries margin [sram_margins $sram_entries] {
+      if {$margin > 10e-12} {
+        sram_delay [lindex $entry 1]
+        incr inserted
+      }
+    }
+    if {!$inserted} {
+      break
+    }
+    estimate_parasitics -placement
+  }
+  foreach entry $sram_entries margin [sram_margins $sram_entries] {
+    lassign $entry pin buffer aim
+    utl::info FLW 21 [format "SRAM %s clocked at %.1f ps against an aim of %.1f ps, registers at %.1f ps" \
+      [get_full_name $pin] [expr {($aim - $margin) * 1e12}] [expr {$aim * 1e12}] [expr {$register_mean * 1e12}]]
+  }
+  utl::info FLW 75 "SRAM clock: $shared shared delay buffers, [expr {$delay_buffers - $shared}] on single SRAMs."
 }
 
 # PROPAGATED CLOCKS

@@ -12,10 +12,9 @@ if {![grt::have_routes]} {
 # DETAILED ROUTE
 set top_layer [expr {$level eq "sopris_rf" ? "M7" : "M6"}]
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-# The slice's global route still overflows at its SRAM pin edges and over the SRAMs (R11), and
-# the top's in its strips and channels, so their detailed routes stop early with the violations
-# that are left.
-set end_iteration [dict get {rf_slice 16 rf_sched 64 sopris_rf 8} $level]
+# Every level routes to the router's own limit of 64 iterations, so that sign-off sees what the
+# router can close rather than where a cap stopped it.
+set end_iteration 64
 # A run that must end in a given time names its last iteration in ROUTE_END_ITER; the run record
 # says so.
 if {[info exists ::env(ROUTE_END_ITER)]} {
