@@ -3,23 +3,22 @@ set -u -o pipefail
 
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
-passed=0
-failed=0
-failed_steps=""
+rm -f build/ci/*.lane
 
+# Each step prints its verdict into its lane's file; the lanes run side by side and are counted
+# at the end, so a lane that dies without a verdict leaves its steps uncounted and fails below.
 step() {
-    local name=$1
-    shift
+    local lane=$1 name=$2
+    shift 2
     local log=build/ci/$name.log
     local start=$(date +%s)
     if "$@" > "$log" 2>&1; then
-        passed=$((passed + 1))
-        echo "PASS  $name  ($(( $(date +%s) - start )) s)"
+        echo "PASS  $name  ($(( $(date +%s) - start )) s)" >> build/ci/$lane.lane
     else
-        failed=$((failed + 1))
-        failed_steps="$failed_steps $name"
-        echo "FAIL  $name  ($(( $(date +%s) - start )) s), last lines of $log:"
-        tail -n 25 "$log" | sed 's/^/      /'
+        {
+            echo "FAIL  $name  ($(( $(date +%s) - start )) s), last lines of $log:"
+            tail -n 25 "$log" | sed 's/^/      /'
+        } >> build/ci/$lane.lane
     fi
 }
 
@@ -34,23 +33,38 @@ signoff_step() {
 }
 
 # FUNCTION
-step top-function signoff_step build/ci/top-function signoff/sopris_rf.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/so-sopris_rf
-step slice-function signoff_step build/ci/slice-function signoff/rf_slice.toml --only lock,design,bench -j 8 --out build/ci/so-rf_slice
-step sched-function signoff_step build/ci/sched-function signoff/rf_sched.toml --only lock,design,bench -j 8 --out build/ci/so-rf_sched
-step reset-xcheck make xcheck
+function_lane() {
+    step function top-function signoff_step build/ci/top-function signoff/sopris_rf.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/so-sopris_rf
+    step function slice-function signoff_step build/ci/slice-function signoff/rf_slice.toml --only lock,design,bench -j 8 --out build/ci/so-rf_slice
+    step function sched-function signoff_step build/ci/sched-function signoff/rf_sched.toml --only lock,design,bench -j 8 --out build/ci/so-rf_sched
+    step function reset-xcheck make xcheck
+}
 
-# FLOW
-step slice-place make ci-place NUM_THREADS=8
-step slice-plan-check make check-plan-rf_slice
-step sched-synth make synth-rf_sched NUM_THREADS=8
-step top-synth make synth-sopris_rf NUM_THREADS=8
+# FLOW AND EARLY SIGN-OFF
+flow_lane() {
+    step flow slice-place make ci-place NUM_THREADS=8
+    step flow slice-plan-check make check-plan-rf_slice
+    step flow sched-synth make synth-rf_sched NUM_THREADS=8
+    step flow top-synth make synth-sopris_rf NUM_THREADS=8
+    step flow slice-early signoff_step build/ci/slice-early signoff/rf_slice.toml --early build/rf_slice/place.odb -j 8 --out build/ci/early-rf_slice
+    step flow sched-early signoff_step build/ci/sched-early signoff/rf_sched.toml --early build/rf_sched/synth.v -j 8 --out build/ci/early-rf_sched
+    step flow top-early signoff_step build/ci/top-early signoff/sopris_rf.toml --early build/sopris_rf/synth.v -j 8 --out build/ci/early-sopris_rf
+}
 
-# EARLY SIGN-OFF
-step slice-early signoff_step build/ci/slice-early signoff/rf_slice.toml --early build/rf_slice/place.odb -j 8 --out build/ci/early-rf_slice
-step sched-early signoff_step build/ci/sched-early signoff/rf_sched.toml --early build/rf_sched/synth.v -j 8 --out build/ci/early-rf_sched
-step top-early signoff_step build/ci/top-early signoff/sopris_rf.toml --early build/sopris_rf/synth.v -j 8 --out build/ci/early-sopris_rf
-
+start=$(date +%s)
+function_lane &
+flow_lane &
+wait
+cat build/ci/function.lane build/ci/flow.lane 2>/dev/null
+expected=11
+passed=$(cat build/ci/*.lane 2>/dev/null | grep -c '^PASS ')
+failed=$(cat build/ci/*.lane 2>/dev/null | grep -c '^FAIL ')
+missing=$((expected - passed - failed))
 echo
-[ -n "$failed_steps" ] && echo "failed:$failed_steps"
-echo "$passed passed, $failed failed"
+if [ "$missing" -ne 0 ]; then
+    echo "$missing steps gave no verdict"
+    failed=$((failed + missing))
+fi
+grep '^FAIL ' build/ci/*.lane 2>/dev/null | awk '{print "failed: " $2}'
+echo "$passed passed, $failed failed in $(( $(date +%s) - start )) s"
 [ "$failed" -eq 0 ]
