@@ -43,11 +43,15 @@ proc legalize {} {
 # than 150 um; the first pass left 291 pins over the limit, up to 1.21 ns.
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
+# The routed wires' slew came out up to 35% above the estimate from the global route: the
+# fourth-pass slice left 1,047 pins over the limit at SS, 794 even at FF, most of them loads of
+# 8 placement buffers with 52 to 218 loads (build/p6 sign-off), so the repair aims 25% under the
+# limit.
 if {$level eq "sopris_rf"} {
   set_max_transition 320 [current_design]
-  repair_design -max_wire_length 150
+  repair_design -max_wire_length 150 -slew_margin 25 -cap_margin 10
 } else {
-  repair_design
+  repair_design -slew_margin 25 -cap_margin 10
 }
 global_route -start_incremental
 legalize
