@@ -164,22 +164,65 @@ include scripts/scan_shift.mk
 
 # SIGN-OFF
 # Every level from a clean checkout to GDS, then the sign-off command on each level and the
-# project's own checks. Every step runs, and the target fails if any of them failed.
-SIGNOFF_JOBS ?= 8
+# project's own checks. One make with SIGNOFF_PARALLEL jobs runs them all: the partitions are
+# built side by side, and a partition's sign-off runs while the top is built. A sign-off run
+# always leaves its folder and a .done file with its exit status and verdict, so that the flat
+# checks, which read its netlist and SPEF, run whatever the verdict. Every check runs, and the
+# target fails if any of them failed.
+SIGNOFF_PARALLEL ?= 3
+SIGNOFF_JOBS ?= 4
+SIGNOFF_JOBS_sopris_rf ?= 12
 SIGNOFF_OUT = $(BUILD_DIR)/signoff
+SIGNOFF_CHECKS = signoff-rf_slice signoff-rf_sched signoff-sopris_rf flat-timing clock-report cell-mix scan-shift xcheck \
+  views insertion-report pin-order
+OWN_CHECKS = flat-timing clock-report cell-mix scan-shift xcheck views insertion-report pin-order
+SIGNOFF_RUNS = $(foreach level,$(LEVELS),$(SIGNOFF_OUT)/$(level).done)
+FINAL_STAMPS = $(foreach level,$(LEVELS),$(BUILD_DIR)/$(level)/final.sha)
 
 .PHONY: signoff $(foreach level,$(LEVELS),signoff-$(level))
-$(foreach level,$(LEVELS),signoff-$(level)): signoff-%: $(BUILD_DIR)/%/final.sha
+$(SIGNOFF_OUT)/%.done: $(BUILD_DIR)/%/final.sha
 	@mkdir -p $(SIGNOFF_OUT)
-	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$* > $(SIGNOFF_OUT)/$*.log 2>&1; \
-	  status=$$?; tail -n 40 $(SIGNOFF_OUT)/$*.log; \
-	  [ $$status -eq 0 ] && grep -Eq '^SIGNOFF (PASS|OPEN)' $(SIGNOFF_OUT)/$*.log
+	@rm -f $@
+	@echo "$* signoff: running, log in $(SIGNOFF_OUT)/$*.log"
+	@signoff run signoff/$*.toml -j $(or $(SIGNOFF_JOBS_$*),$(SIGNOFF_JOBS)) --out $(SIGNOFF_OUT)/$* \
+	  > $(SIGNOFF_OUT)/$*.log 2>&1; \
+	  status=$$?; \
+	  verdict=$$(grep -E '^SIGNOFF ' $(SIGNOFF_OUT)/$*.log | tail -n 1); \
+	  echo "$$status $${verdict:-no verdict line}" > $@; \
+	  echo "$* signoff: exit $$status, $${verdict:-no verdict line}"
 
-signoff: final-rf_slice final-rf_sched final-sopris_rf
-	@failed=""; \
-	for target in signoff-rf_slice signoff-rf_sched signoff-sopris_rf flat-timing clock-report cell-mix scan-shift xcheck; do \
-	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+$(foreach level,$(LEVELS),signoff-$(level)): signoff-%: $(SIGNOFF_OUT)/%.done
+	@tail -n 40 $(SIGNOFF_OUT)/$*.log
+	@grep -Eq '^0 SIGNOFF (PASS|OPEN)' $<
+
+# Each check's marker is made when the check passes; the flat checks wait for every sign-off run.
+$(SIGNOFF_OUT)/status/signoff-%: $(SIGNOFF_OUT)/%.done
+	@mkdir -p $(@D)
+	@grep -Eq '^0 SIGNOFF (PASS|OPEN)' $< && touch $@
+
+$(SIGNOFF_OUT)/status/flat-timing $(SIGNOFF_OUT)/status/clock-report $(SIGNOFF_OUT)/status/insertion-report: $(SIGNOFF_RUNS)
+$(SIGNOFF_OUT)/status/cell-mix $(SIGNOFF_OUT)/status/scan-shift $(SIGNOFF_OUT)/status/pin-order: $(FINAL_STAMPS)
+# The views write the top's timing view and every level's SPEF, so they follow the sign-off runs
+# rather than compete with the top's drc for memory.
+$(SIGNOFF_OUT)/status/views: $(SIGNOFF_RUNS)
+$(foreach check,$(OWN_CHECKS),$(SIGNOFF_OUT)/status/$(check)):
+	@mkdir -p $(@D)
+	@$(MAKE) --no-print-directory $(@F) > $(SIGNOFF_OUT)/$(@F).log 2>&1; status=$$?; \
+	  tail -n 20 $(SIGNOFF_OUT)/$(@F).log; \
+	  [ $$status -eq 0 ] && touch $@
+
+signoff:
+	@rm -rf $(SIGNOFF_OUT)/status
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -k -j $(SIGNOFF_PARALLEL) $(foreach check,$(SIGNOFF_CHECKS),$(SIGNOFF_OUT)/status/$(check)); \
+	failed=""; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  [ -f $(SIGNOFF_OUT)/status/$$check ] || failed="$$failed $$check"; \
 	done; \
+	for level in $(LEVELS); do \
+	  echo "$$level: $$(cat $(SIGNOFF_OUT)/$$level.done 2>/dev/null || echo 'not run')"; \
+	done; \
+	echo "make signoff: $$(( $$(date +%s) - start )) s"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every level and check passed"
 
