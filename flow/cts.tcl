@@ -127,6 +127,50 @@ if {$level ne "sopris_rf"} {
   legalize
 }
 
+# GATE FEED
+# In a partition, the clock gates outside the regions hang on a feed buffer of their own at
+# their centre, and the tree builder gives that feed's net a tree of its own. Once the trees are
+# built, the gate feed and the region feeds are taken off the register tree and driven from a
+# buffer beside the clock pin, so that the gates are clocked about a register tree earlier.
+# Below a gate, its registers lie another 100 to 180 ps further on: as leaves of the register
+# tree, the gates' registers came 110 ps after the ungated ones (scheduler, 420.3 ps against
+# 311.5 ps, build/s5), and the balance then delayed every register to the gates' arrival. Fed
+# early, the gates take delay buffers instead, and the target falls to the later of the two.
+set early_feeds {}
+if {$level ne "sopris_rf"} {
+  set root_net [[$block findBTerm clk] getNet]
+  set pins {}
+  set x_sum 0
+  set y_sum 0
+  foreach iterm [$root_net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm getIoType] ne "INPUT" || ![string match ICG* [[$inst getMaster] getName]] || [$inst getGroup] ne "NULL"} {
+      continue
+    }
+    lappend pins $iterm
+    lassign [$inst getLocation] x y
+    incr x_sum $x
+    incr y_sum $y
+  }
+  if {[llength $pins]} {
+    set net [odb::dbNet_create $block gate_clock_net]
+    $net setSigType CLOCK
+    set feed [place_buffer gate_clock_feed BUFx16f_ASAP7_75t_L \
+      [expr {$x_sum / [llength $pins]}] [expr {$y_sum / [llength $pins]}] $root_net $net]
+    foreach iterm $pins {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    utl::info FLW 77 "[llength $pins] clock gates on the gate feed."
+  }
+  foreach inst [$block getInsts] {
+    if {[string match *_clock_feed [$inst getName]]} {
+      lappend early_feeds $inst
+    }
+  }
+  legalize
+}
+
 # CLOCK TREE
 # The top's trunk and register tree are built by flow/clock_trunk.tcl. In a partition, the
 # builder treats the clock gates as macros and delays the ungated registers to the latency of
@@ -140,6 +184,34 @@ if {$level eq "sopris_rf"} {
     -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 40 \
     -repair_clock_nets -apply_ndr none -no_insertion_delay
   legalize
+  if {[llength $early_feeds]} {
+    set root_net [[$block findBTerm clk] getNet]
+    set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    set early_net [odb::dbNet_create $block early_clock_net]
+    $early_net setSigType CLOCK
+    place_buffer early_clock_root BUFx16f_ASAP7_75t_L [$pin_box xMin] \
+      [expr {max([$pin_box yMin], [$core yMin])}] $root_net $early_net
+    foreach feed $early_feeds {
+      set input [$feed findITerm A]
+      set old_net [$input getNet]
+      $input disconnect
+      $input connect $early_net
+      # A register tree buffer that drove only this feed is removed, up its chain.
+      while {$old_net ne "NULL" && $old_net ne $root_net && [llength [$old_net getITerms]] == 1} {
+        set driver [[lindex [$old_net getITerms] 0] getInst]
+        if {![string match BUF* [[$driver getMaster] getName]]} {
+          break
+        }
+        set next_net [[$driver findITerm A] getNet]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $old_net
+        set old_net $next_net
+      }
+    }
+    utl::info FLW 78 "[llength $early_feeds] feeds driven from the clock pin: [join [lmap feed $early_feeds {$feed getName}] {, }]."
+    legalize
+  }
 }
 
 # SRAM CLOCK
