@@ -24,7 +24,7 @@ SETUP = flow/libraries.tcl flow/setup.tcl
 # is an input of the next stage, so unchanged content is never rebuilt, whatever the file dates.
 define run_stage
 	@mkdir -p $(@D)
-	@hash=$$(sha256sum $(filter-out FORCE,$^) $(2) | sha256sum | cut -d' ' -f1); \
+	@hash=$$(sha256sum $(filter-out FORCE,$^) $(2) | cut -d" " -f1 | sha256sum | cut -d" " -f1); \
 	if [ -f $@ ] && [ "$$(cat $@)" = "$$hash" ]; then \
 	  echo "$* $(1): inputs unchanged"; \
 	else \
