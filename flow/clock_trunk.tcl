@@ -101,24 +101,44 @@ proc nearest_partition {y partition_pins} {
 # The top's clock gates each get a leaf buffer of their own beside them, like a partition pin,
 # since a gate's registers lie a whole tree further on: hung on a register tree, the station gates'
 # registers came 260 ps after the ungated registers beside them.
+# The copies of one split gate share a strip feed, and each copy's delay buffers go ahead of its
+# own leaf buffer: with a feed for every copy, the root net drove 73 feeds along the strip, and
+# its repeaters, 21 feeds each, took 107 ps to reach the strip's north end (build/t8).
 array unset group_pins
+array unset gate_family
 set gate_branches {}
 set tree_net_names [list [[[$block findBTerm cfg_clk] getNet] getName]]
 foreach iterm $register_pins {
   set inst [$iterm getInst]
   if {[string match ICG* [[$inst getMaster] getName]]} {
-    set index [llength $gate_branches]
-    set net [clock_net gate_clock_net_$index]
-    lassign [core_location {*}[pin_location $iterm]] x y
-    place_buffer gate_clock_buffer_$index BUFx16f_ASAP7_75t_L $x $y [strip_feed gate_$index $y] $net
-    $iterm connect $net
-    lappend gate_branches [list $inst gate_${index}_feed]
-    lappend tree_net_names [[[$inst findITerm GCLK] getNet] getName]
+    regsub {_split_[0-9]+$} [$inst getName] "" family
+    lappend gate_family($family) $iterm
     continue
   }
   lassign [pin_location $iterm] x y
   lappend group_pins([nearest_partition $y $partition_pins]) $iterm
 }
+set family_index 0
+foreach family [lsort [array names gate_family]] {
+  set y_sum 0
+  foreach iterm $gate_family($family) {
+    lassign [core_location {*}[pin_location $iterm]] x y
+    incr y_sum $y
+  }
+  set feed_net [strip_feed gate_family_$family_index [expr {$y_sum / [llength $gate_family($family)]}]]
+  incr family_index
+  foreach iterm $gate_family($family) {
+    set inst [$iterm getInst]
+    set index [llength $gate_branches]
+    set net [clock_net gate_clock_net_$index]
+    lassign [core_location {*}[pin_location $iterm]] x y
+    place_buffer gate_clock_buffer_$index BUFx16f_ASAP7_75t_L $x $y $feed_net $net
+    $iterm connect $net
+    lappend gate_branches [list $inst gate_clock_buffer_$index]
+    lappend tree_net_names [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+utl::info FLW 79 "[llength $gate_branches] clock gates of the top on $family_index strip feeds."
 set register_groups {}
 foreach group [lsort [array names group_pins]] {
   set x_sum 0
