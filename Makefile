@@ -108,7 +108,7 @@ $(BUILD_DIR)/%/final.sha: $(BUILD_DIR)/%/eco.sha FORCE
 # ABSTRACTS
 # One session for each corner, since a view written with both corners loaded takes the slow clock-to-output.
 $(BUILD_DIR)/%/abstract.sha: $(BUILD_DIR)/%/final.sha FORCE
-	$(call run_stage,abstract,$(SETUP) flow/abstract.tcl $(SDC_DIR)/$*.sdc,sh -c 'for corner in slow typical fast; do CORNER=$$corner openroad -no_init -exit flow/abstract.tcl || exit 1; done')
+	$(call run_stage,abstract,$(SETUP) flow/abstract.tcl flow/partition_insertion.tcl flow/clock_arrival.tcl $(SDC_DIR)/$*.sdc,sh -c 'for corner in slow typical fast; do CORNER=$$corner openroad -no_init -exit flow/abstract.tcl || exit 1; done && openroad -no_init -exit flow/partition_insertion.tcl')
 
 # BUS ROUTE OF THE EMPTY SLICE
 $(BUILD_DIR)/rf_slice/busroute.sha: $(BUILD_DIR)/%/busroute.sha: $(BUILD_DIR)/%/floorplan.sha FORCE

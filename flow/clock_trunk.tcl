@@ -190,21 +190,22 @@ foreach entry $gate_branches {
 }
 
 # PARTITION LATENCY
-# Each partition's timing view carries its own insertion on the clock pin, as the earliest and
-# latest clock tree paths. Their mean is taken as the arrival of the partition's registers.
+# Each partition's abstract stage writes the mean late arrival of its register and SRAM clock pins
+# behind its clock pin (flow/partition_insertion.tcl). The timing view's earliest and latest clock
+# tree paths, whose mean served before, counted the fourth-pass slice's registers about 30 ps early.
 proc view_insertion {partition} {
   global build_dir
-  set channel [open $build_dir/$partition/${partition}_slow.lib]
+  set file $build_dir/$partition/${partition}_insertion.txt
+  if {![file exists $file]} {
+    utl::error FLW 41 "$file is missing; the partition's abstract stage writes it."
+  }
+  set channel [open $file]
   set text [read $channel]
   close $channel
-  set values {}
-  foreach kind {min_clock_tree_path max_clock_tree_path} {
-    if {![regexp "timing_type : $kind;\[^\}\]*?values\\(\"(\[0-9.\]+)\"\\)" $text -> value]} {
-      utl::error FLW 41 "The slow view of $partition has no $kind."
-    }
-    lappend values $value
+  if {![regexp -line {^mean ([0-9.]+)$} $text -> value]} {
+    utl::error FLW 41 "$file has no mean line."
   }
-  return [expr {([lindex $values 0] + [lindex $values 1]) / 2 * 1e-12}]
+  return [expr {$value * 1e-12}]
 }
 
 proc partition_arrival {inst} {
