@@ -135,16 +135,28 @@ if {$level ne "sopris_rf"} {
 # Below a gate, its registers lie another 100 to 180 ps further on: as leaves of the register
 # tree, the gates' registers came 110 ps after the ungated ones (scheduler, 420.3 ps against
 # 311.5 ps, build/s5), and the balance then delayed every register to the gates' arrival. Fed
-# early, the gates take delay buffers instead, and the target falls to the later of the two.
+# early, the gates take delay buffers instead, and the target falls to the later of the two
+# (366.9 ps in the scheduler). This serves where the ungated registers make the register tree deep,
+# at more than four for each gate. In the slice, with 111 ungated registers and 232 gates, the
+# gates are most of the tree's leaves already, and behind a feed of their own they came 66 ps
+# later (target 423.1 ps against 357.5 ps, build/p9 against build/p8), so it keeps them there.
 set early_feeds {}
 if {$level ne "sopris_rf"} {
   set root_net [[$block findBTerm clk] getNet]
   set pins {}
+  set ungated 0
   set x_sum 0
   set y_sum 0
   foreach iterm [$root_net getITerms] {
     set inst [$iterm getInst]
-    if {[$iterm getIoType] ne "INPUT" || ![string match ICG* [[$inst getMaster] getName]] || [$inst getGroup] ne "NULL"} {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      incr ungated
+      continue
+    }
+    if {[$inst getGroup] ne "NULL"} {
       continue
     }
     lappend pins $iterm
@@ -152,7 +164,8 @@ if {$level ne "sopris_rf"} {
     incr x_sum $x
     incr y_sum $y
   }
-  if {[llength $pins]} {
+  utl::info FLW 77 "[llength $pins] clock gates outside the regions and $ungated other clock pins on the clock pin's net."
+  if {[llength $pins] && $ungated > 4 * [llength $pins]} {
     set net [odb::dbNet_create $block gate_clock_net]
     $net setSigType CLOCK
     set feed [place_buffer gate_clock_feed BUFx16f_ASAP7_75t_L \
@@ -161,14 +174,14 @@ if {$level ne "sopris_rf"} {
       $iterm disconnect
       $iterm connect $net
     }
-    utl::info FLW 77 "[llength $pins] clock gates on the gate feed."
-  }
-  foreach inst [$block getInsts] {
-    if {[string match *_clock_feed [$inst getName]]} {
-      lappend early_feeds $inst
+    utl::info FLW 83 "[llength $pins] clock gates on the gate feed."
+    foreach inst [$block getInsts] {
+      if {[string match *_clock_feed [$inst getName]]} {
+        lappend early_feeds $inst
+      }
     }
+    legalize
   }
-  legalize
 }
 
 # CLOCK TREE
