@@ -600,13 +600,22 @@ Top trunk (``flow/clock_trunk.tcl``):
   pass), so a slice branch is a feed in the strip, about 140 um of channel and
   a leaf buffer beside the pin. The scheduler's clock pin
   is on its west edge, beside the strip. Each leaf net carries its pin alone.
-- Each partition's timing view carries its insertion on its clock pin (the
-  earliest and latest clock tree paths of the slow view, written with the
-  partition's extracted parasitics). Their mean added to the pin's arrival is
-  the arrival of the partition's flops. Delay buffers ahead of the leaf buffers
-  bring every partition to within 10 ps of the latest one.
-- Each of the top's clock gates gets a leaf buffer of its own beside it,
-  fed the same way, and the top's ungated flops (writeback input stage, spine
+- Each partition's abstract stage writes the mean late arrival of its flop and
+  SRAM clock pins behind its clock pin, from the final database and its
+  extracted parasitics at the slow corner (``flow/partition_insertion.tcl``).
+  That mean added to the pin's arrival is the arrival of the partition's flops.
+  The timing view's earliest and latest clock tree paths, whose mean served
+  before, counted the fourth-pass slice 19 ps late (329.5 ps against 310.8 ps)
+  and the scheduler 28 ps early (392.7 ps against 420.5 ps). Delay buffers ahead
+  of the feed buffers bring every partition to within 10 ps of the latest one,
+  in rounds of one estimate each.
+- Each of the top's clock gates gets a leaf buffer of its own beside it. The
+  copies of one split gate share a feed in the strip, and each copy's delay
+  buffers go ahead of its own leaf buffer: with a feed for each of 73 branches,
+  the strip's repeaters drove 21 feeds each and took 107 ps to reach its north
+  end, and the common target of the tree stage fell from 644.3 ps to 565.4 ps
+  when the copies shared their feeds (same partitions, ``build/t8`` and
+  ``build/t9``), and the top's ungated flops (writeback input stage, spine
   stations, reset and the control port's core side) hang on one register root
   beside each partition. Delay buffers ahead of these bring them to the same
   total as the partitions.
@@ -642,11 +651,31 @@ Partition trees (``flow/cts.tcl``, ``flow/clock_gates.tcl``):
   whose enable misses setup may go up to 40 ps past the target.
 - The slice's target came out near 400 ps in a trial tree on the second pass's
   placement, with the gates at 210 to 260 ps.
-- SRAM clock pins hang on the register tree so that they arrive with the flops.
-  The tree builder would give them a tree of their own, so they leave the net
-  while the tree is built. Each SRAM then gets a buffer beside its clock pin, fed
-  from one buffer on the root net, and delay buffers ahead of that buffer bring
-  the SRAMs to the registers' mean arrival.
+- SRAM clock pins leave the net while the tree is built, since the tree builder
+  would give them a tree of their own. Each SRAM then gets a buffer beside its
+  clock pin, fed from one buffer beside the partition's clock pin. Each SRAM aims
+  30 ps ahead of the registers that drive its inputs, or of the registers' mean
+  if that is earlier, since its inputs need about 50 ps of hold: a shared chain
+  of delay buffers ahead of the first buffer brings the earliest aim in, and
+  each later SRAM gets delay buffers of its own. Against the common mean alone,
+  the western banks' SRAMs came 25 ps later than the others, and 985 hold
+  buffers went to their write data in the bank channel; aimed one by one, 463.
+- Where the ungated flops outnumber the gates four to one (the scheduler: 3,750
+  and 19), the gates hang on a feed buffer at
+  their centre, and after the trees are built that feed is driven from a buffer
+  beside the clock pin. As leaves of the deep register tree, the gates' flops
+  came a gate branch after the ungated ones, and every flop was delayed to them
+  (target 420.3 ps with the ungated flops at 311.5 ps); fed early, the gates take
+  the delay buffers instead (target 366.9 ps). In the slice (111 ungated flops,
+  232 gates) the gates are most of the tree's leaves, and a feed of their own
+  made them 66 ps later, so they stay on the register tree there.
+- The bank channel's lanes in the slice come up to 123 ps past the slice's
+  target, because the channel lies 100 um west of the clock pin. A feed of
+  their own at the centre of each bank's region brought them to 33 to 61 ps
+  past it, but the tree builder then put 80 buffers of the lane gates' trees in
+  the channel, and its global route overflowed by 4,439 and 4,091 (``build/p7``,
+  ``build/p8``) against 13 without them (``build/p6``). The feeds were taken
+  out, so the lanes' lateness stays open in the port register skew.
 - Registers whose load enable follows a late signal (the warp buffer entries,
   the capture register and the tag FIFO entries of the scheduler) take a load
   enable instead of a clock gate, because a gate's clock pin arrives 150 to

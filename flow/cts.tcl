@@ -90,48 +90,11 @@ legalize
 
 source flow/clock_arrival.tcl
 
-# REGION FEEDS
-# The clock gates and registers of a partition's placement region hang on a buffer of their own at
-# the region's centre. The slice's bank channel lies 100 um west of its clock pin, and the tree
-# builder clocked its 16 lane gates' registers 64 to 123 ps past the common target
-# (runs/route-04-slice-columns.rst).
-if {$level ne "sopris_rf"} {
-  set root_net [[$block findBTerm clk] getNet]
-  foreach group [$block getGroups] {
-    set pins {}
-    set x_sum 0
-    set y_sum 0
-    foreach inst [$group getInsts] {
-      set iterm [$inst findITerm CLK]
-      if {$iterm ne "NULL" && [$iterm getNet] eq $root_net} {
-        lappend pins $iterm
-        lassign [$inst getLocation] x y
-        incr x_sum $x
-        incr y_sum $y
-      }
-    }
-    if {![llength $pins]} {
-      continue
-    }
-    set net [odb::dbNet_create $block [$group getName]_clock_net]
-    $net setSigType CLOCK
-    set feed [place_buffer [$group getName]_clock_feed BUFx16f_ASAP7_75t_L \
-      [expr {$x_sum / [llength $pins]}] [expr {$y_sum / [llength $pins]}] $root_net $net]
-    $group addInst $feed
-    foreach iterm $pins {
-      $iterm disconnect
-      $iterm connect $net
-    }
-    utl::info FLW 73 "[llength $pins] clock pins of region [$group getName] on a feed of their own."
-  }
-  legalize
-}
-
 # GATE FEED
-# In a partition, the clock gates outside the regions hang on a feed buffer of their own at
-# their centre, and the tree builder gives that feed's net a tree of its own. Once the trees are
-# built, the gate feed and the region feeds are taken off the register tree and driven from a
-# buffer beside the clock pin, so that the gates are clocked about a register tree earlier.
+# In a partition, the clock gates can hang on a feed buffer of their own at their centre, and the
+# tree builder gives that feed's net a tree of its own. Once the trees are built, the feed is
+# taken off the register tree and driven from a buffer beside the clock pin, so that the gates
+# are clocked about a register tree earlier.
 # Below a gate, its registers lie another 100 to 180 ps further on: as leaves of the register
 # tree, the gates' registers came 110 ps after the ungated ones (scheduler, 420.3 ps against
 # 311.5 ps, build/s5), and the balance then delayed every register to the gates' arrival. Fed
@@ -156,15 +119,12 @@ if {$level ne "sopris_rf"} {
       incr ungated
       continue
     }
-    if {[$inst getGroup] ne "NULL"} {
-      continue
-    }
     lappend pins $iterm
     lassign [$inst getLocation] x y
     incr x_sum $x
     incr y_sum $y
   }
-  utl::info FLW 77 "[llength $pins] clock gates outside the regions and $ungated other clock pins on the clock pin's net."
+  utl::info FLW 77 "[llength $pins] clock gates and $ungated other clock pins on the clock pin's net."
   if {[llength $pins] && $ungated > 4 * [llength $pins]} {
     set net [odb::dbNet_create $block gate_clock_net]
     $net setSigType CLOCK
@@ -175,11 +135,7 @@ if {$level ne "sopris_rf"} {
       $iterm connect $net
     }
     utl::info FLW 83 "[llength $pins] clock gates on the gate feed."
-    foreach inst [$block getInsts] {
-      if {[string match *_clock_feed [$inst getName]]} {
-        lappend early_feeds $inst
-      }
-    }
+    lappend early_feeds $feed
     legalize
   }
 }
