@@ -284,6 +284,106 @@ requirements and the changed plan alone, before any run past placement.
        the top's scan ports, and the table says so.
      - The plan
 
+Fifth review: clock structure of the fifth pass
+-----------------------------------------------
+
+The clock section of the plan, with each SRAM aimed at its own write registers,
+the scheduler's gates fed early, the top's gate copies on shared strip feeds and
+the trunk balanced on the partitions' measured register means, was reviewed from
+the requirements and that section alone. No routed top on the new partitions
+exists yet, so every case stays open until the flat clock report and flat timing
+of one are read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - The budget does not close: 150 ps of trunk, a 415 ps target and a gate
+       40 ps past it make 605 ps, and the tree stage's 546.7 ps target of the
+       trial top plus 40 ps is 586.7 ps before the routing margin.
+     - serious
+     - Open. The trunk's slice branches are about 230 ps against 150 ps. The
+       gates allowed 40 ps past the target are counted in the flat report.
+     - Flat clock report of a routed top (``make clock-report``), not run on
+       this pass
+   * - K2
+     - Matching the partitions' means leaves the skew to their tails: the slice's
+       mean lies 18.7 ps below the middle of its range and the scheduler's 27.8 ps
+       above, so the sinks can span 103 ps with the means matched to 10 ps.
+     - serious
+     - Open. The means stay the reference for the port budgets; the skew is
+       judged on the flat report's earliest and latest sinks.
+     - Flat clock report of a routed top
+   * - K3
+     - The 65 ps skew account leaves out the SRAMs 30 ps ahead and the input
+       stage 35 ps ahead, which give 95 ps before any routing error.
+     - serious
+     - Open, as K2.
+     - Flat clock report of a routed top
+   * - K4
+     - The SRAM lead is set on late arrivals, while hold takes the launch early
+       with the derate, so 30 ps late-to-late leaves about 8 ps.
+     - serious
+     - Open. The hold at the SRAM inputs is repaired at FF in the flow, and
+       the buffers there are counted (463 on the western banks' write data in
+       the tree stage, ``build/p8``).
+     - Sign-off ``slack`` at FF and the cell mix of the routed slice
+   * - K5
+     - Branches matched at SS with wire in one and delay cells in the other
+       part at FF, by an estimated 14 to 29 ps between the scheduler and the
+       slices.
+     - serious
+     - Open. Seen in the trial top: an input stage register that the trunk
+       puts 35 ps before its reference at SS came 30 ps after it at FF.
+     - Flat timing at FF in both modes
+   * - K6
+     - With the scheduler's gates fed early, its ungated flops stay 55 ps before
+       the new target unless they take delay buffers too.
+     - minor
+     - The balance gives the ungated subtrees delay buffers as well; the
+       tree stage reports each branch more than 15 ps from its aim.
+     - Tree stage log of the scheduler (FLW-0023)
+   * - K7
+     - The input stage's window of -15 to +40 ps around its early aim lets some
+       of its registers come after the mean, and others more than 55.6 ps before
+       it.
+     - minor
+     - Open. The input stage is counted in the port register skew of sign-off's
+       ``clocks`` check.
+     - Sign-off ``clocks`` of the top
+   * - K8
+     - A scan chain that passes from an early gate group to a later one can miss
+       shift hold at FF.
+     - serious
+     - Shift mode is timed at FF by sign-off, and the flow repairs the scan
+       inputs' hold to sign-off's own margin.
+     - Sign-off ``slack`` in shift mode at FF
+   * - K9
+     - Clock nets built outside the tree builder (SRAM feeds, the gate feed,
+       strip feeds, delay chains) get no slew repair.
+     - serious
+     - Open. Sign-off's ``clocks`` check reads the slew at every clock pin at TT.
+     - Sign-off ``clocks`` at every level
+   * - K10
+     - Copies of one top gate that lie far apart share a strip feed, and drift
+       apart at FF.
+     - minor
+     - Open. The copies of one gate sit in one channel beside their slice.
+     - Flat clock report of a routed top
+   * - K11
+     - ``cfg_clk`` has no insertion or slew target, and the plan called
+       1,000 ps one core cycle, which is 1,111 ps.
+     - minor
+     - The wording is corrected. The control port's flops sit on a chain of
+       their own, with their own clock in shift mode.
+     - The plan; sign-off ``crossings``
+
 Protocol models
 ---------------
 

@@ -688,7 +688,8 @@ control port's request and acknowledge levels cross through two-flop
 synchronizers, and the held address, data and read data are loaded at least two
 cycles of the receiving clock after the level that announces them. Every one of
 these crossings is bounded to 1,000 ps (``set_max_delay -ignore_clock_latency``),
-one core cycle, which keeps the fields settled before they are loaded.
+less than one core cycle of 1,111 ps, which keeps the fields settled before they
+are loaded.
 
 - IR drop at most 3% per rail: 1% inside each partition, 2% at the top.
 
