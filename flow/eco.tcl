@@ -17,6 +17,9 @@ set block [ord::get_db_block]
 
 set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 4}]
 set guard_ps 10.0
+# Setup paths within 5 ps of failing are swapped too: sign-off read the scheduler's setup 2.1 ps
+# below this stage's own extraction (-1.3 ps against +0.8 ps, build/s6).
+set setup_margin 5e-12
 
 # Extracts the database in its present state and reads the result at both corners.
 proc extract {name} {
@@ -53,11 +56,12 @@ proc output_slack {instance check} {
 # Swaps the flavor of every cell on the failing paths of one check, once each round. The cells
 # are collected first, since a swap makes the paths that were found stale.
 proc swap_round {check} {
-  global guard_ps
+  global guard_ps setup_margin
   set other [expr {$check eq "max" ? "min" : "max"}]
   set instances {}
   array set seen {}
-  foreach path_end [find_timing_paths -path_delay $check -group_path_count 5000 -endpoint_path_count 1 -slack_max 0] {
+  foreach path_end [find_timing_paths -path_delay $check -group_path_count 5000 -endpoint_path_count 1 \
+      -slack_max [expr {$check eq "max" ? $setup_margin : 0}]] {
     foreach pin [[$path_end path] pins] {
       set instance [$pin instance]
       if {$instance eq "NULL"} {
@@ -135,3 +139,6 @@ foreach swap $::swap_list {
 }
 close $channel
 exec openroad -no_init -exit flow/eco_apply.tcl >@ stdout 2>@ stderr
+
+# What the swaps left of hold is mended with delay buffers (flow/eco_hold.tcl).
+exec openroad -no_init -exit flow/eco_hold.tcl >@ stdout 2>@ stderr

@@ -1,0 +1,160 @@
+source flow/setup.tcl
+
+# HOLD ECO
+# Hold that the routes broke is mended with delay buffers on the routed database. The tree
+# stage repairs hold on estimated wires; routed, the fifth pass's slice missed hold by up to
+# 151 ps at FF on the western banks' SRAM write data, which flavor swaps cannot reach. Only the
+# new buffers are placed, the nets they cut are routed again, and the other wires stay.
+read_db $out_dir/eco.odb
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set block [ord::get_db_block]
+
+# The swaps left every wire as it was, so the extraction made before them still holds.
+foreach corner_name $corners {
+  read_spef -corner $corner_name $out_dir/eco_before.spef
+}
+set hold_before [sta::worst_slack_cmd min]
+utl::info FLW 84 [format "Hold ECO: worst hold %.1f ps before" [expr {$hold_before * 1e12}]]
+if {$hold_before >= 0} {
+  utl::info FLW 85 "Hold ECO: nothing to mend."
+  exit
+}
+
+# PLACEMENT
+# Each new buffer takes the nearest free sites of a row to where the repair put it. The detailed
+# placer was not used here: with the other cells locked it could not place the members of the
+# slice's placement regions (DPL-0017), and unlocked it would move them off their wires.
+set existing [dict create]
+foreach inst [$block getInsts] {
+  dict set existing [$inst getName] 1
+}
+remove_fillers
+global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
+if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 5} message]} {
+  utl::warn FLW 86 "Hold ECO: repair stopped: $message"
+}
+set_case_analysis [expr {$mode eq "shift"}] [get_ports scan_en]
+set new_insts {}
+foreach inst [$block getInsts] {
+  if {![dict exists $existing [$inst getName]]} {
+    lappend new_insts $inst
+  }
+}
+
+set rows [$block getRows]
+set first_row [lindex $rows 0]
+set site_width [[$first_row getSite] getWidth]
+set row_height [[$first_row getSite] getHeight]
+array unset row_of
+foreach row $rows {
+  lassign [$row getOrigin] x y
+  set row_of([expr {$y / $row_height}]) $row
+}
+array unset taken
+proc mark_taken {box} {
+  global row_height taken
+  for {set index [expr {[$box yMin] / $row_height}]} {$index * $row_height < [$box yMax]} {incr index} {
+    lappend taken($index) [list [$box xMin] [$box xMax]]
+  }
+}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $new_insts $inst] < 0 && [$inst getPlacementStatus] ne "NONE"} {
+    mark_taken [$inst getBBox]
+  }
+}
+
+# The nearest gap of the given width in one row, or an empty list.
+proc row_gap {index x width} {
+  global row_of taken site_width
+  if {![info exists row_of($index)]} {
+    return {}
+  }
+  set row $row_of($index)
+  lassign [$row getOrigin] row_x row_y
+  set row_end [expr {$row_x + [$row getSiteCount] * $site_width}]
+  set spans [lsort -integer -index 0 [expr {[info exists taken($index)] ? $taken($index) : {}}]]
+  set best {}
+  set start $row_x
+  foreach span [concat $spans [list [list $row_end $row_end]]] {
+    lassign $span span_start span_end
+    set gap_end [expr {min($span_start, $row_end)}]
+    if {$gap_end - $start >= $width} {
+      set candidate [expr {min(max($x, $start), $gap_end - $width)}]
+      set candidate [expr {$row_x + (($candidate - $row_x + $site_width - 1) / $site_width) * $site_width}]
+      if {$candidate + $width <= $gap_end && ($best eq "" || abs($candidate - $x) < abs($best - $x))} {
+        set best $candidate
+      }
+    }
+    set start [expr {max($start, $span_end)}]
+  }
+  return $best
+}
+
+foreach inst $new_insts {
+  lassign [$inst getLocation] x y
+  set width [[$inst getMaster] getWidth]
+  set home [expr {$y / $row_height}]
+  set best {}
+  for {set offset 0} {$offset <= 40} {incr offset} {
+    foreach index [lsort -unique [list [expr {$home - $offset}] [expr {$home + $offset}]]] {
+      set gap [row_gap $index $x $width]
+      if {$gap ne ""} {
+        set cost [expr {abs($gap - $x) + abs($index - $home) * $row_height}]
+        if {$best eq "" || $cost < [lindex $best 0]} {
+          set best [list $cost $gap $index]
+        }
+      }
+    }
+    if {$best ne "" && [lindex $best 0] <= $offset * $row_height} {
+      break
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 89 "Hold ECO: no free sites near [$inst getName]."
+  }
+  lassign $best cost gap index
+  set row $row_of($index)
+  $inst setOrient [$row getOrient]
+  $inst setLocation $gap [lindex [$row getOrigin] 1]
+  $inst setPlacementStatus PLACED
+  mark_taken [$inst getBBox]
+}
+
+# ROUTES
+# Every net of a new buffer loses its wires, and the global route is updated for them alone.
+set new_cells [llength $new_insts]
+set cut_nets [dict create]
+foreach inst $new_insts {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set cut_nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $cut_nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+utl::info FLW 87 "Hold ECO: $new_cells buffers, [dict size $cut_nets] nets routed again."
+
+set top_layer [expr {$level eq "sopris_rf" ? "M7" : "M6"}]
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+detailed_route -output_drc $out_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
+if {![design_is_routed]} {
+  utl::error FLW 88 "Hold ECO: some nets are not routed."
+}
+
+# FILL
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R \
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+global_connect
+check_placement -verbose
+write_db $out_dir/eco.odb
