@@ -126,9 +126,39 @@ foreach inst $new_insts {
 
 # ROUTES
 # Every net of a new buffer loses its wires, and the global route is updated for them alone.
+# The cells beside a new buffer lose their wires as well, since the buffer can take their pins'
+# access points: routed without that, the slice stopped on a neighbour's pin (DRT-1231).
 set new_cells [llength $new_insts]
 set cut_nets [dict create]
+set bin_size 5000
+array unset bins
+foreach inst [$block getInsts] {
+  lassign [$inst getLocation] x y
+  lappend bins([expr {$x / $bin_size}],[expr {$y / $bin_size}]) $inst
+}
+set neighbours {}
 foreach inst $new_insts {
+  set box [$inst getBBox]
+  lassign [$inst getLocation] x y
+  for {set i [expr {$x / $bin_size - 1}]} {$i <= $x / $bin_size + 1} {incr i} {
+    for {set j [expr {$y / $bin_size - 1}]} {$j <= $y / $bin_size + 1} {incr j} {
+      if {![info exists bins($i,$j)]} {
+        continue
+      }
+      foreach other $bins($i,$j) {
+        set other_box [$other getBBox]
+        if {[$other_box xMax] >= [$box xMin] - 1000 && [$other_box xMin] <= [$box xMax] + 1000 && \
+            [$other_box yMax] >= [$box yMin] - $row_height && [$other_box yMin] <= [$box yMax] + $row_height} {
+          lappend neighbours $other
+        }
+      }
+    }
+  }
+}
+foreach inst [concat $new_insts $neighbours] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
@@ -147,7 +177,25 @@ utl::info FLW 87 "Hold ECO: $new_cells buffers, [dict size $cut_nets] nets route
 
 set top_layer [expr {$level eq "sopris_rf" ? "M7" : "M6"}]
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-detailed_route -output_drc $out_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
+# A pin that still has no access point loses its net's wires, and the route runs again.
+for {set attempt 0} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $out_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+    break
+  }
+  if {$attempt >= 3 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+    utl::error FLW 90 "Hold ECO: detailed route failed: $message"
+  }
+  set slash [string last / $pin_name]
+  set inst [$block findInst [string map {\\ ""} [string range $pin_name 0 [expr {$slash - 1}]]]]
+  if {$inst eq "NULL"} {
+    utl::error FLW 90 "Hold ECO: detailed route failed: $message"
+  }
+  set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+  utl::warn FLW 91 "Hold ECO: $pin_name had no access point; [$net getName] is routed again."
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 if {![design_is_routed]} {
   utl::error FLW 88 "Hold ECO: some nets are not routed."
 }
