@@ -94,9 +94,11 @@ proc row_gap {index x width} {
   return $best
 }
 
+# A site is left free on each side, since a buffer that abutted a flop took the access points of
+# the flop's scan enable pin (DRT-1231).
 foreach inst $new_insts {
   lassign [$inst getLocation] x y
-  set width [[$inst getMaster] getWidth]
+  set width [expr {[[$inst getMaster] getWidth] + 2 * $site_width}]
   set home [expr {$y / $row_height}]
   set best {}
   for {set offset 0} {$offset <= 40} {incr offset} {
@@ -119,7 +121,7 @@ foreach inst $new_insts {
   lassign $best cost gap index
   set row $row_of($index)
   $inst setOrient [$row getOrient]
-  $inst setLocation $gap [lindex [$row getOrigin] 1]
+  $inst setLocation [expr {$gap + $site_width}] [lindex [$row getOrigin] 1]
   $inst setPlacementStatus PLACED
   mark_taken [$inst getBBox]
 }
@@ -179,10 +181,13 @@ set top_layer [expr {$level eq "sopris_rf" ? "M7" : "M6"}]
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 # A pin that still has no access point loses its net's wires, and the route runs again.
 for {set attempt 0} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $out_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $out_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1} message]
+  set route_log [utl::teeStringEnd]
+  if {!$failed} {
     break
   }
-  if {$attempt >= 3 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+  if {$attempt >= 3 || ![regexp {Pin (\S+) does not have access point} $route_log -> pin_name]} {
     utl::error FLW 90 "Hold ECO: detailed route failed: $message"
   }
   set slash [string last / $pin_name]
