@@ -30,7 +30,17 @@ set existing [dict create]
 foreach inst [$block getInsts] {
   dict set existing [$inst getName] 1
 }
-remove_fillers
+# The fillers are deleted in the database rather than by remove_fillers, whose placement grid
+# would then miss the new buffers when the rows are filled again (DPL-0033, fillers over them).
+set fillers {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    lappend fillers $inst
+  }
+}
+foreach inst $fillers {
+  odb::dbInst_destroy $inst
+}
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
