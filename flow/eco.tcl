@@ -140,5 +140,9 @@ foreach swap $::swap_list {
 close $channel
 exec openroad -no_init -exit flow/eco_apply.tcl >@ stdout 2>@ stderr
 
-# What the swaps left of hold is mended with delay buffers (flow/eco_hold.tcl).
-exec openroad -no_init -exit flow/eco_hold.tcl >@ stdout 2>@ stderr
+# What the swaps left of hold is mended with delay buffers (flow/eco_hold.tcl). Where its route
+# cannot finish, as on the fourth-pass slice (DRT-1231 on one flop's scan enable, twice), the
+# swapped database stands and sign-off reports the hold that is left.
+if {[catch {exec openroad -no_init -exit flow/eco_hold.tcl >@ stdout 2>@ stderr} message]} {
+  utl::warn FLW 92 "Hold ECO failed, so the database keeps the swaps alone: $message"
+}
