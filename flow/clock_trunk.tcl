@@ -80,22 +80,35 @@ foreach iterm $partition_pins {
 }
 
 # REGISTER TREES
-# The top's registers sit in the channels and the west strip beside each partition. Each goes to
-# the group of the nearest partition, by the partition's vertical span, and each group hangs on a
-# root of its own, level with the partition's leaf buffer and fed from the west strip. One tree
-# over the whole die height left the top's registers at 566 ps.
-proc nearest_partition {y partition_pins} {
-  set best ""
-  set best_distance ""
-  foreach iterm $partition_pins {
-    set box [[$iterm getInst] getBBox]
-    set distance [expr {$y < [$box yMin] ? [$box yMin] - $y : ($y > [$box yMax] ? $y - [$box yMax] : 0)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best [[$iterm getInst] getName]
-      set best_distance $distance
+# The top's registers sit in the channels between the partitions and in the strips beside them.
+# Each channel's registers, and each strip's beside one partition, form a group that hangs on a
+# root of its own at their centre, fed from the west strip. One tree over the whole die height
+# left the top's registers at 566 ps. Grouped by the nearest partition, the stations on both
+# sides of a slice shared a tree whose buffer stood on the far side of the slice, and their
+# clock came 500 ps late with a slew of 0.87 ns (build/t9, station 0 and 1).
+set partition_boxes {}
+foreach iterm $partition_pins {
+  lappend partition_boxes [[$iterm getInst] getBBox]
+}
+proc register_band {x y} {
+  global partition_boxes
+  set band 0
+  set west 1e12
+  set east -1e12
+  foreach box $partition_boxes {
+    if {[$box yMax] <= $y} {
+      incr band
     }
+    set west [expr {min($west, [$box xMin])}]
+    set east [expr {max($east, [$box xMax])}]
   }
-  return $best
+  if {$x < $west} {
+    return west_$band
+  }
+  if {$x > $east} {
+    return east_$band
+  }
+  return channel_$band
 }
 
 # The top's clock gates each get a leaf buffer of their own beside them, like a partition pin,
@@ -116,7 +129,7 @@ foreach iterm $register_pins {
     continue
   }
   lassign [pin_location $iterm] x y
-  lappend group_pins([nearest_partition $y $partition_pins]) $iterm
+  lappend group_pins([register_band $x $y]) $iterm
 }
 set family_index 0
 foreach family [lsort [array names gate_family]] {
@@ -150,15 +163,15 @@ foreach group [lsort [array names group_pins]] {
   }
   set count [llength $group_pins($group)]
   set net [clock_net top_register_clock_$group]
-  lassign [[$block findInst $branch($group)] getLocation] leaf_x y
-  place_buffer top_register_root_$group BUFx16f_ASAP7_75t_L [expr {$x_sum / $count}] $y \
-    [strip_feed group_$group $y] $net
+  set y [expr {$y_sum / $count}]
+  lassign [core_location [expr {$x_sum / $count}] $y] x y
+  place_buffer top_register_root_$group BUFx16f_ASAP7_75t_L $x $y [strip_feed group_$group $y] $net
   lappend register_groups [list $group $net]
   lappend tree_net_names [$net getName]
   foreach iterm $group_pins($group) {
     $iterm connect $net
   }
-  utl::info FLW 45 "Top register group beside $group: $count clock pins."
+  utl::info FLW 45 "Top register group $group: $count clock pins."
 }
 
 # The names go as one string, since a Tcl list would brace the names with escaped brackets.
@@ -259,7 +272,7 @@ foreach entry $gate_branches {
 }
 foreach entry $register_groups {
   lassign $entry group net
-  lappend branches [list "top registers beside $group" group_${group}_feed \
+  lappend branches [list "top registers of $group" group_${group}_feed \
     [list mean_arrival [lindex [clock_sinks $net] 0]] $target 44]
 }
 array unset branch_added
