@@ -30,8 +30,7 @@ set existing [dict create]
 foreach inst [$block getInsts] {
   dict set existing [$inst getName] 1
 }
-# The fillers are deleted in the database rather than by remove_fillers, whose placement grid
-# would then miss the new buffers when the rows are filled again (DPL-0033, fillers over them).
+# FILLERS
 set fillers {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
@@ -216,8 +215,8 @@ if {![design_is_routed]} {
 }
 
 # FILL
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R \
-  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-global_connect
-check_placement -verbose
-write_db $out_dir/eco.odb
+# The rows are filled in a session of its own (flow/eco_fill.tcl): in this one the placer's grid
+# was built by the repair, before the new buffers were placed, and the fillers covered them
+# (DPL-0033, 256 of the scheduler's buffers).
+write_db $out_dir/eco_unfilled.odb
+exec openroad -no_init -exit flow/eco_fill.tcl >@ stdout 2>@ stderr
