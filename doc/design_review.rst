@@ -290,9 +290,9 @@ Fifth review: clock structure of the fifth pass
 The clock section of the plan, with each SRAM aimed at its own write registers,
 the scheduler's gates fed early, the top's gate copies on shared strip feeds and
 the trunk balanced on the partitions' measured register means, was reviewed from
-the requirements and that section alone. No routed top on the new partitions
-exists yet, so every case stays open until the flat clock report and flat timing
-of one are read.
+the requirements and that section alone. The first routed top with the
+trunk of this plan (``build/t9``, on the fourth pass's partitions) shows most of
+these cases in its flat clock report, as the table says; none is closed.
 
 .. list-table::
    :header-rows: 1
@@ -308,24 +308,27 @@ of one are read.
        40 ps past it make 605 ps, and the tree stage's 546.7 ps target of the
        trial top plus 40 ps is 586.7 ps before the routing margin.
      - serious
-     - Open. The trunk's slice branches are about 230 ps against 150 ps. The
-       gates allowed 40 ps past the target are counted in the flat report.
-     - Flat clock report of a routed top (``make clock-report``), not run on
-       this pass
+     - Open. The trunk's slice branches are about 230 ps against 150 ps. In
+       ``build/t9`` the partitions' means came at 560.4 to 594.4 ps, and the
+       slices' lanes at up to 777 ps.
+     - Flat clock report of ``build/t9`` (``make clock-report``): 466.8 to
+       898.2 ps at SS
    * - K2
      - Matching the partitions' means leaves the skew to their tails: the slice's
        mean lies 18.7 ps below the middle of its range and the scheduler's 27.8 ps
        above, so the sinks can span 103 ps with the means matched to 10 ps.
      - serious
      - Open. The means stay the reference for the port budgets; the skew is
-       judged on the flat report's earliest and latest sinks.
-     - Flat clock report of a routed top
+       judged on the flat report's earliest and latest sinks. Seen in
+       ``build/t9``: means within 34 ps, sinks over 431.4 ps.
+     - Flat clock report of ``build/t9``
    * - K3
      - The 65 ps skew account leaves out the SRAMs 30 ps ahead and the input
        stage 35 ps ahead, which give 95 ps before any routing error.
      - serious
-     - Open, as K2.
-     - Flat clock report of a routed top
+     - Open, as K2. In ``build/t9`` the SRAMs came 45 to 80 ps before their
+       slice's mean.
+     - Flat clock report of ``build/t9``
    * - K4
      - The SRAM lead is set on late arrivals, while hold takes the launch early
        with the derate, so 30 ps late-to-late leaves about 8 ps.
@@ -374,8 +377,11 @@ of one are read.
      - Copies of one top gate that lie far apart share a strip feed, and drift
        apart at FF.
      - minor
-     - Open. The copies of one gate sit in one channel beside their slice.
-     - Flat clock report of a routed top
+     - Open. The copies of one gate sit in one channel beside their slice. A
+       related case was seen in ``build/t9``: registers on both sides of a
+       slice shared one tree and came 500 ps late; they are now grouped by
+       channel.
+     - Flat clock report of a routed top on the grouping by channel, not run
    * - K11
      - ``cfg_clk`` has no insertion or slew target, and the plan called
        1,000 ps one core cycle, which is 1,111 ps.

@@ -12,20 +12,20 @@ partitions: the lane slice `rf_slice`, placed four times, and the scheduler
 
 **Status: not signed off. No level passes the sign-off command.** Every stage
 of the flow exists, from synthesis to GDS, and every level has been through it
-and through `signoff` (`runs/signoff-01-first-pass.rst`,
-`runs/route-02-second-pass.rst`, `runs/route-03-third-pass.rst`). The fourth
-pass (`runs/route-04-slice-columns.rst`) gave the slice a floorplan that routes:
-banks 1 and 3 now stand in columns whose pins face the logic, and its global
-route overflow fell from 21,451 to 13, its detailed route to 0 violations, and
-its sign-off passes routing, drc and lvs; it is open on setup (-12.9 ps, and
--86.5 ps at its scan outputs), hold (-28.7 ps at six endpoints), port register
-skew (171.5 ps) and slew. The scheduler of this pass routes clean too, and its
-sign-off is open on setup (-24.2 ps at the warp select) and four slew pins. The top has not been rebuilt
-on these partitions: a trial top on their early views is at its tree stage. The
-open items below list what is left. The figures come from the commit that last
-changed this table, and each names its run record.
+and through `signoff` (`runs/signoff-01-first-pass.rst` to
+`runs/route-05-clock-structure.rst`). In the fifth pass the scheduler
+(`build/s6`, its clock gates fed early) routes clean and its
+sign-off is open only on setup (-1.3 ps at four endpoints) and hold (-6.5 ps at
+four); its clocks, electrical, drc and lvs pass. The slice of the fourth pass
+(`build/p6`) stays the slice: it routes clean, and is open on setup, hold, port
+register skew and slew. The first top on these partitions (`build/t9`) was
+routed to 314 router violations; its flat clock report gives 466.8 to 898.2 ps
+(skew 431.4 ps) against 595 ps and 100 ps, and its cell mix passes (hold
+buffers 6.05% of the cell area, SLVT 1.76%). The open items below list what is
+left. The figures come from the commit that last changed this table, and each
+names its run record.
 
-![Routed top, third pass: the slices, the scheduler between them, the west strip, and the M7 wires over slices 1 and 2](runs/sopris_rf_route_03.png)
+![Routed top, fifth pass: slices 0 and 1 north of the scheduler's band, slices 2 and 3 south of it, the channels and the west strip](runs/sopris_rf_route_05.png)
 
 ![Routed slice, fourth pass: banks 0 and 2 around their channel in the west, bank 1's column beside them, the logic, bank 3's column and the operand strip in the east](runs/rf_slice_route_04.png)
 
@@ -63,16 +63,16 @@ the load enables above grew the scheduler by 5,537 cells after its height was se
 | Peak rate, all-hit instructions | 100% | 100% | bench `test=workload` (`peak_ipc_pct`) |
 | Latency, all sources hit | 6 cycles | 6 (4 alone, 6 behind a bank read) | bench `test=workload` (`hit_latency_cycles`) |
 | Latency, a source from a bank | 8 cycles | 6 | bench `test=workload` (`miss_latency_cycles`) |
-| Setup at 900 MHz, SS, 5% OCV | 0 ps | sign-off, fourth pass: scheduler -24.2 ps (43 of 8,856 endpoints, the warp select), slice -12.9 ps (11 of 17,640 endpoints) and -86.5 ps at its scan outputs (3 endpoints); third pass: top on second-pass views -56.8 ps (2 of 7,006; first pass -705.2 ps); flat timing of the first pass -818.6 ps | `runs/route-04-slice-columns.rst`, `runs/route-03-third-pass.rst` |
-| Hold at FF | 0 ps | sign-off, fourth pass: scheduler met (+4.2 ps), slice -28.7 ps (6 endpoints); third pass: top -209.8 ps (990 endpoints) and output hold -103.6 ps | `runs/route-04-slice-columns.rst`, `runs/route-03-third-pass.rst` |
-| Insertion delay | 595 ps | no top on the fourth pass's partitions yet; partition trees of the fourth pass at their tree stage (estimated parasitics): slice target 358.9 ps with its western lanes up to 482 ps (`build/p6`), 357.5 ps with them up to 418 ps (`build/p7`, region feeds); flat clock report of the third pass's second routed top: 130.5 to 1,004.8 ps at SS | `runs/route-04-slice-columns.rst`, `runs/route-03-third-pass.rst` |
-| Skew | 100 ps | flat clock report of the third pass's second routed top: 874.3 ps (first pass 524 ps); inside the fourth pass's slice at its tree stage, lanes past the common target by up to 123 ps (`build/p6`) and 61 ps (`build/p7`) | `runs/route-04-slice-columns.rst`, `runs/route-03-third-pass.rst` |
-| SLVT share | 32% of cells | third pass's first routed top with the second-pass partitions: 3.70% | `runs/route-03-third-pass.rst` |
-| Hold buffers | 10% of cell area | cell mix of the trial top's tree stage (`build/t7`, not routed) with the routed fourth-pass partitions: 6.18% (top 21.08%, slice 4.73%, scheduler 6.75%), an estimate; third pass's first routed top: 15.28% | `runs/route-04-slice-columns.rst`, `runs/route-03-third-pass.rst` |
-| Static IR drop, top share | 2% per rail | sign-off `ir`, third pass's first routed top: 2.115% VDD (first pass 1.56%) | `runs/route-03-third-pass.rst` |
-| Global route overflow | 0 | fourth pass: slice 13 (`build/p6`; third pass 21,451), 4,439 with the region feeds (`build/p7`); scheduler 0; top 41,008 (third pass) | `runs/route-04-slice-columns.rst`, `runs/route-03-third-pass.rst` |
-| Router violations | 0 | fourth pass: slice 0 (`build/p6`, first routed slice since the second pass), scheduler 0; top 335 after five iterations (third pass) | `runs/route-04-slice-columns.rst`, `runs/route-03-third-pass.rst` |
-| Cells | about 129,000 (estimate) | 164,951 at synthesis (`ACTIVE_WARPS` 2); 255,329 in the first pass's final databases, four slices counted | `runs/signoff-01-first-pass.rst` |
+| Setup at 900 MHz, SS, 5% OCV | 0 ps | sign-off, fifth pass: scheduler -1.3 ps (4 of 8,856 endpoints, `build/s6`), top on the fourth-pass partitions -274.1 ps (21 of 7,062, the stations behind the misplaced tree, `build/t9`); fourth pass: slice -12.9 ps (11 of 17,640) and -86.5 ps at its scan outputs (3) | `runs/route-05-clock-structure.rst`, `runs/route-04-slice-columns.rst` |
+| Hold at FF | 0 ps | sign-off, fifth pass: scheduler -6.5 ps (4 endpoints, before its hold ECO), top -310.9 ps (112 endpoints); fourth pass: slice -28.7 ps (6 endpoints) | `runs/route-05-clock-structure.rst`, `runs/route-04-slice-columns.rst` |
+| Insertion delay | 595 ps | flat clock report of the fifth pass's routed top (`build/t9`, fourth-pass partitions): 466.8 to 898.2 ps at SS, partition means 560.4 to 594.4 ps, 30 station registers at 898 ps, slices' lanes up to 777 ps; third pass 130.5 to 1,004.8 ps | `runs/route-05-clock-structure.rst` |
+| Skew | 100 ps | the same report: 431.4 ps (third pass 874.3 ps) | `runs/route-05-clock-structure.rst` |
+| SLVT share | 32% of cells | cell mix of `build/t9` with its partitions: 1.76% | `runs/route-05-clock-structure.rst` |
+| Hold buffers | 10% of cell area | cell mix of `build/t9` with its partitions: 6.05% (top 18.55%, slice 4.73%, scheduler 6.75%), met; third pass 15.28% | `runs/route-05-clock-structure.rst` |
+| Static IR drop, top share | 2% per rail | sign-off `ir` of the fifth pass's routed top (`build/t9`): 2.187% VDD (third pass 2.115%) | `runs/route-05-clock-structure.rst` |
+| Global route overflow | 0 | fifth pass: scheduler 0, top 43,715 (M3 41,366), slice with the lane buffers in its channel 672 (`build/p10`, not kept); fourth pass: slice 13 (`build/p6`) | `runs/route-05-clock-structure.rst`, `runs/route-04-slice-columns.rst` |
+| Router violations | 0 | fifth pass: scheduler 0, top 314 after 12 iterations; fourth pass: slice 0 | `runs/route-05-clock-structure.rst`, `runs/route-04-slice-columns.rst` |
+| Cells | about 129,000 (estimate) | 164,951 at synthesis (`ACTIVE_WARPS` 2); 224,754 in the cell mix of the fifth pass's routed top with its partitions, four slices counted | `runs/route-05-clock-structure.rst`, `runs/synth-01-active-warps.rst` |
 
 The bench figures come from `signoff run signoff/sopris_rf.toml --only
 lock,design,bench,coverage,mutants`, which passes with all twelve runs,
@@ -127,31 +127,33 @@ link to a cache folder.
 Items that are not met stand in `signoff/pending` with their figures. The main
 ones:
 
-- No level passes the sign-off command. The fourth pass's slice (`build/p6`) and
-  scheduler (`build/s4`) were signed off with their own configurations; the top
-  has not been rebuilt on them.
-- The scheduler misses setup by 24.2 ps at its warp select and has four pins
-  over the slew limit. The slice's chains ended in its bank channel, 180 um from
-  their scan outputs (fixed in the flow since, not yet routed).
-- Clock insertion and skew. Inside the slice the western banks' lanes came
-  64 to 123 ps past the common target of 358.9 ps; region feeds brought them to
-  33 to 53 ps past it, but filled the bank channel so that its global route
-  overflowed by 4,439 (`build/p7`). A trial top on the fourth pass's early views
-  puts the partitions' registers at about 600 ps in its tree stage's estimate,
-  with a trunk of about 310 ps to the partition pins (the 595 ps limit counts to
-  every flop).
-- Hold buffers: 6.18% of the cell area in a cell mix with the trial top's tree
-  stage (an estimate, since that top is not routed); the trial top alone holds
-  21.08% of its own area in hold buffers.
-- The top's global route puts the nets that cross a slice on M3 and M5, which the
-  slices block; the detailed router moves them to M7 in its first iterations.
-  The cause inside the global router was not found (trials in the third pass's
-  record).
-- IR drop at the top 2.115% against 2% (third pass), since the slice's M6 straps
-  stand 10.8 um apart for its routing.
-- The top's `drc` now runs to its end (2 h 33 min, 7.2 GB peak): 51,829 V6
-  spacing markers at the top's rail via stacks, now given a cut pitch, and about
-  400 from the route's own violations; `lvs` of the top was not run again.
+- No level passes the sign-off command. The fifth pass's scheduler (`build/s6`)
+  and the fourth pass's slice (`build/p6`) were signed off with their own
+  configurations, and the first top on the fourth-pass partitions (`build/t9`)
+  with its own.
+- The scheduler misses setup by 1.3 ps and hold by 6.5 ps at four endpoints
+  each; the hold ECO that mends such misses ran on it after that sign-off. The
+  slice misses setup (-12.9 ps, and -86.5 ps at its scan outputs, whose chains
+  now end at their ports in the flow), hold (-28.7 ps; its hold ECO stopped in
+  detailed routing on one pin, DRT-1231), port register skew (171.5 ps) and
+  slew (1,047 pins, before the repair's new slew margin).
+- Clock insertion and skew, flat on `build/t9`: 466.8 to 898.2 ps and
+  431.4 ps. The latest sinks are station registers whose tree stood across
+  slice 1 (grouping by channel since commit ac54dfc, not routed); each slice's
+  bank-channel lanes come up to 200 ps after its mean. Keeping the tree
+  builder's buffers in the channel brought the lanes to 21 to 43 ps past the
+  slice's target, but the channel then overflowed (672, `build/p10`).
+- The top's global route overflows by 43,715, vertical M3 around the slices'
+  command edges (x = 100 to 180 um), and its detailed route left 314
+  violations after 12 iterations.
+- IR drop at the top 2.187% against 2% (`build/t9`; third pass 2.115%), since
+  the slice's M6 straps stand 10.8 um apart for its routing.
+- The top's port register skew is 61.7 ps against 55.6 ps at 6 of its 1,066
+  port registers, and its clock slew reaches 866.8 ps at the stations' clock
+  across slice 1 (`build/t9`).
+- The top's `drc` ran to its end in the third pass (2 h 33 min, 7.2 GB peak):
+  51,829 V6 spacing markers at the top's rail via stacks, since given a cut
+  pitch, and about 400 from the route's own violations.
 - By the plan check the slices sit at 41.3% (fourth pass) and the scheduler at
   65.4% (third pass) utilization; the block has 164,951 cells at synthesis
   against the estimate of 129,000.
