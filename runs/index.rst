@@ -264,8 +264,38 @@ Runs
      -
      -
      - ``route-04-slice-columns.rst``
+   * - route-05a
+     - rf_slice (no region feeds, SRAMs aimed one by one; ``build/p10``)
+     - detailed route, stopped
+     - -35.8 (global route)
+     -
+     - -151.3 (global route)
+     - 672
+     - about 35,700 in the second iteration
+     -
+     - ``route-05-clock-structure.rst``
+   * - route-05b
+     - rf_sched (gates fed early; ``build/s6``)
+     - GDS, ECO, sign-off
+     - -1.3 (sign-off)
+     -
+     - -6.5 (sign-off)
+     - 0
+     - 0 (router, drc)
+     - 3,721
+     - ``route-05-clock-structure.rst``
+   * - route-05c
+     - sopris_rf (on ``build/p6`` and ``build/s4``; ``build/t9``)
+     - GDS, sign-off
+     - -274.1 (sign-off)
+     -
+     - -310.9 (sign-off)
+     - 43,715
+     - 314 (router, 12 iterations)
+     -
+     - ``route-05-clock-structure.rst``
 
-The pictures ``rf_slice_place.png``, ``sopris_rf_place.png``, ``rf_slice_route.png`` (first pass), ``rf_slice_route_02.png`` (second pass), ``sopris_rf_route.png`` (first pass), ``sopris_rf_route_03.png`` (third pass) and ``rf_slice_route_04.png`` (fourth pass) are generated:
+The pictures ``rf_slice_place.png``, ``sopris_rf_place.png``, ``rf_slice_route.png`` (first pass), ``rf_slice_route_02.png`` (second pass), ``sopris_rf_route.png`` (first pass), ``sopris_rf_route_03.png`` (third pass), ``rf_slice_route_04.png`` (fourth pass) and ``sopris_rf_route_05.png`` (fifth pass) are generated:
 ``scripts/write_def.tcl`` writes the placed database as DEF (the routed one comes from the final stage), and
 ``scripts/layout_picture.py`` draws it in KLayout with the kit's LEFs and the
 partitions' abstracts.
