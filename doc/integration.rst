@@ -14,15 +14,15 @@ the scheduler (``rf_sched``, ``u_sched``) between slices 1 and 2, and the top's
 own logic in the channels and the edge strips. The port behaviour is specified
 in the Sopris-RF interface document.
 
-The block is not signed off. The layout figures below come from the tops of the
-first and third passes with the second-pass slice and scheduler inside them,
-and each names the run record that made it. They will change with the next pass
-of the top.
+The block is not signed off. The layout figures below come from the fifth
+pass's routed top (``build/t9``) with the fourth pass's slice and scheduler inside
+it, unless they name another run record. They will change with the next pass of
+the top.
 
 Clocks
 ------
 
-``clk`` enters on the west edge (M4, y = 236.844 um), as the first pin of the
+``clk`` enters on the west edge (M4, y = 237.468 um), as the first pin of the
 scheduler's group. The top's tree drives the clock pin of every partition and the
 top's own flops: the writeback input stage in the west strip, the spine stations
 in the channels and the reset distribution. Each partition has its own tree
@@ -39,31 +39,32 @@ slow corner. The insertion report ends with this summary::
    Late arrival of the rising edge from the clock port, ps: range over the cells behind the partition
    clock pins, range over the SRAM clock pins, and min, max and mean over every flop on the clock.
    corner mode   clock    partition_pins      sram_pins  flop_min  flop_max flop_mean   flops
-   SS     func   clk         299.1-468.4    735.5-799.6     130.5    1004.8     777.3   37524
-   SS     func   cfg_clk            none           none      94.2      96.7      95.5      77
-   SS     shift  clk         299.1-468.4    735.5-799.6     130.5    1004.8     777.3   37524
-   SS     shift  cfg_clk            none           none      94.2      96.7      95.5      77
-   FF     func   clk         212.0-287.8    474.4-525.0      78.1     688.6     490.3   37524
-   FF     func   cfg_clk            none           none      51.7      54.2      53.2      77
-   FF     shift  clk         212.0-287.8    474.4-525.0      78.1     688.6     490.3   37524
-   FF     shift  cfg_clk            none           none      51.7      54.2      53.2      77
+   SS     func   clk         138.2-286.3    466.8-569.3     507.6     898.2     579.2   37620
+   SS     func   cfg_clk            none           none     111.7     115.3     113.3      77
+   SS     shift  clk         138.2-286.3    466.8-569.3     507.6     898.2     579.2   37620
+   SS     shift  cfg_clk            none           none     111.7     115.3     113.3      77
+   FF     func   clk          84.6-219.9    305.1-410.4     307.1     677.2     381.5   37620
+   FF     func   cfg_clk            none           none      60.6      64.3      62.3      77
+   FF     shift  clk          84.6-219.9    305.1-410.4     307.1     677.2     381.5   37620
+   FF     shift  cfg_clk            none           none      60.6      64.3      62.3      77
 
 These figures come from ``make insertion-report`` on the sign-off output of the
-third pass's second routed top (``runs/route-03-third-pass.rst``) with the
-second-pass slice and scheduler. They are outside both limits (open items
-below). The trunk reaches the partition clock pins at 299 to 468 ps at the slow
-corner, the second-pass slice's own tree adds about 440 ps, and the 130.5 ps
-minimum belongs to 13 input stage registers that a clone of their register root
-fed from ahead of its delay buffers, which the flow no longer allows. The first
-pass gave 833.6 to 1,420.7 ps. The shift mode gives the same tree as the
-functional mode. Its figures are taken with the case analysis on ``scan_en``
-lifted, since OpenSTA stops the clock at a clock gate whose test enable is held
-high.
+fifth pass's routed top (``build/t9``, ``runs/route-05-clock-structure.rst``)
+with the fourth pass's slice and scheduler. They are outside both limits (open
+items below). The trunk reaches the partition clock pins at 138 to 286 ps at the
+slow corner, and the partitions' flops come at 560 to 594 ps on average. The
+898.2 ps maximum belongs to 30 station registers whose tree crossed slice 1,
+and the slices' bank-channel lanes reach 777 ps; the earliest flops are the
+top's own at 507.6 ps. The SRAMs come 45 to 80 ps before their slice's mean.
+The third pass gave 130.5 to 1,004.8 ps and the first 833.6 to 1,420.7 ps. The
+shift mode gives the same tree as the functional mode. Its figures are taken
+with the case analysis on ``scan_en`` lifted, since OpenSTA stops the clock at a
+clock gate whose test enable is held high.
 
 The port budgets below count from the mean clock arrival at the block's flops,
 so the chip's clock tree must clock the neighbors' port registers at that
-insertion delay for each corner. In the run above it is 777.3 ps at SS and
-490.3 ps at FF on ``clk``, and 95.5 ps and 53.2 ps on ``cfg_clk``.
+insertion delay for each corner. In the run above it is 579.2 ps at SS and
+381.5 ps at FF on ``clk``, and 113.3 ps and 62.3 ps on ``cfg_clk``.
 
 ``make insertion-report`` writes
 ``$(BUILD_DIR)/handoff/insertion/insertion_report.rpt``. For each corner and
@@ -173,9 +174,10 @@ The target fails when a port has no placed pin or a pin is off the die boundary.
 Every signal pin is on M4 on the west and east edges and on M5 on the north and
 south edges. The first-pass top has 1,134 pins on the west edge, 3,137 on the
 east edge, 73 on the north edge and the 47 scan pins on the south edge. With the
-scan ports beside their partitions, the third pass's second routed top
-(``runs/route-03-third-pass.rst``) has 1,147 on the west edge, 3,169 on the east
-edge, 75 on the north edge and none on the south edge.
+scan ports beside their partitions, the routed tops of the third and fifth passes
+(``runs/route-03-third-pass.rst``, ``runs/route-05-clock-structure.rst``) have
+1,147 on the west edge, 3,169 on the east edge, 75 on the north edge and none on
+the south edge.
 
 West edge
 ~~~~~~~~~
@@ -187,23 +189,29 @@ From the north, the west edge carries:
 
    * - Order
      - Pins
-     - y (um), first-pass top
+     - y (um)
    * - 1 to 264
      - writeback lanes 0 to 7, beside slice 0
-     - 465.564 to 364.428
+     - 439.692 to 364.380
    * - 265 to 528
      - writeback lanes 8 to 15, beside slice 1
      - 354.012 to 252.876
    * - 529 to 606
      - ``clk``, ``rst_n``, ``instr_valid``, ``instr_ready``, ``instr_data[0:63]``,
        ``wb_valid``, ``wb_warp[0:3]``, ``wb_reg[0:4]``, beside the scheduler
-     - 236.844 to 229.452
-   * - 607 to 870
+     - 237.468 to 230.076
+   * - 607 to 619
+     - ``scan_en`` and the scan ports of the chains at the scheduler's height
+     - 229.980 to 228.828
+   * - 620 to 883
      - writeback lanes 23 down to 16, beside slice 2
      - 213.468 to 112.332
-   * - 871 to 1,134
+   * - 884 to 1,147
      - writeback lanes 31 down to 24, beside slice 3
      - 101.916 to 0.780
+
+These positions come from ``make pin-order`` on the fifth pass's routed top
+(``build/t9``, ``runs/route-05-clock-structure.rst``).
 
 Each lane's group is its ``wb_mask`` bit and its 32 ``wb_data`` bits, about
 0.384 um apart. In slices 0 and 1 a lane runs from north to south as
@@ -341,9 +349,10 @@ by one bit per ``clk`` edge, or per ``cfg_clk`` edge for chain 22. Shift runs at
      - top, control port
      - ``cfg_clk``
 
-The first pass has 37,617 scan flops, and its longest chain holds 1,912 of them.
-A shift simulation of its final netlists through every chain took 1,976 cycles
-(``runs/signoff-01-first-pass.rst``).
+The fifth pass's routed top with its partitions has 37,697 scan flops on 23
+chains, and its longest chain holds 1,912 of them. A shift simulation of its
+final netlists through every chain passes in 1,976 cycles
+(``runs/route-05-clock-structure.rst``).
 
 In the first-pass top every scan pin is on the south edge, from x = 1.980 um at
 0.192 um pitch: ``scan_en``, then ``scan_in[0:22]`` and ``scan_out[0:22]``. The
@@ -437,7 +446,7 @@ Open items
 
 Every miss stands in ``signoff/pending`` with its figure and the run that
 measured it, and that list is the complete one. The items that matter to
-integration, as of the fourth pass:
+integration, as of the fifth pass:
 
 .. list-table::
    :header-rows: 1
@@ -446,31 +455,34 @@ integration, as of the fourth pass:
      - Figure
      - Run
    * - Clock insertion and skew
-     - not measured flat on the fourth pass's partitions. Their trees reach a
-       common target of about 358 ps inside the slice, with its western lanes up
-       to 123 ps later, and a trial top puts the partitions' registers at about
-       600 ps with a trunk of about 310 ps. The third pass's routed top measured
-       130.5 to 1,004.8 ps at SS and 874.3 ps of skew
-     - ``runs/route-04-slice-columns.rst``, ``runs/route-03-third-pass.rst``
+     - 466.8 to 898.2 ps at SS and 431.4 ps of skew, flat, in the fifth pass's
+       routed top on the fourth pass's partitions. The partitions' means lie at
+       560.4 to 594.4 ps; the latest sinks are station registers whose tree
+       crossed slice 1 (since changed in the flow, not routed), and each slice's
+       bank-channel lanes reach 756 to 777 ps
+     - ``runs/route-05-clock-structure.rst``
    * - Setup and hold of the partitions
-     - scheduler -24.2 ps setup at SS (its warp select); slice -12.9 ps
-       setup, -86.5 ps at its scan outputs and -28.7 ps hold at FF
-     - ``runs/route-04-slice-columns.rst``
-   * - The top's timing, routing, drc and lvs
-     - not rebuilt on the fourth pass's partitions. The third pass's routed top
-       missed setup by 56.8 ps and hold by 209.8 ps, kept 335 router violations,
-       and its drc found 51,829 V6 spacing markers at its rail stacks (since given
-       a cut pitch) and about 400 others
-     - ``runs/route-03-third-pass.rst``, ``runs/route-04-slice-columns.rst``
+     - scheduler -1.3 ps setup at SS and -6.5 ps hold at FF at four endpoints
+       each (fifth pass); slice -12.9 ps setup, -86.5 ps at its scan outputs and
+       -28.7 ps hold at FF (fourth pass)
+     - ``runs/route-05-clock-structure.rst``, ``runs/route-04-slice-columns.rst``
+   * - The top's timing and routing
+     - setup -274.1 ps and hold -310.9 ps at the stations, 314 router
+       violations after 12 iterations, global route overflow 43,715, port
+       register skew 61.7 ps against 55.6 ps
+     - ``runs/route-05-clock-structure.rst``
+   * - The top's drc and lvs
+     - TOP_DECKS
+     - ``runs/route-05-clock-structure.rst``
    * - Static IR drop
-     - 2.115% VDD against 2% in the third pass's routed top
-     - ``runs/route-03-third-pass.rst``
+     - 2.187% VDD against 2% in the fifth pass's routed top
+     - ``runs/route-05-clock-structure.rst``
    * - Hold buffers
-     - 6.18% of the cell area against 10% with the fourth pass's partitions and
-       a trial top at its tree stage (an estimate); 15.28% in the third pass
-     - ``runs/route-04-slice-columns.rst``
+     - 6.05% of the cell area against 10%, met in the fifth pass's routed top
+       with its partitions (top 18.55%)
+     - ``runs/route-05-clock-structure.rst``
 
-The pin orders and the insertion report above were made from the third pass's
-second routed top, whose slices had the second pass's floorplan. The fourth
-pass moved the slices' command edge, clock and scan pins (the clock pins to
-x = 152 um on the top), so both must be made again from the next routed top.
+The pin orders and the insertion report above were made from the fifth pass's
+routed top (``build/t9``). Its scheduler predates the scheduler of the fifth pass
+(``build/s6``), whose command pins stand 4 um further east, so both will be made
+again from the next routed top.
