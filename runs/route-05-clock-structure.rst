@@ -224,6 +224,10 @@ partition insertion). Its detailed route was limited to 12 iterations
    * - Static IR drop, VDD
      - 2.187%
      - 2.115% (first routed top)
+   * - Sign-off ``lvs``
+     - ran to its end: 3 shorts (VDD to VSS with two signal nets, and two
+       signal pairs) at the route's violations
+     - stopped on memory (first pass)
    * - Scan shift simulation
      - passes, 23 chains, 37,697 scan flops, longest 1,912
      -
@@ -339,6 +343,12 @@ What was not done
   was checked at the tree stage only.
 - ``make signoff`` was not run from a clean checkout, so there is no release
   run.
-- Flat timing of ``build/t9`` FLAT_RESULT.
+- Flat timing of ``build/t9`` with the partitions' sign-off output
+  (``make flat-timing``) fails: setup -306.9 ps at SS (200 endpoints listed,
+  all inside the slices, from station 0's command registers into the bank
+  lanes and their gate enables) and hold -282.6 ps at SS and -310.9 ps at FF,
+  in both modes. The stations' late clock is the cause of the worst paths, as
+  above. The comparison of the top timed on the partitions' Liberty views with
+  flat timing (``make model-compare``) was not run.
 - The review of this pass's clock plan (K1 to K11 in the design review) is
   open: each case names the report that will show it.
