@@ -2,9 +2,10 @@ source flow/setup.tcl
 
 # HOLD ECO
 # Hold that the routes broke is mended with delay buffers on the routed database. The tree
-# stage repairs hold on estimated wires; routed, the fifth pass's slice missed hold by up to
-# 151 ps at FF on the western banks' SRAM write data, which flavor swaps cannot reach. Only the
-# new buffers are placed, the nets they cut are routed again, and the other wires stay.
+# stage repairs hold on estimated wires, and the global route's estimate of the fifth pass's
+# slice already missed by 151 ps at FF on the western banks' SRAM write data, which flavor swaps
+# cannot reach. Only the new buffers are placed, the nets they cut are routed again, and the
+# other wires stay.
 read_db $out_dir/eco.odb
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)

@@ -322,12 +322,15 @@ new buffer takes the nearest free sites of a row with one site free on each
 side, the nets that it cuts and those of its neighbours lose their wires, and
 the router runs again from the kept routes. The detailed placer was not used,
 since with the other cells locked it could not place the slice's region
-members (DPL-0017), and ``remove_fillers`` was replaced by deleting the fillers,
-since its placement grid missed the new buffers and the refill covered them
-(DPL-0033).
+members (DPL-0017). The rows are refilled in a session of their own, since in
+the repair's session the placer's grid predates the new buffers, and the refill
+covered them (DPL-0033).
 
 - Scheduler (``build/s6``): 256 buffers for a worst hold of -6.5 ps with the
-  5 ps margin, 6,825 nets routed again, SCHED_ECO_RESULT.
+  5 ps margin, 6,825 nets routed again, no router violation after seven
+  iterations (11,170, 907, 469, 12, 1, 1, 0), about 35 minutes with other runs beside
+  it. The final stage's extraction then read setup -0.9 ps and hold +0.9 ps
+  (before: -0.0 ps and -6.5 ps).
 - Slice (``build/p6``, 38 buffers for -28.7 ps): the router stopped twice on
   the scan enable pin of one FIFO flop (DRT-1231, no access point), also with a
   free site beside each buffer and the neighbours' nets cut. The cause was not
