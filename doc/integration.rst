@@ -462,8 +462,8 @@ integration, as of the fifth pass:
        bank-channel lanes reach 756 to 777 ps
      - ``runs/route-05-clock-structure.rst``
    * - Setup and hold of the partitions
-     - scheduler -1.3 ps setup at SS and -6.5 ps hold at FF at four endpoints
-       each (fifth pass); slice -12.9 ps setup, -86.5 ps at its scan outputs and
+     - scheduler -3.6 ps setup at SS at two endpoints, hold met (fifth pass,
+       after its hold ECO); slice -12.9 ps setup, -86.5 ps at its scan outputs and
        -28.7 ps hold at FF (fourth pass)
      - ``runs/route-05-clock-structure.rst``, ``runs/route-04-slice-columns.rst``
    * - The top's timing and routing

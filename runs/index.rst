@@ -275,14 +275,14 @@ Runs
      -
      - ``route-05-clock-structure.rst``
    * - route-05b
-     - rf_sched (gates fed early; ``build/s6``)
+     - rf_sched (gates fed early, hold ECO; ``build/s6``)
      - GDS, ECO, sign-off
-     - -1.3 (sign-off)
+     - -3.6 (sign-off)
      -
-     - -6.5 (sign-off)
+     - met (sign-off)
      - 0
      - 0 (router, drc)
-     - 3,721
+     - 3,747
      - ``route-05-clock-structure.rst``
    * - route-05c
      - sopris_rf (on ``build/p6`` and ``build/s4``; ``build/t9``)

@@ -120,7 +120,8 @@ route with the slew margin below. Its sign-off (``build/signoff/rf_sched_s6``):
      - pass
 
 The verdict was SIGNOFF FAIL with 23 checks passing, ``electrical`` failing only
-on its stale pending row, and ``slack`` open. The hold ECO below then ran on it.
+on its stale pending row, and ``slack`` open. After the hold ECO below it is
+SIGNOFF OPEN, with setup -3.6 ps at two endpoints left.
 
 The same feed in the slice (216 gates, 111 ungated registers) made the gates
 66 ps later (target 423.1 ps against 357.5 ps, ``build/p9``), since there the
@@ -330,7 +331,11 @@ covered them (DPL-0033).
   5 ps margin, 6,825 nets routed again, no router violation after seven
   iterations (11,170, 907, 469, 12, 1, 1, 0), about 35 minutes with other runs beside
   it. The final stage's extraction then read setup -0.9 ps and hold +0.9 ps
-  (before: -0.0 ps and -6.5 ps).
+  (before: -0.0 ps and -6.5 ps). Its sign-off (``build/signoff/rf_sched_s6b``,
+  recorded in ``runs/signoff.csv``) says SIGNOFF OPEN with 24 checks passing:
+  hold is met at every corner and mode, and setup misses by 3.6 ps at two
+  endpoints, from ``instr_data[0]`` to a warp buffer entry. The extra wire and
+  buffers on the input paths cost that setup.
 - Slice (``build/p6``, 38 buffers for -28.7 ps): the router stopped twice on
   the scan enable pin of one FIFO flop (DRT-1231, no access point), also with a
   free site beside each buffer and the neighbours' nets cut. The cause was not

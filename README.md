@@ -14,12 +14,12 @@ partitions: the lane slice `rf_slice`, placed four times, and the scheduler
 of the flow exists, from synthesis to GDS, and every level has been through it
 and through `signoff` (`runs/signoff-01-first-pass.rst` to
 `runs/route-05-clock-structure.rst`). In the fifth pass the scheduler
-(`build/s6`, its clock gates fed early) routes clean and its
-sign-off is open only on setup (-1.3 ps at four endpoints) and hold (-6.5 ps at
-four); its clocks, electrical, drc and lvs pass. The slice of the fourth pass
+(`build/s6`, its clock gates fed early, then a hold ECO) routes clean and its
+sign-off says SIGNOFF OPEN: 24 checks pass, and setup misses by 3.6 ps at two
+endpoints. The slice of the fourth pass
 (`build/p6`) stays the slice: it routes clean, and is open on setup, hold, port
-register skew and slew. The first top on these partitions (`build/t9`) was
-routed to 314 router violations; its flat clock report gives 466.8 to 898.2 ps
+register skew and slew. The first top on the fourth pass's partitions (`build/t9`, with
+the slice `build/p6` and the scheduler `build/s4`) was routed to 314 router violations; its flat clock report gives 466.8 to 898.2 ps
 (skew 431.4 ps) against 595 ps and 100 ps, and its cell mix passes (hold
 buffers 6.05% of the cell area, SLVT 1.76%). The open items below list what is
 left. The figures come from the commit that last changed this table, and each
@@ -63,8 +63,8 @@ the load enables above grew the scheduler by 5,537 cells after its height was se
 | Peak rate, all-hit instructions | 100% | 100% | bench `test=workload` (`peak_ipc_pct`) |
 | Latency, all sources hit | 6 cycles | 6 (4 alone, 6 behind a bank read) | bench `test=workload` (`hit_latency_cycles`) |
 | Latency, a source from a bank | 8 cycles | 6 | bench `test=workload` (`miss_latency_cycles`) |
-| Setup at 900 MHz, SS, 5% OCV | 0 ps | sign-off, fifth pass: scheduler -1.3 ps (4 of 8,856 endpoints, `build/s6`), top on the fourth-pass partitions -274.1 ps (21 of 7,062, the stations behind the misplaced tree, `build/t9`); fourth pass: slice -12.9 ps (11 of 17,640) and -86.5 ps at its scan outputs (3) | `runs/route-05-clock-structure.rst`, `runs/route-04-slice-columns.rst` |
-| Hold at FF | 0 ps | sign-off, fifth pass: scheduler -6.5 ps (4 endpoints, before its hold ECO), top -310.9 ps (112 endpoints); fourth pass: slice -28.7 ps (6 endpoints) | `runs/route-05-clock-structure.rst`, `runs/route-04-slice-columns.rst` |
+| Setup at 900 MHz, SS, 5% OCV | 0 ps | sign-off, fifth pass: scheduler -3.6 ps (2 of 8,856 endpoints, `build/s6` after its hold ECO), top on the fourth-pass partitions -274.1 ps (21 of 7,062, the stations behind the misplaced tree, `build/t9`); fourth pass: slice -12.9 ps (11 of 17,640) and -86.5 ps at its scan outputs (3) | `runs/route-05-clock-structure.rst`, `runs/route-04-slice-columns.rst` |
+| Hold at FF | 0 ps | sign-off, fifth pass: scheduler met after its hold ECO (-6.5 ps before), top -310.9 ps (112 endpoints); fourth pass: slice -28.7 ps (6 endpoints) | `runs/route-05-clock-structure.rst`, `runs/route-04-slice-columns.rst` |
 | Insertion delay | 595 ps | flat clock report of the fifth pass's routed top (`build/t9`, fourth-pass partitions): 466.8 to 898.2 ps at SS, partition means 560.4 to 594.4 ps, 30 station registers at 898 ps, slices' lanes up to 777 ps; third pass 130.5 to 1,004.8 ps | `runs/route-05-clock-structure.rst` |
 | Skew | 100 ps | the same report: 431.4 ps (third pass 874.3 ps) | `runs/route-05-clock-structure.rst` |
 | SLVT share | 32% of cells | cell mix of `build/t9` with its partitions: 1.76% | `runs/route-05-clock-structure.rst` |
@@ -131,9 +131,8 @@ ones:
   and the fourth pass's slice (`build/p6`) were signed off with their own
   configurations, and the first top on the fourth-pass partitions (`build/t9`)
   with its own.
-- The scheduler misses setup by 1.3 ps and hold by 6.5 ps at four endpoints
-  each; the hold ECO that mends such misses ran on it after that sign-off. The
-  slice misses setup (-12.9 ps, and -86.5 ps at its scan outputs, whose chains
+- The scheduler misses setup by 3.6 ps at two endpoints after its hold ECO,
+  which mended its hold. The slice misses setup (-12.9 ps, and -86.5 ps at its scan outputs, whose chains
   now end at their ports in the flow), hold (-28.7 ps; its hold ECO stopped in
   detailed routing on one pin, DRT-1231), port register skew (171.5 ps) and
   slew (1,047 pins, before the repair's new slew margin).
