@@ -188,7 +188,7 @@ Routed top (``build/t9``)
 ``build/t9`` is the first top on the fourth pass's routed partitions, built
 with the flow of commit ca0836d (trunk in rounds, shared strip feeds, measured
 partition insertion). Its detailed route was limited to 12 iterations
-(``ROUTE_END_ITER=12``) to end within the session.
+(``ROUTE_END_ITER=12``) to bound its run time to about two and a half hours.
 
 .. figure:: sopris_rf_route_05.png
 
@@ -346,7 +346,7 @@ What was not done
 -----------------
 
 - No top was built on this pass's partitions: ``build/s6`` and the hold ECO
-  came too late for a top route within the session, and the slice of this pass
+  came too late for a top route in this pass, and the slice of this pass
   (``build/p10``) did not route. The top's channel grouping of its registers
   was checked at the tree stage only.
 - ``make signoff`` was not run from a clean checkout, so there is no release
