@@ -472,7 +472,9 @@ integration, as of the fifth pass:
        register skew 61.7 ps against 55.6 ps
      - ``runs/route-05-clock-structure.rst``
    * - The top's drc and lvs
-     - TOP_DECKS
+     - both ran to their end on the fifth pass's routed top: ``lvs`` found 3
+       shorts and ``drc`` 94 markers on 301 sampled windows, at the route's
+       314 violations
      - ``runs/route-05-clock-structure.rst``
    * - Static IR drop
      - 2.187% VDD against 2% in the fifth pass's routed top

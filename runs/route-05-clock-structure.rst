@@ -229,6 +229,10 @@ partition insertion). Its detailed route was limited to 12 iterations
      - ran to its end: 3 shorts (VDD to VSS with two signal nets, and two
        signal pairs) at the route's violations
      - stopped on memory (first pass)
+   * - Sign-off ``drc``
+     - 94 markers on 301 of 1,504 windows (M7.S.1 70, M7.AUX.3 17,
+       V6.S.1-2-3 5, M6.S.1 2), 1 h 35 min at -j 10
+     - 51,829 V6.S.1-2-3 at the rail stacks and about 400 others
    * - Scan shift simulation
      - passes, 23 chains, 37,697 scan flops, longest 1,912
      -
@@ -244,6 +248,10 @@ partition insertion). Its detailed route was limited to 12 iterations
    * - SLVT share
      - 1.76%
      - 3.70%
+
+Its sign-off (``build/signoff/sopris_rf_t9``, recorded in ``runs/signoff.csv``)
+says SIGNOFF OPEN: 20 checks pass, and routing, ir, drc, lvs, slack, clocks,
+electrical and levels are open.
 
 The flat clock report groups the 37,652 sinks as follows (late arrivals at SS,
 ps, ``build/sta_t9/clock_report/slow-func``):

@@ -19,7 +19,8 @@ sign-off says SIGNOFF OPEN: 24 checks pass, and setup misses by 3.6 ps at two
 endpoints. The slice of the fourth pass
 (`build/p6`) stays the slice: it routes clean, and is open on setup, hold, port
 register skew and slew. The first top on the fourth pass's partitions (`build/t9`, with
-the slice `build/p6` and the scheduler `build/s4`) was routed to 314 router violations; its flat clock report gives 466.8 to 898.2 ps
+the slice `build/p6` and the scheduler `build/s4`) was routed to 314 router violations, and its sign-off says SIGNOFF OPEN with 20
+checks passing; its flat clock report gives 466.8 to 898.2 ps
 (skew 431.4 ps) against 595 ps and 100 ps, and its cell mix passes (hold
 buffers 6.05% of the cell area, SLVT 1.76%). The open items below list what is
 left. The figures come from the commit that last changed this table, and each
@@ -150,9 +151,9 @@ ones:
 - The top's port register skew is 61.7 ps against 55.6 ps at 6 of its 1,066
   port registers, and its clock slew reaches 866.8 ps at the stations' clock
   across slice 1 (`build/t9`).
-- The top's `drc` ran to its end in the third pass (2 h 33 min, 7.2 GB peak):
-  51,829 V6 spacing markers at the top's rail via stacks, since given a cut
-  pitch, and about 400 from the route's own violations.
+- The top's `drc` and `lvs` now run to their end (`build/t9`): 94 drc markers on
+  301 sampled windows and 3 lvs shorts, all at the route's violations; the
+  51,829 V6 markers of the third pass's rail stacks are gone with the cut pitch.
 - By the plan check the slices sit at 41.3% (fourth pass) and the scheduler at
   65.4% (third pass) utilization; the block has 164,951 cells at synthesis
   against the estimate of 129,000.
