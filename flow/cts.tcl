@@ -66,6 +66,7 @@ foreach inst [$block getInsts] {
 # The placer puts a clock gate by its enable logic, up to 150 um from its registers, and the
 # builder then starts the gate's branch there (a slice gate's registers came 180 ps after the gate,
 # a top gate's 350 ps). Each gate moves to the centre of its registers before the tree is built.
+set blocked_centres 0
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} {
     continue
@@ -82,10 +83,32 @@ foreach inst [$block getInsts] {
     incr y_sum $y
     incr loads
   }
-  if {$loads > 0} {
-    $inst setLocation [expr {$x_sum / $loads}] [expr {$y_sum / $loads}]
+  if {$loads == 0} {
+    continue
   }
+  set x [expr {$x_sum / $loads}]
+  set y [expr {$y_sum / $loads}]
+  # A centre inside a block goes to the gate's register nearest to it, so that the legalizer
+  # keeps the gate beside its registers.
+  if {[in_block_halo $x $y]} {
+    set best 1e18
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      lassign [[$iterm getInst] getLocation] load_x load_y
+      set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
+      if {$distance < $best} {
+        set best $distance
+        set nearest [list $load_x $load_y]
+      }
+    }
+    lassign $nearest x y
+    incr blocked_centres
+  }
+  $inst setLocation $x $y
 }
+utl::info FLW 94 "$blocked_centres clock gates had their registers' centre in a block and stand at their nearest register."
 legalize
 
 source flow/clock_arrival.tcl

@@ -77,7 +77,17 @@ proc ends_in_group {inst group depth} {
       continue
     }
     set load [$iterm getInst]
-    if {[[$load getMaster] isBlock] || [$load getGroup] eq $group} {
+    if {[$load getGroup] eq $group} {
+      continue
+    }
+    # An SRAM load counts as inside, a partition's as outside: counted inside, the repeaters of
+    # the control bridge's nets to the scheduler all joined the control port's region, and the
+    # last one drove 212 um of wire down the west strip to the scheduler's pin (41.5 fF, 176 ps at
+    # SS; flat setup -85.8 ps, build/t11).
+    if {[[$load getMaster] isBlock]} {
+      if {[[$load getMaster] getName] in $::partitions} {
+        return 0
+      }
       continue
     }
     if {[$load getGroup] ne "NULL" || ![is_buffer $load] || ![ends_in_group $load $group [expr {$depth + 1}]]} {
@@ -85,6 +95,32 @@ proc ends_in_group {inst group depth} {
     }
   }
   return [expr {[llength [$net getBTerms]] == 0}]
+}
+
+# BLOCKED POINTS
+# A point inside a partition or an SRAM, or within its halo, where no cell can stand. A clock
+# gate or buffer set there is legalized to whatever free site is nearest, away from its loads.
+# The blocks' boxes are read once, since the blocks stay where the floorplan put them.
+proc in_block_halo {x y} {
+  global macro_halo block_boxes
+  if {![info exists block_boxes]} {
+    set halo [ord::microns_to_dbu $macro_halo]
+    set block_boxes {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend block_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+          [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+      }
+    }
+  }
+  foreach box $block_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      return 1
+    }
+  }
+  return 0
 }
 
 proc join_regions {} {
