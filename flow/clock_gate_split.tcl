@@ -7,8 +7,59 @@
 # the other cells.
 set split_size 48
 
+# A part whose registers' centre lies in a partition or an SRAM is parted by band: the strip west
+# or east of every block, or the channel between blocks, beside as many blocks wholly south of the
+# register. In build/t11 and build/t12, 12 of the top's 64 gate copies held registers on both sides
+# of a slice, or in the west strip and a channel: one leaf net of station 1 ran across slice 1 and
+# took 119 ps to its farthest register at FF (hold -118.0 ps at global route, build/t12). Each band
+# is a convex free area, so its own centre is free.
+proc centre_blocked {items} {
+  set x_sum 0
+  set y_sum 0
+  foreach item $items {
+    incr x_sum [lindex $item 0]
+    incr y_sum [lindex $item 1]
+  }
+  return [in_block_halo [expr {$x_sum / [llength $items]}] [expr {$y_sum / [llength $items]}]]
+}
+
+proc band_of {x y} {
+  global block_boxes
+  set south 0
+  set west 1e18
+  set east -1e18
+  foreach box $block_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$y1 <= $y} {
+      incr south
+    }
+    set west [expr {min($west, $x0)}]
+    set east [expr {max($east, $x1)}]
+  }
+  if {$x <= $west} {
+    return west_$south
+  }
+  if {$x >= $east} {
+    return east_$south
+  }
+  return channel_$south
+}
+
 # Halves a list of {x y iterm} along its longer side until every part is small enough.
 proc bisect {items size} {
+  if {[llength $items] > 1 && [centre_blocked $items]} {
+    array set bands {}
+    foreach item $items {
+      lappend bands([band_of [lindex $item 0] [lindex $item 1]]) $item
+    }
+    if {[array size bands] > 1} {
+      set parts {}
+      foreach band [lsort [array names bands]] {
+        set parts [concat $parts [bisect $bands($band) $size]]
+      }
+      return $parts
+    }
+  }
   if {[llength $items] <= $size} {
     return [list $items]
   }
@@ -50,7 +101,7 @@ foreach gate $gates {
       lappend loads [list $x $y $iterm]
     }
   }
-  if {[llength $loads] <= $split_size} {
+  if {[llength $loads] <= $split_size && [llength [bisect $loads $split_size]] == 1} {
     continue
   }
   incr split_gates
@@ -88,4 +139,4 @@ foreach gate $gates {
     incr index
   }
 }
-utl::info FLW 72 "Split $split_gates clock gates with more than $split_size registers into $copies more copies."
+utl::info FLW 72 "Split $split_gates clock gates with more than $split_size registers, or with registers in more than one band around a block, into $copies more copies."
