@@ -449,6 +449,60 @@ empty in every GDS, and its Liberty view is a typical one used at both corners
 (the SDC derates it by 10% each way). Timing that rests on the SRAM is therefore
 an estimate.
 
+Timing on the partitions' views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command does not judge a partition's Liberty view against its
+layout. ``make model-compare`` times the top on the partitions' Liberty views
+from the views folder and flat on every level's netlist and SPEF, at each
+corner, and tabulates the worst slack of each path group. Its first run was on
+the sixth pass's top (``build/t11`` with ``build/p6`` and ``build/s8``; views
+written from those databases, ``runs/route-07-gate-bands.rst``), functional
+mode, group ``clk``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Check
+     - On the views
+     - Flat, paths the views also time
+     - Flat, the views' worst path
+   * - SS
+     - setup
+     - +2.6 ps
+     - -85.8 ps
+     - -16.2 ps
+   * - SS
+     - hold
+     - -62.9 ps
+     - -57.2 ps
+     - -50.2 ps
+   * - FF
+     - setup
+     - +179.6 ps
+     - +146.9 ps
+     - +146.9 ps
+   * - FF
+     - hold
+     - -64.2 ps
+     - -64.2 ps
+     - -64.2 ps
+
+The ``cfg_clk`` and ``path delay`` groups agree to 0.1 ps. The views are
+optimistic for setup at SS in two ways. The flat setup miss runs from the
+control bridge into the scheduler's CSR counters, behind 212 um of top wire
+without a repeater into the scheduler's ``csr_addr`` pins, and the views do not
+show it as the worst path; that wire's cause is fixed in the flow (a repeater
+toward a partition no longer joins the control port's placement region) and
+will be gone from the next top. And the views' own worst path, ``wb_valid``
+into a writeback gate's enable, reads 18.8 ps worse flat. Both sessions read
+the same SDC, whose input budgets count from the register nearest the mean
+clock arrival of the registers the session sees, and the partitions'
+registers are inside their Liberty cells in one session and not in the
+other; whether that is the whole difference was not checked. Until the
+comparison agrees, integrate against the flat figures in the run records.
+
 Open items
 ----------
 
