@@ -334,8 +334,48 @@ Runs
      - 1,624 after 10 iterations
      -
      - ``route-06-global-route-blocks.rst``
+   * - route-07a
+     - sopris_rf (``build/t12``: gates at their nearest register, repeaters outside the control region)
+     - global route
+     - +7.3 (global route)
+     -
+     - -118.0 (global route)
+     - 3,740
+     -
+     -
+     - ``route-07-gate-bands.rst``
+   * - route-07b
+     - sopris_rf (``build/t13``: and gate copies parted by band)
+     - detailed route, stopped after 10 iterations
+     - +10.6 (global route)
+     -
+     - -47.3 (global route)
+     - 3,735
+     - 1,341 (router, 10 iterations)
+     -
+     - ``route-07-gate-bands.rst``
+   * - route-07c
+     - sopris_rf (``build/t13b``: ``build/t13``'s global route, 12 route iterations, no ECO)
+     - sign-off (logic, timing, layout, project)
+     - -3.8 (sign-off)
+     -
+     - -41.9 (sign-off)
+     - 3,735
+     - 862 (router, 12 iterations)
+     - 2,474 (top)
+     - ``route-07-gate-bands.rst``
+   * - route-07d
+     - sopris_rf (``build/t14``, ``build/t15``: ``build/t13`` less one change each)
+     - global route
+     -
+     -
+     -
+     - 4,215; 3,744
+     -
+     -
+     - ``route-07-gate-bands.rst``
 
-The pictures ``rf_slice_place.png``, ``sopris_rf_place.png``, ``rf_slice_route.png`` (first pass), ``rf_slice_route_02.png`` (second pass), ``sopris_rf_route.png`` (first pass), ``sopris_rf_route_03.png`` (third pass), ``rf_slice_route_04.png`` (fourth pass), ``sopris_rf_route_05.png`` (fifth pass) and ``sopris_rf_route_06.png`` (sixth pass) are generated:
+The pictures ``rf_slice_place.png``, ``sopris_rf_place.png``, ``rf_slice_route.png`` (first pass), ``rf_slice_route_02.png`` (second pass), ``sopris_rf_route.png`` (first pass), ``sopris_rf_route_03.png`` (third pass), ``rf_slice_route_04.png`` (fourth pass), ``sopris_rf_route_05.png`` (fifth pass), ``sopris_rf_route_06.png`` (sixth pass) and ``sopris_rf_route_07.png`` (seventh pass, ``build/t13b``) are generated:
 ``scripts/write_def.tcl`` writes the placed database as DEF (the routed one comes from the final stage), and
 ``scripts/layout_picture.py`` draws it in KLayout with the kit's LEFs and the
 partitions' abstracts.

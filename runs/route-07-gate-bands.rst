@@ -1,5 +1,5 @@
 Seventh pass: the top's clock gates beside their registers, the control bridge's repeaters, and the model against flat timing
-===========================================================================================================================
+=============================================================================================================================
 
 The sixth pass's routed top (``build/t11``) left hold -64.2 ps at FF in the
 writeback input stage, port register skew 95.6 ps there, clock slew 115.3 ps at
@@ -71,6 +71,198 @@ slice's repair buffers in their bank's region. A partition's pin counted as
 inside too, so the repeaters toward the scheduler were all legalized in the
 control region. A partition load now counts as outside (``flow/setup.tcl``,
 ``ends_in_group``).
+
+The rebuilt tops
+----------------
+
+Each top below was built from its floorplan on the slice ``build/p6`` and the
+scheduler ``build/s8``, with the flow of its commit, to the global route, and
+judged there:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Flow
+     - Top registers, target (tree stage, SS)
+     - Setup, global route
+     - Hold at FF, global route
+     - Overflow
+     - Demand
+   * - ``build/t11``
+     - sixth pass (fbe8a4a)
+     - 478.4 ps, 563.0 ps
+     - -13.0 ps
+     - -77.0 ps
+     - 3,668
+     - 743,911
+   * - ``build/t12``
+     - control port pins within the west strip (ff54bdc), gates at their
+       nearest register, repeaters toward a partition outside the control
+       region (53e7de5)
+     - 413.0 ps, 561.7 ps
+     - +7.3 ps
+     - -118.0 ps, station 1's leaf net across slice 1
+     - 3,740
+     - 826,130
+   * - ``build/t13``
+     - and gate copies parted by band (fb238b8)
+     - 382.2 ps, 561.2 ps
+     - +10.6 ps
+     - -47.3 ps, 727 endpoints under 5 ps
+     - 3,735
+     - 824,403
+
+A fourth run raised the top's leaf clusters' largest diameter from 40 to 20 um
+beside ``build/t12``'s changes, for the clock slew of station 3 (a 9-sink leaf
+net of 30 fF in ``build/t11``); its tree stage built the same buffers as
+``build/t12``'s, so the limit did not bind, and it was stopped.
+
+``build/t13``'s detailed route went 12,431, 4,372, 3,441, 2,086, 1,861, 1,829,
+1,707, 1,504, 1,417 and 1,341 violations in its first ten iterations, where
+``build/t11``'s went 9,380, 2,782, 2,004, 1,082, 890, 750, 647, 616, 555 and 531.
+The global route's demand rose by 11% from ``build/t11`` to ``build/t12``, and
+the routed wire by 11% (475,755 um against 428,234 um at the sixth iteration;
+M3 98,152 um against 79,906 um, M5 46,710 um against 35,517 um), with M6 shorts
+at 592 against 287 there.
+
+Routed top ``build/t13b``
+-------------------------
+
+``build/t13b`` is ``build/t13``'s global route with its detailed route bounded
+to 12 iterations (``ROUTE_END_ITER=12``), so that sign-off could run in this
+pass; the unbounded route of ``build/t13`` went the same way, iteration by
+iteration, and was stopped after its tenth. The route ended with 862
+violations (1,116, 932 and 862 in its last three iterations). The final stage
+ran on the routed database without the ECO stage. Sign-off ran with
+``--only logic,timing,layout,project`` (``build/signoff/sopris_rf_t13b``), and
+lvs alone beside it; the function checks, gate simulation and drc were not run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``build/t11``
+     - ``build/t13b``
+   * - Router violations
+     - 441 after 10 iterations
+     - 862 after 12
+   * - Setup at SS, sign-off
+     - +1.8 ps
+     - -3.8 ps, 2 endpoints (``wb_valid`` into the enable of a writeback gate
+       of slice 3)
+   * - Hold at FF, sign-off
+     - -64.2 ps, 138 endpoints
+     - -41.9 ps, 96 endpoints (writeback input stage of slice 1 into station 1)
+   * - Hold at SS, sign-off
+     - -62.5 ps
+     - -17.6 ps, 4 endpoints (scan inputs of slice 2's writeback input stage)
+   * - Port register skew at SS
+     - 95.6 ps at 33 of 1,066
+     - 67.1 ps at 26 of 1,066 (slice 2's writeback input stage early)
+   * - Clock slew at TT
+     - 115.3 ps at 54 pins, station 3
+     - 158.4 ps at 112 pins, station 1
+   * - Slew pins at SS
+     - 1
+     - 5, worst 0.419 ns at a station 3 register
+   * - Static IR drop, VDD
+     - 2.187%
+     - 2.187%
+   * - Routed wire
+     - 428,167 um
+     - 475,949 um
+
+The verdict is SIGNOFF FAIL with 14 checks passing, as for ``build/t11``:
+``goals`` errs because the bench did not run, and ``record`` because the run was
+not recorded. Open: routing, ir, slack, clocks, electrical and levels.
+
+Of the 862 router violations, 523 lie in the west strip, 376 of them between
+y = 425 and 450 um: where slice 0's writeback pins end, 2 um below the control
+port's region, and at the region's lower edge. Most are M6 and M3 shorts with
+the supply straps and between the control port's and the input stage's nets;
+the sign-off routing check lists them at x = 0.4 to 11.7 um, y = 430 to 441 um.
+The route's other violations lie over the slices (312), as in ``build/t11``.
+
+Which change raised the demand was looked for at the global route, with one
+change taken out at a time from ``build/t13``'s flow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Taken out
+     - Demand
+     - Overflow
+   * - ``build/t14``
+     - repeaters toward a partition outside the control region
+     - 831,986
+     - 4,215
+   * - ``build/t15``
+     - the gate standing at its nearest register
+     - 825,064
+     - 3,744
+
+Neither change lowered the demand (``build/t13``: 824,403). The one other
+change from ``build/t11``'s flow is the control port's pin row within the west
+strip (commit ff54bdc), which was not tried alone; the violations' place, below
+the control port's region, points to that corner.
+
+Late arrivals at SS from the flat clock report of ``build/t13b`` with its
+partitions (``make clock-report`` on the sign-off output of the three levels):
+467.9 to 794.5 ps, skew 326.6 ps (FF: insertion 535.5 ps, skew 237.7 ps), against
+472.5 to 801.1 ps and 328.6 ps on ``build/t11``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Sinks
+     - Min
+     - Mean
+     - 95th percentile
+     - Max
+   * - scheduler
+     - 4,419
+     - 552.8
+     - 571.5
+     - 584.7
+     - 596.2
+   * - stations
+     - 1,456
+     - 550.1
+     - 587.3
+     - 609.4
+     - 614.8
+   * - writeback input stage
+     - 1,066
+     - 499.2
+     - 542.4
+     - 575.5
+     - 588.2 (``build/t11``: 669.6)
+   * - slices 0 to 3
+     - 7,648 each
+     - 547.8 to 584.8
+     - 575.0 to 611.9
+     - 691.2 to 728.2
+     - 757.5 to 794.5
+   * - each slice's SRAMs
+     - 8
+     - 467.9 to 504.9
+     - 530.2 to 567.3
+     -
+     - 549.8 to 586.9
+
+The writeback input stage now ends within the stations' window. The slices'
+bank-channel lanes, about 180 ps past each slice's mean, set the insertion and
+the skew, as before.
+
+The project's own scripts on ``build/t13b`` with its partitions: the cell mix
+passes (hold buffers 5.39% of the cell area, SLVT 1.76%, 220,849 cells), the
+scan shift simulation passes through its 23 chains and 37,697 flops (1,976
+shift cycles), and the pin orders equal those of ``build/t11`` on the west and
+east edges; the north edge's 75 control port pins now run from x = 1.020 um at
+every other M5 track.
 
 Hold repair at the global route
 -------------------------------

@@ -13,22 +13,21 @@ partitions: the lane slice `rf_slice`, placed four times, and the scheduler
 **Status: not signed off. One of the three levels, the scheduler, passes the
 sign-off command.** Every stage of the flow exists, from synthesis to GDS, and
 every level has been through it and through `signoff` (`runs/signoff-01-first-pass.rst`
-to `runs/route-06-global-route-blocks.rst`). In the sixth pass the scheduler
-(`build/s8`: clock gates fed early, hold ECO, then the ECO's last setup swaps)
-says SIGNOFF PASS with 25 checks passing (`build/signoff/rf_sched_s8b`). The slice
-of the fourth pass (`build/p6`) stays the slice: it routes clean, and is open on
-setup, hold, port register skew and slew. The global router was found to block a
-block's whole area up to one layer above its highest obstruction, M7 over the
-partitions and M5 over the SRAMs; the flow now counts blocks as cells while the router builds
-its grid, and the top's overflow fell from 43,715 to 3,668. The top on the
-scheduler that signs off (`build/t11`, its route bounded to 10 iterations, no
-ECO) meets setup at sign-off, misses hold by 64.2 ps in its writeback input
-stage, and was left with 441 router violations; its flat clock report gives
-472.5 to 801.1 ps (skew 328.6 ps) against 595 ps and 100 ps. The open items
-below list what is left. The figures come from the commit that last changed
-this table, and each names its run record.
+to `runs/route-07-gate-bands.rst`). The scheduler (`build/s8`) says SIGNOFF PASS
+with 25 checks passing (`build/signoff/rf_sched_s8b`), and so did a scheduler
+built with make from a clean checkout (26 checks, seventh pass). The slice of the
+fourth pass (`build/p6`) stays the slice: it routes clean, and is open on setup,
+hold, port register skew and slew. In the seventh pass the top's clock gates
+stand beside their registers and its repeaters toward a partition leave the
+control port's region; the rebuilt top (`build/t13b`, route bounded to 12
+iterations, no ECO) misses hold by 41.9 ps at FF (64.2 ps before), setup by
+3.8 ps, and was left with 862 router violations, 376 of them in the west
+strip's corner below the control port. Its flat clock report gives 467.9 to 794.5 ps (skew
+326.6 ps) against 595 ps and 100 ps. The open items below list what is left.
+The figures come from the commit that last changed this table, and each names
+its run record.
 
-![Routed top, sixth pass (build/t11): slices 0 and 1 north of the scheduler's band, slices 2 and 3 south of it, the channels and the west strip; the lighter columns over slices 1 and 2 are the command nets on M7](runs/sopris_rf_route_06.png)
+![Routed top, seventh pass (build/t13b): slices 0 and 1 north of the scheduler's band, slices 2 and 3 south of it, the channels and the west strip](runs/sopris_rf_route_07.png)
 
 ![Routed slice, fourth pass: banks 0 and 2 around their channel in the west, bank 1's column beside them, the logic, bank 3's column and the operand strip in the east](runs/rf_slice_route_04.png)
 
@@ -66,16 +65,16 @@ the load enables above grew the scheduler by 5,537 cells after its height was se
 | Peak rate, all-hit instructions | 100% | 100% | bench `test=workload` (`peak_ipc_pct`) |
 | Latency, all sources hit | 6 cycles | 6 (4 alone, 6 behind a bank read) | bench `test=workload` (`hit_latency_cycles`) |
 | Latency, a source from a bank | 8 cycles | 6 | bench `test=workload` (`miss_latency_cycles`) |
-| Setup at 900 MHz, SS, 5% OCV | 0 ps | sign-off, sixth pass: scheduler met, +0.2 ps (`build/s8`), top met, +1.8 ps (`build/t11`, no ECO); fourth pass: slice -12.9 ps (11 of 17,640) and -86.5 ps at its scan outputs (3) | `runs/route-06-global-route-blocks.rst`, `runs/route-04-slice-columns.rst` |
-| Hold at FF | 0 ps | sign-off, sixth pass: scheduler met, +1.0 ps (`build/s8`), top -64.2 ps (138 endpoints, writeback input stage, `build/t11` without its ECO); fourth pass: slice -28.7 ps (6 endpoints) | `runs/route-06-global-route-blocks.rst`, `runs/route-04-slice-columns.rst` |
-| Insertion delay | 595 ps | flat clock report of the sixth pass's routed top (`build/t11`, slice `build/p6`, scheduler `build/s8`): 472.5 to 801.1 ps at SS, stations up to 621.8 ps, slices' lanes up to 801.1 ps; fifth pass 466.8 to 898.2 ps | `runs/route-06-global-route-blocks.rst` |
-| Skew | 100 ps | the same report: 328.6 ps at SS, 239.6 ps at FF (fifth pass 431.4 ps) | `runs/route-06-global-route-blocks.rst` |
-| SLVT share | 32% of cells | cell mix of `build/t11` with its partitions: 1.75% | `runs/route-06-global-route-blocks.rst` |
-| Hold buffers | 10% of cell area | cell mix of `build/t11` with its partitions: 5.42% (top 17.78%, slice 4.73%, scheduler 2.09%), met | `runs/route-06-global-route-blocks.rst` |
-| Static IR drop, top share | 2% per rail | sign-off `ir` of `build/t11`: 2.187% VDD, at slice 3 (the grid of the fifth pass) | `runs/route-06-global-route-blocks.rst` |
-| Global route overflow | 0 | sixth pass, blocks counted as cells in the router's grid: top 3,668 (M4 3,024, one gcell at each east pin of the slices, `build/t11`), slice 17 (`build/p11`, not routed to the end); fifth pass: scheduler 0; fourth pass: slice 13 (`build/p6`) | `runs/route-06-global-route-blocks.rst`, `runs/route-04-slice-columns.rst` |
-| Router violations | 0 | sixth pass: top 441 after 10 iterations (`build/t11`); fifth pass: scheduler 0; fourth pass: slice 0 | `runs/route-06-global-route-blocks.rst`, `runs/route-04-slice-columns.rst` |
-| Cells | about 129,000 (estimate) | 164,951 at synthesis (`ACTIVE_WARPS` 2); 221,097 in the cell mix of the sixth pass's routed top with its partitions (`build/t11`), four slices counted | `runs/route-06-global-route-blocks.rst`, `runs/synth-01-active-warps.rst` |
+| Setup at 900 MHz, SS, 5% OCV | 0 ps | sign-off: scheduler met, +0.2 ps (`build/s8`, sixth pass); top -3.8 ps at 2 endpoints (`build/t13b`, seventh pass, no ECO; `build/t11` +1.8 ps); slice -12.9 ps (11 of 17,640) and -86.5 ps at its scan outputs (3) (fourth pass) | `runs/route-07-gate-bands.rst`, `runs/route-06-global-route-blocks.rst`, `runs/route-04-slice-columns.rst` |
+| Hold at FF | 0 ps | sign-off: scheduler met, +1.0 ps (`build/s8`); top -41.9 ps (96 endpoints, the writeback input stage into station 1, `build/t13b` without its ECO; `build/t11` -64.2 ps); slice -28.7 ps (6 endpoints, fourth pass) | `runs/route-07-gate-bands.rst`, `runs/route-04-slice-columns.rst` |
+| Insertion delay | 595 ps | flat clock report of the seventh pass's routed top (`build/t13b`, slice `build/p6`, scheduler `build/s8`): 467.9 to 794.5 ps at SS, writeback input stage up to 588.2 ps, stations up to 614.8 ps, slices' lanes up to 794.5 ps; sixth pass 472.5 to 801.1 ps | `runs/route-07-gate-bands.rst` |
+| Skew | 100 ps | the same report: 326.6 ps at SS, 237.7 ps at FF (sixth pass 328.6 ps) | `runs/route-07-gate-bands.rst` |
+| SLVT share | 32% of cells | cell mix of `build/t13b` with its partitions: 1.76% | `runs/route-07-gate-bands.rst` |
+| Hold buffers | 10% of cell area | cell mix of `build/t13b` with its partitions: 5.39% (top 17.70%, slice 4.73%, scheduler 2.09%), met | `runs/route-07-gate-bands.rst` |
+| Static IR drop, top share | 2% per rail | sign-off `ir` of `build/t13b`: 2.187% VDD, at slice 3 (the grid of the fifth pass) | `runs/route-07-gate-bands.rst` |
+| Global route overflow | 0 | seventh pass: top 3,735 (`build/t13`, M4 at the slices' east pins); sixth pass: slice 17 (`build/p11`, not routed to the end); fifth pass: scheduler 0; fourth pass: slice 13 (`build/p6`) | `runs/route-07-gate-bands.rst`, `runs/route-06-global-route-blocks.rst`, `runs/route-04-slice-columns.rst` |
+| Router violations | 0 | seventh pass: top 862 after 12 iterations (`build/t13b`; `build/t11` 441 after 10); fifth pass: scheduler 0; fourth pass: slice 0 | `runs/route-07-gate-bands.rst`, `runs/route-04-slice-columns.rst` |
+| Cells | about 129,000 (estimate) | 164,951 at synthesis (`ACTIVE_WARPS` 2); 220,849 in the cell mix of the seventh pass's routed top with its partitions (`build/t13b`), four slices counted | `runs/route-07-gate-bands.rst`, `runs/synth-01-active-warps.rst` |
 
 The bench figures come from `signoff run signoff/sopris_rf.toml --only
 lock,design,bench,coverage,mutants`, which passes with all twelve runs,
@@ -143,25 +142,37 @@ ones:
   (`build/p6e`), so it was not kept. The slice of the fifth pass's clock plan,
   whose global route overflowed by 672, overflows by 17 with the SRAMs counted
   as cells (`build/p11`); its detailed route was not finished in this pass.
-- Clock insertion and skew, flat on `build/t11`: 472.5 to 801.1 ps and 328.6 ps
-  at SS. The stations now come within 62 ps of each other; the latest sinks are
-  each slice's bank-channel lanes, about 180 ps past the slice's mean, and slice
-  3's branch, 35 ps late.
-- The top (`build/t11`) was routed to 441 violations in 10 iterations, without
-  its ECO. 171 lie at slice 0's west edge on the control port's nets, whose pins
-  are now kept within the west strip (not yet built). Its hold misses by 64.2 ps
-  in the writeback input stage, its port register skew is 95.6 ps against
-  55.6 ps, its clock slew 115.3 ps against 60 ps at station 3, and one pin is
-  over the slew limit. Its drc, lvs and function checks were not run on it;
-  on `build/t9` drc found 94 markers and lvs 3 shorts, at that route's
-  violations.
-- IR drop at the top 2.187% against 2% (`build/t11`, the grid of the fifth
-  pass), since the slice's M6 straps stand 10.8 um apart for its routing.
+- Clock insertion and skew, flat on `build/t13b`: 467.9 to 794.5 ps and
+  326.6 ps at SS. The top's own registers now come at 499 to 642 ps; the
+  latest sinks are each slice's bank-channel lanes, about 180 ps past the
+  slice's mean.
+- The top (`build/t13b`) was routed to 862 violations in 12 iterations, without
+  its ECO: 376 lie in the west strip's corner between slice 0's writeback pins
+  and the control port's region, and the global route's demand is 11% above
+  that of `build/t11` (441 violations after 10); taking out either of this
+  pass's placement changes did not lower it, and the control port's new pin row
+  was not tried alone. Its hold misses by 41.9 ps at FF (the writeback input
+  stage into station 1), setup by 3.8 ps at two gate enables, port register
+  skew is 67.1 ps against 55.6 ps, clock slew 158.4 ps against 60 ps at station
+  1's leaf nets, and five pins are over the slew limit. Its drc and function
+  checks were not run on it; on `build/t9` drc found 94 markers and lvs 3
+  shorts, at that route's violations.
+- Timing on the partitions' Liberty views (`make model-compare`, first run on
+  `build/t11`) reads setup 88.4 ps better than flat at SS; the integration notes
+  give the table and what is known of the difference.
+- IR drop at the top 2.187% against 2% (`build/t13b` and `build/t11`, the grid
+  of the fifth pass), since the slice's M6 straps stand 10.8 um apart for its routing.
 - By the plan check the slices sit at 41.3% (fourth pass) and the scheduler at
   65.4% (third pass) utilization; the block has 164,951 cells at synthesis
   against the estimate of 129,000.
-- `make signoff` has not run from a clean checkout, so there is no release run;
-  each level's stages were run by make or by the same scripts stage by stage, as
-  the run records say.
+- `make signoff` has not run from a clean checkout, so there is no release run
+  and no release 1.0. It has no iteration limit on the detailed route, and the
+  top's route alone ran ten iterations in about 80 minutes without ending
+  (`build/t13`, 1,341 violations), after the slice's stages, which took
+  over two hours in `build/p6`. Each level's stages
+  were run by make or by the same scripts stage by stage, as the run records
+  say, and `make views` has run for the scheduler alone; the views of all three
+  levels were written by the same stage commands by hand (`build/t11`,
+  `build/t13b`).
 
 The block is not signed off: of its three levels only the scheduler passes.
