@@ -14,10 +14,10 @@ the scheduler (``rf_sched``, ``u_sched``) between slices 1 and 2, and the top's
 own logic in the channels and the edge strips. The port behaviour is specified
 in the Sopris-RF interface document.
 
-The block is not signed off. The layout figures below come from the sixth
-pass's routed top (``build/t11``) with the fourth pass's slice (``build/p6``) and
+The block is not signed off. The layout figures below come from the seventh
+pass's routed top (``build/t13b``) with the fourth pass's slice (``build/p6``) and
 the sixth pass's scheduler (``build/s8``) inside it, unless they name another run
-record. That top was routed to 441 violations and has no ECO, so its figures
+record. That top was routed to 862 violations and has no ECO, so its figures
 will change with the next pass of the top.
 
 Clocks
@@ -28,7 +28,7 @@ scheduler's group. The top's tree drives the clock pin of every partition and th
 top's own flops: the writeback input stage in the west strip, the spine stations
 in the channels and the reset distribution. Each partition has its own tree
 behind its pin, and its SRAM clock pins are brought to the mean arrival of its
-flops. ``cfg_clk`` enters on the north edge (M5, x = 1.980 um in ``build/t11``) and clocks only
+flops. ``cfg_clk`` enters on the north edge (M5, x = 1.020 um in ``build/t13b``) and clocks only
 the control port and its reset synchronizer in the north-west corner of the top
 (77 flops). The two clocks are asynchronous.
 
@@ -40,34 +40,34 @@ slow corner. The insertion report ends with this summary::
    Late arrival of the rising edge from the clock port, ps: range over the cells behind the partition
    clock pins, range over the SRAM clock pins, and min, max and mean over every flop on the clock.
    corner mode   clock    partition_pins      sram_pins  flop_min  flop_max flop_mean   flops
-   SS     func   clk         198.7-310.5    472.5-593.5     512.6     801.1     587.7   37620
-   SS     func   cfg_clk            none           none      93.9      99.7      97.0      77
-   SS     shift  clk         198.7-310.5    472.5-593.5     512.6     801.1     587.7   37620
-   SS     shift  cfg_clk            none           none      93.9      99.7      97.0      77
-   FF     func   clk         116.6-227.8    302.1-418.3     306.5     541.7     381.5   37620
-   FF     func   cfg_clk            none           none      51.1      57.6      54.6      77
-   FF     shift  clk         116.6-227.8    302.1-418.3     306.5     541.7     381.5   37620
-   FF     shift  cfg_clk            none           none      51.1      57.6      54.6      77
+   SS     func   clk         199.9-303.8    467.9-586.9     499.2     794.5     589.2   37620
+   SS     func   cfg_clk            none           none      99.2     103.3     101.0      77
+   SS     shift  clk         199.9-303.8    467.9-586.9     499.2     794.5     589.2   37620
+   SS     shift  cfg_clk            none           none      99.2     103.3     101.0      77
+   FF     func   clk         117.3-221.6    297.8-412.1     300.6     535.5     382.4   37620
+   FF     func   cfg_clk            none           none      54.2      58.8      56.4      77
+   FF     shift  clk         117.3-221.6    297.8-412.1     300.6     535.5     382.4   37620
+   FF     shift  cfg_clk            none           none      54.2      58.8      56.4      77
 
 These figures come from ``make insertion-report`` on the sign-off output of the
-sixth pass's routed top (``build/t11``, ``runs/route-06-global-route-blocks.rst``)
+seventh pass's routed top (``build/t13b``, ``runs/route-07-gate-bands.rst``)
 with its slice and scheduler. They are outside both limits at the slow corner
-(open items below). The trunk reaches the partition clock pins at 199 to 311 ps
-at the slow corner, and the partitions' flops come at 570 to 619 ps on average.
-The 801.1 ps maximum belongs to slice 3's bank-channel lanes, which come about
-180 ps after that slice's mean, as every slice's do; the stations come at 560.5
-to 621.8 ps and the earliest flops are the top's writeback input stage at
-512.6 ps. The SRAMs come 45 ps before their slice's mean. The fifth pass gave
-466.8 to 898.2 ps, the third 130.5 to 1,004.8 ps and the first 833.6 to
-1,420.7 ps. The
+(open items below). The trunk reaches the partition clock pins at 200 to 304 ps
+at the slow corner, and the partitions' flops come at 572 to 612 ps on average.
+The 794.5 ps maximum belongs to slice 3's bank-channel lanes, which come about
+180 ps after that slice's mean, as every slice's do; the stations come at 550.1
+to 614.8 ps and the earliest flops are the top's writeback input stage at
+499.2 ps. The SRAMs come 45 ps before their slice's mean. The sixth pass gave
+472.5 to 801.1 ps, the fifth 466.8 to 898.2 ps, the third 130.5 to 1,004.8 ps
+and the first 833.6 to 1,420.7 ps. The
 shift mode gives the same tree as the functional mode. Its figures are taken
 with the case analysis on ``scan_en`` lifted, since OpenSTA stops the clock at a
 clock gate whose test enable is held high.
 
 The port budgets below count from the mean clock arrival at the block's flops,
 so the chip's clock tree must clock the neighbors' port registers at that
-insertion delay for each corner. In the run above it is 587.7 ps at SS and
-381.5 ps at FF on ``clk``, and 97.0 ps and 54.6 ps on ``cfg_clk``.
+insertion delay for each corner. In the run above it is 589.2 ps at SS and
+382.4 ps at FF on ``clk``, and 101.0 ps and 56.4 ps on ``cfg_clk``.
 
 ``make insertion-report`` writes
 ``$(BUILD_DIR)/handoff/insertion/insertion_report.rpt``. For each corner and
@@ -213,9 +213,9 @@ From the north, the west edge carries:
      - writeback lanes 31 down to 24, beside slice 3
      - 101.916 to 0.780
 
-These positions come from ``make pin-order`` on the sixth pass's routed top
-(``build/t11``, ``runs/route-06-global-route-blocks.rst``), and are the same as
-the fifth pass's.
+These positions come from ``make pin-order`` on the seventh pass's routed top
+(``build/t13b``, ``runs/route-07-gate-bands.rst``), and are the same as the
+sixth and fifth passes'.
 
 Each lane's group is its ``wb_mask`` bit and its 32 ``wb_data`` bits, about
 0.384 um apart. In slices 0 and 1 a lane runs from north to south as
@@ -353,10 +353,10 @@ by one bit per ``clk`` edge, or per ``cfg_clk`` edge for chain 22. Shift runs at
      - top, control port
      - ``cfg_clk``
 
-The sixth pass's routed top with its partitions (``build/t11``) has 37,697 scan
-flops on 23 chains, and its longest chain holds 1,912 of them. A shift
+The seventh pass's routed top with its partitions (``build/t13b``) has 37,697
+scan flops on 23 chains, and its longest chain holds 1,912 of them. A shift
 simulation of its final netlists through every chain passes in 1,976 cycles
-(``runs/route-06-global-route-blocks.rst``), as it did on the fifth pass's.
+(``runs/route-07-gate-bands.rst``), as it did on the sixth and fifth passes'.
 
 In the first-pass top every scan pin is on the south edge, from x = 1.980 um at
 0.192 um pitch: ``scan_en``, then ``scan_in[0:22]`` and ``scan_out[0:22]``. The
@@ -370,10 +370,11 @@ Control port
 The control port is a four-phase request and acknowledge handshake on
 ``cfg_clk`` into the block's register map (Sopris-RF interface, sections Control
 port and Registers). Its pins are on the north edge in this order from the west.
-In ``build/t11`` they stand at 0.192 um pitch from x = 1.980 um to 16.188 um, over
-slice 0 from x = 10.368 um. The flow now puts them at every other M5 track
-(0.096 um) from x = 1.0 um, within the west strip, which no routed top has used
-yet.
+In ``build/t13b`` they stand at every other M5 track (0.096 um) from
+x = 1.020 um to 8.124 um, within the west strip (in ``build/t11`` they ran at
+0.192 um to x = 16.188 um, over slice 0). The routed top left most of its strip's
+router violations in the corner below these pins' region, so their place may
+change again (``runs/route-07-gate-bands.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -489,18 +490,51 @@ mode, group ``clk``:
      - -64.2 ps
      - -64.2 ps
 
-The ``cfg_clk`` and ``path delay`` groups agree to 0.1 ps. The views are
-optimistic for setup at SS in two ways. The flat setup miss runs from the
+The ``cfg_clk`` and ``path delay`` groups agree to 0.1 ps. The views were
+optimistic for setup at SS in two ways. The flat setup miss ran from the
 control bridge into the scheduler's CSR counters, behind 212 um of top wire
-without a repeater into the scheduler's ``csr_addr`` pins, and the views do not
-show it as the worst path; that wire's cause is fixed in the flow (a repeater
-toward a partition no longer joins the control port's placement region) and
-will be gone from the next top. And the views' own worst path, ``wb_valid``
-into a writeback gate's enable, reads 18.8 ps worse flat. Both sessions read
-the same SDC, whose input budgets count from the register nearest the mean
-clock arrival of the registers the session sees, and the partitions'
-registers are inside their Liberty cells in one session and not in the
-other; whether that is the whole difference was not checked. Until the
+without a repeater into the scheduler's ``csr_addr`` pins, and the views did
+not show it as the worst path. And the views' own worst path, ``wb_valid``
+into a writeback gate's enable, read 18.8 ps worse flat.
+
+The seventh pass's top (``build/t13b``), whose repeaters toward a partition no
+longer join the control port's placement region, was compared the same way:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Check
+     - On the views
+     - Flat, paths the views also time
+     - Flat, the views' worst path
+   * - SS
+     - setup
+     - -3.6 ps
+     - -24.6 ps
+     - -24.6 ps
+   * - SS
+     - hold
+     - -17.6 ps
+     - -17.6 ps
+     - -17.6 ps
+   * - FF
+     - setup
+     - +184.3 ps
+     - +150.7 ps
+     - +150.7 ps
+   * - FF
+     - hold
+     - -41.9 ps
+     - -41.9 ps
+     - -41.9 ps
+
+The ``csr_addr`` miss is gone, hold agrees to 0.1 ps, and the worst setup path
+is now the same in both, ``wb_valid`` into a writeback gate's enable, 21.0 ps
+worse flat. Both sessions read the same SDC, whose input budgets count from the
+register nearest the mean clock arrival of the registers the session sees, and
+the partitions' registers are inside their Liberty cells in one session and not
+in the other; whether that is the whole difference was not checked. Until the
 comparison agrees, integrate against the flat figures in the run records.
 
 Open items
@@ -508,7 +542,7 @@ Open items
 
 Every miss stands in ``signoff/pending`` with its figure and the run that
 measured it, and that list is the complete one. The items that matter to
-integration, as of the sixth pass:
+integration, as of the seventh pass:
 
 .. list-table::
    :header-rows: 1
@@ -517,33 +551,37 @@ integration, as of the sixth pass:
      - Figure
      - Run
    * - Clock insertion and skew
-     - 472.5 to 801.1 ps at SS and 328.6 ps of skew, flat, in the sixth pass's
-       routed top (``build/t11``); 302.1 to 541.7 ps and 239.6 ps at FF. The
-       latest sinks are each slice's bank-channel lanes, about 180 ps past the
-       slice's mean, and slice 3's branch, 35 ps after the other slices
-     - ``runs/route-06-global-route-blocks.rst``
+     - 467.9 to 794.5 ps at SS and 326.6 ps of skew, flat, in the seventh pass's
+       routed top (``build/t13b``); insertion 535.5 ps and skew 237.7 ps at FF.
+       The latest sinks are each slice's bank-channel lanes, about 180 ps past
+       the slice's mean
+     - ``runs/route-07-gate-bands.rst``
    * - Setup and hold of the partitions
      - scheduler met, SIGNOFF PASS (``build/s8``, setup +0.2 ps); slice -12.9 ps
        setup, -86.5 ps at its scan outputs and -28.7 ps hold at FF (fourth pass)
      - ``runs/route-06-global-route-blocks.rst``, ``runs/route-04-slice-columns.rst``
    * - The top's timing and routing
-     - setup met (+1.8 ps), hold -64.2 ps at FF in the writeback input stage,
-       441 router violations after 10 iterations, no ECO; port register skew
-       95.6 ps against 55.6 ps
-     - ``runs/route-06-global-route-blocks.rst``
+     - setup -3.8 ps at two writeback gate enables, hold -41.9 ps at FF (the
+       writeback input stage into station 1), 862 router violations after 12
+       iterations, no ECO; port register skew 67.1 ps against 55.6 ps
+       (``build/t13b``)
+     - ``runs/route-07-gate-bands.rst``
    * - The top's drc and lvs
-     - not run on ``build/t11``. On the fifth pass's routed top ``lvs`` found 3
-       shorts and ``drc`` 94 markers on 301 sampled windows, at that route's
-       314 violations
-     - ``runs/route-05-clock-structure.rst``
+     - drc not run on ``build/t13b``; lvs ran to its end and found 8 shorts,
+       VDD to VSS with two signal nets and among the control port's nets, where
+       the route left its violations, and no opens
+     - ``runs/route-07-gate-bands.rst``, ``runs/route-05-clock-structure.rst``
    * - Static IR drop
-     - 2.187% VDD against 2% (``build/t11``)
-     - ``runs/route-06-global-route-blocks.rst``
+     - 2.187% VDD against 2% (``build/t13b``, as ``build/t11``)
+     - ``runs/route-07-gate-bands.rst``
    * - Hold buffers
-     - 5.42% of the cell area against 10%, met in ``build/t11`` with its
-       partitions (top 17.78%, before the top's hold ECO)
-     - ``runs/route-06-global-route-blocks.rst``
+     - 5.39% of the cell area against 10%, met in ``build/t13b`` with its
+       partitions (top 17.70%, with no hold ECO)
+     - ``runs/route-07-gate-bands.rst``
+   * - Timing on the partitions' views
+     - setup 21.0 ps better than flat at SS on ``build/t13b``, on the same path; 88.4 ps on ``build/t11`` (see Hand-off views)
+     - ``runs/route-07-gate-bands.rst``
 
-The pin orders and the insertion report above were made from ``build/t11``. The
-control port's pins will move (see Control port), so both will be made again
-from the next routed top.
+The pin orders and the insertion report above were made from ``build/t13b``.
+Its west and east pin orders equal those of ``build/t11``; the control port's
+pins on the north edge moved into the west strip.

@@ -136,7 +136,8 @@ iteration, and was stopped after its tenth. The route ended with 862
 violations (1,116, 932 and 862 in its last three iterations). The final stage
 ran on the routed database without the ECO stage. Sign-off ran with
 ``--only logic,timing,layout,project`` (``build/signoff/sopris_rf_t13b``), and
-lvs alone beside it; the function checks, gate simulation and drc were not run.
+lvs alone beside it; the function checks, gate simulation and drc were not run
+(drc had reached 301 of 1,504 windows in 95 minutes on ``build/t9``).
 
 .. list-table::
    :header-rows: 1
@@ -176,6 +177,12 @@ lvs alone beside it; the function checks, gate simulation and drc were not run.
 The verdict is SIGNOFF FAIL with 14 checks passing, as for ``build/t11``:
 ``goals`` errs because the bench did not run, and ``record`` because the run was
 not recorded. Open: routing, ir, slack, clocks, electrical and levels.
+
+lvs, run alone at -j 4 (``build/signoff/sopris_rf_t13b_lvs``), ran to its end in
+34 minutes: the GDS equals the database, every port has its label, no net of
+24,580 is open, and it found 8 shorts, VDD to VSS with two signal nets, and
+among the control port's nets (``cfg_request``, ``cfg_wdata[7]``,
+``cfg_rdata[20]``, ``cfg_rdata[6]``, ``scan_in[22]``), at the route's violations.
 
 Of the 862 router violations, 523 lie in the west strip, 376 of them between
 y = 425 and 450 um: where slice 0's writeback pins end, 2 um below the control
@@ -324,6 +331,13 @@ register nearest the mean clock arrival of the registers that the session
 sees, and in the model session the partitions' registers are inside their
 Liberty cells; that the two sessions chose different reference registers was
 not checked.
+
+On ``build/t13b``, whose views were written the same way (27 files and
+``manifest.tsv``), the comparison reads, for group ``clk``: setup at SS -3.6 ps on
+the views and -24.6 ps flat, on the same path (``wb_valid`` into a writeback
+gate's enable); hold at SS -17.6 ps and at FF -41.9 ps on both; setup at FF
++184.3 ps and +150.7 ps. The ``csr_addr`` miss is gone from the flat timing, so
+the control bridge's repeaters were its cause.
 
 Views and a scheduler from a clean checkout
 -------------------------------------------

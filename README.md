@@ -154,12 +154,14 @@ ones:
   was not tried alone. Its hold misses by 41.9 ps at FF (the writeback input
   stage into station 1), setup by 3.8 ps at two gate enables, port register
   skew is 67.1 ps against 55.6 ps, clock slew 158.4 ps against 60 ps at station
-  1's leaf nets, and five pins are over the slew limit. Its drc and function
-  checks were not run on it; on `build/t9` drc found 94 markers and lvs 3
-  shorts, at that route's violations.
-- Timing on the partitions' Liberty views (`make model-compare`, first run on
-  `build/t11`) reads setup 88.4 ps better than flat at SS; the integration notes
-  give the table and what is known of the difference.
+  1's leaf nets, and five pins are over the slew limit. Its lvs ran to its end
+  and found 8 shorts at the route's violations and no opens; its drc and
+  function checks were not run on it (on `build/t9` drc found 94 markers in
+  the fifth of the die it reached).
+- Timing on the partitions' Liberty views (`make model-compare`) reads setup
+  21.0 ps better than flat at SS on `build/t13b`, on the same path (88.4 ps on
+  `build/t11`, where the flat miss was the control bridge's unbuffered wire); the
+  integration notes give the tables and what is known of the difference.
 - IR drop at the top 2.187% against 2% (`build/t13b` and `build/t11`, the grid
   of the fifth pass), since the slice's M6 straps stand 10.8 um apart for its routing.
 - By the plan check the slices sit at 41.3% (fourth pass) and the scheduler at
