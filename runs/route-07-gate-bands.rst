@@ -271,6 +271,34 @@ shift cycles), and the pin orders equal those of ``build/t11`` on the west and
 east edges; the north edge's 75 control port pins now run from x = 1.020 um at
 every other M5 track.
 
+Flat timing of ``build/t13b`` across both levels (``make flat-timing`` on the
+sign-off output of the top, ``build/p6`` and ``build/s8``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner and mode
+     - Setup
+     - Hold
+   * - SS, functional
+     - -24.6 ps, 13 endpoints (``build/t11``: -85.8 ps)
+     - -17.6 ps
+   * - SS, shift
+     - met
+     - met, +4.9 ps
+   * - FF, functional
+     - met
+     - -41.9 ps, 104 endpoints (``build/t11``: -64.2 ps)
+   * - FF, shift
+     - met
+     - -22.0 ps
+
+The setup misses are ``wb_valid`` into two writeback gate enables of slice 3
+and slice 0's own staging lanes (-20.3 ps); the ``csr_addr`` paths no longer miss.
+The hold misses are the writeback input stage into station 1, the scan inputs
+of the slices' staging lanes (-28.7 ps, as in the slice alone) and, in shift
+mode, the reset distribution's scan input.
+
 Hold repair at the global route
 -------------------------------
 
