@@ -370,8 +370,11 @@ scheduler signs off, which closes K6; the rest are open.
      - Shift mode is timed at FF by sign-off, and the flow repairs the scan
        inputs' hold to sign-off's own margin. Met in the scheduler
        (``build/s8``). Open at the top: ``build/t11``, without its ECO,
-       misses shift hold by 64.2 ps at FF at the scan inputs of the writeback
-       input stage.
+       missed shift hold by 64.2 ps at FF at the scan inputs of the writeback
+       input stage; ``build/t13b``, without its ECO, misses by 41.9 ps at FF on
+       a functional path that shift mode also times (the writeback input stage
+       into station 1), and flat timing's worst scan input misses by 22.0 ps
+       (the reset distribution's, ``runs/route-07-gate-bands.rst``).
      - Sign-off ``slack`` in shift mode at FF
    * - K9
      - Clock nets built outside the tree builder (SRAM feeds, the gate feed,
