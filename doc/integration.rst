@@ -561,10 +561,10 @@ integration, as of the seventh pass:
        setup, -86.5 ps at its scan outputs and -28.7 ps hold at FF (fourth pass)
      - ``runs/route-06-global-route-blocks.rst``, ``runs/route-04-slice-columns.rst``
    * - The top's timing and routing
-     - setup -3.8 ps at two writeback gate enables, hold -41.9 ps at FF (the
-       writeback input stage into station 1), 862 router violations after 12
-       iterations, no ECO; port register skew 67.1 ps against 55.6 ps
-       (``build/t13b``)
+     - 862 router violations after 12 iterations (``build/t13b``); after the
+       ECO's flavor swaps setup met (+15.2 ps) and hold -33.4 ps at FF (the
+       writeback input stage into station 1, ``build/t13s``); port register
+       skew 67.1 ps against 55.6 ps
      - ``runs/route-07-gate-bands.rst``
    * - The top's drc and lvs
      - drc not run on ``build/t13b``; lvs ran to its end and found 8 shorts,

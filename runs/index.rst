@@ -364,6 +364,16 @@ Runs
      - 862 (router, 12 iterations)
      - 2,474 (top)
      - ``route-07-gate-bands.rst``
+   * - route-07e
+     - sopris_rf (``build/t13s``: ``build/t13b`` after the ECO's 218 flavor swaps; its hold buffers' route, ``build/t13e``, stopped at 1,391)
+     - sign-off (timing)
+     - +15.2 (sign-off)
+     -
+     - -33.4 (sign-off)
+     - 3,735
+     - 862 (``build/t13b``'s wires)
+     -
+     - ``route-07-gate-bands.rst``
    * - route-07d
      - sopris_rf (``build/t14``, ``build/t15``: ``build/t13`` less one change each)
      - global route

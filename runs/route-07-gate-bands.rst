@@ -299,6 +299,51 @@ The hold misses are the writeback input stage into station 1, the scan inputs
 of the slices' staging lanes (-28.7 ps, as in the slice alone) and, in shift
 mode, the reset distribution's scan input.
 
+ECO on ``build/t13b``
+---------------------
+
+The ECO stage ran on ``build/t13b``'s routed database (``build/t13e``, its hold
+route bounded to 8 iterations). Its flavor swaps, 218 on the routed and
+extracted database without any new wire, took its own timing from setup
+-5.3 ps and hold -41.9 ps to setup +13.7 ps and hold -33.4 ps. Its hold repair
+then added 124 delay buffers, and their nets and their neighbours', 2,451 in
+all, lost their wires; that route went 16,512, 2,574, 2,109, 1,513, 1,454 and
+1,391 violations in its first six iterations, worse than the 862 it started
+from, and was stopped. The swapped database before the hold buffers, whose wires
+are ``build/t13b``'s, went through the final stage as ``build/t13s``, and its
+timing was signed off alone (``--only timing``, ``build/signoff/sopris_rf_t13s``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``build/t13b``
+     - ``build/t13s``
+   * - Setup at SS
+     - -3.8 ps
+     - met, +15.2 ps
+   * - Hold at FF
+     - -41.9 ps, 96 endpoints
+     - -33.4 ps, 19 endpoints (writeback input stage of slice 1 into station 1)
+   * - Hold at SS
+     - -17.6 ps
+     - met, +10.1 ps
+   * - Hold at TT
+     - -29.3 ps
+     - -14.2 ps, 1 endpoint
+   * - Port register skew at SS
+     - 67.1 ps
+     - 67.1 ps
+   * - Clock slew at TT
+     - 158.4 ps at 112 pins
+     - 157.9 ps at 111 pins
+   * - Slew pins at SS
+     - 5
+     - 9, worst 0.419 ns
+
+Its routing, lvs, flat timing and own checks were not run again; its wires are
+those of ``build/t13b``.
+
 Hold repair at the global route
 -------------------------------
 

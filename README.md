@@ -20,9 +20,10 @@ fourth pass (`build/p6`) stays the slice: it routes clean, and is open on setup,
 hold, port register skew and slew. In the seventh pass the top's clock gates
 stand beside their registers and its repeaters toward a partition leave the
 control port's region; the rebuilt top (`build/t13b`, route bounded to 12
-iterations, no ECO) misses hold by 41.9 ps at FF (64.2 ps before), setup by
-3.8 ps, and was left with 862 router violations, 376 of them in the west
-strip's corner below the control port. Its flat clock report gives 467.9 to 794.5 ps (skew
+iterations) was left with 862 router violations, 376 of them in the west
+strip's corner below the control port. After the ECO's flavor swaps
+(`build/t13s`) it meets setup by 15.2 ps and misses hold by 33.4 ps at FF
+(64.2 ps in the sixth pass). Its flat clock report gives 467.9 to 794.5 ps (skew
 326.6 ps) against 595 ps and 100 ps. The open items below list what is left.
 The figures come from the commit that last changed this table, and each names
 its run record.
@@ -65,8 +66,8 @@ the load enables above grew the scheduler by 5,537 cells after its height was se
 | Peak rate, all-hit instructions | 100% | 100% | bench `test=workload` (`peak_ipc_pct`) |
 | Latency, all sources hit | 6 cycles | 6 (4 alone, 6 behind a bank read) | bench `test=workload` (`hit_latency_cycles`) |
 | Latency, a source from a bank | 8 cycles | 6 | bench `test=workload` (`miss_latency_cycles`) |
-| Setup at 900 MHz, SS, 5% OCV | 0 ps | sign-off: scheduler met, +0.2 ps (`build/s8`, sixth pass); top -3.8 ps at 2 endpoints (`build/t13b`, seventh pass, no ECO; `build/t11` +1.8 ps); slice -12.9 ps (11 of 17,640) and -86.5 ps at its scan outputs (3) (fourth pass) | `runs/route-07-gate-bands.rst`, `runs/route-06-global-route-blocks.rst`, `runs/route-04-slice-columns.rst` |
-| Hold at FF | 0 ps | sign-off: scheduler met, +1.0 ps (`build/s8`); top -41.9 ps (96 endpoints, the writeback input stage into station 1, `build/t13b` without its ECO; `build/t11` -64.2 ps); slice -28.7 ps (6 endpoints, fourth pass) | `runs/route-07-gate-bands.rst`, `runs/route-04-slice-columns.rst` |
+| Setup at 900 MHz, SS, 5% OCV | 0 ps | sign-off: scheduler met, +0.2 ps (`build/s8`, sixth pass); top met, +15.2 ps, after the ECO's flavor swaps without its hold buffers (`build/t13s`, seventh pass; -3.8 ps before them, `build/t13b`); slice -12.9 ps (11 of 17,640) and -86.5 ps at its scan outputs (3) (fourth pass) | `runs/route-07-gate-bands.rst`, `runs/route-04-slice-columns.rst` |
+| Hold at FF | 0 ps | sign-off: scheduler met, +1.0 ps (`build/s8`); top -33.4 ps (19 endpoints, the writeback input stage into station 1, `build/t13s`; -41.9 ps before the swaps; `build/t11` -64.2 ps); slice -28.7 ps (6 endpoints, fourth pass) | `runs/route-07-gate-bands.rst`, `runs/route-04-slice-columns.rst` |
 | Insertion delay | 595 ps | flat clock report of the seventh pass's routed top (`build/t13b`, slice `build/p6`, scheduler `build/s8`): 467.9 to 794.5 ps at SS, writeback input stage up to 588.2 ps, stations up to 614.8 ps, slices' lanes up to 794.5 ps; sixth pass 472.5 to 801.1 ps | `runs/route-07-gate-bands.rst` |
 | Skew | 100 ps | the same report: 326.6 ps at SS, 237.7 ps at FF (sixth pass 328.6 ps) | `runs/route-07-gate-bands.rst` |
 | SLVT share | 32% of cells | cell mix of `build/t13b` with its partitions: 1.76% | `runs/route-07-gate-bands.rst` |
@@ -146,15 +147,16 @@ ones:
   326.6 ps at SS. The top's own registers now come at 499 to 642 ps; the
   latest sinks are each slice's bank-channel lanes, about 180 ps past the
   slice's mean.
-- The top (`build/t13b`) was routed to 862 violations in 12 iterations, without
-  its ECO: 376 lie in the west strip's corner between slice 0's writeback pins
+- The top (`build/t13b`) was routed to 862 violations in 12 iterations; the
+  ECO's hold buffers made its route worse, so only the ECO's flavor swaps were
+  kept (`build/t13s`): 376 lie in the west strip's corner between slice 0's writeback pins
   and the control port's region, and the global route's demand is 11% above
   that of `build/t11` (441 violations after 10); taking out either of this
   pass's placement changes did not lower it, and the control port's new pin row
-  was not tried alone. Its hold misses by 41.9 ps at FF (the writeback input
-  stage into station 1), setup by 3.8 ps at two gate enables, port register
-  skew is 67.1 ps against 55.6 ps, clock slew 158.4 ps against 60 ps at station
-  1's leaf nets, and five pins are over the slew limit. Its lvs ran to its end
+  was not tried alone. Its hold misses by 33.4 ps at FF (the writeback input
+  stage into station 1), setup is met (+15.2 ps), port register skew is 67.1 ps
+  against 55.6 ps, clock slew 157.9 ps against 60 ps at station 1's leaf nets,
+  and nine pins are over the slew limit. Its lvs ran to its end
   and found 8 shorts at the route's violations and no opens; its drc and
   function checks were not run on it (on `build/t9` drc found 94 markers in
   the fifth of the die it reached).
