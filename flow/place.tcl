@@ -68,6 +68,16 @@ estimate_parasitics -placement
 # Large gates are split before the chains are stitched, since the chains keep each gate's
 # registers together: split after stitching, a chain ran back and forth between the copies'
 # branches, and the slice's tree stage repaired 4,392 hold misses with 7,211 buffers.
+# At the top, global placement leaves registers over the partitions, and the legalizer then moves
+# them up to 50 um into the strip or channel nearest to each. Split on those first places, one
+# copy of station 1's writeback gate kept registers over slice 1 that went to the west strip and
+# to the channel north of the slice, and its leaf net reached all three from the strip: 42.8 fF
+# to 8 registers and a clock slew of 158 ps at TT (build/t13b). The top's cells are legalized
+# before its gates are split.
+if {$level eq "sopris_rf"} {
+  join_regions
+  detailed_placement -max_displacement {100 100}
+}
 source flow/clock_gate_split.tcl
 
 # SCAN CHAINS
