@@ -94,13 +94,17 @@ foreach index {0 1 2 3} {
 }
 
 # CONTROL PORT
-# The control port's scan chain enters beside it. Its 75 pins stay over the west strip, at every
-# other M5 track. At 0.192 um they ran to x = 16.2 um, over slice 0, whose north edge is 0.6 um
-# below them, and build/t11 left 171 of its 441 router violations as shorts with slice 0 near its
-# west edge, most on the control port's nets.
+# The control port's scan chain enters beside it. Its 75 pins stay over the west strip: 47 on M5
+# at every fourth track (0.192 um, as far as x = 9.8 um), and the other 28 on M7 at every second
+# track between the strip's two pairs of M7 supply straps. All on M5 at 0.192 um they ran to
+# x = 16.2 um, over slice 0, whose north edge is 0.6 um below them, and build/t11 left 171 of its
+# 441 router violations as shorts with slice 0 near its west edge, most on the control port's
+# nets; all on M5 at every other track, within the strip, the global route's demand rose from
+# 736,628 to 824,403 (build/t16 against build/t13).
 set control_pins [concat cfg_clk cfg_rst_n cfg_req cfg_write [get_port_names "cfg_addr*"] \
   [get_port_names "cfg_wdata*"] cfg_ack [get_port_names "cfg_rdata*"] "scan_in\[22\]" "scan_out\[22\]"]
-place_pin_row $control_pins M5 north 1.0 0.096
+place_pin_row [lrange $control_pins 0 46] M5 north 1.0 0.192
+place_pin_row [lrange $control_pins 47 end] M7 north 2.24 0.128
 
 # SLICE SCAN PORTS
 # Each slice's four chains enter on the east edge beside the slice's command edge, where its own
