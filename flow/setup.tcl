@@ -123,10 +123,27 @@ proc in_block_halo {x y} {
   return 0
 }
 
+# In the slice the tree builder's buffers and dummy loads (named clkbuf_ and clkload) stay out of
+# the regions. Joined, they put 40 tree buffers and 23 dummy loads in each half of the bank
+# channel, against 8 or 9 tree buffers and no dummy load, and 1,234 hold buffers with them against
+# 924: the channel's global route overflowed by 672 (build/p10), and with the SRAMs counted as
+# cells its detailed route still had 1,624 violations after 10 iterations (build/p11), where the
+# fourth pass's slice routed clean in eight (build/p6). Outside, the legalizer sets them in the
+# band between the SRAM rows, which delays the western banks' lanes
+# (runs/route-04-slice-columns.rst).
+set regions_take_clock_tree [expr {$level ne "rf_slice"}]
+
+proc is_tree_builder_cell {inst} {
+  return [regexp {^(clkbuf_|clkload)} [$inst getName]]
+}
+
 proc join_regions {} {
   set joined 0
   foreach inst [[ord::get_db_block] getInsts] {
     if {[$inst getGroup] ne "NULL" || ![is_buffer $inst]} {
+      continue
+    }
+    if {!$::regions_take_clock_tree && [is_tree_builder_cell $inst]} {
       continue
     }
     set source $inst
