@@ -85,8 +85,22 @@ legalize
 global_route -end_incremental -allow_congestion -congestion_report_file $out_dir/grt_congestion_design.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_iterations 300
-# Hold is repaired after the clock tree only. Here a hold repair had not ended after 20 minutes
-# on the slice and 30 on the top, so what the routes add is left to the ECO stage.
+# HOLD
+# In a partition, what the routes add to hold is left to the ECO stage: here a hold repair had
+# not ended after 20 minutes on the slice. The top's ECO could not route its hold buffers: 166
+# of them cut 3,222 nets in the west strip and left 24,989 violations (build/t11e), and 124 of
+# them took 862 violations to 1,391 (build/t13e). So the top repairs hold here, before the
+# detailed route, in both modes (scan_en is free). The resizer routes the nets it changes again
+# incrementally, and without leave to overflow it stopped at the first congested gcell
+# (GRT-0232), as the stage's own global route has that leave. On the global route of build/t13
+# this repair took hold from -47.3 ps (4,282 ps in all) to -26.3 ps (154 ps) in 7 minutes
+# (build/t13h).
+if {$level eq "sopris_rf"} {
+  grt::set_allow_congestion 1
+  if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 5} message]} {
+    utl::warn FLW 25 "Hold repair at global route stopped: $message"
+  }
+}
 set_case_analysis [expr {$mode eq "shift"}] [get_ports scan_en]
 global_route -start_incremental
 legalize
