@@ -401,6 +401,66 @@ scheduler signs off, which closes K6; the rest are open.
        their own, with their own clock in shift mode.
      - The plan; sign-off ``crossings``
 
+Sixth review: control port pins and the eighth pass's flow changes
+------------------------------------------------------------------
+
+The control port's pin row on two layers, the top's gate split on legalized
+places, the slice's tree builder cells kept out of the bank regions and the
+top's hold repair at global route were reviewed from the requirements and the
+changed floorplan and clock sections alone. No fault was shown in the gate
+split or the hold repair.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The clock budget is over before any margin: 150 ps of trunk and 455 ps
+       to the latest flop make 605 ps against 595 ps, 635 ps with the routing
+       margin.
+     - serious
+     - Open, as K1. The measured flat insertion is the figure that counts.
+     - Flat clock report of the routed top
+   * - E2
+     - With the tree builder's cells outside the bank regions, the bank
+       channel's lanes come 69 to 127 ps past the slice's target
+       (``build/p12``): port register skew over 55.6 ps, flat insertion over
+       595 ps and flat skew over 100 ps, and hold on the paths into the lanes
+       grows by that lateness.
+     - serious
+     - Open. The regions cannot take the cells (``build/p10``, ``build/p11``).
+       The way left is the one the SRAM clock pins take: the lane gates off
+       the register tree, on a buffer in the row gap beside each bank's
+       region, driven from the clock pin with a delay chain of its own.
+     - Sign-off ``clocks`` of the slice; flat clock report
+   * - E3
+     - The skew account leaves out the earliest sinks: an SRAM aimed 30 ps
+       ahead of a driver at -15 ps, and the input stage at -35 ps with the
+       -15 ps window, span 90 ps with the +40 ps gates, 100 ps with the trunk.
+     - minor
+     - Open, as K3.
+     - Flat clock report
+   * - E4
+     - The control port's pin positions as first written (x = 1.0 and 2.24 um
+       plus multiples of the pitch) lie off the M5 and M7 tracks.
+     - minor
+     - The pin row snaps each pin to its nearest track, so the pins stand at
+       1.020 + 0.192k and 2.256 + 0.128k um; the plan now gives those figures.
+       The last M7 pin's edge lies 0.30 um from the VSS strap and the first
+       0.17 um from the VDD strap, against 0.072 um of wide-metal spacing.
+     - ``make floorplan-sopris_rf``; the plan
+   * - E5
+     - The plan said the slices' clock pins moved 51 um west, from x = 199 to
+       152 um, which is 47 um.
+     - minor
+     - Corrected.
+     - The plan
+
 Protocol models
 ---------------
 

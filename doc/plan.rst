@@ -499,6 +499,16 @@ pins; the scheduler's four chains, the top's two core chains and ``scan_en`` on
 the west edge with the scheduler's other pins; the control port's chain on the
 north edge with the control port.
 
+The control port's 75 pins stand on the north edge over the west strip, since
+slice 0's north edge lies 0.6 um below the die's and leaves no room for their
+wires to turn west: 47 on M5 at every fourth track (0.192 um, x = 1.020 to
+9.852 um) and 28 on M7 at every second track between the strip's two pairs of
+M7 supply straps (x = 2.256 to 5.712 um, 0.17 um from the nearer strap). All 75
+on M5 at 0.192 um from x = 2.0 um reached x = 16.2 um,
+over slice 0, and left 171 router violations there (``build/t11``); all on M5
+at every other track they raised the global route's demand by 12%
+(``build/t17`` against ``build/t18``).
+
 Each slice takes commands and writeback data on its south edge, which faces the
 scheduler in both orientations. The SRAMs sit in two rows, flush with the slice's
 north and south edges, and the south row is flipped north to south (R180 and MX),
@@ -609,6 +619,14 @@ Top trunk (``flow/clock_trunk.tcl``):
   and the scheduler 28 ps early (392.7 ps against 420.5 ps). Delay buffers ahead
   of the feed buffers bring every partition to within 10 ps of the latest one,
   in rounds of one estimate each.
+- The top's large gates are split by cluster, as the partitions' are, and a
+  cluster whose registers' centre lies in a partition is parted by band (the
+  west or east strip, or the channel, beside each partition). The split reads
+  the legalized places: global placement leaves some of the top's registers
+  over the partitions, and the legalizer moves them up to 50 um into a strip or
+  channel, so split on the first places one copy of station 1's writeback gate
+  reached registers in the strip and in the channels on both sides of slice 1
+  (42.8 fF on one leaf net, ``build/t13b``).
 - Each of the top's clock gates gets a leaf buffer of its own beside it. The
   copies of one split gate share a feed in the strip, and each copy's delay
   buffers go ahead of its own leaf buffer: with a feed for each of 73 branches,
@@ -629,7 +647,7 @@ Top trunk (``flow/clock_trunk.tcl``):
   stage's estimate, twice the budget, and the second-pass slice's tree is about
   440 ps on average, so the 595 ps limit needs both a shorter trunk and a
   shorter slice tree. The slice floorplan of the fourth pass moved the slices'
-  clock pins 51 um west, which saves only the wire of that length, about
+  clock pins 47 um west, which saves only the wire of that length, about
   15 to 30 ps (review case F2): the slice tree is where the rest must come from.
 
 Partition trees (``flow/cts.tcl``, ``flow/clock_gates.tcl``):
@@ -675,7 +693,13 @@ Partition trees (``flow/cts.tcl``, ``flow/clock_gates.tcl``):
   past it, but the tree builder then put 80 buffers of the lane gates' trees in
   the channel, and its global route overflowed by 4,439 and 4,091 (``build/p7``,
   ``build/p8``) against 13 without them (``build/p6``). The feeds were taken
-  out, so the lanes' lateness stays open in the port register skew.
+  out, so the lanes' lateness stays open in the port register skew. The tree
+  builder's own buffers and dummy loads also stay out of the bank regions: let
+  in, they put 40 tree buffers and 23 dummy loads in each half of the channel,
+  and 1,234 hold buffers with them, and the slice did not route
+  (``build/p10``, ``build/p11``). Outside, they stand in the row gap between
+  the SRAM rows, as in ``build/p6``, whose lanes came 64 to 123 ps past the
+  target (``build/p12``: 69 to 127 ps).
 - Registers whose load enable follows a late signal (the warp buffer entries,
   the capture register and the tag FIFO entries of the scheduler) take a load
   enable instead of a clock gate, because a gate's clock pin arrives 150 to
