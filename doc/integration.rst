@@ -370,11 +370,11 @@ Control port
 The control port is a four-phase request and acknowledge handshake on
 ``cfg_clk`` into the block's register map (Sopris-RF interface, sections Control
 port and Registers). Its pins are on the north edge in this order from the west.
-In ``build/t13b`` they stand at every other M5 track (0.096 um) from
-x = 1.020 um to 8.124 um, within the west strip (in ``build/t11`` they ran at
-0.192 um to x = 16.188 um, over slice 0). The routed top left most of its strip's
-router violations in the corner below these pins' region, so their place may
-change again (``runs/route-07-gate-bands.rst``).
+In ``build/t19`` the first 47 stand on M5 at every fourth track (0.192 um)
+from x = 1.020 um to 9.852 um, and the last 28, from ``cfg_rdata[6]`` on, on M7
+at every second track (0.128 um) from x = 2.256 um to 5.712 um, between the
+west strip's M7 supply straps (``runs/route-08-legal-split.rst``). The order
+from the west is the list below on each layer.
 
 .. list-table::
    :header-rows: 1
@@ -542,7 +542,7 @@ Open items
 
 Every miss stands in ``signoff/pending`` with its figure and the run that
 measured it, and that list is the complete one. The items that matter to
-integration, as of the seventh pass:
+integration, as of the eighth pass:
 
 .. list-table::
    :header-rows: 1
@@ -551,37 +551,37 @@ integration, as of the seventh pass:
      - Figure
      - Run
    * - Clock insertion and skew
-     - 467.9 to 794.5 ps at SS and 326.6 ps of skew, flat, in the seventh pass's
-       routed top (``build/t13b``); insertion 535.5 ps and skew 237.7 ps at FF.
-       The latest sinks are each slice's bank-channel lanes, about 180 ps past
-       the slice's mean
-     - ``runs/route-07-gate-bands.rst``
+     - 461.9 to 780.7 ps at SS and 318.8 ps of skew, flat, in the eighth pass's
+       routed top (``build/t19``). The latest sinks are each slice's
+       bank-channel lanes, over 100 ps past the slice's mean
+     - ``runs/route-08-legal-split.rst``
    * - Setup and hold of the partitions
-     - scheduler met, SIGNOFF PASS (``build/s8``, setup +0.2 ps); slice -12.9 ps
-       setup, -86.5 ps at its scan outputs and -28.7 ps hold at FF (fourth pass)
-     - ``runs/route-06-global-route-blocks.rst``, ``runs/route-04-slice-columns.rst``
+     - scheduler met, SIGNOFF PASS (``build/s8``, setup +0.2 ps); slice of the
+       eighth pass setup met, hold -34.3 ps at FF without hold buffers, port
+       register skew 107.7 ps (``build/p12n``); the top is still built on the
+       fourth pass's slice (``build/p6``)
+     - ``runs/route-08-legal-split.rst``
    * - The top's timing and routing
-     - 862 router violations after 12 iterations (``build/t13b``); after the
-       ECO's flavor swaps setup met (+15.2 ps) and hold -33.4 ps at FF (the
-       writeback input stage into station 1, ``build/t13s``); port register
-       skew 67.1 ps against 55.6 ps
-     - ``runs/route-07-gate-bands.rst``
+     - 93 router violations after 22 iterations, most of them M6 shorts at the
+       partitions' west edges; setup met (+36.3 ps), hold -10.0 ps at FF (the
+       writeback input stage into station 2), port register skew met
+       (``build/t19``, no ECO)
+     - ``runs/route-08-legal-split.rst``
    * - The top's drc and lvs
-     - drc not run on ``build/t13b``; lvs ran to its end and found 8 shorts,
-       VDD to VSS with two signal nets and among the control port's nets, where
-       the route left its violations, and no opens
-     - ``runs/route-07-gate-bands.rst``, ``runs/route-05-clock-structure.rst``
+     - not run on ``build/t19``; its routing check finds 41 shorts at the
+       route's violations. On ``build/t13b`` lvs found 8 shorts and no opens
+     - ``runs/route-08-legal-split.rst``, ``runs/route-07-gate-bands.rst``
    * - Static IR drop
-     - 2.187% VDD against 2% (``build/t13b``, as ``build/t11``)
-     - ``runs/route-07-gate-bands.rst``
+     - 2.185% VDD against 2% (``build/t19``)
+     - ``runs/route-08-legal-split.rst``
    * - Hold buffers
-     - 5.39% of the cell area against 10%, met in ``build/t13b`` with its
-       partitions (top 17.70%, with no hold ECO)
-     - ``runs/route-07-gate-bands.rst``
+     - 5.57% of the cell area against 10%, met in ``build/t19`` with its
+       partitions
+     - ``runs/route-08-legal-split.rst``
    * - Timing on the partitions' views
-     - setup 21.0 ps better than flat at SS on ``build/t13b``, on the same path; 88.4 ps on ``build/t11`` (see Hand-off views)
+     - setup 21.0 ps better than flat at SS on ``build/t13b``, on the same path; 88.4 ps on ``build/t11`` (see Hand-off views); not run on ``build/t19``
      - ``runs/route-07-gate-bands.rst``
 
-The pin orders and the insertion report above were made from ``build/t13b``.
-Its west and east pin orders equal those of ``build/t11``; the control port's
-pins on the north edge moved into the west strip.
+The insertion report above was made from ``build/t13b`` and the pin orders
+from ``build/t19``, whose west and east orders equal those of ``build/t13b``
+and ``build/t11``; only the control port's pins on the north edge moved.

@@ -384,8 +384,48 @@ Runs
      -
      -
      - ``route-07-gate-bands.rst``
+   * - route-08a
+     - sopris_rf (``build/t16``, ``build/t17``, ``build/t18``: the pin row of ``build/t11``, the split on legal places, the pins on M5 and M7)
+     - global route
+     - +2.6; +6.7; +5.7
+     -
+     - -59.9; -37.2; -42.4
+     - 3,423; 3,537; 3,224
+     -
+     -
+     - ``route-08-legal-split.rst``
+   * - route-08b
+     - sopris_rf (``build/t19``: ``build/t18`` with hold repaired at global route, routed to 22 iterations, no ECO; slice ``build/p6``, scheduler ``build/s8``)
+     - sign-off (logic, timing, layout, project)
+     - +36.3 (sign-off)
+     - 0
+     - -10.0 (sign-off)
+     - 3,224
+     - 93 (router, 22 iterations)
+     - 2,496 (top)
+     - ``route-08-legal-split.rst``
+   * - route-08c
+     - rf_slice (``build/p12n``: ``build/p12`` routed, the ECO's swaps, no hold buffers)
+     - sign-off
+     - +3.5 (sign-off)
+     - 0
+     - -34.3 (sign-off)
+     - 20
+     - 1 (router), drc passes
+     - 6,803
+     - ``route-08-legal-split.rst``
+   * - route-08d
+     - rf_slice (``build/p13``: lane gates on feeds of their own, trial)
+     - clock tree
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``route-08-legal-split.rst``
 
-The pictures ``rf_slice_place.png``, ``sopris_rf_place.png``, ``rf_slice_route.png`` (first pass), ``rf_slice_route_02.png`` (second pass), ``sopris_rf_route.png`` (first pass), ``sopris_rf_route_03.png`` (third pass), ``rf_slice_route_04.png`` (fourth pass), ``sopris_rf_route_05.png`` (fifth pass), ``sopris_rf_route_06.png`` (sixth pass) and ``sopris_rf_route_07.png`` (seventh pass, ``build/t13b``) are generated:
+The pictures ``rf_slice_place.png``, ``sopris_rf_place.png``, ``rf_slice_route.png`` (first pass), ``rf_slice_route_02.png`` (second pass), ``sopris_rf_route.png`` (first pass), ``sopris_rf_route_03.png`` (third pass), ``rf_slice_route_04.png`` (fourth pass), ``sopris_rf_route_05.png`` (fifth pass), ``sopris_rf_route_06.png`` (sixth pass), ``sopris_rf_route_07.png`` (seventh pass, ``build/t13b``), ``sopris_rf_route_08.png`` (eighth pass, ``build/t19``) and ``rf_slice_route_08.png`` (eighth pass, ``build/p12n``) are generated:
 ``scripts/write_def.tcl`` writes the placed database as DEF (the routed one comes from the final stage), and
 ``scripts/layout_picture.py`` draws it in KLayout with the kit's LEFs and the
 partitions' abstracts.
