@@ -374,7 +374,10 @@ scheduler signs off, which closes K6; the rest are open.
        input stage; ``build/t13b``, without its ECO, misses by 41.9 ps at FF on
        a functional path that shift mode also times (the writeback input stage
        into station 1), and flat timing's worst scan input misses by 22.0 ps
-       (the reset distribution's, ``runs/route-07-gate-bands.rst``).
+       (the reset distribution's, ``runs/route-07-gate-bands.rst``). The top
+       now repairs hold in both modes at global route; ``build/t19``, without
+       its ECO, misses by 10.0 ps at FF in both modes on the writeback input
+       stage into station 2 (``runs/route-08-legal-split.rst``).
      - Sign-off ``slack`` in shift mode at FF
    * - K9
      - Clock nets built outside the tree builder (SRAM feeds, the gate feed,
@@ -391,7 +394,9 @@ scheduler signs off, which closes K6; the rest are open.
        slice shared one tree and came 500 ps late; they are now grouped by
        channel. On ``build/t11`` each station's registers span 34 to 62 ps at
        FF (358.9 to 392.9 ps for station 0, 344.4 to 406.3 ps for station 3),
-       and 27.6 to 61.3 ps at SS.
+       and 27.6 to 61.3 ps at SS. Copies are now split on legalized places,
+       which took the copies with registers in more than one band from 24 to
+       12 and the top's port register skew to 44.1 ps (``build/t19``).
      - Flat clock report of ``build/t11`` at SS and FF
    * - K11
      - ``cfg_clk`` has no insertion or slew target, and the plan called
