@@ -176,6 +176,43 @@ recorded, and ``levels`` is open because the slice's own run (``build/p6``)
 fails. Open: routing, ir, slack (hold), clocks (slew) and electrical. The
 function checks, gate simulation, drc and lvs were not run on it.
 
+The project's own checks on ``build/t19`` with its partitions: the cell mix
+passes (hold buffers 5.57% of the cell area, SLVT 1.74%, 221,423 cells), the
+scan shift simulation passes, and the west and east pin orders equal those of
+``build/t13b``. The flat clock report gives 461.9 to 780.7 ps at SS (mean
+583.3 ps, skew 318.8 ps) and 294.0 to 524.7 ps at FF (skew 230.7 ps); the
+latest sinks are still the slices' bank-channel lanes (slice 3's bank 2
+lane 4 at 780.7 ps), and the earliest an SRAM clock pin of slice 2 (461.9 ps).
+
+Flat timing across both levels (``make flat-timing`` on the sign-off output of
+the top, ``build/p6`` and ``build/s8``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner and mode
+     - Setup
+     - Hold
+   * - SS, functional
+     - -7.1 ps, 1 endpoint (slice 0's ``u_lines.g_line[4].g_lane[2]`` gate
+       enable); ``build/t13b`` -24.6 ps
+     - met, +0.9 ps
+   * - SS, shift
+     - met
+     - met, +7.2 ps
+   * - FF, functional
+     - met
+     - -28.7 ps, 53 endpoints, the scan inputs of the slices' staging lanes,
+       the fourth-pass slice's own miss
+   * - FF, shift
+     - met
+     - -9.1 ps, station 3's scan input ``cmd_line_clear_q[2]``
+
+The top's own hold misses flat are now those of shift mode at FF; the rest
+belong to the slice ``build/p6``, which has no hold ECO. The comparison with
+timing on the partitions' views (``make model-compare``) and the hand-off views
+were not made again on ``build/t19``.
+
 Slice: the tree builder's cells out of the bank channel
 -------------------------------------------------------
 

@@ -151,7 +151,10 @@ ones:
   them M6 shorts where its wires end at a partition's west edge. It misses
   hold by 10.0 ps at FF (the writeback input stage into station 2), clock slew
   at two pins of the reset distribution (98.6 ps) and data slew at one pin
-  (322.1 ps). Its drc, lvs and function checks were not run on it.
+  (322.1 ps). Its drc, lvs and function checks were not run on it. Flat
+  timing across the levels misses setup by 7.1 ps at SS (a gate enable inside
+  slice 0) and hold by 28.7 ps at FF (the staging lanes' scan inputs of
+  `build/p6`) and by 9.1 ps in shift mode (station 3).
 - Timing on the partitions' Liberty views (`make model-compare`) reads setup
   21.0 ps better than flat at SS on `build/t13b`, on the same path (88.4 ps on
   `build/t11`, where the flat miss was the control bridge's unbuffered wire); the
