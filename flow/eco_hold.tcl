@@ -185,7 +185,9 @@ dict for {name net} $cut_nets {
     odb::dbWire_destroy $wire
   }
 }
-global_route -end_incremental
+# With leave to overflow, as in the global route stage: without it the update of build/p12's
+# hold ECO was still in the global router's maze route 45 minutes after the repair.
+global_route -end_incremental -allow_congestion
 utl::info FLW 87 "Hold ECO: $new_cells buffers, [dict size $cut_nets] nets routed again."
 
 set top_layer [expr {$level eq "sopris_rf" ? "M7" : "M6"}]

@@ -78,6 +78,9 @@ if {$level eq "sopris_rf"} {
   set_max_transition 320 [current_design]
   repair_design -max_wire_length 150 -slew_margin 25 -cap_margin 10
 } else {
+  if {$level eq "rf_slice"} {
+    set_max_fanout $slice_max_fanout [current_design]
+  }
   repair_design -slew_margin 25 -cap_margin 10
 }
 global_route -start_incremental

@@ -126,6 +126,12 @@ foreach bterm [$block getBTerms] {
 # REPAIR
 # repair_design leaves a net under case analysis alone, so scan_en is freed while it runs. A
 # fanout limit here made the reset net a chain of 17 buffers and cost 350 ps.
+# The slice takes a fanout limit of its own, for the flow only: without one, its routed wires left
+# 400 pins over the slew limit at SS, 264 of them on two placement buffers with 219 and 128 loads
+# and 105 on four buffers of the scan enable's tree with 53 to 74 loads (build/p12n sign-off).
+if {$level eq "rf_slice"} {
+  set_max_fanout $slice_max_fanout [current_design]
+}
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 repair_design

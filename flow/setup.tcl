@@ -9,6 +9,9 @@ set partitions {rf_slice rf_sched}
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
 set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 set macro_halo 2.0
+# The slice's fanout limit, set by its placement and global-route stages for their repair alone;
+# the sign-off constraints set none.
+set slice_max_fanout 32
 
 # LIBERTY
 # The stages from the clock tree on time the slow and fast corners in one session.
