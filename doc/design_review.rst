@@ -466,6 +466,90 @@ split or the hold repair.
      - Corrected.
      - The plan
 
+Seventh review: partition edge bands and the top's register groups
+-------------------------------------------------------------------
+
+The M7 bands inside the partitions' west and east edges and the rule that puts
+the top's registers near the west edge on the west strip's tree were reviewed
+from the requirements and the changed floorplan and clock sections alone. No
+fault was shown in the timing between the register groups, since each group's
+root is brought to the same total.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The band as first planned, 0.6 um, was narrower than the zone of the
+       shorts: ``build/t19`` had 10 of its 40 vias between 0.66 and 0.85 um
+       inside the edges, which a 0.6 um band still allows.
+     - serious
+     - The band is 1.2 um, two global-route cells (``build/t21``). A trial
+       with 0.6 um (``build/t20``) was stopped after three iterations of its
+       detailed route, for machine time.
+     - Router violations of ``build/t21``
+   * - G2
+     - The plan said that the global route blocks M7. A capacity adjustment of
+       the global router is not seen by the detailed router.
+     - minor
+     - It is a routing obstruction in the database, which both routers read;
+       the plan now says so and gives the cell size (0.57 um).
+     - ``flow/global_route.tcl``; the plan
+   * - G3
+     - The north and south edges get no band.
+     - note
+     - The plan gives the reason: the partitions' M6 straps end only at the
+       west and east edges, and a band on the north or south edge would cut
+       every M7 track over the partition.
+     - The plan
+   * - G4
+     - The new bullet on the register groups and the next bullet (one register
+       root beside each partition) disagreed.
+     - minor
+     - The bullets are merged into one.
+     - The plan
+   * - G5
+     - The 20 um threshold is not derived. The legalizer moves top registers up
+       to 50 um, so a register 25 um east of the edge would still hang on a
+       channel root about 100 um away.
+     - minor
+     - Open. The sign-off clock slew over every top clock pin shows whether
+       such a register exists.
+     - Sign-off ``clocks`` of ``build/t21``
+   * - G6
+     - The 98.6 ps was read at TT; a strip root half the scheduler's height
+       from a channel's west end can give a longer leaf at SS.
+     - minor
+     - Open. Sign-off limits the clock slew at TT; the slow corner's slew is
+       not checked by a script of ours.
+     - Sign-off ``clocks`` of ``build/t21``
+   * - G7
+     - The band of a register at a channel's west end was not defined.
+     - note
+     - The plan now defines a band as reaching from one partition's north
+       edge to the next one's.
+     - The plan
+   * - G8
+     - The register that drives the scheduler's reset could be kept in the
+       strip by a placement region instead.
+     - note
+     - Not done; the 20 um rule moves it to the strip's tree where it is
+       placed.
+     - Sign-off ``clocks`` of ``build/t21``
+   * - G9
+     - A moved register's shift path to its neighbors in the chain now joins
+       two trees.
+     - note
+     - The chains were already ordered before the tree was built, so shift
+       paths between the strip's and the channel's trees existed before.
+       Shift hold at FF is timed by sign-off.
+     - Sign-off ``timing`` of ``build/t21`` in shift mode
+
 Protocol models
 ---------------
 

@@ -548,6 +548,19 @@ Partitions route on M1 to M6, the top on M1 to M7. M8 and M9 carry power only.
 Partition pins are on M4 and M6 on east and west edges and on M5 on north and
 south edges.
 
+The top's M7 runs over the partitions, whose obstructions end at M6, and its M6
+stops at their edges. The global route put the vias between the two layers in
+the global-route cells (0.57 um) at a partition's west and east edges, and the
+detailed router placed them on M7 tracks up to 0.85 um inside the edge, where
+their M6 enclosure lay on the partition's M6 supply pins: 89 shorts at 40 vias
+that 50 iterations did not clear (``build/t19``). Before its global route, the
+top therefore gets an M7 routing obstruction 1.2 um wide, two global-route
+cells, inside each partition's west and east edges, which both routers read.
+The two bands take about 38 of the 4,630 M7 tracks over a partition. The north
+and south edges need none, since the partitions' M6 straps run east and west
+and end only at the west and east edges, and a band there would cut every M7
+track that crosses the partition.
+
 Clocks and power
 ----------------
 
@@ -627,16 +640,25 @@ Top trunk (``flow/clock_trunk.tcl``):
   channel, so split on the first places one copy of station 1's writeback gate
   reached registers in the strip and in the channels on both sides of slice 1
   (42.8 fF on one leaf net, ``build/t13b``).
+- The top's ungated flops (writeback input stage, spine stations, reset and the
+  control port's core side) form one group in each channel and one in each
+  strip beside a partition, by band. A band reaches from one partition's north
+  edge to the next one's, so it holds one channel and the strips beside the
+  partition north of it. Each group hangs on a root at its centre,
+  fed from the west strip, and delay buffers ahead of the roots bring them to
+  the same total as the partitions. A register within 20 um of the
+  partitions' west edge joins the west strip's group of its band: at a
+  channel's west end, the reset distribution's ``u_reset.sched_rst_n``, which
+  drives the scheduler's reset pin beside the strip, hung on a leaf buffer
+  112 um east and saw a clock slew of 98.6 ps at TT against 60 ps
+  (``build/t19``).
 - Each of the top's clock gates gets a leaf buffer of its own beside it. The
   copies of one split gate share a feed in the strip, and each copy's delay
   buffers go ahead of its own leaf buffer: with a feed for each of 73 branches,
   the strip's repeaters drove 21 feeds each and took 107 ps to reach its north
   end, and the common target of the tree stage fell from 644.3 ps to 565.4 ps
   when the copies shared their feeds (same partitions, ``build/t8`` and
-  ``build/t9``), and the top's ungated flops (writeback input stage, spine
-  stations, reset and the control port's core side) hang on one register root
-  beside each partition. Delay buffers ahead of these bring them to the same
-  total as the partitions.
+  ``build/t9``).
 - The writeback input stage's gates aim 35 ps before that total. The west
   inputs have a minimum delay of 0 from the registers' mean arrival, so an input
   stage register clocked at or after the mean misses hold by its own lateness,

@@ -102,7 +102,10 @@ proc register_band {x y} {
     set west [expr {min($west, [$box xMin])}]
     set east [expr {max($east, [$box xMax])}]
   }
-  if {$x < $west} {
+  # A register at a channel's west end joins the west strip's tree of that band: in the channel's,
+  # u_reset.sched_rst_n, 0.3 um east of the partitions' edge, hung on a leaf net from a buffer
+  # 112 um away and saw a clock slew of 98.6 ps at TT (build/t19).
+  if {$x < $west + [ord::microns_to_dbu 20.0]} {
     return west_$band
   }
   if {$x > $east} {

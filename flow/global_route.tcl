@@ -40,6 +40,32 @@ proc set_block_masters_type {type} {
   }
 }
 
+# PARTITION EDGES
+# The top's M7 runs over the partitions, whose obstructions end at M6, and its M6 stops at their
+# edges. The global route put vias between the two in the gcells at a partition's west and east
+# edges, and the detailed router placed them on M7 tracks up to 0.85 um inside, where their M6
+# enclosure lay on the partition's M6 supply pins: build/t19 kept 89 such shorts at 40 vias from
+# its 22nd to its 50th iteration. M7 is blocked 1.2 um deep, two gcells, inside each partition's
+# west and east edges, so that those vias land in the strips beside them.
+if {$level eq "sopris_rf"} {
+  set block [ord::get_db_block]
+  set m7 [[ord::get_db_tech] findLayer M7]
+  set band [ord::microns_to_dbu 1.2]
+  set edge_bands 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni {rf_slice rf_sched}} {
+      continue
+    }
+    set box [$inst getBBox]
+    odb::dbObstruction_create $block $m7 [$box xMin] [$box yMin] [expr {[$box xMin] + $band}] [$box yMax]
+    odb::dbObstruction_create $block $m7 [expr {[$box xMax] - $band}] [$box yMin] [$box xMax] [$box yMax]
+    incr edge_bands 2
+  }
+  if {$edge_bands != 10} {
+    utl::error FLW 32 "Partition edge bands: $edge_bands made, 10 expected."
+  }
+}
+
 # GLOBAL ROUTE
 pin_access
 set_block_masters_type CORE
@@ -97,10 +123,11 @@ repair_timing -setup -setup_margin 5 -repair_tns 100 -max_iterations 300
 # incrementally, and without leave to overflow it stopped at the first congested gcell
 # (GRT-0232), as the stage's own global route has that leave. On the global route of build/t13
 # this repair took hold from -47.3 ps (4,282 ps in all) to -26.3 ps (154 ps) in 7 minutes
-# (build/t13h).
+# (build/t13h). Its margin is 15 ps: with 5 ps, build/t19 left +4.9 ps here and -10.0 ps at FF
+# once routed and extracted.
 if {$level eq "sopris_rf"} {
   grt::set_allow_congestion 1
-  if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 5} message]} {
+  if {[catch {repair_timing -hold -hold_margin 15 -max_buffer_percent 5} message]} {
     utl::warn FLW 25 "Hold repair at global route stopped: $message"
   }
 }
