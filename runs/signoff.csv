@@ -25,18 +25,18 @@ rf_slice,bench_result_stream_ipc_pct,66
 rf_slice,bench_result_stream_stall_cycles,293
 rf_slice,bench_sustained_ipc_pct,47
 rf_slice,bench_workload_stall_cycles,2051
-rf_slice,cell_area_um2,7289.75
+rf_slice,cell_area_um2,6869.24
 rf_slice,core_area_um2,29765.6
 rf_slice,die_area_um2,30085.7
 rf_slice,excepted_endpoints,0
 rf_slice,exceptions,1
-rf_slice,hold_slack_ns,-0.048357
+rf_slice,hold_slack_ns,-0.00537
 rf_slice,period_ns,1.111
-rf_slice,power_mw,53.8886
-rf_slice,setup_slack_ns,-0.055423
+rf_slice,power_mw,55.5124
+rf_slice,setup_slack_ns,0.016131
 rf_slice,synth_cells,34294
-rf_slice,timed_endpoints,36558
-rf_slice,wire_length_um,645170
+rf_slice,timed_endpoints,36822
+rf_slice,wire_length_um,851825
 sopris_rf,bench_hit_latency_cycles,6
 sopris_rf,bench_miss_latency_cycles,6
 sopris_rf,bench_peak_ipc_pct,100
