@@ -491,7 +491,9 @@ root is brought to the same total.
      - serious
      - The band is 1.2 um, two global-route cells (``build/t21``). A trial
        with 0.6 um (``build/t20``) was stopped after three iterations of its
-       detailed route, for machine time.
+       detailed route, for machine time. With 1.2 um the route left 24
+       violations against 93, now up to 2.7 um inside the edges where the
+       global route overflows M6; that part stays open.
      - Router violations of ``build/t21``
    * - G2
      - The plan said that the global route blocks M7. A capacity adjustment of
@@ -518,16 +520,17 @@ root is brought to the same total.
        to 50 um, so a register 25 um east of the edge would still hang on a
        channel root about 100 um away.
      - minor
-     - Open. The sign-off clock slew over every top clock pin shows whether
-       such a register exists.
-     - Sign-off ``clocks`` of ``build/t21``
+     - Open as a rule. On ``build/t21`` and ``build/t21e`` every top clock
+       pin is within the limit (worst 52.5 ps at TT), so no such register
+       exists there.
+     - Sign-off ``clocks`` of ``build/t21e``
    * - G6
      - The 98.6 ps was read at TT; a strip root half the scheduler's height
        from a channel's west end can give a longer leaf at SS.
      - minor
-     - Open. Sign-off limits the clock slew at TT; the slow corner's slew is
-       not checked by a script of ours.
-     - Sign-off ``clocks`` of ``build/t21``
+     - Open. Sign-off limits the clock slew at TT, where ``build/t21e``
+       passes; the slow corner's slew is not checked by a script of ours.
+     - Sign-off ``clocks`` of ``build/t21e``
    * - G7
      - The band of a register at a channel's west end was not defined.
      - note
@@ -539,16 +542,16 @@ root is brought to the same total.
        strip by a placement region instead.
      - note
      - Not done; the 20 um rule moves it to the strip's tree where it is
-       placed.
-     - Sign-off ``clocks`` of ``build/t21``
+       placed, and in ``build/t21`` its leaf buffer stands 1.5 um away.
+     - Sign-off ``clocks`` of ``build/t21e``
    * - G9
      - A moved register's shift path to its neighbors in the chain now joins
        two trees.
      - note
      - The chains were already ordered before the tree was built, so shift
        paths between the strip's and the channel's trees existed before.
-       Shift hold at FF is timed by sign-off.
-     - Sign-off ``timing`` of ``build/t21`` in shift mode
+       Shift hold at FF is timed by sign-off, and ``build/t21e`` meets it.
+     - Sign-off ``slack`` of ``build/t21e`` in shift mode
 
 Protocol models
 ---------------

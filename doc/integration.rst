@@ -40,34 +40,34 @@ slow corner. The insertion report ends with this summary::
    Late arrival of the rising edge from the clock port, ps: range over the cells behind the partition
    clock pins, range over the SRAM clock pins, and min, max and mean over every flop on the clock.
    corner mode   clock    partition_pins      sram_pins  flop_min  flop_max flop_mean   flops
-   SS     func   clk         199.9-303.8    467.9-586.9     499.2     794.5     589.2   37620
-   SS     func   cfg_clk            none           none      99.2     103.3     101.0      77
-   SS     shift  clk         199.9-303.8    467.9-586.9     499.2     794.5     589.2   37620
-   SS     shift  cfg_clk            none           none      99.2     103.3     101.0      77
-   FF     func   clk         117.3-221.6    297.8-412.1     300.6     535.5     382.4   37620
-   FF     func   cfg_clk            none           none      54.2      58.8      56.4      77
-   FF     shift  clk         117.3-221.6    297.8-412.1     300.6     535.5     382.4   37620
-   FF     shift  cfg_clk            none           none      54.2      58.8      56.4      77
+   SS     func   clk         199.6-290.8    503.6-584.7     506.4     709.7     577.3   37620
+   SS     func   cfg_clk            none           none      94.5      99.8      96.7      77
+   SS     shift  clk         199.6-290.8    503.6-584.7     506.4     709.7     577.3   37620
+   SS     shift  cfg_clk            none           none      94.5      99.8      96.7      77
+   FF     func   clk         117.1-210.7    318.3-406.7     304.6     477.6     374.0   37620
+   FF     func   cfg_clk            none           none      52.1      57.2      54.3      77
+   FF     shift  clk         117.1-210.7    318.3-406.7     304.6     477.6     374.0   37620
+   FF     shift  cfg_clk            none           none      52.1      57.2      54.3      77
 
 These figures come from ``make insertion-report`` on the sign-off output of the
-seventh pass's routed top (``build/t13b``, ``runs/route-07-gate-bands.rst``)
-with its slice and scheduler. They are outside both limits at the slow corner
-(open items below). The trunk reaches the partition clock pins at 200 to 304 ps
-at the slow corner, and the partitions' flops come at 572 to 612 ps on average.
-The 794.5 ps maximum belongs to slice 3's bank-channel lanes, which come about
-180 ps after that slice's mean, as every slice's do; the stations come at 550.1
-to 614.8 ps and the earliest flops are the top's writeback input stage at
-499.2 ps. The SRAMs come 45 ps before their slice's mean. The sixth pass gave
-472.5 to 801.1 ps, the fifth 466.8 to 898.2 ps, the third 130.5 to 1,004.8 ps
-and the first 833.6 to 1,420.7 ps. The
+ninth pass's routed top (``build/t21``, ``runs/route-09-partition-edges.rst``)
+with its slice (``build/p12n``) and scheduler (``build/s8``). They are outside
+both limits at the slow corner (open items below). The trunk reaches the
+partition clock pins at 200 to 291 ps at the slow corner, and the partitions'
+flops come at 565 to 595 ps on average. The 709.7 ps maximum belongs to slice
+3's bank-channel lanes, which come about 150 ps after that slice's earliest
+flops, as every slice's do; the top's own flops come at 506.4 to 601.2 ps. The
+SRAMs come about 45 ps before their slice's mean. The seventh pass gave 499.2
+to 794.5 ps, the sixth 472.5 to 801.1 ps, the fifth 466.8 to 898.2 ps, the third
+130.5 to 1,004.8 ps and the first 833.6 to 1,420.7 ps. The
 shift mode gives the same tree as the functional mode. Its figures are taken
 with the case analysis on ``scan_en`` lifted, since OpenSTA stops the clock at a
 clock gate whose test enable is held high.
 
 The port budgets below count from the mean clock arrival at the block's flops,
 so the chip's clock tree must clock the neighbors' port registers at that
-insertion delay for each corner. In the run above it is 589.2 ps at SS and
-382.4 ps at FF on ``clk``, and 101.0 ps and 56.4 ps on ``cfg_clk``.
+insertion delay for each corner. In the run above it is 577.3 ps at SS and
+374.0 ps at FF on ``clk``, and 96.7 ps and 54.3 ps on ``cfg_clk``.
 
 ``make insertion-report`` writes
 ``$(BUILD_DIR)/handoff/insertion/insertion_report.rpt``. For each corner and
@@ -370,7 +370,7 @@ Control port
 The control port is a four-phase request and acknowledge handshake on
 ``cfg_clk`` into the block's register map (Sopris-RF interface, sections Control
 port and Registers). Its pins are on the north edge in this order from the west.
-In ``build/t19`` the first 47 stand on M5 at every fourth track (0.192 um)
+In ``build/t19`` and ``build/t21`` the first 47 stand on M5 at every fourth track (0.192 um)
 from x = 1.020 um to 9.852 um, and the last 28, from ``cfg_rdata[6]`` on, on M7
 at every second track (0.128 um) from x = 2.256 um to 5.712 um, between the
 west strip's M7 supply straps (``runs/route-08-legal-split.rst``). The order
@@ -542,7 +542,7 @@ Open items
 
 Every miss stands in ``signoff/pending`` with its figure and the run that
 measured it, and that list is the complete one. The items that matter to
-integration, as of the eighth pass:
+integration, as of the ninth pass:
 
 .. list-table::
    :header-rows: 1
@@ -551,37 +551,37 @@ integration, as of the eighth pass:
      - Figure
      - Run
    * - Clock insertion and skew
-     - 461.9 to 780.7 ps at SS and 318.8 ps of skew, flat, in the eighth pass's
-       routed top (``build/t19``). The latest sinks are each slice's
-       bank-channel lanes, over 100 ps past the slice's mean
-     - ``runs/route-08-legal-split.rst``
+     - 503.6 to 709.7 ps at SS and 206.1 ps of skew, flat, in the ninth pass's
+       routed top (``build/t21``). The latest sinks are each slice's
+       bank-channel lanes, about 150 ps after the slice's earliest flops
+     - ``runs/route-09-partition-edges.rst``
    * - Setup and hold of the partitions
      - scheduler met, SIGNOFF PASS (``build/s8``, setup +0.2 ps); slice of the
-       eighth pass setup met, hold -34.3 ps at FF without hold buffers, port
-       register skew 107.7 ps (``build/p12n``); the top is still built on the
-       fourth pass's slice (``build/p6``)
-     - ``runs/route-08-legal-split.rst``
+       ninth pass setup met, hold -5.4 ps at FF without hold buffers, port
+       register skew 107.7 ps (``build/p14``); the top is built on the eighth
+       pass's slice (``build/p12n``, hold -34.3 ps)
+     - ``runs/route-09-partition-edges.rst``
    * - The top's timing and routing
-     - 93 router violations after 22 iterations, most of them M6 shorts at the
-       partitions' west edges; setup met (+36.3 ps), hold -10.0 ps at FF (the
-       writeback input stage into station 2), port register skew met
-       (``build/t19``, no ECO)
-     - ``runs/route-08-legal-split.rst``
+     - setup met (+29.1 ps), hold met (+0.1 ps at FF), clock checks met, 5 slew
+       pins over the limit (``build/t21e``); 24 router violations within 2.7 um
+       of the partitions' edges
+     - ``runs/route-09-partition-edges.rst``
    * - The top's drc and lvs
-     - not run on ``build/t19``; its routing check finds 41 shorts at the
-       route's violations. On ``build/t13b`` lvs found 8 shorts and no opens
-     - ``runs/route-08-legal-split.rst``, ``runs/route-07-gate-bands.rst``
+     - lvs on ``build/t21``: one short at the route's violations at slice 0's
+       west edge, no opens; drc not run
+     - ``runs/route-09-partition-edges.rst``
    * - Static IR drop
-     - 2.185% VDD against 2% (``build/t19``)
-     - ``runs/route-08-legal-split.rst``
+     - 2.180% VDD against 2% (``build/t21e``)
+     - ``runs/route-09-partition-edges.rst``
    * - Hold buffers
-     - 5.57% of the cell area against 10%, met in ``build/t19`` with its
+     - 4.66% of the cell area against 10%, met in ``build/t21`` with its
        partitions
-     - ``runs/route-08-legal-split.rst``
+     - ``runs/route-09-partition-edges.rst``
    * - Timing on the partitions' views
-     - setup 21.0 ps better than flat at SS on ``build/t13b``, on the same path; 88.4 ps on ``build/t11`` (see Hand-off views); not run on ``build/t19``
+     - setup 21.0 ps better than flat at SS on ``build/t13b``, on the same path; 88.4 ps on ``build/t11`` (see Hand-off views); not run on ``build/t19`` or ``build/t21``
      - ``runs/route-07-gate-bands.rst``
 
-The insertion report above was made from ``build/t13b`` and the pin orders
-from ``build/t19``, whose west and east orders equal those of ``build/t13b``
-and ``build/t11``; only the control port's pins on the north edge moved.
+The insertion report above was made from ``build/t21`` and the pin orders
+from ``build/t21``, whose west, east and north orders equal those of
+``build/t19``; its west and east orders equal those of ``build/t13b`` and
+``build/t11``.

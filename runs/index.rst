@@ -424,8 +424,58 @@ Runs
      -
      -
      - ``route-08-legal-split.rst``
+   * - route-09a
+     - sopris_rf (``build/t20``, ``build/t21``: slice ``build/p12n``, M7 bands of 0.6 and 1.2 um at the partition edges, hold margin 15 ps at global route)
+     - global route
+     - -10.0; +2.6
+     -
+     - +7.4; +7.3
+     - 3,285; 3,264
+     -
+     -
+     - ``route-09-partition-edges.rst``
+   * - route-09b
+     - sopris_rf (``build/t21`` routed, 60 iterations, no ECO; slice ``build/p12n``, scheduler ``build/s8``)
+     - sign-off (logic, timing, layout, project, bench)
+     - +29.1 (sign-off)
+     - 0
+     - -7.1 (sign-off)
+     - 3,264
+     - 24 (router)
+     - 2,553 (top)
+     - ``route-09-partition-edges.rst``
+   * - route-09c
+     - rf_slice (``build/p12h``: the hold ECO on ``build/p12``'s swapped database, stopped)
+     - ECO
+     -
+     -
+     -
+     -
+     - 12,847 (ECO route, third iteration)
+     -
+     - ``route-09-partition-edges.rst``
+   * - route-09d
+     - rf_slice (``build/p14``: fanout limit 32, routed, the ECO's swaps, no hold buffers)
+     - sign-off
+     - +16.1 (sign-off)
+     - 0
+     - -5.4 (sign-off)
+     - 19
+     - 2 (router), drc passes
+     - 6,869
+     - ``route-09-partition-edges.rst``
+   * - route-09e
+     - sopris_rf (``build/t21e``: ``build/t21`` with the ECO's 80 flavor swaps, no hold buffers)
+     - sign-off (logic, timing, layout, project, bench); flat timing
+     - +29.1 (sign-off); +1.1 (flat)
+     - 0
+     - +0.1 (sign-off); -34.3 (flat, inside the slices)
+     - 3,264
+     - 24 (router)
+     - 2,553 (top)
+     - ``route-09-partition-edges.rst``
 
-The pictures ``rf_slice_place.png``, ``sopris_rf_place.png``, ``rf_slice_route.png`` (first pass), ``rf_slice_route_02.png`` (second pass), ``sopris_rf_route.png`` (first pass), ``sopris_rf_route_03.png`` (third pass), ``rf_slice_route_04.png`` (fourth pass), ``sopris_rf_route_05.png`` (fifth pass), ``sopris_rf_route_06.png`` (sixth pass), ``sopris_rf_route_07.png`` (seventh pass, ``build/t13b``), ``sopris_rf_route_08.png`` (eighth pass, ``build/t19``) and ``rf_slice_route_08.png`` (eighth pass, ``build/p12n``) are generated:
+The pictures ``rf_slice_place.png``, ``sopris_rf_place.png``, ``rf_slice_route.png`` (first pass), ``rf_slice_route_02.png`` (second pass), ``sopris_rf_route.png`` (first pass), ``sopris_rf_route_03.png`` (third pass), ``rf_slice_route_04.png`` (fourth pass), ``sopris_rf_route_05.png`` (fifth pass), ``sopris_rf_route_06.png`` (sixth pass), ``sopris_rf_route_07.png`` (seventh pass, ``build/t13b``), ``sopris_rf_route_08.png`` (eighth pass, ``build/t19``), ``rf_slice_route_08.png`` (eighth pass, ``build/p12n``), ``sopris_rf_route_09.png`` (ninth pass, ``build/t21``) and ``rf_slice_route_09.png`` (ninth pass, ``build/p14``) are generated:
 ``scripts/write_def.tcl`` writes the placed database as DEF (the routed one comes from the final stage), and
 ``scripts/layout_picture.py`` draws it in KLayout with the kit's LEFs and the
 partitions' abstracts.

@@ -44,16 +44,16 @@ sopris_rf,bench_result_stream_ipc_pct,66
 sopris_rf,bench_result_stream_stall_cycles,293
 sopris_rf,bench_sustained_ipc_pct,47
 sopris_rf,bench_workload_stall_cycles,2051
-sopris_rf,cell_area_um2,2657.85
+sopris_rf,cell_area_um2,2553.09
 sopris_rf,core_area_um2,144699
 sopris_rf,die_area_um2,145059
 sopris_rf,excepted_endpoints,292
 sopris_rf,exceptions,13
-sopris_rf,hold_slack_ns,-0.310914
+sopris_rf,hold_slack_ns,0.000105
 sopris_rf,max_delays_ns,1
 sopris_rf,period_ns,1.111
-sopris_rf,power_mw,244.211
-sopris_rf,setup_slack_ns,-0.274123
+sopris_rf,power_mw,242.647
+sopris_rf,setup_slack_ns,0.029105
 sopris_rf,synth_cells,5644
-sopris_rf,timed_endpoints,20512
-sopris_rf,wire_length_um,470701
+sopris_rf,timed_endpoints,20518
+sopris_rf,wire_length_um,421431

@@ -13,24 +13,25 @@ partitions: the lane slice `rf_slice`, placed four times, and the scheduler
 **Status: not signed off. One of the three levels, the scheduler, passes the
 sign-off command.** Every stage of the flow exists, from synthesis to GDS, and
 every level has been through it and through `signoff` (`runs/signoff-01-first-pass.rst`
-to `runs/route-08-legal-split.rst`). The scheduler (`build/s8`) says SIGNOFF PASS
+to `runs/route-09-partition-edges.rst`). The scheduler (`build/s8`) says SIGNOFF PASS
 with 25 checks passing (`build/signoff/rf_sched_s8b`), and so did a scheduler
-built with make from a clean checkout (26 checks, seventh pass). In the eighth
-pass the slice's flow routes again (`build/p12n`, one router violation left):
-setup is met, port register skew is 107.7 ps against 55.6 ps, and it misses
-hold by 34.3 ps without the ECO's hold buffers. The top (`build/t19`, still on
-the fourth pass's slice `build/p6`) now splits its clock gates on legalized
-places, has the control port's pins on M5 and M7 and repairs hold at global
-route: it meets setup by 36.3 ps and port register skew, misses hold by 10.0 ps
-at FF, and its route stands at 93 violations, most of them M6 shorts at the
-partitions' west edges. Its flat clock report gives 461.9 to 780.7 ps (skew
-318.8 ps) against 595 ps and 100 ps, set by the slices' bank-channel lanes. The
-open items below list what is left. The figures come from the commit that last
-changed this table, and each names its run record.
+built with make from a clean checkout (26 checks, seventh pass). In the ninth
+pass the top (`build/t21e`, on the eighth pass's slice `build/p12n`) blocks M7
+in bands at the partitions' west and east edges, which took its router
+violations from 93 to 24, and puts its registers near the west edge on the
+strip's clock tree: it meets setup (+29.1 ps), hold (+0.1 ps at FF) and its
+clock checks, and is open on routing, 5 slew pins and IR drop (2.180%). The
+slice's repair has a fanout limit (`build/p14`): 47 slew pins against 400,
+setup met, hold -5.4 ps at 4 endpoints without hold buffers, two router
+violations at bank 3's SRAM edge, and port register skew 107.7 ps against
+55.6 ps. The flat clock report gives 503.6 to 709.7 ps (skew 206.1 ps) against
+595 ps and 100 ps, set by the slices' bank-channel lanes. The open items below
+list what is left. The figures come from the commit that last changed this
+table, and each names its run record.
 
-![Routed top, eighth pass (build/t19): slices 0 and 1 north of the scheduler's band, slices 2 and 3 south of it, the channels and the west strip](runs/sopris_rf_route_08.png)
+![Routed top, ninth pass (build/t21): slices 0 and 1 north of the scheduler's band, slices 2 and 3 south of it, the channels and the west strip](runs/sopris_rf_route_09.png)
 
-![Routed slice, eighth pass (build/p12n): banks 0 and 2 around their channel in the west, bank 1's column beside them, the logic, bank 3's column and the operand strip in the east](runs/rf_slice_route_08.png)
+![Routed slice, ninth pass (build/p14): banks 0 and 2 around their channel in the west, bank 1's column beside them, the logic, bank 3's column and the operand strip in the east](runs/rf_slice_route_09.png)
 
 ## RTL freeze
 
@@ -66,16 +67,16 @@ the load enables above grew the scheduler by 5,537 cells after its height was se
 | Peak rate, all-hit instructions | 100% | 100% | bench `test=workload` (`peak_ipc_pct`) |
 | Latency, all sources hit | 6 cycles | 6 (4 alone, 6 behind a bank read) | bench `test=workload` (`hit_latency_cycles`) |
 | Latency, a source from a bank | 8 cycles | 6 | bench `test=workload` (`miss_latency_cycles`) |
-| Setup at 900 MHz, SS, 5% OCV | 0 ps | sign-off: scheduler met, +0.2 ps (`build/s8`, sixth pass); top met, +36.3 ps (`build/t19`, eighth pass, no ECO); slice met, +3.5 ps, its scan outputs too (`build/p12n`, eighth pass, the ECO's flavor swaps) | `runs/route-08-legal-split.rst` |
-| Hold at FF | 0 ps | sign-off: scheduler met, +1.0 ps (`build/s8`); top -10.0 ps (28 endpoints, slice 2's writeback input stage into station 2, `build/t19`; seventh pass -41.9 ps); slice -34.3 ps (50 endpoints, bank 3's lanes into the operand registers' scan inputs, `build/p12n`, without hold buffers) | `runs/route-08-legal-split.rst` |
-| Insertion delay | 595 ps | flat clock report of the eighth pass's routed top (`build/t19`, slice `build/p6`, scheduler `build/s8`): 461.9 to 780.7 ps at SS, mean 583.3 ps, the latest sinks the slices' bank-channel lanes; seventh pass 467.9 to 794.5 ps | `runs/route-08-legal-split.rst` |
-| Skew | 100 ps | the same report: 318.8 ps at SS (seventh pass 326.6 ps) | `runs/route-08-legal-split.rst` |
-| SLVT share | 32% of cells | cell mix of `build/t19` with its partitions: 1.74% | `runs/route-08-legal-split.rst` |
-| Hold buffers | 10% of cell area | cell mix of `build/t19` with its partitions: 5.57%, met | `runs/route-08-legal-split.rst` |
-| Static IR drop, top share | 2% per rail | sign-off `ir` of `build/t19`: 2.185% VDD, at slice 3 (the grid of the fifth pass) | `runs/route-08-legal-split.rst` |
-| Global route overflow | 0 | eighth pass: top 3,224 (`build/t18`, M4 at the slices' east pins), slice 20 (`build/p12`); fifth pass: scheduler 0 | `runs/route-08-legal-split.rst`, `runs/route-06-global-route-blocks.rst` |
-| Router violations | 0 | eighth pass: top 93 after 22 iterations (`build/t19`; seventh pass 862 after 12), slice 1 (`build/p12`); fifth pass: scheduler 0 | `runs/route-08-legal-split.rst` |
-| Cells | about 129,000 (estimate) | 164,951 at synthesis (`ACTIVE_WARPS` 2); 221,423 in the cell mix of the eighth pass's routed top with its partitions (`build/t19`), four slices counted | `runs/route-08-legal-split.rst`, `runs/synth-01-active-warps.rst` |
+| Setup at 900 MHz, SS, 5% OCV | 0 ps | sign-off: scheduler met, +0.2 ps (`build/s8`, sixth pass); top met, +29.1 ps (`build/t21e`, ninth pass, the ECO's flavor swaps); slice met, +16.1 ps, its scan outputs too (`build/p14`, ninth pass, the ECO's flavor swaps) | `runs/route-09-partition-edges.rst` |
+| Hold at FF | 0 ps | sign-off: scheduler met, +1.0 ps (`build/s8`); top met, +0.1 ps (`build/t21e`; eighth pass -10.0 ps); slice -5.4 ps (4 endpoints, bank 1's lane 4 into the writeback FIFO's scan input, `build/p14`, without hold buffers; eighth pass -34.3 ps) | `runs/route-09-partition-edges.rst` |
+| Insertion delay | 595 ps | flat clock report of the ninth pass's routed top (`build/t21`, slice `build/p12n`, scheduler `build/s8`): 503.6 to 709.7 ps at SS, mean 577.2 ps, the latest sinks the slices' bank-channel lanes; eighth pass 461.9 to 780.7 ps | `runs/route-09-partition-edges.rst` |
+| Skew | 100 ps | the same report: 206.1 ps at SS, 173.0 ps at FF (eighth pass 318.8 ps at SS) | `runs/route-09-partition-edges.rst` |
+| SLVT share | 32% of cells | cell mix of `build/t21` with its partitions: 1.89% | `runs/route-09-partition-edges.rst` |
+| Hold buffers | 10% of cell area | cell mix of `build/t21` with its partitions: 4.66%, met | `runs/route-09-partition-edges.rst` |
+| Static IR drop, top share | 2% per rail | sign-off `ir` of `build/t21e`: 2.180% VDD, at slice 3 (the grid of the fifth pass) | `runs/route-09-partition-edges.rst` |
+| Global route overflow | 0 | ninth pass: top 3,264 (`build/t21`, M4 at the slices' east pins, and M6 69), slice 19 (`build/p14`); fifth pass: scheduler 0 | `runs/route-09-partition-edges.rst`, `runs/route-06-global-route-blocks.rst` |
+| Router violations | 0 | ninth pass: top 24 after 60 iterations (`build/t21`; eighth pass 93), slice 2 (`build/p14`); fifth pass: scheduler 0 | `runs/route-09-partition-edges.rst` |
+| Cells | about 129,000 (estimate) | 164,951 at synthesis (`ACTIVE_WARPS` 2); 219,110 in the cell mix of the ninth pass's routed top with its partitions (`build/t21`), four slices counted | `runs/route-09-partition-edges.rst`, `runs/synth-01-active-warps.rst` |
 
 The bench figures come from `signoff run signoff/sopris_rf.toml --only
 lock,design,bench,coverage,mutants`, which passes with all twelve runs,
@@ -135,42 +136,40 @@ ones:
 - The slice and the top do not pass the sign-off command; the scheduler does
   (`build/signoff/rf_sched_s8b`). The scheduler's setup margin is thin: +0.2 ps
   at SS.
-- The slice of the eighth pass (`build/p12n`, sign-off
-  `build/signoff/rf_slice_p12n`) fails routing on one M2 spacing at bank 3's
-  SRAM and is open on hold (-34.3 ps at FF; its ECO's hold repair was stopped
-  in its detailed route), port register skew (107.7 ps, the bank channel's
-  lanes), clock slew (79.8 ps at 8 pins) and data slew (400 pins, most on two
-  buffers with 219 and 128 loads and on the scan enable's tree; the repair has
-  no fanout limit). Its drc, lvs, bench, gate simulation and mutants pass. The
-  top has not been built on it yet.
-- Clock insertion and skew, flat on `build/t19`: 461.9 to 780.7 ps and
-  318.8 ps at SS. The latest sinks are each slice's bank-channel lanes. Three
+- The slice of the ninth pass (`build/p14`, sign-off
+  `build/signoff/rf_slice_p14`) is open on routing (two M2 spacings at bank 3's
+  SRAM edge), hold (-5.4 ps at FF at 4 endpoints; the ECO's hold buffers were
+  not run, since their route on `build/p12` did not converge), port register
+  skew (107.7 ps, the bank channel's lanes), clock slew (79.7 ps at 7 pins) and
+  data slew (47 pins, on low-fanout nets whose routed wires outran the repair's
+  estimate). Its drc, lvs, bench, gate simulation and mutants pass. The top has
+  not been built on it yet.
+- Clock insertion and skew, flat on `build/t21`: 503.6 to 709.7 ps and
+  206.1 ps at SS. The latest sinks are each slice's bank-channel lanes. Three
   ways to bring them in were tried, and each filled the channel with buffers
   (`runs/route-08-legal-split.rst`).
-- The top (`build/t19`) was routed to 93 violations in 22 iterations, 89 of
-  them M6 shorts where its wires end at a partition's west edge. It misses
-  hold by 10.0 ps at FF (the writeback input stage into station 2), clock slew
-  at two pins of the reset distribution (98.6 ps) and data slew at one pin
-  (322.1 ps). Its drc, lvs and function checks were not run on it. Flat
-  timing across the levels misses setup by 7.1 ps at SS (a gate enable inside
-  slice 0) and hold by 28.7 ps at FF (the staging lanes' scan inputs of
-  `build/p6`) and by 9.1 ps in shift mode (station 3).
+- The top (`build/t21e`) was routed to 24 violations in 60 iterations, shorts
+  and spacings within 2.7 um of the partitions' edges where its global route
+  overflows M6; its lvs finds one short there, and drc was not run. It misses
+  data slew at 5 pins (338.3 ps). Flat timing across the levels meets setup
+  at SS (+1.1 ps) and misses hold at FF by 34.3 ps, every miss inside the
+  slices, on `build/p12n`'s own scan-input paths.
 - Timing on the partitions' Liberty views (`make model-compare`) reads setup
   21.0 ps better than flat at SS on `build/t13b`, on the same path (88.4 ps on
   `build/t11`, where the flat miss was the control bridge's unbuffered wire); the
-  integration notes give the tables and what is known of the difference.
-- IR drop at the top 2.185% against 2% (`build/t19`, the grid of the fifth
+  integration notes give the tables and what is known of the difference. It was
+  not run on `build/t19` or `build/t21`.
+- IR drop at the top 2.180% against 2% (`build/t21e`, the grid of the fifth
   pass), since the slice's M6 straps stand 10.8 um apart for its routing.
 - By the plan check the slices sit at 41.3% (fourth pass) and the scheduler at
   65.4% (third pass) utilization; the block has 164,951 cells at synthesis
   against the estimate of 129,000.
 - `make signoff` has not run from a clean checkout, so there is no release run
   and no release 1.0. It has no iteration limit on the detailed route: the
-  top's route on `build/t19` stood at 93 violations from its 22nd to its 50th
-  iteration, about 2 h 10 min, and the slice's route took 69 minutes and its
-  ECO more than an hour (`build/p12`). Each level's stages were run by make or
-  by the same scripts stage by stage, as the run records say, and `make views`
-  has run for the scheduler alone; the views of all three levels were written
-  by the same stage commands by hand (`build/t11`, `build/t13b`).
+  top's route of `build/t21` took 2 h 30 min at 5 threads on a shared machine,
+  and the slice's 93 minutes at 8 (`build/p14`). Each level's stages were run by
+  make or by the same scripts stage by stage, as the run records say, and
+  `make views` has run for the scheduler alone; the views of all three levels
+  were written by the same stage commands by hand (`build/t11`, `build/t13b`).
 
 The block is not signed off: of its three levels only the scheduler passes.
