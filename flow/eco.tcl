@@ -41,6 +41,22 @@ for {set round 0} {$round < $rounds} {incr round} {
 }
 utl::info FLW 40 "ECO: $swaps(max) cells made faster and $swaps(min) slower by their flavor."
 
+# SLEW
+# The top of the ninth pass kept 5 pins over the slew limit at SS, the worst 5.7% over it
+# (build/t21e), and the slice 47 (build/p14), so the drivers of such pins take faster flavors too.
+set slew_before [sta::max_slew_violation_count]
+set swaps(slew) 0
+for {set round 0} {$round < 2} {incr round} {
+  set slew_swaps [swap_slew_round]
+  incr swaps(slew) $slew_swaps
+  if {$slew_swaps == 0} {
+    break
+  }
+}
+set slew_after [sta::max_slew_violation_count]
+report_state "slew: $slew_before pins over the limit, $slew_after after $swaps(slew) swaps"
+utl::info FLW 97 "ECO: $swaps(slew) drivers made faster for slew; pins over the limit $slew_before before, $slew_after after."
+
 # The swaps are written out and made on a fresh copy of the routed database (flow/eco_apply.tcl),
 # since the extraction above dropped the router's patch wires from this one.
 set channel [open $out_dir/eco_swaps.txt w]

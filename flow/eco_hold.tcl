@@ -45,7 +45,11 @@ foreach inst $fillers {
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
-if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 5} message]} {
+# The margin is 2 ps. With 5 ps the repair took 210 endpoints and put in 211 buffers on the
+# ninth-pass slice, where 4 endpoints missed, by 5.4 ps at most (build/p14), and the route of 289
+# such buffers on build/p12 went 34,906, 13,283 and 12,847 violations and was stopped. The
+# extraction here is the one that sign-off reads (build/p14: -5.4 ps in both).
+if {[catch {repair_timing -hold -hold_margin 2 -max_buffer_percent 5} message]} {
   utl::warn FLW 86 "Hold ECO: repair stopped: $message"
 }
 set_case_analysis [expr {$mode eq "shift"}] [get_ports scan_en]

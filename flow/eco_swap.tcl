@@ -98,3 +98,97 @@ proc swap_round {check} {
   }
   return $swapped
 }
+
+# The pins over the slew limit, read from the timer's own report. A line of its table that is not
+# understood stops the stage, and so does a count of pins that differs from the timer's.
+proc slew_violators {} {
+  utl::redirectStringBegin
+  report_check_types -max_slew -violators
+  set report [utl::redirectStringEnd]
+  set pins {}
+  array set seen {}
+  foreach line [split $report "\n"] {
+    set line [string trim $line]
+    if {$line eq "" || $line eq "max slew" || [regexp {^-+$} $line] || [regexp {^Pin\s+Limit\s+Slew\s+Slack$} $line]} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+[-\d.e]+\s+[-\d.e]+\s+-[\d.e]+ \(VIOLATED\)$} $line -> pin_name]} {
+      utl::error FLW 95 "ECO: unparsed line in the slew report: $line"
+    }
+    if {![info exists seen($pin_name)]} {
+      set seen($pin_name) 1
+      lappend pins $pin_name
+    }
+  }
+  set count [sta::max_slew_violation_count]
+  if {$count != [llength $pins]} {
+    utl::error FLW 96 "ECO: the slew report names [llength $pins] pins, the timer counts $count."
+  }
+  return $pins
+}
+
+# A cell that drives a pin over the slew limit takes the next faster flavor, whose stronger drive
+# sharpens the edge, unless a hold path through it has less than the guard. Like the other swaps,
+# this changes no placement or wire.
+proc swap_slew_round {} {
+  global guard_ps
+  set swaps {}
+  array set seen {}
+  foreach pin_name [slew_violators] {
+    # A port is driven from outside when it is an input; an output port's net has its driver here.
+    if {[string first / $pin_name] < 0} {
+      set port [get_ports $pin_name]
+      if {[get_property $port direction] ne "output"} {
+        continue
+      }
+      set bterm [[ord::get_db_block] findBTerm $pin_name]
+      set driver {}
+      foreach iterm [[$bterm getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          lappend driver [get_pins [$iterm getName]]
+        }
+      }
+    } else {
+      set pin [get_pins $pin_name]
+      if {[get_property $pin direction] eq "output"} {
+        set driver $pin
+      } else {
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      }
+    }
+    if {[llength $driver] != 1} {
+      continue
+    }
+    set instance [get_cells -of_objects $driver]
+    set name [get_full_name $instance]
+    if {[info exists seen($name)]} {
+      continue
+    }
+    set seen($name) 1
+    set db_instance [sta::sta_to_db_inst $instance]
+    if {$db_instance eq "NULL" || [$db_instance isDoNotTouch]} {
+      continue
+    }
+    set master [get_property $instance ref_name]
+    if {![regexp {^(.+)_ASAP7_75t_(L|R|SL)$} $master -> base flavor]} {
+      continue
+    }
+    set next [lindex {L SL {}} [lsearch -exact {R L SL} $flavor]]
+    if {$next eq "" || [[ord::get_db] findMaster ${base}_ASAP7_75t_$next] eq "NULL"} {
+      continue
+    }
+    if {[output_slack $instance min] < $guard_ps} {
+      continue
+    }
+    lappend swaps $instance ${base}_ASAP7_75t_$next
+  }
+  set swapped 0
+  foreach {instance cell} $swaps {
+    set name [[sta::sta_to_db_inst $instance] getName]
+    if {[replace_cell $instance $cell]} {
+      lappend ::swap_list [list $name $cell]
+      incr swapped
+    }
+  }
+  return $swapped
+}

@@ -17,6 +17,16 @@ set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 # router needs, and puts its overflow where they are.
 set_global_routing_layer_adjustment M2 0.3
 set_global_routing_layer_adjustment M3-$top_layer 0.2
+# The top's M5 and M7 carry the west strip's long north-south runs, with few vias. Derated by 0.2,
+# the strip's vertical tracks filled next to the channels and in the control port's corner, and
+# the global route of build/t21 sent 7 nets across a partition's west edge on its M6 instead
+# (44 gcells of capacity 0 at the end of the stage), where the detailed router left 21 of its 24
+# violations. On the same tree-stage database the first global route put 4 nets in 21 such
+# gcells, and none with M5 and M7 at 0.1 (build/ana22).
+if {$level eq "sopris_rf"} {
+  set_global_routing_layer_adjustment M5 0.1
+  set_global_routing_layer_adjustment M7 0.1
+}
 
 # BLOCKS AS CELLS
 # The global router takes a block instance's area as blocked up to one layer above its highest
