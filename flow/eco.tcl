@@ -69,7 +69,13 @@ exec openroad -no_init -exit flow/eco_apply.tcl >@ stdout 2>@ stderr
 # What the swaps left of hold is mended with delay buffers (flow/eco_hold.tcl). Where its route
 # cannot finish, as on the fourth-pass slice (DRT-1231 on one flop's scan enable, twice), the
 # swapped database stands and sign-off reports the hold that is left.
-if {[catch {exec openroad -no_init -exit flow/eco_hold.tcl >@ stdout 2>@ stderr} message]} {
+# The slice's hold ECO has not converged: on build/p12 289 buffers left 12,847 violations after
+# three iterations, and on build/p14 62 buffers (2 ps margin) and their 762 rerouted nets left
+# 3,821 violations that stood from the 10th to the 64th iteration, with setup -901.4 ps on the
+# extraction after it (build/p14e). The slice keeps its swaps, and sign-off reports the hold left.
+if {$level eq "rf_slice"} {
+  utl::warn FLW 98 "Hold ECO not run on the slice; the database keeps the swaps alone."
+} elseif {[catch {exec openroad -no_init -exit flow/eco_hold.tcl >@ stdout 2>@ stderr} message]} {
   utl::warn FLW 92 "Hold ECO failed, so the database keeps the swaps alone: $message"
 }
 
