@@ -100,7 +100,7 @@ GDS_ALLOW_EMPTY=fakeram7_64x256 klayout -zz -rd design_name=$(1) -rd in_def=$(BU
 endef
 
 $(BUILD_DIR)/%/eco.sha: $(BUILD_DIR)/%/route.sha FORCE
-	$(call run_stage,eco,$(SETUP) flow/eco.tcl flow/eco_swap.tcl flow/eco_apply.tcl flow/eco_hold.tcl flow/eco_fill.tcl flow/eco_setup.tcl $(SDC_DIR)/$*.sdc,$(STAGE_CORNERS) openroad -no_init -exit flow/eco.tcl)
+	$(call run_stage,eco,$(SETUP) flow/eco.tcl flow/eco_swap.tcl flow/eco_apply.tcl flow/eco_hold.tcl flow/eco_fill.tcl flow/eco_setup.tcl flow/eco_reroute.tcl $(SDC_DIR)/$*.sdc,$(STAGE_CORNERS) openroad -no_init -exit flow/eco.tcl)
 
 $(BUILD_DIR)/%/final.sha: $(BUILD_DIR)/%/eco.sha FORCE
 	$(call run_stage,final,$(SETUP) flow/final.tcl $(SDC_DIR)/$*.sdc $($*_GDS),$(STAGE_CORNERS) sh -c 'openroad -no_init -exit flow/final.tcl && $(call write_gds,$*)')

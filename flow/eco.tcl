@@ -20,7 +20,7 @@ source flow/eco_swap.tcl
 # from the register whose clock arrives nearest the mean, and chosen without parasitics that
 # register put the scheduler's input paths 6 ps early (+2.5 ps here, -3.6 ps at sign-off,
 # build/s7).
-file delete $out_dir/eco_summary.rpt
+file delete $out_dir/eco_summary.rpt $out_dir/eco_drc.rpt
 extract eco_before
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
@@ -69,12 +69,16 @@ exec openroad -no_init -exit flow/eco_apply.tcl >@ stdout 2>@ stderr
 # What the swaps left of hold is mended with delay buffers (flow/eco_hold.tcl). Where its route
 # cannot finish, as on the fourth-pass slice (DRT-1231 on one flop's scan enable, twice), the
 # swapped database stands and sign-off reports the hold that is left.
-# The slice's hold ECO has not converged: on build/p12 289 buffers left 12,847 violations after
-# three iterations, and on build/p14 62 buffers (2 ps margin) and their 762 rerouted nets left
-# 3,821 violations that stood from the 10th to the 64th iteration, with setup -901.4 ps on the
-# extraction after it (build/p14e). The slice keeps its swaps, and sign-off reports the hold left.
-if {$level eq "rf_slice"} {
-  utl::warn FLW 98 "Hold ECO not run on the slice; the database keeps the swaps alone."
+# Only the scheduler runs the hold ECO. The slice's has not converged: on build/p12 289 buffers
+# left 12,847 violations after three iterations, and on build/p14 62 buffers (2 ps margin) and
+# their 762 rerouted nets left 3,821 violations that stood from the 4th to the 64th iteration,
+# with setup -901.4 ps on the extraction after it (build/p14e). The top's broke its route twice
+# (24,989 violations on build/t11e, 1,391 on build/t13e), and on build/t22 the detailed route
+# of 6 buffers and 105 nets left 375 violations after its first iteration, which took about
+# 10 minutes over the whole die, and was stopped in its second. The top repairs hold at its global route instead
+# (flow/global_route.tcl). The others keep their swaps, and sign-off reports the hold left.
+if {$level ne "rf_sched"} {
+  utl::warn FLW 98 "Hold ECO not run on $level; the database keeps the swaps alone."
 } elseif {[catch {exec openroad -no_init -exit flow/eco_hold.tcl >@ stdout 2>@ stderr} message]} {
   utl::warn FLW 92 "Hold ECO failed, so the database keeps the swaps alone: $message"
 }
@@ -84,3 +88,6 @@ if {$level eq "rf_slice"} {
 # (build/signoff/rf_sched_s6b). The swapped and buffered database is extracted again and
 # its setup misses get one more set of swaps (flow/eco_setup.tcl).
 exec openroad -no_init -exit flow/eco_setup.tcl >@ stdout 2>@ stderr
+
+# The nets that the router left with violations are routed again (flow/eco_reroute.tcl).
+exec openroad -no_init -exit flow/eco_reroute.tcl >@ stdout 2>@ stderr

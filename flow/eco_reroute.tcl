@@ -1,0 +1,113 @@
+source flow/setup.tcl
+
+# ECO REROUTE
+# The nets that the detailed router left with a violation lose their wires and are routed again,
+# globally and in detail, while every other wire stays. On the tenth pass's top (build/t22) all 25
+# violations lay on 11 nets from a partition's east pins to the port buffers in the east strip,
+# 1.0 to 1.5 um inside the partition, where its global route had taken them: the gcell of such a
+# pin lies inside the partition, and its edge at the boundary has no M4 capacity, so the global
+# route went two gcells west on M6 inside the partition to reach M7 beside the 1.2 um band
+# (flow/global_route.tcl). Here the band at each partition's east edge is widened to 3.0 um,
+# five gcells, so that the shortest way out of the pin's gcell is east again, the way the
+# detailed router takes for the partitions' other east pins.
+read_db $out_dir/eco.odb
+set block [ord::get_db_block]
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# NETS
+# The router's last report: the hold ECO's when it ran, else the route stage's. Every violation
+# must name its sources, and every signal net that it names must be in the database.
+set report $out_dir/route_drc.rpt
+if {[file exists $out_dir/eco_drc.rpt]} {
+  set report $out_dir/eco_drc.rpt
+}
+if {![file exists $report]} {
+  utl::error FLW 100 "ECO reroute: the router's report $report is missing."
+}
+set channel [open $report]
+set text [read $channel]
+close $channel
+set violations [regexp -all {violation type:} $text]
+set sources [regexp -all -inline {\n\s*srcs:([^\n]*)} $text]
+if {[llength $sources] != 2 * $violations} {
+  utl::error FLW 101 "ECO reroute: $violations violations in $report, [expr {[llength $sources] / 2}] with sources."
+}
+set nets [dict create]
+foreach {match line} $sources {
+  foreach source [split [string trim $line]] {
+    if {![string match net:* $source]} {
+      continue
+    }
+    set name [string range $source 4 end]
+    if {$name in {VDD VSS}} {
+      continue
+    }
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if {$net eq "NULL"} {
+      utl::error FLW 102 "ECO reroute: net $name of $report is not in the database."
+    }
+    dict set nets [$net getName] $net
+  }
+}
+utl::info FLW 103 "ECO reroute: $violations violations in [file tail $report], [dict size $nets] signal nets."
+if {[dict size $nets] == 0} {
+  exit
+}
+
+# EAST BANDS
+if {$level eq "sopris_rf"} {
+  set m7 [[ord::get_db_tech] findLayer M7]
+  set band [ord::microns_to_dbu 3.0]
+  set bands 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni {rf_slice rf_sched}} {
+      continue
+    }
+    set box [$inst getBBox]
+    odb::dbObstruction_create $block $m7 [expr {[$box xMax] - $band}] [$box yMin] [$box xMax] [$box yMax]
+    incr bands
+  }
+  if {$bands != 5} {
+    utl::error FLW 104 "ECO reroute: $bands east bands made, 5 expected."
+  }
+}
+
+# GLOBAL ROUTE
+# As in the global route stage, the partitions and SRAMs are counted as cells, so that M7 over
+# them stays open (flow/global_route.tcl, BLOCKS AS CELLS).
+proc set_block_masters_type {type} {
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[$master getName] in {rf_slice rf_sched fakeram7_64x256}} {
+        $master setType $type
+      }
+    }
+  }
+}
+set top_layer [expr {$level eq "sopris_rf" ? "M7" : "M6"}]
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_block_masters_type CORE
+global_route -start_incremental
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+set failed [catch {global_route -end_incremental -allow_congestion \
+  -congestion_report_file $out_dir/eco_reroute_congestion.rpt} message]
+set_block_masters_type BLOCK
+if {$failed} {
+  utl::error FLW 105 "ECO reroute: global route failed: $message"
+}
+
+# DETAILED ROUTE
+set end_iteration [expr {[info exists ::env(ROUTE_END_ITER)] ? $::env(ROUTE_END_ITER) : 64}]
+detailed_route -output_drc $out_dir/eco_reroute_drc.rpt -droute_end_iter $end_iteration -verbose 1
+if {![design_is_routed]} {
+  utl::error FLW 106 "ECO reroute: some nets are not routed."
+}
+write_db $out_dir/eco.odb
