@@ -542,7 +542,7 @@ Open items
 
 Every miss stands in ``signoff/pending`` with its figure and the run that
 measured it, and that list is the complete one. The items that matter to
-integration, as of the ninth pass:
+integration, as of the tenth pass:
 
 .. list-table::
    :header-rows: 1
@@ -551,34 +551,41 @@ integration, as of the ninth pass:
      - Figure
      - Run
    * - Clock insertion and skew
-     - 503.6 to 709.7 ps at SS and 206.1 ps of skew, flat, in the ninth pass's
-       routed top (``build/t21``). The latest sinks are each slice's
-       bank-channel lanes, about 150 ps after the slice's earliest flops
-     - ``runs/route-09-partition-edges.rst``
+     - 484.0 to 702.6 ps at SS and 218.6 ps of skew, flat, in the tenth pass's
+       routed top (``build/t22r``). The latest sinks are each slice's
+       bank-channel lanes, about 145 ps after the slice's earliest flops
+     - ``runs/route-10-strip-derate.rst``
    * - Setup and hold of the partitions
      - scheduler met, SIGNOFF PASS (``build/s8``, setup +0.2 ps); slice of the
-       ninth pass setup met, hold -5.4 ps at FF without hold buffers, port
-       register skew 107.7 ps (``build/p14``); the top is built on the eighth
-       pass's slice (``build/p12n``, hold -34.3 ps)
-     - ``runs/route-09-partition-edges.rst``
+       tenth pass setup met, hold -5.4 ps at FF without hold buffers, port
+       register skew 107.7 ps, 12 slew pins (``build/p14s``), under the top
+       ``build/t22r``
+     - ``runs/route-10-strip-derate.rst``
    * - The top's timing and routing
-     - setup met (+29.1 ps), hold met (+0.1 ps at FF), clock checks met, 5 slew
-       pins over the limit (``build/t21e``); 24 router violations within 2.7 um
-       of the partitions' edges
-     - ``runs/route-09-partition-edges.rst``
+     - setup met (+14.7 ps), hold -0.7 ps at FF at one endpoint (the
+       scheduler's ``cmd_merge_line[3]`` into station 2), clock checks and slew
+       met, routing check met with no violation, short or open
+       (``build/t22r``)
+     - ``runs/route-10-strip-derate.rst``
    * - The top's drc and lvs
-     - lvs on ``build/t21``: one short at the route's violations at slice 0's
-       west edge, no opens; drc not run
-     - ``runs/route-09-partition-edges.rst``
+     - lvs on ``build/t22r`` passes every item, opens and shorts among them;
+       its drc had not ended at this commit
+     - ``runs/route-10-strip-derate.rst``
    * - Static IR drop
-     - 2.180% VDD against 2% (``build/t21e``)
-     - ``runs/route-09-partition-edges.rst``
+     - 2.184% VDD against 2% (``build/t22r``)
+     - ``runs/route-10-strip-derate.rst``
    * - Hold buffers
-     - 4.66% of the cell area against 10%, met in ``build/t21`` with its
+     - 4.85% of the cell area against 10%, met in ``build/t22`` with its
        partitions
-     - ``runs/route-09-partition-edges.rst``
+     - ``runs/route-10-strip-derate.rst``
+   * - Flat timing across the levels
+     - setup -25.5 ps at SS into slice 3's operand source registers from
+       station 3, hold -10.4 ps at FF from the scheduler's outputs into the
+       stations, and each slice's own -5.4 ps, on ``build/t22r``; its
+       partitions' views read those paths 40.2 ps and 9.7 ps better
+     - ``runs/route-10-strip-derate.rst``
    * - Timing on the partitions' views
-     - setup 21.0 ps better than flat at SS on ``build/t13b``, on the same path; 88.4 ps on ``build/t11`` (see Hand-off views); not run on ``build/t19`` or ``build/t21``
+     - setup 21.0 ps better than flat at SS on ``build/t13b``, on the same path; 88.4 ps on ``build/t11`` (see Hand-off views); ``make model-compare`` not run on the passes since
      - ``runs/route-07-gate-bands.rst``
 
 The insertion report above was made from ``build/t21`` and the pin orders

@@ -559,7 +559,16 @@ cells, inside each partition's west and east edges, which both routers read.
 The two bands take about 38 of the 4,630 M7 tracks over a partition. The north
 and south edges need none, since the partitions' M6 straps run east and west
 and end only at the west and east edges, and a band there would cut every M7
-track that crosses the partition.
+track that crosses the partition. The ECO's reroute widens the east band to
+3.0 um for the nets that it routes again: the global-route cell of a
+partition's east pin lies inside the partition, and its edge at the boundary
+has no M4 capacity, so the global route of ``build/t22`` took 11 such nets two
+cells west inside the partition to reach M7, where the detailed router left 25
+shorts; the wider band leaves the way east the shortest. It takes 47 M7
+tracks at each partition's east edge. The top's M5 and M7 are derated by 0.1 at
+the global route (0.2 elsewhere), since the west strip's north-south tracks
+filled and the global route had sent 7 nets across a partition's west edge on
+M6 (``build/t21``).
 
 Clocks and power
 ----------------

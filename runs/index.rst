@@ -474,8 +474,58 @@ Runs
      - 24 (router)
      - 2,553 (top)
      - ``route-09-partition-edges.rst``
+   * - route-10a
+     - sopris_rf (``build/ana22``: first global route of ``build/t21``'s tree stage, M5 and M7 derates)
+     - global route
+     -
+     -
+     -
+     - 3,264 to 3,233
+     -
+     -
+     - ``route-10-strip-derate.rst``
+   * - route-10b
+     - rf_slice (``build/p14e``: the ECO with the slew round and the hold ECO at 2 ps on ``build/p14``, dropped)
+     - ECO
+     - -187.3 (ECO)
+     - -289 (ECO)
+     - +1.7 (ECO)
+     -
+     - 3,821 (ECO route, 64th iteration)
+     -
+     - ``route-10-strip-derate.rst``
+   * - route-10c
+     - rf_slice (``build/p14s``: ``build/p14``'s route, the ECO's 667 flavor swaps, no hold buffers)
+     - sign-off
+     - +16.1 (sign-off)
+     - 0
+     - -5.4 (sign-off)
+     - 19
+     - 2 (router), drc passes
+     - 6,869
+     - ``route-10-strip-derate.rst``
+   * - route-10d
+     - sopris_rf (``build/t22``: on ``build/p14``, M5 and M7 derated by 0.1, the ECO's 44 swaps)
+     - sign-off (logic, timing, layout, project, bench)
+     - +14.7 (sign-off)
+     - 0
+     - -0.7 (sign-off)
+     - 3,230
+     - 25 (router)
+     - 2,535 (top)
+     - ``route-10-strip-derate.rst``
+   * - route-10e
+     - sopris_rf (``build/t22r``: ``build/t22`` with the ECO reroute of 11 nets, on ``build/p14s``)
+     - sign-off (logic, timing, layout, project, bench; lvs and drc alone)
+     - +14.7 (sign-off)
+     - 0
+     - -0.7 (sign-off)
+     - 3,230
+     - 0 (router)
+     - 2,535 (top)
+     - ``route-10-strip-derate.rst``
 
-The pictures ``rf_slice_place.png``, ``sopris_rf_place.png``, ``rf_slice_route.png`` (first pass), ``rf_slice_route_02.png`` (second pass), ``sopris_rf_route.png`` (first pass), ``sopris_rf_route_03.png`` (third pass), ``rf_slice_route_04.png`` (fourth pass), ``sopris_rf_route_05.png`` (fifth pass), ``sopris_rf_route_06.png`` (sixth pass), ``sopris_rf_route_07.png`` (seventh pass, ``build/t13b``), ``sopris_rf_route_08.png`` (eighth pass, ``build/t19``), ``rf_slice_route_08.png`` (eighth pass, ``build/p12n``), ``sopris_rf_route_09.png`` (ninth pass, ``build/t21``) and ``rf_slice_route_09.png`` (ninth pass, ``build/p14``) are generated:
+The pictures ``rf_slice_place.png``, ``sopris_rf_place.png``, ``rf_slice_route.png`` (first pass), ``rf_slice_route_02.png`` (second pass), ``sopris_rf_route.png`` (first pass), ``sopris_rf_route_03.png`` (third pass), ``rf_slice_route_04.png`` (fourth pass), ``sopris_rf_route_05.png`` (fifth pass), ``sopris_rf_route_06.png`` (sixth pass), ``sopris_rf_route_07.png`` (seventh pass, ``build/t13b``), ``sopris_rf_route_08.png`` (eighth pass, ``build/t19``), ``rf_slice_route_08.png`` (eighth pass, ``build/p12n``), ``sopris_rf_route_09.png`` (ninth pass, ``build/t21``), ``rf_slice_route_09.png`` (ninth pass, ``build/p14``, whose route ``build/p14s`` keeps) and ``sopris_rf_route_10.png`` (tenth pass, ``build/t22r``) are generated:
 ``scripts/write_def.tcl`` writes the placed database as DEF (the routed one comes from the final stage), and
 ``scripts/layout_picture.py`` draws it in KLayout with the kit's LEFs and the
 partitions' abstracts.

@@ -32,7 +32,7 @@ rf_slice,excepted_endpoints,0
 rf_slice,exceptions,1
 rf_slice,hold_slack_ns,-0.00537
 rf_slice,period_ns,1.111
-rf_slice,power_mw,55.5124
+rf_slice,power_mw,55.5127
 rf_slice,setup_slack_ns,0.016131
 rf_slice,synth_cells,34294
 rf_slice,timed_endpoints,36822
@@ -44,16 +44,16 @@ sopris_rf,bench_result_stream_ipc_pct,66
 sopris_rf,bench_result_stream_stall_cycles,293
 sopris_rf,bench_sustained_ipc_pct,47
 sopris_rf,bench_workload_stall_cycles,2051
-sopris_rf,cell_area_um2,2553.09
+sopris_rf,cell_area_um2,2535.53
 sopris_rf,core_area_um2,144699
 sopris_rf,die_area_um2,145059
 sopris_rf,excepted_endpoints,292
 sopris_rf,exceptions,13
-sopris_rf,hold_slack_ns,0.000105
+sopris_rf,hold_slack_ns,-0.000657
 sopris_rf,max_delays_ns,1
 sopris_rf,period_ns,1.111
-sopris_rf,power_mw,242.647
-sopris_rf,setup_slack_ns,0.029105
+sopris_rf,power_mw,242.997
+sopris_rf,setup_slack_ns,0.014739
 sopris_rf,synth_cells,5644
-sopris_rf,timed_endpoints,20518
-sopris_rf,wire_length_um,421431
+sopris_rf,timed_endpoints,20516
+sopris_rf,wire_length_um,413696

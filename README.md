@@ -13,25 +13,25 @@ partitions: the lane slice `rf_slice`, placed four times, and the scheduler
 **Status: not signed off. One of the three levels, the scheduler, passes the
 sign-off command.** Every stage of the flow exists, from synthesis to GDS, and
 every level has been through it and through `signoff` (`runs/signoff-01-first-pass.rst`
-to `runs/route-09-partition-edges.rst`). The scheduler (`build/s8`) says SIGNOFF PASS
+to `runs/route-10-strip-derate.rst`). The scheduler (`build/s8`) says SIGNOFF PASS
 with 25 checks passing (`build/signoff/rf_sched_s8b`), and so did a scheduler
-built with make from a clean checkout (26 checks, seventh pass). In the ninth
-pass the top (`build/t21e`, on the eighth pass's slice `build/p12n`) blocks M7
-in bands at the partitions' west and east edges, which took its router
-violations from 93 to 24, and puts its registers near the west edge on the
-strip's clock tree: it meets setup (+29.1 ps), hold (+0.1 ps at FF) and its
-clock checks, and is open on routing, 5 slew pins and IR drop (2.180%). The
-slice's repair has a fanout limit (`build/p14`): 47 slew pins against 400,
-setup met, hold -5.4 ps at 4 endpoints without hold buffers, two router
-violations at bank 3's SRAM edge, and port register skew 107.7 ps against
-55.6 ps. The flat clock report gives 503.6 to 709.7 ps (skew 206.1 ps) against
-595 ps and 100 ps, set by the slices' bank-channel lanes. The open items below
-list what is left. The figures come from the commit that last changed this
-table, and each names its run record.
+built with make from a clean checkout (26 checks, seventh pass). In the tenth
+pass the top (`build/t22r`, on the ninth pass's slice with the ECO's slew round,
+`build/p14s`) derates M5 and M7 less at global route, so that the west strip's
+north-south runs stay in the strip, and routes the 11 nets at the partitions'
+east pins again in a new ECO step: its routing check passes, with no
+violation, short or open, and it meets setup (+14.7 ps), slew and its clock
+checks; it is open on hold (-0.7 ps at one endpoint at FF), IR drop (2.184%)
+and the slice under it. Its lvs passes every item, opens and shorts among them; its drc was still running at this commit. The slice (`build/p14s`) meets setup
+and is open on hold (-5.4 ps at 4 endpoints), 12 slew pins, two router
+violations at bank 3's SRAM edge and port register skew (107.7 ps against
+55.6 ps). Flat timing across the levels misses setup at SS by 25.5 ps (station 3 into slice 3's operand registers) and hold at FF by 10.4 ps (the scheduler's outputs into the stations), where the partitions' views read +14.7 ps and -0.7 ps, and the flat clock report gives 484.0 to 702.6 ps (skew 218.6 ps) against 595 ps and 100 ps, set by the slices' bank-channel lanes. The open items below list what is left. The
+figures come from the commit that last changed this table, and each names its
+run record.
 
-![Routed top, ninth pass (build/t21): slices 0 and 1 north of the scheduler's band, slices 2 and 3 south of it, the channels and the west strip](runs/sopris_rf_route_09.png)
+![Routed top, tenth pass (build/t22r): slices 0 and 1 north of the scheduler's band, slices 2 and 3 south of it, the channels and the west strip](runs/sopris_rf_route_10.png)
 
-![Routed slice, ninth pass (build/p14): banks 0 and 2 around their channel in the west, bank 1's column beside them, the logic, bank 3's column and the operand strip in the east](runs/rf_slice_route_09.png)
+![Routed slice, ninth pass (build/p14, kept by build/p14s): banks 0 and 2 around their channel in the west, bank 1's column beside them, the logic, bank 3's column and the operand strip in the east](runs/rf_slice_route_09.png)
 
 ## RTL freeze
 
@@ -67,16 +67,16 @@ the load enables above grew the scheduler by 5,537 cells after its height was se
 | Peak rate, all-hit instructions | 100% | 100% | bench `test=workload` (`peak_ipc_pct`) |
 | Latency, all sources hit | 6 cycles | 6 (4 alone, 6 behind a bank read) | bench `test=workload` (`hit_latency_cycles`) |
 | Latency, a source from a bank | 8 cycles | 6 | bench `test=workload` (`miss_latency_cycles`) |
-| Setup at 900 MHz, SS, 5% OCV | 0 ps | sign-off: scheduler met, +0.2 ps (`build/s8`, sixth pass); top met, +29.1 ps (`build/t21e`, ninth pass, the ECO's flavor swaps); slice met, +16.1 ps, its scan outputs too (`build/p14`, ninth pass, the ECO's flavor swaps) | `runs/route-09-partition-edges.rst` |
-| Hold at FF | 0 ps | sign-off: scheduler met, +1.0 ps (`build/s8`); top met, +0.1 ps (`build/t21e`; eighth pass -10.0 ps); slice -5.4 ps (4 endpoints, bank 1's lane 4 into the writeback FIFO's scan input, `build/p14`, without hold buffers; eighth pass -34.3 ps) | `runs/route-09-partition-edges.rst` |
-| Insertion delay | 595 ps | flat clock report of the ninth pass's routed top (`build/t21`, slice `build/p12n`, scheduler `build/s8`): 503.6 to 709.7 ps at SS, mean 577.2 ps, the latest sinks the slices' bank-channel lanes; eighth pass 461.9 to 780.7 ps | `runs/route-09-partition-edges.rst` |
-| Skew | 100 ps | the same report: 206.1 ps at SS, 173.0 ps at FF (eighth pass 318.8 ps at SS) | `runs/route-09-partition-edges.rst` |
-| SLVT share | 32% of cells | cell mix of `build/t21` with its partitions: 1.89% | `runs/route-09-partition-edges.rst` |
-| Hold buffers | 10% of cell area | cell mix of `build/t21` with its partitions: 4.66%, met | `runs/route-09-partition-edges.rst` |
-| Static IR drop, top share | 2% per rail | sign-off `ir` of `build/t21e`: 2.180% VDD, at slice 3 (the grid of the fifth pass) | `runs/route-09-partition-edges.rst` |
-| Global route overflow | 0 | ninth pass: top 3,264 (`build/t21`, M4 at the slices' east pins, and M6 69), slice 19 (`build/p14`); fifth pass: scheduler 0 | `runs/route-09-partition-edges.rst`, `runs/route-06-global-route-blocks.rst` |
-| Router violations | 0 | ninth pass: top 24 after 60 iterations (`build/t21`; eighth pass 93), slice 2 (`build/p14`); fifth pass: scheduler 0 | `runs/route-09-partition-edges.rst` |
-| Cells | about 129,000 (estimate) | 164,951 at synthesis (`ACTIVE_WARPS` 2); 219,110 in the cell mix of the ninth pass's routed top with its partitions (`build/t21`), four slices counted | `runs/route-09-partition-edges.rst`, `runs/synth-01-active-warps.rst` |
+| Setup at 900 MHz, SS, 5% OCV | 0 ps | sign-off: scheduler met, +0.2 ps (`build/s8`, sixth pass); top met, +14.7 ps (`build/t22r`, tenth pass); slice met, +16.1 ps, its scan outputs too (`build/p14s`, tenth pass, the ECO's flavor swaps) | `runs/route-10-strip-derate.rst` |
+| Hold at FF | 0 ps | sign-off: scheduler met, +1.0 ps (`build/s8`); top -0.7 ps at 1 endpoint, the scheduler's pin into station 2 (`build/t22r`; ninth pass +0.1 ps); slice -5.4 ps (4 endpoints, bank 1's lane 4 into the writeback FIFO's scan input, `build/p14s`, without hold buffers) | `runs/route-10-strip-derate.rst` |
+| Insertion delay | 595 ps | flat clock report of the tenth pass's routed top (`build/t22r`, slice `build/p14s`, scheduler `build/s8`): 484.0 to 702.6 ps at SS, mean 563.5 ps, the latest sinks the slices' bank-channel lanes; ninth pass 503.6 to 709.7 ps | `runs/route-10-strip-derate.rst` |
+| Skew | 100 ps | the same report: 218.6 ps at SS, 176.5 ps at FF (ninth pass 206.1 ps at SS) | `runs/route-10-strip-derate.rst` |
+| SLVT share | 32% of cells | cell mix of `build/t22` with its partitions: 2.31% | `runs/route-10-strip-derate.rst` |
+| Hold buffers | 10% of cell area | cell mix of `build/t22` with its partitions: 4.85%, met | `runs/route-10-strip-derate.rst` |
+| Static IR drop, top share | 2% per rail | sign-off `ir` of `build/t22r`: 2.184% VDD, at slice 3 (the grid of the fifth pass) | `runs/route-10-strip-derate.rst` |
+| Global route overflow | 0 | tenth pass: top 3,230 (`build/t22`, M4 at the partitions' east pins, on the gcell edge at their boundary, and M6 59), slice 19 (`build/p14`); fifth pass: scheduler 0 | `runs/route-10-strip-derate.rst`, `runs/route-06-global-route-blocks.rst` |
+| Router violations | 0 | tenth pass: top 0 after the ECO reroute (`build/t22r`; 25 after the route stage's 64 iterations, `build/t22`), slice 2 (`build/p14`, kept by `build/p14s`); fifth pass: scheduler 0 | `runs/route-10-strip-derate.rst` |
+| Cells | about 129,000 (estimate) | 164,951 at synthesis (`ACTIVE_WARPS` 2); 222,471 in the cell mix of the tenth pass's routed top with its partitions (`build/t22`), four slices counted | `runs/route-10-strip-derate.rst`, `runs/synth-01-active-warps.rst` |
 
 The bench figures come from `signoff run signoff/sopris_rf.toml --only
 lock,design,bench,coverage,mutants`, which passes with all twelve runs,
@@ -98,7 +98,7 @@ place, never copied), and the sign-off command `signoff`. Only a run of
 | `make ci` | The test command: sign-off function checks (lock, design, bench, coverage, mutants), the four-state reset check, synthesis and placement of `rf_slice` with its checks, synthesis of the other levels, and `signoff --early` on every level |
 | `make -f tb/bench.mk bench` | The twelve bench runs on the RTL in Verilator |
 | `make xcheck` | Four-state reset simulation in Icarus: no control output unknown after reset |
-| `make STAGE-LEVEL` | One flow stage (`synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final`) of `rf_slice`, `rf_sched` or `sopris_rf`; the top's `grt` also repairs hold, in both modes, before the detailed route; `eco` swaps the threshold voltage flavor of cells on failing paths of the routed, extracted database, then mends the hold that is left with delay buffers and routes their nets again (it keeps the swapped database and warns if that route cannot finish), and last extracts the database again and swaps the setup misses that the buffers left; `ROUTE_END_ITER` bounds the detailed route's iterations in `route` and `eco` (64 when unset); `abstract-PARTITION` writes a partition's LEF and Liberty views, one corner a session. `final-LEVEL` leaves `build/LEVEL/final.odb`, `final.gds`, `final.v` and `final.spef`. Every stage reads `NUM_THREADS` (4 when unset); from a clean checkout on a shared machine, `rf_sched` took 2 h 23 min from RTL to GDS at 4 threads (tree 34 min, global route 16 min, route 44 min, ECO 42 min) |
+| `make STAGE-LEVEL` | One flow stage (`synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final`) of `rf_slice`, `rf_sched` or `sopris_rf`; the top's `grt` also repairs hold, in both modes, before the detailed route; `eco` swaps the threshold voltage flavor of cells on failing paths of the routed, extracted database and of the drivers of pins over the slew limit, then, on the scheduler only, mends the hold that is left with delay buffers and routes their nets again (it keeps the swapped database and warns if that route cannot finish), extracts the database again and swaps the setup misses that the buffers left, and last routes again, globally and in detail, the nets that the router's last report names; `ROUTE_END_ITER` bounds the detailed route's iterations in `route` and `eco` (64 when unset); `abstract-PARTITION` writes a partition's LEF and Liberty views, one corner a session. `final-LEVEL` leaves `build/LEVEL/final.odb`, `final.gds`, `final.v` and `final.spef`. Every stage reads `NUM_THREADS` (4 when unset); from a clean checkout on a shared machine, `rf_sched` took 2 h 23 min from RTL to GDS at 4 threads (tree 34 min, global route 16 min, route 44 min, ECO 42 min) |
 | `signoff run signoff/LEVEL.toml -j 4 --out FOLDER` | The sign-off of one level, from the repository root, on `build/LEVEL/final.odb`, `final.gds` and `synth.v`; `--only GROUPS` runs some groups (function, logic, timing, layout, decks, project). The `lock` check compares the limits with their locked copies, which only the project's own checkout has beside it, so in another clone it says not applicable |
 | `make views LEVELS=rf_sched` | The hand-off views of the named levels only; `make views` builds every level first |
 | `make signoff` | Every level from a clean checkout to GDS, `signoff run` on each level, then flat timing, the clock report, the cell mix, the scan shift simulation, the reset check, the hand-off views, the insertion report and the pin orders. One make runs them with `SIGNOFF_PARALLEL` jobs (3): the partitions build side by side, and each partition's sign-off (`SIGNOFF_JOBS`, 4 threads) runs while the top is built; the top's uses `SIGNOFF_JOBS_sopris_rf` (12). `build/signoff/LEVEL.done` holds each run's exit status and verdict |
@@ -136,40 +136,39 @@ ones:
 - The slice and the top do not pass the sign-off command; the scheduler does
   (`build/signoff/rf_sched_s8b`). The scheduler's setup margin is thin: +0.2 ps
   at SS.
-- The slice of the ninth pass (`build/p14`, sign-off
-  `build/signoff/rf_slice_p14`) is open on routing (two M2 spacings at bank 3's
-  SRAM edge), hold (-5.4 ps at FF at 4 endpoints; the ECO's hold buffers were
-  not run, since their route on `build/p12` did not converge), port register
-  skew (107.7 ps, the bank channel's lanes), clock slew (79.7 ps at 7 pins) and
-  data slew (47 pins, on low-fanout nets whose routed wires outran the repair's
-  estimate). Its drc, lvs, bench, gate simulation and mutants pass. The top has
-  not been built on it yet.
-- Clock insertion and skew, flat on `build/t21`: 503.6 to 709.7 ps and
-  206.1 ps at SS. The latest sinks are each slice's bank-channel lanes. Three
+- The slice (`build/p14s`, sign-off `build/signoff/rf_slice_p14s`) is open on
+  routing (two M2 spacings at bank 3's SRAM edge), hold (-5.4 ps at FF at 4
+  endpoints; its hold ECO did not converge twice, `build/p12h` and `build/p14e`,
+  and no longer runs), port register skew (107.7 ps, the bank channel's lanes),
+  clock slew (79.7 ps at 7 pins), data slew (12 pins, on low-fanout nets whose
+  routed wires outran the repair's estimate) and capacitance (2 pins). Its drc,
+  lvs, ir, bench, gate simulation and mutants pass.
+- The top (`build/t22r`, sign-off `build/signoff/sopris_rf_t22r`) passes its
+  routing, electrical and clock checks and lvs; it is open on hold (-0.7 ps at
+  one endpoint at FF), IR drop (2.184% against 2%, the grid of the fifth pass,
+  since the slice's M6 straps stand 10.8 um apart for its routing) and the
+  slice under it. Its drc (301 of the die's 1,504 windows, a fifth, as the
+  command checks a die of this size) had not ended at this commit.
+- Flat timing across the levels (`build/t22r`): setup -25.5 ps at SS into slice
+  3's operand source registers, hold -10.4 ps at FF from the scheduler's
+  outputs into the stations, and each slice's own -5.4 ps. The partitions'
+  Liberty views read those paths 40.2 ps and 9.7 ps better; `make
+  model-compare` was last run on `build/t13b` (setup 21.0 ps better than flat
+  at SS, on the same path).
+- Clock insertion and skew, flat on `build/t22r`: 484.0 to 702.6 ps and
+  218.6 ps at SS. The latest sinks are each slice's bank-channel lanes. Three
   ways to bring them in were tried, and each filled the channel with buffers
   (`runs/route-08-legal-split.rst`).
-- The top (`build/t21e`) was routed to 24 violations in 60 iterations, shorts
-  and spacings within 2.7 um of the partitions' edges where its global route
-  overflows M6; its lvs finds one short there, and drc was not run. It misses
-  data slew at 5 pins (338.3 ps). Flat timing across the levels meets setup
-  at SS (+1.1 ps) and misses hold at FF by 34.3 ps, every miss inside the
-  slices, on `build/p12n`'s own scan-input paths.
-- Timing on the partitions' Liberty views (`make model-compare`) reads setup
-  21.0 ps better than flat at SS on `build/t13b`, on the same path (88.4 ps on
-  `build/t11`, where the flat miss was the control bridge's unbuffered wire); the
-  integration notes give the tables and what is known of the difference. It was
-  not run on `build/t19` or `build/t21`.
-- IR drop at the top 2.180% against 2% (`build/t21e`, the grid of the fifth
-  pass), since the slice's M6 straps stand 10.8 um apart for its routing.
 - By the plan check the slices sit at 41.3% (fourth pass) and the scheduler at
   65.4% (third pass) utilization; the block has 164,951 cells at synthesis
   against the estimate of 129,000.
 - `make signoff` has not run from a clean checkout, so there is no release run
   and no release 1.0. It has no iteration limit on the detailed route: the
-  top's route of `build/t21` took 2 h 30 min at 5 threads on a shared machine,
-  and the slice's 93 minutes at 8 (`build/p14`). Each level's stages were run by
-  make or by the same scripts stage by stage, as the run records say, and
-  `make views` has run for the scheduler alone; the views of all three levels
-  were written by the same stage commands by hand (`build/t11`, `build/t13b`).
+  top's route of `build/t22` took 1 h 44 min at 8 threads, and the slice's 93
+  minutes at 8 (`build/p14`). Each level's stages were run by make or by the
+  same scripts stage by stage, as the run records say, and `make views` has run
+  for the scheduler alone; the views of all three levels were written by the
+  same stage commands by hand (`build/t11`, `build/t13b`), not on the tenth
+  pass's databases.
 
 The block is not signed off: of its three levels only the scheduler passes.
