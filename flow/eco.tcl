@@ -73,10 +73,12 @@ exec openroad -no_init -exit flow/eco_apply.tcl >@ stdout 2>@ stderr
 # left 12,847 violations after three iterations, and on build/p14 62 buffers (2 ps margin) and
 # their 762 rerouted nets left 3,821 violations that stood from the 4th to the 64th iteration,
 # with setup -901.4 ps on the extraction after it (build/p14e). The top's broke its route twice
-# (24,989 violations on build/t11e, 1,391 on build/t13e), and on build/t22 the detailed route
-# of 6 buffers and 105 nets left 375 violations after its first iteration, which took about
-# 10 minutes over the whole die, and was stopped in its second. The top repairs hold at its global route instead
-# (flow/global_route.tcl). The others keep their swaps, and sign-off reports the hold left.
+# (24,989 violations on build/t11e, 1,391 on build/t13e). On build/t22 the detailed route of
+# 6 buffers and 105 nets left 375 violations after its first iteration, which took about 10
+# minutes over the whole die, and was stopped in its second for time, not for want of progress;
+# the reroute below, 11 nets, went from 618 violations after its first iteration to none in 27
+# minutes (build/t22r). The top repairs hold at its global route instead (flow/global_route.tcl).
+# The slice and the top keep their swaps, and sign-off reports the hold left.
 if {$level ne "rf_sched"} {
   utl::warn FLW 98 "Hold ECO not run on $level; the database keeps the swaps alone."
 } elseif {[catch {exec openroad -no_init -exit flow/eco_hold.tcl >@ stdout 2>@ stderr} message]} {
