@@ -40,34 +40,35 @@ slow corner. The insertion report ends with this summary::
    Late arrival of the rising edge from the clock port, ps: range over the cells behind the partition
    clock pins, range over the SRAM clock pins, and min, max and mean over every flop on the clock.
    corner mode   clock    partition_pins      sram_pins  flop_min  flop_max flop_mean   flops
-   SS     func   clk         199.6-290.8    503.6-584.7     506.4     709.7     577.3   37620
-   SS     func   cfg_clk            none           none      94.5      99.8      96.7      77
-   SS     shift  clk         199.6-290.8    503.6-584.7     506.4     709.7     577.3   37620
-   SS     shift  cfg_clk            none           none      94.5      99.8      96.7      77
-   FF     func   clk         117.1-210.7    318.3-406.7     304.6     477.6     374.0   37620
-   FF     func   cfg_clk            none           none      52.1      57.2      54.3      77
-   FF     shift  clk         117.1-210.7    318.3-406.7     304.6     477.6     374.0   37620
-   FF     shift  cfg_clk            none           none      52.1      57.2      54.3      77
+   SS     func   clk         197.5-286.5    484.0-581.6     511.7     702.6     563.6   37620
+   SS     func   cfg_clk            none           none      94.6      97.8      96.1      77
+   SS     shift  clk         197.5-286.5    484.0-581.6     511.7     702.6     563.6   37620
+   SS     shift  cfg_clk            none           none      94.6      97.8      96.1      77
+   FF     func   clk         115.9-207.3    295.2-397.1     301.0     471.8     361.2   37620
+   FF     func   cfg_clk            none           none      51.7      54.9      53.3      77
+   FF     shift  clk         115.9-207.3    295.2-397.1     301.0     471.8     361.2   37620
+   FF     shift  cfg_clk            none           none      51.7      54.9      53.3      77
 
 These figures come from ``make insertion-report`` on the sign-off output of the
-ninth pass's routed top (``build/t21``, ``runs/route-09-partition-edges.rst``)
-with its slice (``build/p12n``) and scheduler (``build/s8``). They are outside
+tenth pass's routed top (``build/t22r``, ``runs/route-10-strip-derate.rst``)
+with its slice (``build/p14s``) and scheduler (``build/s8``). They are outside
 both limits at the slow corner (open items below). The trunk reaches the
-partition clock pins at 200 to 291 ps at the slow corner, and the partitions'
-flops come at 565 to 595 ps on average. The 709.7 ps maximum belongs to slice
-3's bank-channel lanes, which come about 150 ps after that slice's earliest
-flops, as every slice's do; the top's own flops come at 506.4 to 601.2 ps. The
-SRAMs come about 45 ps before their slice's mean. The seventh pass gave 499.2
-to 794.5 ps, the sixth 472.5 to 801.1 ps, the fifth 466.8 to 898.2 ps, the third
-130.5 to 1,004.8 ps and the first 833.6 to 1,420.7 ps. The
+partition clock pins at 198 to 287 ps at the slow corner, and the partitions'
+flops come at 542 to 588 ps on average. The 702.6 ps maximum belongs to slice
+3's bank-channel lanes, which come about 145 ps after that slice's earliest
+flops, as every slice's do; the top's own flops come at 511.7 to 610.8 ps. The
+SRAMs come about 38 ps before their slice's mean. The ninth pass gave 503.6 to
+709.7 ps, the seventh 499.2 to 794.5 ps, the sixth 472.5 to 801.1 ps, the fifth
+466.8 to 898.2 ps, the third 130.5 to 1,004.8 ps and the first 833.6 to
+1,420.7 ps. The
 shift mode gives the same tree as the functional mode. Its figures are taken
 with the case analysis on ``scan_en`` lifted, since OpenSTA stops the clock at a
 clock gate whose test enable is held high.
 
 The port budgets below count from the mean clock arrival at the block's flops,
 so the chip's clock tree must clock the neighbors' port registers at that
-insertion delay for each corner. In the run above it is 577.3 ps at SS and
-374.0 ps at FF on ``clk``, and 96.7 ps and 54.3 ps on ``cfg_clk``.
+insertion delay for each corner. In the run above it is 563.6 ps at SS and
+361.2 ps at FF on ``clk``, and 96.1 ps and 53.3 ps on ``cfg_clk``.
 
 ``make insertion-report`` writes
 ``$(BUILD_DIR)/handoff/insertion/insertion_report.rpt``. For each corner and
@@ -588,7 +589,7 @@ integration, as of the tenth pass:
      - setup 21.0 ps better than flat at SS on ``build/t13b``, on the same path; 88.4 ps on ``build/t11`` (see Hand-off views); ``make model-compare`` not run on the passes since
      - ``runs/route-07-gate-bands.rst``
 
-The insertion report above was made from ``build/t21`` and the pin orders
-from ``build/t21``, whose west, east and north orders equal those of
-``build/t19``; its west and east orders equal those of ``build/t13b`` and
-``build/t11``.
+The insertion report above was made from ``build/t22r`` and the pin orders
+from ``build/t22``, whose west, east and north orders equal those of
+``build/t21`` and ``build/t19``; its west and east orders equal those of
+``build/t13b`` and ``build/t11``.

@@ -342,6 +342,11 @@ mean 563.5 ps, skew 218.6 ps (the ninth pass 503.6 to 709.7 ps, 206.1 ps).
 The top's own flops come at 511.7 to 610.8 ps, the scheduler's at 550.4 to
 593.8 ps, each slice's over 145.1 ps (slice 3: 557.5 to 702.6 ps), and the
 SRAMs of slices 1 and 2 at 484.0 ps, the earliest sinks. At FF: 295.2 to 471.8 ps, skew 176.5 ps (ninth pass 173.0 ps).
+``make insertion-report`` (``build/t22r/handoff/insertion``) gives the
+partition clock pins at 197.5 to 286.5 ps, the SRAM clock pins at 484.0 to
+581.6 ps and the flops at 511.7 to 702.6 ps (mean 563.6 ps) at SS, and 115.9 to
+207.3, 295.2 to 397.1 and 301.0 to 471.8 ps (mean 361.2 ps) at FF, the same in
+both modes; the integration notes quote it.
 
 Experiments that were stopped
 -----------------------------
