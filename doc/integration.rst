@@ -569,8 +569,9 @@ integration, as of the tenth pass:
        (``build/t22r``)
      - ``runs/route-10-strip-derate.rst``
    * - The top's drc and lvs
-     - lvs on ``build/t22r`` passes every item, opens and shorts among them;
-       its drc had not ended at this commit
+     - lvs and drc on ``build/t22r`` pass every item, drc on 301 of the
+       die's 1,504 windows, a fifth, as the sign-off command checks a die of
+       this size
      - ``runs/route-10-strip-derate.rst``
    * - Static IR drop
      - 2.184% VDD against 2% (``build/t22r``)

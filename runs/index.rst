@@ -521,7 +521,7 @@ Runs
      - 0
      - -0.7 (sign-off)
      - 3,230
-     - 0 (router)
+     - 0 (router); drc (a fifth of the windows) and lvs pass
      - 2,535 (top)
      - ``route-10-strip-derate.rst``
 

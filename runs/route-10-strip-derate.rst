@@ -299,7 +299,10 @@ longer needed, which was removed. The ninth pass's top had one short.
 
 ``--only drc -j 9`` (``build/signoff/sopris_rf_t22r_drc``) runs the deck on 301
 of the die's 1,504 windows, a fifth, as the command does for a die of this
-size. DRC_RESULT
+size. In 1 h 48 min every item passed; the check failed only on the pending row
+that it no longer needed, which was removed. It noted 320,205 markers in the 17
+rules that stock blocks break too, which it does not judge. The fifth pass's
+top (``build/t9``) had 94 markers in four judged rules.
 
 Flat timing and clocks
 ----------------------

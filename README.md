@@ -12,22 +12,28 @@ partitions: the lane slice `rf_slice`, placed four times, and the scheduler
 
 **Status: not signed off. One of the three levels, the scheduler, passes the
 sign-off command.** Every stage of the flow exists, from synthesis to GDS, and
-every level has been through it and through `signoff` (`runs/signoff-01-first-pass.rst`
-to `runs/route-10-strip-derate.rst`). The scheduler (`build/s8`) says SIGNOFF PASS
-with 25 checks passing (`build/signoff/rf_sched_s8b`), and so did a scheduler
-built with make from a clean checkout (26 checks, seventh pass). In the tenth
-pass the top (`build/t22r`, on the ninth pass's slice with the ECO's slew round,
+every level has been through it and through `signoff`
+(`runs/signoff-01-first-pass.rst` to `runs/route-10-strip-derate.rst`). The
+scheduler (`build/s8`) says SIGNOFF PASS with 25 checks passing
+(`build/signoff/rf_sched_s8b`), and so did a scheduler built with make from a
+clean checkout (26 checks, seventh pass). In the tenth pass the top
+(`build/t22r`, on the ninth pass's slice with the ECO's slew round,
 `build/p14s`) derates M5 and M7 less at global route, so that the west strip's
 north-south runs stay in the strip, and routes the 11 nets at the partitions'
-east pins again in a new ECO step: its routing check passes, with no
-violation, short or open, and it meets setup (+14.7 ps), slew and its clock
-checks; it is open on hold (-0.7 ps at one endpoint at FF), IR drop (2.184%)
-and the slice under it. Its lvs passes every item, opens and shorts among them; its drc was still running at this commit. The slice (`build/p14s`) meets setup
-and is open on hold (-5.4 ps at 4 endpoints), 12 slew pins, two router
-violations at bank 3's SRAM edge and port register skew (107.7 ps against
-55.6 ps). Flat timing across the levels misses setup at SS by 25.5 ps (station 3 into slice 3's operand registers) and hold at FF by 10.4 ps (the scheduler's outputs into the stations), where the partitions' views read +14.7 ps and -0.7 ps, and the flat clock report gives 484.0 to 702.6 ps (skew 218.6 ps) against 595 ps and 100 ps, set by the slices' bank-channel lanes. The open items below list what is left. The
-figures come from the commit that last changed this table, and each names its
-run record.
+east pins again in a new ECO step: its routing check passes, with no violation,
+short or open, and it meets setup (+14.7 ps), slew and its clock checks; it is
+open on hold (-0.7 ps at one endpoint at FF), IR drop (2.184%) and the slice
+under it. Its lvs and drc pass every item (drc on 301 of the die's 1,504
+windows, a fifth, as the command checks a die of this size). The slice
+(`build/p14s`) meets setup and is open on hold (-5.4 ps at 4 endpoints), 12 slew
+pins, two router violations at bank 3's SRAM edge and port register skew (107.7
+ps against 55.6 ps). Flat timing across the levels misses setup at SS by 25.5 ps
+(station 3 into slice 3's operand registers) and hold at FF by 10.4 ps (the
+scheduler's outputs into the stations), where the partitions' views read +14.7
+ps and -0.7 ps, and the flat clock report gives 484.0 to 702.6 ps (skew 218.6
+ps) against 595 ps and 100 ps, set by the slices' bank-channel lanes. The open
+items below list what is left. The figures come from the commit that last
+changed this table, and each names its run record.
 
 ![Routed top, tenth pass (build/t22r): slices 0 and 1 north of the scheduler's band, slices 2 and 3 south of it, the channels and the west strip](runs/sopris_rf_route_10.png)
 
@@ -144,11 +150,10 @@ ones:
   routed wires outran the repair's estimate) and capacitance (2 pins). Its drc,
   lvs, ir, bench, gate simulation and mutants pass.
 - The top (`build/t22r`, sign-off `build/signoff/sopris_rf_t22r`) passes its
-  routing, electrical and clock checks and lvs; it is open on hold (-0.7 ps at
-  one endpoint at FF), IR drop (2.184% against 2%, the grid of the fifth pass,
-  since the slice's M6 straps stand 10.8 um apart for its routing) and the
-  slice under it. Its drc (301 of the die's 1,504 windows, a fifth, as the
-  command checks a die of this size) had not ended at this commit.
+  routing, electrical and clock checks, lvs and drc; it is open on hold (-0.7 ps
+  at one endpoint at FF), IR drop (2.184% against 2%, the grid of the fifth
+  pass, since the slice's M6 straps stand 10.8 um apart for its routing) and the
+  slice under it.
 - Flat timing across the levels (`build/t22r`): setup -25.5 ps at SS into slice
   3's operand source registers, hold -10.4 ps at FF from the scheduler's
   outputs into the stations, and each slice's own -5.4 ps. The partitions'
