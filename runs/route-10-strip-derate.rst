@@ -130,7 +130,8 @@ open with the figure that sign-off reads.
 The ECO session's own reading after the slew round was setup -1,327.9 ps
 (``eco_summary.rpt``). A fresh session that read the same extraction and made
 the same 667 swaps, in the same order and with the slew report read between
-them, read +15.9 ps after each of the last 14 (``/tmp`` script, not kept). The
+them, read +15.9 ps after each of the last 14 (a session outside the flow, not
+kept). The
 ECO's later sessions read the database afresh, so that figure decides nothing;
 its cause was not found.
 
