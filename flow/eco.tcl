@@ -66,30 +66,47 @@ foreach swap $::swap_list {
 close $channel
 exec openroad -no_init -exit flow/eco_apply.tcl >@ stdout 2>@ stderr
 
-# What the swaps left of hold is mended with delay buffers (flow/eco_hold.tcl). Where its route
-# cannot finish, as on the fourth-pass slice (DRT-1231 on one flop's scan enable, twice), the
-# swapped database stands and sign-off reports the hold that is left.
-# Only the scheduler runs the hold ECO. The slice's has not converged: on build/p12 289 buffers
-# left 12,847 violations after three iterations, and on build/p14 62 buffers (2 ps margin) and
-# their 762 rerouted nets left 3,821 violations that stood from the 4th to the 64th iteration,
-# with setup -901.4 ps on the extraction after it (build/p14e). The top's broke its route twice
-# (24,989 violations on build/t11e, 1,391 on build/t13e). On build/t22 the detailed route of
-# 6 buffers and 105 nets left 375 violations after its first iteration, which took about 10
-# minutes over the whole die, and was stopped in its second for time, not for want of progress;
-# the reroute below, 11 nets, went from 618 violations after its first iteration to none in 27
-# minutes (build/t22r). The top repairs hold at its global route instead (flow/global_route.tcl).
-# The slice and the top keep their swaps, and sign-off reports the hold left.
-if {$level ne "rf_sched"} {
-  utl::warn FLW 98 "Hold ECO not run on $level; the database keeps the swaps alone."
-} elseif {[catch {exec openroad -no_init -exit flow/eco_hold.tcl >@ stdout 2>@ stderr} message]} {
+# What the swaps left of hold is mended with delay buffers (flow/eco_hold.tcl), which places
+# them and lists the nets to route again. The hold ECO of the slice and the top routed its own
+# nets until the eleventh pass, and did not converge: on build/p12 289 buffers left 12,847
+# violations after three iterations; on build/p14e 62 buffers left 3,821 shorts that stood from
+# the 4th to the 64th iteration, after a second detailed_route in the same session (the first had
+# stopped on a pin without access point, DRT-1231); on build/t22 the route of 6 buffers and 105
+# nets took 10 minutes an iteration over the whole die and was stopped. The ECO reroute below,
+# which routed build/t22's 11 nets from 618 violations to none in 27 minutes (build/t22r), now
+# routes the hold ECO's nets as well, each attempt in a session of its own.
+file delete $out_dir/eco_hold_nets.txt $out_dir/eco_reroute_pins.txt
+# Where the hold ECO stops before it writes its database, the swapped database stands and
+# sign-off reports the hold that is left.
+if {[catch {exec openroad -no_init -exit flow/eco_hold.tcl >@ stdout 2>@ stderr} message]} {
   utl::warn FLW 92 "Hold ECO failed, so the database keeps the swaps alone: $message"
+  file delete $out_dir/eco_hold_nets.txt
+}
+
+# The nets that the router left with violations, and those of the hold ECO, are routed again
+# (flow/eco_reroute.tcl). Where the router stops on a pin without access point, that pin's net
+# loses its wires too and the step runs again from the same database, in a new session.
+for {set attempt 1} {1} {incr attempt} {
+  set attempt_log $out_dir/eco_reroute_$attempt.log
+  set failed [catch {exec openroad -no_init -exit flow/eco_reroute.tcl > $attempt_log 2>@1} message]
+  set channel [open $attempt_log]
+  set route_log [read $channel]
+  close $channel
+  puts $route_log
+  if {!$failed} {
+    break
+  }
+  if {$attempt >= 4 || ![regexp {Pin (\S+) does not have access point} $route_log -> pin_name]} {
+    utl::error FLW 90 "ECO reroute failed in attempt $attempt: $message"
+  }
+  utl::warn FLW 91 "ECO reroute: $pin_name had no access point; its net is routed again."
+  set channel [open $out_dir/eco_reroute_pins.txt a]
+  puts $channel $pin_name
+  close $channel
 }
 
 # The hold buffers and their new wires cost setup on the paths beside them: the scheduler's
 # sign-off after its hold ECO read setup -3.6 ps where this stage had left +0.8 ps
-# (build/signoff/rf_sched_s6b). The swapped and buffered database is extracted again and
-# its setup misses get one more set of swaps (flow/eco_setup.tcl).
+# (build/signoff/rf_sched_s6b). The database is extracted again and its setup misses get one
+# more set of swaps (flow/eco_setup.tcl), which change no wire.
 exec openroad -no_init -exit flow/eco_setup.tcl >@ stdout 2>@ stderr
-
-# The nets that the router left with violations are routed again (flow/eco_reroute.tcl).
-exec openroad -no_init -exit flow/eco_reroute.tcl >@ stdout 2>@ stderr

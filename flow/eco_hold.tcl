@@ -17,8 +17,47 @@ foreach corner_name $corners {
 }
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
+# The margin is 2 ps. With 5 ps the repair took 210 endpoints and put in 211 buffers on the
+# ninth-pass slice, where 4 endpoints missed, by 5.4 ps at most (build/p14), and the route of 289
+# such buffers on build/p12 went 34,906, 13,283 and 12,847 violations and was stopped. The
+# extraction here is the one that sign-off reads (build/p14: -5.4 ps in both).
+set hold_margin_ps 2.0
+# PARTITION OUTPUTS
+# At the top, a register that a partition's output feeds gets 11 ps more: flat timing of the tenth
+# pass read the scheduler's outputs into the stations 9.7 to 10.4 ps worse than the partitions'
+# Liberty views did (cmd_merge_line[3] into station 2: -10.4 ps flat, -0.7 ps on the views,
+# build/t22r), so that repair against the views alone leaves them short in the assembled block.
+# The extra margin is set as hold uncertainty on those registers' clock pins, which the repair
+# reads like any other uncertainty.
+set partition_margin_ps 11.0
+if {$level eq "sopris_rf"} {
+  set clock_pins {}
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+      -slack_max [expr {$hold_margin_ps + $partition_margin_ps}]] {
+    set start [get_property $path_end startpoint]
+    set start_instance [$start instance]
+    if {$start_instance eq "NULL" || [get_property $start_instance ref_name] ni $partitions} {
+      continue
+    }
+    set end_pin [get_property $path_end endpoint]
+    set end_instance [$end_pin instance]
+    if {$end_instance eq "NULL"} {
+      continue
+    }
+    foreach clock_pin [get_pins -of_objects $end_instance -filter "is_clock == 1"] {
+      lappend clock_pins $clock_pin
+    }
+  }
+  set clock_pins [lsort -unique $clock_pins]
+  if {[llength $clock_pins] > 0} {
+    # The constraints give every clock 10 ps of hold uncertainty; a pin's own value replaces it.
+    set_clock_uncertainty -hold [expr {10.0 + $partition_margin_ps}] $clock_pins
+  }
+  utl::info FLW 107 "Hold ECO: [llength $clock_pins] registers fed by a partition output get $partition_margin_ps ps more margin."
+}
 set hold_before [sta::worst_slack_cmd min]
-utl::info FLW 84 [format "Hold ECO: worst hold %.1f ps before" [expr {$hold_before * 1e12}]]
+utl::info FLW 84 [format "Hold ECO: worst hold %.1f ps before, with the margins of partition outputs" \
+  [expr {$hold_before * 1e12}]]
 if {$hold_before >= 0} {
   utl::info FLW 85 "Hold ECO: nothing to mend."
   exit
@@ -42,14 +81,9 @@ foreach inst [$block getInsts] {
 foreach inst $fillers {
   odb::dbInst_destroy $inst
 }
-global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
-# The margin is 2 ps. With 5 ps the repair took 210 endpoints and put in 211 buffers on the
-# ninth-pass slice, where 4 endpoints missed, by 5.4 ps at most (build/p14), and the route of 289
-# such buffers on build/p12 went 34,906, 13,283 and 12,847 violations and was stopped. The
-# extraction here is the one that sign-off reads (build/p14: -5.4 ps in both).
-if {[catch {repair_timing -hold -hold_margin 2 -max_buffer_percent 5} message]} {
+if {[catch {repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 5} message]} {
   utl::warn FLW 86 "Hold ECO: repair stopped: $message"
 }
 set_case_analysis [expr {$mode eq "shift"}] [get_ports scan_en]
@@ -141,10 +175,13 @@ foreach inst $new_insts {
   mark_taken [$inst getBBox]
 }
 
-# ROUTES
-# Every net of a new buffer loses its wires, and the global route is updated for them alone.
-# The cells beside a new buffer lose their wires as well, since the buffer can take their pins'
-# access points: routed without that, the slice stopped on a neighbour's pin (DRT-1231).
+# NETS TO ROUTE
+# Every net of a new buffer is routed again, and so is every net of the cells beside one, since
+# the buffer can take their pins' access points: routed without that, the slice stopped on a
+# neighbour's pin (DRT-1231). The route is the ECO reroute's (flow/eco_reroute.tcl), in a session
+# of its own: the hold ECO's own route, in this session, left build/p14e with 3,821 shorts that
+# stood from the 4th to the 64th iteration, after a second detailed_route in one session (the
+# first had stopped on DRT-1231), and build/t22's took 10 minutes an iteration over the whole die.
 set new_cells [llength $new_insts]
 set cut_nets [dict create]
 set bin_size 5000
@@ -183,47 +220,12 @@ foreach inst [concat $new_insts $neighbours] {
     }
   }
 }
-dict for {name net} $cut_nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
+set channel [open $out_dir/eco_hold_nets.txt w]
+foreach name [dict keys $cut_nets] {
+  puts $channel $name
 }
-# With leave to overflow, as in the global route stage: without it the update of build/p12's
-# hold ECO was still in the global router's maze route 45 minutes after the repair.
-global_route -end_incremental -allow_congestion
-utl::info FLW 87 "Hold ECO: $new_cells buffers, [dict size $cut_nets] nets routed again."
-
-set top_layer [expr {$level eq "sopris_rf" ? "M7" : "M6"}]
-set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-# A pin that still has no access point loses its net's wires, and the route runs again. A run
-# that must end in a given time names the last iteration in ROUTE_END_ITER, as in the route stage.
-set end_iteration [expr {[info exists ::env(ROUTE_END_ITER)] ? $::env(ROUTE_END_ITER) : 64}]
-for {set attempt 0} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $out_dir/eco_drc.rpt -droute_end_iter $end_iteration -verbose 1} message]
-  set route_log [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  if {$attempt >= 3 || ![regexp {Pin (\S+) does not have access point} $route_log -> pin_name]} {
-    utl::error FLW 90 "Hold ECO: detailed route failed: $message"
-  }
-  # The router names the pin as the database does, with its brackets escaped.
-  set slash [string last / $pin_name]
-  set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
-  if {$inst eq "NULL"} {
-    utl::error FLW 90 "Hold ECO: detailed route failed at $pin_name, whose cell is not in the database."
-  }
-  set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
-  utl::warn FLW 91 "Hold ECO: $pin_name had no access point; [$net getName] is routed again."
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-if {![design_is_routed]} {
-  utl::error FLW 88 "Hold ECO: some nets are not routed."
-}
+close $channel
+utl::info FLW 87 "Hold ECO: $new_cells buffers, [dict size $cut_nets] nets to route again."
 
 # FILL
 # The rows are filled in a session of its own (flow/eco_fill.tcl): in this one the placer's grid

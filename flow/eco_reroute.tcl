@@ -15,12 +15,11 @@ set block [ord::get_db_block]
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # NETS
-# The router's last report: the hold ECO's when it ran, else the route stage's. Every violation
-# must name its sources, and every signal net that it names must be in the database.
+# The nets that the router's last report names, those that the hold ECO cut or placed a buffer
+# beside (eco_hold_nets.txt), and those of pins that an earlier attempt of this step found
+# without access point (eco_reroute_pins.txt, written by flow/eco.tcl). Every violation must name
+# its sources, and every signal net that it names must be in the database.
 set report $out_dir/route_drc.rpt
-if {[file exists $out_dir/eco_drc.rpt]} {
-  set report $out_dir/eco_drc.rpt
-}
 if {![file exists $report]} {
   utl::error FLW 100 "ECO reroute: the router's report $report is missing."
 }
@@ -32,6 +31,17 @@ set sources [regexp -all -inline {\n\s*srcs:([^\n]*)} $text]
 if {[llength $sources] != 2 * $violations} {
   utl::error FLW 101 "ECO reroute: $violations violations in $report, [expr {[llength $sources] / 2}] with sources."
 }
+proc find_net {name origin} {
+  global block
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {\\ {}} $name]]
+  }
+  if {$net eq "NULL"} {
+    utl::error FLW 102 "ECO reroute: net $name of $origin is not in the database."
+  }
+  return $net
+}
 set nets [dict create]
 foreach {match line} $sources {
   foreach source [split [string trim $line]] {
@@ -42,17 +52,41 @@ foreach {match line} $sources {
     if {$name in {VDD VSS}} {
       continue
     }
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      set net [$block findNet [string map {\\ {}} $name]]
-    }
-    if {$net eq "NULL"} {
-      utl::error FLW 102 "ECO reroute: net $name of $report is not in the database."
-    }
+    set net [find_net $name $report]
     dict set nets [$net getName] $net
   }
 }
-utl::info FLW 103 "ECO reroute: $violations violations in [file tail $report], [dict size $nets] signal nets."
+set report_nets [dict size $nets]
+set hold_nets 0
+if {[file exists $out_dir/eco_hold_nets.txt]} {
+  set channel [open $out_dir/eco_hold_nets.txt]
+  foreach name [split [string trim [read $channel]] \n] {
+    set net [find_net $name eco_hold_nets.txt]
+    dict set nets [$net getName] $net
+    incr hold_nets
+  }
+  close $channel
+}
+set pin_nets 0
+if {[file exists $out_dir/eco_reroute_pins.txt]} {
+  set channel [open $out_dir/eco_reroute_pins.txt]
+  foreach pin_name [split [string trim [read $channel]] \n] {
+    # The router names the pin as the database does, with its brackets escaped.
+    set slash [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      utl::error FLW 108 "ECO reroute: the cell of $pin_name is not in the database."
+    }
+    set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+    if {$net ne "NULL"} {
+      dict set nets [$net getName] $net
+      incr pin_nets
+    }
+  }
+  close $channel
+}
+utl::info FLW 103 "ECO reroute: $violations violations in [file tail $report] on $report_nets signal nets,\
+  $hold_nets nets of the hold ECO, $pin_nets of pins without access point: [dict size $nets] nets."
 if {[dict size $nets] == 0} {
   exit
 }
@@ -91,10 +125,18 @@ set top_layer [expr {$level eq "sopris_rf" ? "M7" : "M6"}]
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_block_masters_type CORE
 global_route -start_incremental
+# A net without a wire, such as a hold buffer's, is marked for the update by connecting one of
+# its pins again.
 dict for {name net} $nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
+  } else {
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm ne ""} {
+      $iterm disconnect
+      $iterm connect $net
+    }
   }
 }
 set failed [catch {global_route -end_incremental -allow_congestion \

@@ -5,8 +5,10 @@
 # flavor unless a setup path through it has less than the guard.
 set guard_ps 10.0
 # Setup paths within 5 ps of failing are swapped too: sign-off read the scheduler's setup 2.1 ps
-# below this stage's own extraction (-1.3 ps against +0.8 ps, build/s6).
-set setup_margin 5e-12
+# below this stage's own extraction (-1.3 ps against +0.8 ps, build/s6). The timer's commands
+# take times in the Liberty's unit, ps; until the eleventh pass the margin was written in seconds
+# (5e-12), which the search read as 5e-12 ps, so that only failing paths were swapped.
+set setup_margin_ps 5.0
 
 # Extracts the database in its present state and reads the result at both corners.
 proc extract {name} {
@@ -43,12 +45,12 @@ proc output_slack {instance check} {
 # Swaps the flavor of every cell on the failing paths of one check, once each round. The cells
 # are collected first, since a swap makes the paths that were found stale.
 proc swap_round {check} {
-  global guard_ps setup_margin
+  global guard_ps setup_margin_ps
   set other [expr {$check eq "max" ? "min" : "max"}]
   set instances {}
   array set seen {}
   foreach path_end [find_timing_paths -path_delay $check -group_path_count 5000 -endpoint_path_count 1 \
-      -slack_max [expr {$check eq "max" ? $setup_margin : 0}]] {
+      -slack_max [expr {$check eq "max" ? $setup_margin_ps : 0}]] {
     foreach pin [[$path_end path] pins] {
       set instance [$pin instance]
       if {$instance eq "NULL"} {
