@@ -58,7 +58,10 @@ if {$level eq "sopris_rf"} {
 set hold_before [sta::worst_slack_cmd min]
 utl::info FLW 84 [format "Hold ECO: worst hold %.1f ps before, with the margins of partition outputs" \
   [expr {$hold_before * 1e12}]]
-if {$hold_before >= 0} {
+set slew_before [sta::max_slew_violation_count]
+set capacitance_before [sta::max_capacitance_violation_count]
+utl::info FLW 109 "Hold ECO: $slew_before pins over the slew limit and $capacitance_before over the capacitance limit before."
+if {$hold_before >= 0 && $slew_before + $capacitance_before == 0} {
   utl::info FLW 85 "Hold ECO: nothing to mend."
   exit
 }
@@ -69,7 +72,7 @@ if {$hold_before >= 0} {
 # slice's placement regions (DPL-0017), and unlocked it would move them off their wires.
 set existing [dict create]
 foreach inst [$block getInsts] {
-  dict set existing [$inst getName] 1
+  dict set existing [$inst getName] [[$inst getMaster] getName]
 }
 # FILLERS
 set fillers {}
@@ -81,6 +84,18 @@ foreach inst [$block getInsts] {
 foreach inst $fillers {
   odb::dbInst_destroy $inst
 }
+# SLEW AND CAPACITANCE
+# Pins that the routed wires took over the slew or capacitance limit, which the flavor swaps of
+# flow/eco.tcl could not bring back (the ninth-pass slice kept 12 over the slew limit and 2 over
+# the capacitance limit, build/p14s), get the repair's buffers or larger drivers. A resized cell
+# is placed again like a new one, and its nets are routed again.
+if {$slew_before + $capacitance_before > 0} {
+  if {[catch {repair_design} message]} {
+    utl::warn FLW 110 "Hold ECO: slew repair stopped: $message"
+  }
+  utl::info FLW 111 "Hold ECO: [sta::max_slew_violation_count] pins over the slew limit and\
+    [sta::max_capacitance_violation_count] over the capacitance limit after the repair."
+}
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 if {[catch {repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 5} message]} {
@@ -88,10 +103,20 @@ if {[catch {repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent
 }
 set_case_analysis [expr {$mode eq "shift"}] [get_ports scan_en]
 set new_insts {}
+set resized 0
 foreach inst [$block getInsts] {
-  if {![dict exists $existing [$inst getName]]} {
+  set name [$inst getName]
+  if {![dict exists $existing $name]} {
     lappend new_insts $inst
+  } elseif {[dict get $existing $name] ne [[$inst getMaster] getName]} {
+    lappend new_insts $inst
+    incr resized
   }
+}
+utl::info FLW 112 "Hold ECO: [expr {[llength $new_insts] - $resized}] new cells, $resized resized."
+if {[llength $new_insts] == 0} {
+  utl::info FLW 85 "Hold ECO: nothing to mend."
+  exit
 }
 
 set rows [$block getRows]
@@ -225,7 +250,7 @@ foreach name [dict keys $cut_nets] {
   puts $channel $name
 }
 close $channel
-utl::info FLW 87 "Hold ECO: $new_cells buffers, [dict size $cut_nets] nets to route again."
+utl::info FLW 87 "Hold ECO: $new_cells new or resized cells, [dict size $cut_nets] nets to route again."
 
 # FILL
 # The rows are filled in a session of its own (flow/eco_fill.tcl): in this one the placer's grid
