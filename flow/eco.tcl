@@ -24,6 +24,7 @@ file delete $out_dir/eco_summary.rpt $out_dir/eco_drc.rpt
 extract eco_before
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
+partition_setup_margin
 report_state "routed, extracted"
 
 set ::swap_list {}

@@ -10,6 +10,35 @@ set guard_ps 10.0
 # (5e-12), which the search read as 5e-12 ps, so that only failing paths were swapped.
 set setup_margin_ps 5.0
 
+# PARTITION INPUTS
+# The partitions' Liberty views read the paths into them too well: their setup checks are single
+# numbers, written without the 5% derates and for a sharp edge at the pin, and flat timing of the
+# tenth pass read station 3's cmd_op_bus_q[5] into slice 3's operand source registers 77.6 ps
+# worse than the views did (-25.5 ps flat, +51.8 ps on the views, build/t22r): 47 ps of derate on
+# the slice's 676 ps of data path and 272 ps of clock tree, and the rest the 138 ps edge that the
+# top's inverter gives the slice's input buffer. At the top, the swaps therefore read the paths
+# into a partition with 80 ps more setup uncertainty at its clock pin, which is where the views
+# place those checks. The sign-off constraints are not changed.
+set partition_setup_margin_ps 80.0
+proc partition_setup_margin {} {
+  global level partitions partition_setup_margin_ps
+  if {$level ne "sopris_rf"} {
+    return
+  }
+  set clock_pins {}
+  foreach inst [get_cells *] {
+    if {[get_property $inst ref_name] in $partitions} {
+      lappend clock_pins [get_pins [get_full_name $inst]/clk]
+    }
+  }
+  if {[llength $clock_pins] != 5} {
+    utl::error FLW 113 "ECO: [llength $clock_pins] partition clock pins found, 5 expected."
+  }
+  # The constraints give every clock 30 ps of setup uncertainty; a pin's own value replaces it.
+  set_clock_uncertainty -setup [expr {30.0 + $partition_setup_margin_ps}] $clock_pins
+  utl::info FLW 114 "ECO: paths into the partitions read with $partition_setup_margin_ps ps more setup uncertainty."
+}
+
 # Extracts the database in its present state and reads the result at both corners.
 proc extract {name} {
   global out_dir corners
