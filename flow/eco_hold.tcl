@@ -168,11 +168,14 @@ proc row_gap {index x width} {
   return $best
 }
 
-# A site is left free on each side, since a buffer that abutted a flop took the access points of
-# the flop's scan enable pin (DRT-1231).
+# Two sites are left free on each side, since a buffer that abutted a flop took the access points
+# of the flop's scan enable pin (DRT-1231), and with one site free the slice's hold buffers did so
+# at u_fifo.g_entry[5].entry_q[161]/SE on build/p14e and again on build/p15, whose net then stayed
+# unrouted.
+set free_sites 2
 foreach inst $new_insts {
   lassign [$inst getLocation] x y
-  set width [expr {[[$inst getMaster] getWidth] + 2 * $site_width}]
+  set width [expr {[[$inst getMaster] getWidth] + 2 * $free_sites * $site_width}]
   set home [expr {$y / $row_height}]
   set best {}
   for {set offset 0} {$offset <= 40} {incr offset} {
@@ -195,7 +198,7 @@ foreach inst $new_insts {
   lassign $best cost gap index
   set row $row_of($index)
   $inst setOrient [$row getOrient]
-  $inst setLocation [expr {$gap + $site_width}] [lindex [$row getOrigin] 1]
+  $inst setLocation [expr {$gap + $free_sites * $site_width}] [lindex [$row getOrigin] 1]
   $inst setPlacementStatus PLACED
   mark_taken [$inst getBBox]
 }

@@ -149,7 +149,18 @@ if {$failed} {
 # DETAILED ROUTE
 set end_iteration [expr {[info exists ::env(ROUTE_END_ITER)] ? $::env(ROUTE_END_ITER) : 64}]
 detailed_route -output_drc $out_dir/eco_reroute_drc.rpt -droute_end_iter $end_iteration -verbose 1
+# A signal net with two or more pins and no wire is named, and the database is kept for a look.
 if {![design_is_routed]} {
-  utl::error FLW 106 "ECO reroute: some nets are not routed."
+  set unrouted {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+      lappend unrouted [$net getName]
+    }
+  }
+  write_db $out_dir/eco_unrouted.odb
+  utl::error FLW 106 "ECO reroute: [llength $unrouted] nets are not routed: [lrange $unrouted 0 19]"
 }
 write_db $out_dir/eco.odb
