@@ -218,8 +218,13 @@ foreach inst [$block getInsts] {
   lassign [$inst getLocation] x y
   lappend bins([expr {$x / $bin_size}],[expr {$y / $bin_size}]) $inst
 }
+# At the top only the new cells' own nets are routed again: with the neighbours' nets as well, the
+# reroute of build/t24 (8 buffers, 146 nets) stood at 46 violations, M6 shorts and V6 cut
+# spacings, from its 20th to its 33rd iteration, which had grown to 10 minutes each, and was
+# stopped; a pin that a new cell leaves without access point still adds its net to the next
+# attempt (flow/eco.tcl).
 set neighbours {}
-foreach inst $new_insts {
+foreach inst [expr {$level eq "sopris_rf" ? {} : $new_insts}] {
   set box [$inst getBBox]
   lassign [$inst getLocation] x y
   for {set i [expr {$x / $bin_size - 1}]} {$i <= $x / $bin_size + 1} {incr i} {
