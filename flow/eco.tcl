@@ -79,7 +79,15 @@ exec openroad -no_init -exit flow/eco_apply.tcl >@ stdout 2>@ stderr
 file delete $out_dir/eco_hold_nets.txt $out_dir/eco_reroute_pins.txt
 # Where the hold ECO stops before it writes its database, the swapped database stands and
 # sign-off reports the hold that is left.
-if {[catch {exec openroad -no_init -exit flow/eco_hold.tcl >@ stdout 2>@ stderr} message]} {
+# The top does not run it: the reroutes of its hold buffers stood at M6 shorts and V6 cut
+# spacings in the channels beside the scheduler, on build/t24 (8 buffers, 146 nets: 46 violations
+# from the 20th to the 33rd iteration, 10 minutes each) and on build/t25 (8 buffers, their 16
+# nets: 134 after 14 iterations, falling by about 5 an iteration), and both were stopped; on
+# build/t22 the hold ECO's own route of 6 buffers had been stopped as well. The top keeps its
+# swaps, and sign-off reports the hold that is left.
+if {$level eq "sopris_rf"} {
+  utl::warn FLW 98 "Hold ECO not run on the top; the database keeps the swaps alone."
+} elseif {[catch {exec openroad -no_init -exit flow/eco_hold.tcl >@ stdout 2>@ stderr} message]} {
   utl::warn FLW 92 "Hold ECO failed, so the database keeps the swaps alone: $message"
   file delete $out_dir/eco_hold_nets.txt
 }
