@@ -1,0 +1,185 @@
+Eleventh pass: the hold ECO through the reroute, and margins for the partitions' views
+========================================================================================
+
+The tenth pass left the top (``build/t22r``) open on hold at one endpoint
+(-0.7 ps), the slice (``build/p14s``) on hold (-5.4 ps at 4 endpoints), 12 slew
+pins, 2 capacitance pins and two M2 spacings at bank 3's SRAM edge, and flat
+timing 25.5 ps short of setup and 10.4 ps short of hold where the partitions'
+views read +14.7 ps and -0.7 ps. The hold ECO had not converged on the slice
+twice and was run on the scheduler only. This pass looked at why it did not
+converge, moved its route into the ECO reroute, gave the top's ECO margins for
+what the partitions' views misread, found the setup swaps' margin given in the
+wrong unit, and ran the ECO stage again on the tenth pass's routed databases of
+all three levels.
+
+Why the hold ECO's route did not converge
+-----------------------------------------
+
+On ``build/p14e`` the hold ECO's detailed route first stopped on a pin without
+access point (DRT-1231, the scan enable of
+``u_fifo.g_entry[5].entry_q[161]``); the step then removed that net's wires and
+called ``detailed_route`` again in the same session. That second route stood at
+3,821 violations from its 4th to its 64th iteration, and its later iterations
+took no time at all: the router did not return to them. Its report
+(``build/p14e/rf_slice/eco_drc.rpt``) holds 2,291 shorts and 1,001 end-of-line
+keep-outs, most between a rerouted net and an old one at the same places along
+a row (for example ``_01840_`` against ``net19371`` at x = 43.8, 47.9 and
+51.8 um on M2, y = 0.49 um), as if the old wires were not seen. The top's hold
+route of ``build/t22`` (6 buffers, 105 nets, no DRT-1231) was progressing, at
+10 minutes an iteration over the whole die, when it was stopped.
+
+What changed in the ECO stage
+-----------------------------
+
+- The hold ECO (``flow/eco_hold.tcl``) places its buffers as before and writes
+  the nets to route again (``eco_hold_nets.txt``) instead of routing them. The
+  ECO reroute (``flow/eco_reroute.tcl``) routes them, globally and in detail,
+  with the nets that the route stage's report names. Each attempt runs in a
+  session of its own from the same database; where the router stops on a pin
+  without access point, the next attempt adds that pin's net (``flow/eco.tcl``,
+  FLW-91, at most four attempts). A net without a wire, such as a new buffer's,
+  is marked for the incremental global route by connecting one of its pins
+  again. Where the detailed route leaves a net unrouted, the step now names it
+  and keeps that database (``eco_unrouted.odb``).
+- The hold ECO runs on every level again, and also repairs pins over the slew
+  or capacitance limit (``repair_design`` on the extracted database); a resized
+  cell is placed again like a new one. New cells keep two free sites on each
+  side.
+- At the top, only the new cells' own nets are routed again; on the partitions,
+  the nets of the cells beside a new one are too.
+- The setup swaps' margin of 5 ps was written as ``5e-12``, and the timer's
+  ``find_timing_paths -slack_max`` takes the Liberty's unit, ps, so only
+  failing paths were swapped since the margin was introduced. It is now given
+  in ps (``flow/eco_swap.tcl``).
+
+Margins for the partitions' views at the top
+--------------------------------------------
+
+Flat timing of ``build/t22r`` read two kinds of path worse than the partitions'
+Liberty views did. Both were read again on the views, on the same database and extraction, in
+timing sessions outside the flow (not kept):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Views
+     - Flat
+     - Cause found
+   * - ``u_station3.cmd_op_bus_q[5]`` into ``u_slice3/cmd_op_bus[5]``, setup
+       at SS
+     - +51.8 ps (the slice's setup check 405.1 ps for a falling edge)
+     - -25.5 ps at ``u_operand.g_source[2].source_q[46]``
+     - The view's check is one number, written without the 5% derates and for
+       a sharp edge: flat, the 676 ps of data path inside the slice take 5%
+       late and its 272 ps of clock tree 5% early (47 ps), and the top's
+       ``INVx1`` gives the slice's input buffer a 138 ps edge (the rest).
+       Writing the view with the derates kept gave the same numbers to the
+       last digit (``write_timing_model`` does not apply them; a slow view of
+       ``build/p14s`` written so, not kept).
+   * - ``u_sched/cmd_merge_line[3]`` into ``u_station2.cmd_merge_line_q[3]``,
+       hold at FF
+     - -0.7 ps: data at the station's D pin at 373.0 ps (the scheduler's
+       clock pin at 101.0 ps, its arc 269.8 ps after the top's 0.95)
+     - -10.4 ps: data at 363.2 ps (the scheduler's register clocked at
+       306.6 ps, then 56.6 ps of data path)
+     - Not found. The sign-off command extracts one set of RC rules for every
+       corner, as the views do.
+
+The top's ECO now reads those paths with margins of their own, set as clock
+uncertainty at the pins where the views place the checks; the sign-off
+constraints are unchanged:
+
+- setup swaps: 80 ps more setup uncertainty at each partition's clock pin, so
+  that paths into a partition are swapped until the views give them 85 ps
+  (``flow/eco_swap.tcl``, FLW-114);
+- hold repair: 11 ps more hold uncertainty at the clock pins of the registers
+  that a partition output feeds with less than 13 ps of hold slack on the views
+  (``flow/eco_hold.tcl``, FLW-107; 9 registers on ``build/t22``'s database).
+
+Scheduler: the ECO stage again (``build/s9``)
+---------------------------------------------
+
+``build/s9`` is the ECO stage of this pass on the scheduler's routed database of
+``build/s6``, the one that ``build/s8`` stands on, then the final, GDS and
+abstract stages, by the stage commands at 4 threads (the clone ``wt/s9``). The
+swaps, now with their 5 ps margin, took four rounds (650, 364, 13 and 6 setup
+swaps; setup from -31.4 to +1.3 ps, hold -6.5 ps). The hold ECO put in 80
+buffers and listed 2,651 nets. The first reroute stopped after its second
+iteration (7,815 and 521 violations) on a pin without access point
+(``u_wb.g_entry[3].entry_q[35]/SI``); the second, with that pin's net, went
+7,815, 521 and on to none. The last swaps made 41 cells faster (setup +6.5 ps,
+hold +0.5 ps on the stage's own extraction).
+
+Full sign-off (``signoff run signoff/rf_sched.toml -j 2 --record``,
+``build/signoff/rf_sched_s9``, 59 minutes): SIGNOFF PASS, 25 checks passing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``build/s8`` (``rf_sched_s8b``)
+     - ``build/s9``
+   * - Setup, SS
+     - +0.2 ps
+     - +7.0 ps
+   * - Hold, FF
+     - +1.0 ps
+     - +0.5 ps
+   * - Port register skew
+     - 19.5 ps
+     - 17.7 ps
+   * - Clock slew, TT
+     - 31.7 ps
+     - 31.0 ps
+   * - IR drop
+     - 0.356%
+     - 0.357%
+   * - Router violations
+     - 0
+     - 0
+
+The top of this pass still stands on ``build/s8``, whose views its ECO read.
+
+Top: hold buffers through the reroute (``build/t24``, ``build/t25``)
+--------------------------------------------------------------------
+
+Both ran the ECO stage on ``build/t22``'s routed database, with the slice
+``build/p14s`` and the scheduler ``build/s8``, at 8 threads. The swaps, with
+the 80 ps margin on paths into the partitions, read setup -28.2 ps with the
+margin and left +5.1 ps after 16 setup, 41 hold and 2 slew swaps (``build/t22``:
+42 hold and 2 slew swaps). The hold ECO gave 9 registers the 11 ps margin, read
+-11.7 ps with it, and put in 8 buffers: at the stations' inputs from the
+scheduler's ``cmd_merge_line[3]``, ``cmd_bank_dst[7]`` and ``cmd_line_clear[1]``
+in the channels north and south of the scheduler, on two writeback scan links,
+at ``wb_data[548]`` and at ``scan_in[3]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Nets routed again
+     - Violations by iteration
+     - End
+   * - ``build/t24``
+     - 146: the buffers' nets, those of the cells beside them, and the route
+       stage's 11
+     - 1,382, 2,835, 1,192, ... 126 at the 20th (106 M6 shorts, 20 V6 cut
+       spacings), 46 from the 26th to the 33rd, whose iterations had grown to
+       10 minutes
+     - stopped
+   * - ``build/t25``
+     - 27: the buffers' own 16 and the route stage's 11
+     - 843, 2,763, 1,096, 247, 198, ... 134 at the 14th (107 M6 shorts, 27 V6
+       cut spacings), about 5 fewer an iteration
+     - stopped
+   * - ``build/t22r`` (tenth pass, for comparison)
+     - the route stage's 11
+     - 618, 249, 5, 0
+     - routed
+
+With ``build/t22``'s own hold route (6 buffers, 105 nets, stopped in its second
+iteration) these are three ways of routing the top's hold buffers that did not
+finish. The violations were not located: a stopped router writes no report.
+The top no longer runs the hold ECO (``flow/eco.tcl``, FLW-98) and keeps its
+swaps; its hold stays on its pending row.
