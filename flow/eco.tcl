@@ -76,7 +76,8 @@ exec openroad -no_init -exit flow/eco_apply.tcl >@ stdout 2>@ stderr
 # nets took 10 minutes an iteration over the whole die and was stopped. The ECO reroute below,
 # which routed build/t22's 11 nets from 618 violations to none in 27 minutes (build/t22r), now
 # routes the hold ECO's nets as well, each attempt in a session of its own.
-file delete $out_dir/eco_hold_nets.txt $out_dir/eco_reroute_pins.txt
+file delete $out_dir/eco_hold_nets.txt $out_dir/eco_reroute_pins.txt $out_dir/eco_reroute_nets.txt \
+  $out_dir/eco_unrouted.odb $out_dir/eco_unrouted_nets.txt
 # Where the hold ECO stops before it writes its database, the swapped database stands and
 # sign-off reports the hold that is left.
 # The top does not run it: the reroutes of its hold buffers stood at M6 shorts and V6 cut
@@ -105,13 +106,24 @@ for {set attempt 1} {1} {incr attempt} {
   if {!$failed} {
     break
   }
-  if {$attempt >= 4 || ![regexp {Pin (\S+) does not have access point} $route_log -> pin_name]} {
+  if {$attempt >= 4} {
     utl::error FLW 90 "ECO reroute failed in attempt $attempt: $message"
   }
-  utl::warn FLW 91 "ECO reroute: $pin_name had no access point; its net is routed again."
-  set channel [open $out_dir/eco_reroute_pins.txt a]
-  puts $channel $pin_name
-  close $channel
+  if {[regexp {Pin (\S+) does not have access point} $route_log -> pin_name]} {
+    utl::warn FLW 91 "ECO reroute: $pin_name had no access point; its net is routed again."
+    set channel [open $out_dir/eco_reroute_pins.txt a]
+    puts $channel $pin_name
+    close $channel
+  } elseif {[regexp {FLW-0106} $route_log] && [file exists $out_dir/eco_unrouted.odb]} {
+    # A route that ended with nets unrouted is kept, and the next attempt routes those nets on it
+    # alone, since the others are routed.
+    utl::warn FLW 115 "ECO reroute: attempt $attempt left nets unrouted; they are routed on its database."
+    file rename -force $out_dir/eco_unrouted.odb $out_dir/eco.odb
+    file rename -force $out_dir/eco_unrouted_nets.txt $out_dir/eco_reroute_nets.txt
+    file delete $out_dir/eco_hold_nets.txt $out_dir/eco_reroute_pins.txt
+  } else {
+    utl::error FLW 90 "ECO reroute failed in attempt $attempt: $message"
+  }
 }
 
 # The hold buffers and their new wires cost setup on the paths beside them: the scheduler's

@@ -16,10 +16,15 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 
 # NETS
 # The nets that the router's last report names, those that the hold ECO cut or placed a buffer
-# beside (eco_hold_nets.txt), and those of pins that an earlier attempt of this step found
-# without access point (eco_reroute_pins.txt, written by flow/eco.tcl). Every violation must name
+# beside (eco_hold_nets.txt), those that the last attempt left unrouted (eco_reroute_nets.txt),
+# and those of pins that an earlier attempt of this step found without access point
+# (eco_reroute_pins.txt); flow/eco.tcl writes the last two. Every violation must name
 # its sources, and every signal net that it names must be in the database.
+# An attempt that continues on the last one's database reads that attempt's report.
 set report $out_dir/route_drc.rpt
+if {[file exists $out_dir/eco_reroute_nets.txt]} {
+  set report $out_dir/eco_reroute_drc.rpt
+}
 if {![file exists $report]} {
   utl::error FLW 100 "ECO reroute: the router's report $report is missing."
 }
@@ -67,6 +72,16 @@ if {[file exists $out_dir/eco_hold_nets.txt]} {
   }
   close $channel
 }
+set unrouted_nets 0
+if {[file exists $out_dir/eco_reroute_nets.txt]} {
+  set channel [open $out_dir/eco_reroute_nets.txt]
+  foreach name [split [string trim [read $channel]] \n] {
+    set net [find_net $name eco_reroute_nets.txt]
+    dict set nets [$net getName] $net
+    incr unrouted_nets
+  }
+  close $channel
+}
 set pin_nets 0
 if {[file exists $out_dir/eco_reroute_pins.txt]} {
   set channel [open $out_dir/eco_reroute_pins.txt]
@@ -86,7 +101,8 @@ if {[file exists $out_dir/eco_reroute_pins.txt]} {
   close $channel
 }
 utl::info FLW 103 "ECO reroute: $violations violations in [file tail $report] on $report_nets signal nets,\
-  $hold_nets nets of the hold ECO, $pin_nets of pins without access point: [dict size $nets] nets."
+  $hold_nets nets of the hold ECO, $unrouted_nets left unrouted by the last attempt, $pin_nets of pins\
+  without access point: [dict size $nets] nets."
 if {[dict size $nets] == 0} {
   exit
 }
@@ -160,6 +176,9 @@ if {![design_is_routed]} {
       lappend unrouted [$net getName]
     }
   }
+  set channel [open $out_dir/eco_unrouted_nets.txt w]
+  puts $channel [join $unrouted \n]
+  close $channel
   write_db $out_dir/eco_unrouted.odb
   utl::error FLW 106 "ECO reroute: [llength $unrouted] nets are not routed: [lrange $unrouted 0 19]"
 }
