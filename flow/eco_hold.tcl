@@ -85,6 +85,29 @@ foreach inst [$block getInsts] {
 foreach inst $fillers {
   odb::dbInst_destroy $inst
 }
+# GLOBAL ROUTE
+# The new cells' nets are created inside an incremental global route, which keeps their guides in
+# the database for the ECO reroute's detailed route. Nets made in an earlier session are not
+# routed by a later incremental update: on build/p15 and build/p15b the reroute left the 77 nets
+# of the new cells unrouted, with no guides (FLW-106). As in the reroute, the partitions and SRAMs
+# are counted as cells (flow/global_route.tcl, BLOCKS AS CELLS).
+proc set_block_masters_type {type} {
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[$master getName] in {rf_slice rf_sched fakeram7_64x256}} {
+        $master setType $type
+      }
+    }
+  }
+}
+set top_layer [expr {$level eq "sopris_rf" ? "M7" : "M6"}]
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+# They are blocks again while the repair and the placement below read them, and cells again for
+# the update.
+set_block_masters_type CORE
+global_route -start_incremental
+set_block_masters_type BLOCK
+
 # SLEW AND CAPACITANCE
 # Pins that the routed wires took over the slew or capacitance limit, which the flavor swaps of
 # flow/eco.tcl could not bring back (the ninth-pass slice kept 12 over the slew limit and 2 over
@@ -253,6 +276,20 @@ foreach inst [concat $new_insts $neighbours] {
       dict set cut_nets [$net getName] $net
     }
   }
+}
+dict for {name net} $cut_nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+# With leave to overflow, as in the global route stage: without it the update of build/p12's
+# hold ECO was still in the global router's maze route 45 minutes after the repair.
+set_block_masters_type CORE
+set failed [catch {global_route -end_incremental -allow_congestion} message]
+set_block_masters_type BLOCK
+if {$failed} {
+  utl::error FLW 116 "Hold ECO: global route failed: $message"
 }
 set channel [open $out_dir/eco_hold_nets.txt w]
 foreach name [dict keys $cut_nets] {
