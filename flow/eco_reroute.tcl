@@ -141,18 +141,12 @@ set top_layer [expr {$level eq "sopris_rf" ? "M7" : "M6"}]
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_block_masters_type CORE
 global_route -start_incremental
-# A net without a wire, such as a hold buffer's, is marked for the update by connecting one of
-# its pins again.
+# A net that has no wire, such as a new cell's, keeps the guides that the hold ECO's update gave
+# it (flow/eco_hold.tcl); the update here does not route nets made in an earlier session.
 dict for {name net} $nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
-  } else {
-    set iterm [lindex [$net getITerms] 0]
-    if {$iterm ne ""} {
-      $iterm disconnect
-      $iterm connect $net
-    }
   }
 }
 set failed [catch {global_route -end_incremental -allow_congestion \

@@ -183,3 +183,37 @@ iteration) these are three ways of routing the top's hold buffers that did not
 finish. The violations were not located: a stopped router writes no report.
 The top no longer runs the hold ECO (``flow/eco.tcl``, FLW-98) and keeps its
 swaps; its hold stays on its pending row.
+
+Slice: the hold and slew ECO through the reroute (``build/p15``, ``build/p15b``, ``build/p15c``)
+-------------------------------------------------------------------------------------------------
+
+All three ran the ECO stage on ``build/p14``'s routed database (kept by
+``build/p14s``), by the stage commands. The swaps, with the 5 ps margin now in
+effect, made 742 (611 faster, 117 slower, the slew round's 14), and the
+extraction read setup +15.9 ps and hold -5.4 ps after them (``build/p14s``: 667
+swaps, the same figures). The slew repair took the pins over the slew limit
+from 12 to 7 and left the 2 over the capacitance limit; with the hold repair
+it put in 77 cells (none resized). Some of the slew repair's cells are the
+kit's ``HB1xp67`` delay cells, which the ECO session does not bar.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Reroute
+     - End
+   * - ``build/p15``
+     - one free site beside each new cell; 993 nets
+     - first attempt stopped at 60% of its first iteration on a pin without
+       access point, ``u_fifo.g_entry[5].entry_q[161]/SE`` (as on
+       ``build/p14e``); the second, with that pin's net, went 9,784, 700, 331,
+       21, 5 and stood at 1 or 2 to its 64th iteration (40 minutes): the two
+       M2 spacings at bank 3's SRAM edge
+     - FLW-106: some nets unrouted, none named
+   * - ``build/p15b``
+     - two free sites; 1,006 nets; unrouted nets named
+     - the same pin stopped the first attempt; the second went 9,792, 722,
+       393, 11 and stood at 1 or 2, the same two spacings
+     - FLW-106: 77 nets unrouted, the new cells' output nets
+       (``net20232`` and on), with no guides
