@@ -524,6 +524,36 @@ Runs
      - 0 (router); drc (a fifth of the windows) and lvs pass
      - 2,535 (top)
      - ``route-10-strip-derate.rst``
+   * - route-11a
+     - rf_sched (``build/s9``: ``build/s6``'s route, the ECO of this pass: swaps with the 5 ps margin, 80 hold buffers through the ECO reroute)
+     - sign-off (full)
+     - +7.0 (sign-off)
+     - 0
+     - +0.5 (sign-off)
+     - 0
+     - 0 (router); drc and lvs pass
+     - 3,729
+     - ``route-11-eco-reroute.rst``
+   * - route-11b
+     - sopris_rf (``build/t24``, ``build/t25``: ``build/t22``'s route, 8 hold buffers through the ECO reroute, stopped)
+     - ECO
+     - +5.1 (ECO, with the 80 ps margin)
+     - 0
+     - -11.7 before the buffers (ECO, with the 11 ps margin)
+     -
+     - 46 (``t24``, 33rd iteration); 134 (``t25``, 14th)
+     -
+     - ``route-11-eco-reroute.rst``
+   * - route-11c
+     - sopris_rf (``build/t26``: ``build/t22``'s route, the ECO's 59 swaps with the partition-input margin, the reroute of 11 nets, on ``build/p14s``)
+     - sign-off (logic, timing, layout, project, bench; lvs and drc alone); flat timing
+     - +14.7 (sign-off); +1.1 (flat)
+     - 0
+     - -1.9 (sign-off); -10.4 (flat)
+     - 3,230
+     - 0 (router)
+     - 2,535 (top)
+     - ``route-11-eco-reroute.rst``
 
 The pictures ``rf_slice_place.png``, ``sopris_rf_place.png``, ``rf_slice_route.png`` (first pass), ``rf_slice_route_02.png`` (second pass), ``sopris_rf_route.png`` (first pass), ``sopris_rf_route_03.png`` (third pass), ``rf_slice_route_04.png`` (fourth pass), ``sopris_rf_route_05.png`` (fifth pass), ``sopris_rf_route_06.png`` (sixth pass), ``sopris_rf_route_07.png`` (seventh pass, ``build/t13b``), ``sopris_rf_route_08.png`` (eighth pass, ``build/t19``), ``rf_slice_route_08.png`` (eighth pass, ``build/p12n``), ``sopris_rf_route_09.png`` (ninth pass, ``build/t21``), ``rf_slice_route_09.png`` (ninth pass, ``build/p14``, whose route ``build/p14s`` keeps) and ``sopris_rf_route_10.png`` (tenth pass, ``build/t22r``) are generated:
 ``scripts/write_def.tcl`` writes the placed database as DEF (the routed one comes from the final stage), and

@@ -217,3 +217,56 @@ kit's ``HB1xp67`` delay cells, which the ECO session does not bar.
        393, 11 and stood at 1 or 2, the same two spacings
      - FLW-106: 77 nets unrouted, the new cells' output nets
        (``net20232`` and on), with no guides
+
+Top: the swaps with the partition-input margin (``build/t26``)
+--------------------------------------------------------------
+
+``build/t26`` is the ECO stage of this pass without the top's hold ECO on
+``build/t22``'s routed database, then the final stage and the GDS, with the
+slice ``build/p14s`` and the scheduler ``build/s8`` (the clone ``wt/t26``, 8
+threads, 23 minutes). The swaps were those of ``build/t24`` (16 setup, 41 hold,
+2 slew); the reroute of the route stage's 11 nets went 618, 249, 5 and none at
+the 12th iteration (16 minutes), as on ``build/t22r``.
+
+Sign-off (``signoff run signoff/sopris_rf.toml -j 3 --record --only
+logic,timing,layout,project,bench``, ``build/signoff/sopris_rf_t26``): SIGNOFF
+PARTIAL, 19 checks passing, open on slack, ir and levels, each on its pending
+row; routing, electrical, clocks, crossings, sdc and bench pass. lvs and drc
+ran alone (``build/signoff/sopris_rf_t26_lvs``, ``sopris_rf_t26_drc``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``build/t22r``
+     - ``build/t26``
+   * - Setup, SS (views)
+     - +14.7 ps
+     - +14.7 ps (``wb_valid`` into a writeback gate's enable)
+   * - Hold, FF (views)
+     - -0.7 ps, 1 endpoint
+     - -1.9 ps, 2 endpoints: ``scan_in[3]`` into slice 0's ``scan_in[3]``, and
+       the scheduler's ``cmd_merge_line[3]`` into station 2 (-0.7 ps)
+   * - Flat setup, SS, functional mode
+     - -25.5 ps, 5 endpoints
+     - +1.1 ps
+   * - Flat hold, FF, functional mode
+     - -10.4 ps
+     - -10.4 ps (the same scheduler outputs and slices' paths)
+   * - Router violations
+     - 0
+     - 0
+   * - Clock slew, TT; port register skew
+     - 39.9 ps; 48.9 ps
+     - 39.9 ps; 48.9 ps
+   * - IR drop, VDD
+     - 2.184%
+     - 2.184%
+
+The new miss at ``scan_in[3]`` is the price of the setup margin: on
+``build/t22`` the ECO's hold swaps gave that port's buffer ``input120`` the
+slower R flavor (hold +1.2 ps at sign-off); here its setup slack, read with the
+80 ps margin since the path ends at slice 0, is under the swaps' 10 ps guard,
+so it keeps its L flavor and is 3.1 ps faster. The margin is applied to every
+input of a partition, scan inputs too, though the gap it stands for comes from
+long paths inside the partition.
