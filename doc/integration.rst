@@ -14,11 +14,12 @@ the scheduler (``rf_sched``, ``u_sched``) between slices 1 and 2, and the top's
 own logic in the channels and the edge strips. The port behaviour is specified
 in the Sopris-RF interface document.
 
-The block is not signed off. The layout figures below come from the seventh
-pass's routed top (``build/t13b``) with the fourth pass's slice (``build/p6``) and
-the sixth pass's scheduler (``build/s8``) inside it, unless they name another run
-record. That top was routed to 862 violations and has no ECO, so its figures
-will change with the next pass of the top.
+The block is not signed off. Each figure below names the run it comes from.
+The latest routed top is the eleventh pass's ``build/t26``, with the ninth
+pass's slice (``build/p14s``) and the sixth pass's scheduler (``build/s8``)
+inside it (``runs/route-11-eco-reroute.rst``); its floorplan, pins and clock
+tree are those of the tenth pass's ``build/t22r``, and older figures that a
+section quotes from earlier tops (``build/t13b``, ``build/t11``) say so.
 
 Clocks
 ------

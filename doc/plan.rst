@@ -868,3 +868,18 @@ nothing. It is given so that every input has one.
 In shift mode every port of both partitions has 4,500 ps: the 4,000 ps outside
 the top ports (40% of the 10 ns period) and up to 500 ps of top routing. The
 partitions keep at least 5,470 ps.
+
+The top is timed on the partitions' Liberty views, and those read a path into a
+partition better than flat timing does: each input's setup check is one number,
+written without the 5% derates on the partition's own data path and clock tree,
+and for a sharp edge at the pin. On the tenth pass's top the worst such path,
+station 3's ``cmd_op_bus_q[5]`` into slice 3, read +51.8 ps on the views and
+-25.5 ps flat; its top part took 294 ps from the station's clock pin to the
+slice's pin, where the budget above allows 200 ps past the offset, since the
+station's flop drove 22.7 fF itself. The
+views also read the scheduler's outputs about 10 ps later at the fast corner
+than flat timing, which leaves hold at the stations short (cause not found). The
+top's ECO therefore swaps with 80 ps more setup uncertainty at the partitions'
+clock pins, and its hold repair, where it runs, gives the registers behind a
+partition output 11 ps more. Flat timing remains the check of the sum
+(``runs/route-11-eco-reroute.rst``).

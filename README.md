@@ -13,27 +13,24 @@ partitions: the lane slice `rf_slice`, placed four times, and the scheduler
 **Status: not signed off. One of the three levels, the scheduler, passes the
 sign-off command.** Every stage of the flow exists, from synthesis to GDS, and
 every level has been through it and through `signoff`
-(`runs/signoff-01-first-pass.rst` to `runs/route-10-strip-derate.rst`). The
-scheduler (`build/s8`) says SIGNOFF PASS with 25 checks passing
-(`build/signoff/rf_sched_s8b`), and so did a scheduler built with make from a
-clean checkout (26 checks, seventh pass). In the tenth pass the top
-(`build/t22r`, on the ninth pass's slice with the ECO's slew round,
-`build/p14s`) derates M5 and M7 less at global route, so that the west strip's
-north-south runs stay in the strip, and routes the 11 nets at the partitions'
-east pins again in a new ECO step: its routing check passes, with no violation,
-short or open, and it meets setup (+14.7 ps), slew and its clock checks; it is
-open on hold (-0.7 ps at one endpoint at FF), IR drop (2.184%) and the slice
-under it. Its lvs and drc pass every item (drc on 301 of the die's 1,504
-windows, a fifth, as the command checks a die of this size). The slice
-(`build/p14s`) meets setup and is open on hold (-5.4 ps at 4 endpoints), 12 slew
-pins, two router violations at bank 3's SRAM edge and port register skew (107.7
-ps against 55.6 ps). Flat timing across the levels misses setup at SS by 25.5 ps
-(station 3 into slice 3's operand registers) and hold at FF by 10.4 ps (the
-scheduler's outputs into the stations), where the partitions' views read +14.7
-ps and -0.7 ps, and the flat clock report gives 484.0 to 702.6 ps (skew 218.6
-ps) against 595 ps and 100 ps, set by the slices' bank-channel lanes. The open
-items below list what is left. The figures come from the commit that last
-changed this table, and each names its run record.
+(`runs/signoff-01-first-pass.rst` to `runs/route-11-eco-reroute.rst`). In the
+eleventh pass the ECO's hold buffers are routed by the ECO reroute, each attempt
+in a session of its own, and the top's ECO reads the paths into the partitions
+with a margin for what the partitions' views misread. The scheduler built so
+(`build/s9`) says SIGNOFF PASS with 25 checks passing and setup +7.0 ps
+(`build/signoff/rf_sched_s9`; `build/s8` before it, +0.2 ps). The top
+(`build/t26`, on the ninth pass's slice with its swaps, `build/p14s`, and the
+scheduler `build/s8`) meets setup (+14.7 ps), routing, slew and its clock
+checks, and flat timing now meets setup at SS (+1.1 ps, from -25.5 ps); it is
+open on hold (-1.9 ps at two endpoints at FF), IR drop (2.184%) and the slice
+under it. LVS_DRC_STATUS The slice (`build/p14s`) meets setup and is open on hold
+(-5.4 ps at 4 endpoints), 12 slew pins, two router violations at bank 3's SRAM
+edge and port register skew (107.7 ps against 55.6 ps); SLICE_STATUS Flat timing
+misses hold at FF by 10.4 ps (the scheduler's outputs into the stations), where
+the views read -0.7 ps, and the flat clock report gives 484.0 to 702.6 ps (skew 218.6 ps) against
+595 ps and 100 ps, set by the slices' bank-channel lanes. The open items below
+list what is left. The figures come from the commit that last changed this
+table, and each names its run record.
 
 ![Routed top, tenth pass (build/t22r): slices 0 and 1 north of the scheduler's band, slices 2 and 3 south of it, the channels and the west strip](runs/sopris_rf_route_10.png)
 
@@ -73,16 +70,16 @@ the load enables above grew the scheduler by 5,537 cells after its height was se
 | Peak rate, all-hit instructions | 100% | 100% | bench `test=workload` (`peak_ipc_pct`) |
 | Latency, all sources hit | 6 cycles | 6 (4 alone, 6 behind a bank read) | bench `test=workload` (`hit_latency_cycles`) |
 | Latency, a source from a bank | 8 cycles | 6 | bench `test=workload` (`miss_latency_cycles`) |
-| Setup at 900 MHz, SS, 5% OCV | 0 ps | sign-off: scheduler met, +0.2 ps (`build/s8`, sixth pass); top met, +14.7 ps (`build/t22r`, tenth pass); slice met, +16.1 ps, its scan outputs too (`build/p14s`, tenth pass, the ECO's flavor swaps) | `runs/route-10-strip-derate.rst` |
-| Hold at FF | 0 ps | sign-off: scheduler met, +1.0 ps (`build/s8`); top -0.7 ps at 1 endpoint, the scheduler's pin into station 2 (`build/t22r`; ninth pass +0.1 ps); slice -5.4 ps (4 endpoints, bank 1's lane 4 into the writeback FIFO's scan input, `build/p14s`, without hold buffers) | `runs/route-10-strip-derate.rst` |
+| Setup at 900 MHz, SS, 5% OCV | 0 ps | sign-off: scheduler met, +7.0 ps (`build/s9`, eleventh pass; `build/s8` +0.2 ps); top met, +14.7 ps (`build/t26`, eleventh pass); slice met, +16.1 ps, its scan outputs too (`build/p14s`, tenth pass, the ECO's flavor swaps); flat across the levels met at SS, +1.1 ps (`build/t26`; tenth pass -25.5 ps) | `runs/route-11-eco-reroute.rst`, `runs/route-10-strip-derate.rst` |
+| Hold at FF | 0 ps | sign-off: scheduler met, +0.5 ps (`build/s9`; `build/s8` +1.0 ps); top -1.9 ps at 2 endpoints, `scan_in[3]` into slice 0 and the scheduler's pin into station 2 (`build/t26`; tenth pass -0.7 ps at one); slice -5.4 ps (4 endpoints, bank 1's lane 4 into the writeback FIFO's scan input, `build/p14s`, without hold buffers); flat -10.4 ps (`build/t26`) | `runs/route-11-eco-reroute.rst`, `runs/route-10-strip-derate.rst` |
 | Insertion delay | 595 ps | flat clock report of the tenth pass's routed top (`build/t22r`, slice `build/p14s`, scheduler `build/s8`): 484.0 to 702.6 ps at SS, mean 563.5 ps, the latest sinks the slices' bank-channel lanes; ninth pass 503.6 to 709.7 ps | `runs/route-10-strip-derate.rst` |
 | Skew | 100 ps | the same report: 218.6 ps at SS, 176.5 ps at FF (ninth pass 206.1 ps at SS) | `runs/route-10-strip-derate.rst` |
-| SLVT share | 32% of cells | cell mix of `build/t22` with its partitions: 2.31% | `runs/route-10-strip-derate.rst` |
-| Hold buffers | 10% of cell area | cell mix of `build/t22` with its partitions: 4.85%, met | `runs/route-10-strip-derate.rst` |
-| Static IR drop, top share | 2% per rail | sign-off `ir` of `build/t22r`: 2.184% VDD, at slice 3 (the grid of the fifth pass) | `runs/route-10-strip-derate.rst` |
+| SLVT share | 32% of cells | cell mix of `build/t26` with its partitions: 2.32% | `runs/route-11-eco-reroute.rst` |
+| Hold buffers | 10% of cell area | cell mix of `build/t26` with its partitions: 4.85%, met | `runs/route-11-eco-reroute.rst` |
+| Static IR drop, top share | 2% per rail | sign-off `ir` of `build/t26`: 2.184% VDD, at slice 3 (the grid of the fifth pass) | `runs/route-11-eco-reroute.rst`, `runs/route-06-global-route-blocks.rst` |
 | Global route overflow | 0 | tenth pass: top 3,230 (`build/t22`, M4 at the partitions' east pins, on the gcell edge at their boundary, and M6 59), slice 19 (`build/p14`); fifth pass: scheduler 0 | `runs/route-10-strip-derate.rst`, `runs/route-06-global-route-blocks.rst` |
-| Router violations | 0 | tenth pass: top 0 after the ECO reroute (`build/t22r`; 25 after the route stage's 64 iterations, `build/t22`), slice 2 (`build/p14`, kept by `build/p14s`); fifth pass: scheduler 0 | `runs/route-10-strip-derate.rst` |
-| Cells | about 129,000 (estimate) | 164,951 at synthesis (`ACTIVE_WARPS` 2); 222,471 in the cell mix of the tenth pass's routed top with its partitions (`build/t22`), four slices counted | `runs/route-10-strip-derate.rst`, `runs/synth-01-active-warps.rst` |
+| Router violations | 0 | eleventh pass: top 0 after the ECO reroute (`build/t26`; 25 after the route stage's 64 iterations, `build/t22`), scheduler 0 (`build/s9`); slice 2 (`build/p14`, kept by `build/p14s`) | `runs/route-11-eco-reroute.rst`, `runs/route-10-strip-derate.rst` |
+| Cells | about 129,000 (estimate) | 164,951 at synthesis (`ACTIVE_WARPS` 2); 222,471 in the cell mix of the eleventh pass's routed top with its partitions (`build/t26`), four slices counted | `runs/route-11-eco-reroute.rst`, `runs/synth-01-active-warps.rst` |
 
 The bench figures come from `signoff run signoff/sopris_rf.toml --only
 lock,design,bench,coverage,mutants`, which passes with all twelve runs,
@@ -140,27 +137,30 @@ Items that are not met stand in `signoff/pending` with their figures. The main
 ones:
 
 - The slice and the top do not pass the sign-off command; the scheduler does
-  (`build/signoff/rf_sched_s8b`). The scheduler's setup margin is thin: +0.2 ps
-  at SS.
+  (`build/signoff/rf_sched_s9`, setup +7.0 ps, hold +0.5 ps, built by this
+  pass's ECO; `build/s8`, under the top, passes too).
 - The slice (`build/p14s`, sign-off `build/signoff/rf_slice_p14s`) is open on
   routing (two M2 spacings at bank 3's SRAM edge), hold (-5.4 ps at FF at 4
-  endpoints; its hold ECO did not converge twice, `build/p12h` and `build/p14e`,
-  and no longer runs), port register skew (107.7 ps, the bank channel's lanes),
-  clock slew (79.7 ps at 7 pins), data slew (12 pins, on low-fanout nets whose
-  routed wires outran the repair's estimate) and capacitance (2 pins). Its drc,
-  lvs, ir, bench, gate simulation and mutants pass.
-- The top (`build/t22r`, sign-off `build/signoff/sopris_rf_t22r`) passes its
-  routing, electrical and clock checks, lvs and drc; it is open on hold (-0.7 ps
-  at one endpoint at FF), IR drop (2.184% against 2%, the grid of the fifth
-  pass, since the slice's M6 straps stand 10.8 um apart for its routing) and the
-  slice under it.
-- Flat timing across the levels (`build/t22r`): setup -25.5 ps at SS into slice
-  3's operand source registers, hold -10.4 ps at FF from the scheduler's
-  outputs into the stations, and each slice's own -5.4 ps. The partitions'
-  Liberty views read those paths 40.2 ps and 9.7 ps better; `make
-  model-compare` was last run on `build/t13b` (setup 21.0 ps better than flat
-  at SS, on the same path).
-- Clock insertion and skew, flat on `build/t22r`: 484.0 to 702.6 ps and
+  endpoints), port register skew (107.7 ps, the bank channel's lanes), clock
+  slew (79.7 ps at 7 pins), data slew (12 pins, on low-fanout nets whose routed
+  wires outran the repair's estimate) and capacitance (2 pins). Its drc, lvs,
+  ir, bench, gate simulation and mutants pass. SLICE_ECO_STATUS
+- The top (`build/t26`, sign-off `build/signoff/sopris_rf_t26`) passes its
+  routing, electrical and clock checks, TOP_DECKS_STATUS; it is open on hold
+  (-1.9 ps at two endpoints at FF: `scan_in[3]` into slice 0, whose buffer the
+  partition-input setup margin kept from a slower flavor, and the scheduler's
+  `cmd_merge_line[3]` into station 2), IR drop (2.184% against 2%, the grid of
+  the fifth pass, since the slice's M6 straps stand 10.8 um apart for its
+  routing) and the slice under it. Its hold buffers were routed three ways and
+  none finished (`build/t22`, `build/t24`, `build/t25`), so the top's ECO makes
+  flavor swaps only.
+- Flat timing across the levels (`build/t26`): setup met at SS (+1.1 ps), hold
+  -10.4 ps at FF from the scheduler's outputs into the stations, and each
+  slice's own -5.4 ps. The partitions' Liberty views read paths into a slice up
+  to 77.6 ps better than flat timing (scalar checks without the derates, for a
+  sharp edge), and the scheduler's outputs 9.7 ps better at FF (cause not
+  found); the top's ECO reads them with margins of 80 ps and 11 ps.
+- Clock insertion and skew, flat on `build/t26`: 484.0 to 702.6 ps and
   218.6 ps at SS. The latest sinks are each slice's bank-channel lanes. Three
   ways to bring them in were tried, and each filled the channel with buffers
   (`runs/route-08-legal-split.rst`).
@@ -168,12 +168,13 @@ ones:
   65.4% (third pass) utilization; the block has 164,951 cells at synthesis
   against the estimate of 129,000.
 - `make signoff` has not run from a clean checkout, so there is no release run
-  and no release 1.0. It has no iteration limit on the detailed route: the
-  top's route of `build/t22` took 1 h 44 min at 8 threads, and the slice's 93
-  minutes at 8 (`build/p14`). Each level's stages were run by make or by the
-  same scripts stage by stage, as the run records say, and `make views` has run
-  for the scheduler alone; the views of all three levels were written by the
-  same stage commands by hand (`build/t11`, `build/t13b`), not on the tenth
-  pass's databases.
+  and no release 1.0. It would not finish in the six hours that the release
+  asks for: the top's detailed route of `build/t22` took 1 h 44 min at 8
+  threads, the slice's 93 minutes at 8 (`build/p14`), and the top's drc
+  alone 1 h 48 min at 9 threads (`build/t22r`), after the slice and the top
+  are built one after the other. Each level's stages were run by the same
+  scripts stage by stage, as the run records say; the hand-off views of the
+  eleventh pass's databases were written by `make views`'s commands one by one
+  (`build/t26`), since such builds leave no make stamps.
 
 The block is not signed off: of its three levels only the scheduler passes.
