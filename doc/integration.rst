@@ -51,8 +51,9 @@ slow corner. The insertion report ends with this summary::
    FF     shift  cfg_clk            none           none      51.7      54.9      53.3      77
 
 These figures come from ``make insertion-report`` on the sign-off output of the
-tenth pass's routed top (``build/t22r``, ``runs/route-10-strip-derate.rst``)
-with its slice (``build/p14s``) and scheduler (``build/s8``). They are outside
+eleventh pass's routed top (``build/t26``, ``runs/route-11-eco-reroute.rst``)
+with its slice (``build/p14s``) and scheduler (``build/s8``); the tenth pass's
+``build/t22r``, whose clock tree it keeps, gave the same summary. They are outside
 both limits at the slow corner (open items below). The trunk reaches the
 partition clock pins at 198 to 287 ps at the slow corner, and the partitions'
 flops come at 542 to 588 ps on average. The 702.6 ps maximum belongs to slice
@@ -539,12 +540,60 @@ the partitions' registers are inside their Liberty cells in one session and not
 in the other; whether that is the whole difference was not checked. Until the
 comparison agrees, integrate against the flat figures in the run records.
 
+The eleventh pass's top (``build/t26``, with ``build/p14s`` and ``build/s8``;
+views written from those databases by ``make views``'s commands one by one,
+``build/t26/views``), whose ECO swapped the paths into the partitions against
+80 ps more setup uncertainty, was compared the same way (group ``clk``,
+functional mode; ``runs/route-11-eco-reroute.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Check
+     - On the views
+     - Flat, paths the views also time
+     - Flat, the views' worst path
+     - Flat, all paths
+   * - SS
+     - setup
+     - +14.8 ps
+     - +17.8 ps
+     - +17.8 ps
+     - +1.1 ps
+   * - SS
+     - hold
+     - +8.3 ps
+     - +4.2 ps
+     - +8.0 ps
+     - +4.2 ps
+   * - FF
+     - setup
+     - +178.4 ps
+     - +165.3 ps
+     - +165.3 ps
+     - +165.3 ps
+   * - FF
+     - hold
+     - -2.2 ps
+     - -10.4 ps
+     - +2.8 ps
+     - -10.4 ps
+
+At the top's boundary the views now read setup at SS 3.0 ps worse than flat
+timing, and hold at FF 8.2 ps better: the scheduler's outputs into the stations,
+which the top's ECO does not mend with buffers. The flat setup figure of
++1.1 ps lies inside the scheduler (``u_slots.slot_warp_hot[4]`` into a warp
+buffer head; +0.2 ps in the scheduler's own sign-off, ``build/s8``). The model session's hold (-2.2 ps) differs from
+the sign-off command's (-1.9 ps) on the same views; the two read different
+extractions.
+
 Open items
 ----------
 
 Every miss stands in ``signoff/pending`` with its figure and the run that
 measured it, and that list is the complete one. The items that matter to
-integration, as of the tenth pass:
+integration, as of the eleventh pass:
 
 .. list-table::
    :header-rows: 1
@@ -553,45 +602,45 @@ integration, as of the tenth pass:
      - Figure
      - Run
    * - Clock insertion and skew
-     - 484.0 to 702.6 ps at SS and 218.6 ps of skew, flat, in the tenth pass's
-       routed top (``build/t22r``). The latest sinks are each slice's
-       bank-channel lanes, about 145 ps after the slice's earliest flops
-     - ``runs/route-10-strip-derate.rst``
+     - 484.0 to 702.6 ps at SS and 218.6 ps of skew, flat, in the eleventh
+       pass's routed top (``build/t26``; ``build/t22r`` the same). The latest
+       sinks are each slice's bank-channel lanes, about 145 ps after the
+       slice's earliest flops
+     - ``runs/route-11-eco-reroute.rst``
    * - Setup and hold of the partitions
-     - scheduler met, SIGNOFF PASS (``build/s8``, setup +0.2 ps); slice of the
-       tenth pass setup met, hold -5.4 ps at FF without hold buffers, port
-       register skew 107.7 ps, 12 slew pins (``build/p14s``), under the top
-       ``build/t22r``
-     - ``runs/route-10-strip-derate.rst``
+     - scheduler met, SIGNOFF PASS (``build/s9``, setup +7.0 ps, hold +0.5 ps;
+       ``build/s8`` under the top, setup +0.2 ps); slice setup met, hold
+       -5.4 ps at FF without hold buffers, port register skew 107.7 ps, 12
+       slew pins (``build/p14s``, under the top)
+     - ``runs/route-11-eco-reroute.rst``, ``runs/route-10-strip-derate.rst``
    * - The top's timing and routing
-     - setup met (+14.7 ps), hold -0.7 ps at FF at one endpoint (the
-       scheduler's ``cmd_merge_line[3]`` into station 2), clock checks and slew
-       met, routing check met with no violation, short or open
-       (``build/t22r``)
-     - ``runs/route-10-strip-derate.rst``
+     - setup met (+14.7 ps), hold -1.9 ps at FF at two endpoints
+       (``scan_in[3]`` into slice 0, and the scheduler's ``cmd_merge_line[3]``
+       into station 2), clock checks and slew met, routing check met with no
+       violation, short or open (``build/t26``)
+     - ``runs/route-11-eco-reroute.rst``
    * - The top's drc and lvs
-     - lvs and drc on ``build/t22r`` pass every item, drc on 301 of the
-       die's 1,504 windows, a fifth, as the sign-off command checks a die of
-       this size
-     - ``runs/route-10-strip-derate.rst``
+     - TOP_DECKS_ROW
+     - ``runs/route-11-eco-reroute.rst``
    * - Static IR drop
-     - 2.184% VDD against 2% (``build/t22r``)
-     - ``runs/route-10-strip-derate.rst``
+     - 2.184% VDD against 2% (``build/t26``)
+     - ``runs/route-11-eco-reroute.rst``
    * - Hold buffers
-     - 4.85% of the cell area against 10%, met in ``build/t22`` with its
+     - 4.85% of the cell area against 10%, met in ``build/t26`` with its
        partitions
-     - ``runs/route-10-strip-derate.rst``
+     - ``runs/route-11-eco-reroute.rst``
    * - Flat timing across the levels
-     - setup -25.5 ps at SS into slice 3's operand source registers from
-       station 3, hold -10.4 ps at FF from the scheduler's outputs into the
-       stations, and each slice's own -5.4 ps, on ``build/t22r``; its
-       partitions' views read those paths 40.2 ps and 9.7 ps better
-     - ``runs/route-10-strip-derate.rst``
+     - setup met at SS (+1.1 ps, inside the scheduler); hold -10.4 ps at FF
+       from the scheduler's outputs into the stations, and each slice's own
+       -5.4 ps, on ``build/t26``
+     - ``runs/route-11-eco-reroute.rst``
    * - Timing on the partitions' views
-     - setup 21.0 ps better than flat at SS on ``build/t13b``, on the same path; 88.4 ps on ``build/t11`` (see Hand-off views); ``make model-compare`` not run on the passes since
-     - ``runs/route-07-gate-bands.rst``
+     - at the boundary, setup 3.0 ps worse than flat at SS and hold 8.2 ps
+       better at FF on ``build/t26`` (see Hand-off views)
+     - ``runs/route-11-eco-reroute.rst``
 
-The insertion report above was made from ``build/t22r`` and the pin orders
-from ``build/t22``, whose west, east and north orders equal those of
+The insertion report above was made from ``build/t26`` and the pin orders
+from ``build/t26`` too, whose west, east and north orders equal those of
+``build/t22``, and those equal the orders of
 ``build/t21`` and ``build/t19``; its west and east orders equal those of
 ``build/t13b`` and ``build/t11``.

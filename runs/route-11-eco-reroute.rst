@@ -270,3 +270,43 @@ slower R flavor (hold +1.2 ps at sign-off); here its setup slack, read with the
 so it keeps its L flavor and is 3.1 ps faster. The margin is applied to every
 input of a partition, scan inputs too, though the gap it stands for comes from
 long paths inside the partition.
+
+The project's own checks on ``build/t26`` (the clone ``so/t26``, whose build
+folder is ``build/t26`` with the partitions linked; ``build/t26/flat_checks.sh``
+and the make targets named):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make flat-timing`` (both corners and modes, with the sign-off output
+       of ``build/p14s`` and ``build/s8``)
+     - SS: setup +1.1 ps in functional mode (inside the scheduler,
+       ``u_slots.slot_warp_hot[4]`` into a warp buffer head), hold +4.2 ps;
+       FF: setup +165.3 ps, hold -10.4 ps in both modes (the scheduler's
+       ``cmd_merge_line[3]`` into the stations, and the slices' own paths):
+       FAIL
+   * - ``make clock-report``
+     - SS 484.0 to 702.6 ps, mean 563.5 ps, skew 218.6 ps: FAIL, as on
+       ``build/t22r``
+   * - ``make insertion-report``
+     - the summary of ``build/t22r``, unchanged (``doc/integration.rst``)
+   * - ``make cell-mix``
+     - 222,471 cells, SLVT 2.32%, hold buffers 4.85% of the cell area: PASS
+   * - ``make scan-shift``
+     - every chain of the three levels' final netlists, 1,976 shift cycles in
+       Icarus (18 minutes): PASS
+   * - ``make pin-order``
+     - west 1,147, east 3,169 and north 75 pins, the files equal to
+       ``build/t22``'s
+   * - ``make views``, by its commands one by one
+       (``build/t26/views.sh``, since a stage-by-stage build leaves no make
+       stamps)
+     - 27 files and the manifest in ``build/t26/views`` (the top's Liberty at
+       SS and FF, each level's SPEF at both corners, GDS, LEF, netlists and
+       SDC), from the checkout at ``ea650a0``; from the build's ``a0fb9fd``
+       to it only the ECO's scripts changed, not those that write the views
+   * - ``make model-compare``, by its commands one by one
+       (``build/t26/model_compare.sh``)
+     - table in ``doc/integration.rst``, section Hand-off views

@@ -49,10 +49,10 @@ sopris_rf,core_area_um2,144699
 sopris_rf,die_area_um2,145059
 sopris_rf,excepted_endpoints,292
 sopris_rf,exceptions,13
-sopris_rf,hold_slack_ns,-0.000657
+sopris_rf,hold_slack_ns,-0.001941
 sopris_rf,max_delays_ns,1
 sopris_rf,period_ns,1.111
-sopris_rf,power_mw,242.997
+sopris_rf,power_mw,242.999
 sopris_rf,setup_slack_ns,0.014739
 sopris_rf,synth_cells,5644
 sopris_rf,timed_endpoints,20516
