@@ -310,3 +310,7 @@ and the make targets named):
    * - ``make model-compare``, by its commands one by one
        (``build/t26/model_compare.sh``)
      - table in ``doc/integration.rst``, section Hand-off views
+
+No new layout picture was drawn: ``build/t26`` differs from ``build/t22r``
+(``sopris_rf_route_10.png``) only in the flavors of 59 cells and the wires of
+the 11 nets that both routed again.
