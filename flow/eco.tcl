@@ -80,14 +80,17 @@ file delete $out_dir/eco_hold_nets.txt $out_dir/eco_reroute_pins.txt $out_dir/ec
   $out_dir/eco_unrouted.odb $out_dir/eco_unrouted_nets.txt
 # Where the hold ECO stops before it writes its database, the swapped database stands and
 # sign-off reports the hold that is left.
-# The top does not run it: the reroutes of its hold buffers stood at M6 shorts and V6 cut
-# spacings in the channels beside the scheduler, on build/t24 (8 buffers, 146 nets: 46 violations
-# from the 20th to the 33rd iteration, 10 minutes each) and on build/t25 (8 buffers, their 16
-# nets: 134 after 14 iterations, falling by about 5 an iteration), and both were stopped; on
-# build/t22 the hold ECO's own route of 6 buffers had been stopped as well. The top keeps its
-# swaps, and sign-off reports the hold that is left.
-if {$level eq "sopris_rf"} {
-  utl::warn FLW 98 "Hold ECO not run on the top; the database keeps the swaps alone."
+# Only the scheduler runs it (build/s9: 80 buffers, SIGNOFF PASS). The top does not: the
+# reroutes of its hold buffers stood at M6 shorts and V6 cut spacings in the channels beside the
+# scheduler, on build/t24 (8 buffers, 146 nets: 46 violations from the 20th to the 33rd
+# iteration, 10 minutes each) and on build/t25 (8 buffers, their 16 nets: 134 after 14
+# iterations, falling by about 5 an iteration), and both were stopped; on build/t22 the hold
+# ECO's own route of 6 buffers had been stopped as well. Nor does the slice: on build/p15d its 77
+# buffers routed, but the rows of the bank channel had no free sites, a scan link's hold buffer
+# stood 247 um east of its flops, and setup fell to -204.6 ps (third after build/p12h and
+# build/p14e). They keep their swaps, and sign-off reports the hold that is left.
+if {$level ne "rf_sched"} {
+  utl::warn FLW 98 "Hold ECO not run on $level; the database keeps the swaps alone."
 } elseif {[catch {exec openroad -no_init -exit flow/eco_hold.tcl >@ stdout 2>@ stderr} message]} {
   utl::warn FLW 92 "Hold ECO failed, so the database keeps the swaps alone: $message"
   file delete $out_dir/eco_hold_nets.txt

@@ -28,8 +28,8 @@ set hold_margin_ps 2.0
 # Liberty views did (cmd_merge_line[3] into station 2: -10.4 ps flat, -0.7 ps on the views,
 # build/t22r), so that repair against the views alone leaves them short in the assembled block.
 # The extra margin is set as hold uncertainty on those registers' clock pins, which the repair
-# reads like any other uncertainty. The top does not run this stage at present (flow/eco.tcl,
-# FLW-98); the margin and the top's own rule below serve when it does.
+# reads like any other uncertainty. Only the scheduler runs this stage at present (flow/eco.tcl,
+# FLW-98); the margin, the top's own rule below and the slew repair serve the others when they do.
 set partition_margin_ps 11.0
 if {$level eq "sopris_rf"} {
   set clock_pins {}

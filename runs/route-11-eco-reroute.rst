@@ -217,6 +217,40 @@ kit's ``HB1xp67`` delay cells, which the ECO session does not bar.
        393, 11 and stood at 1 or 2, the same two spacings
      - FLW-106: 77 nets unrouted, the new cells' output nets
        (``net20232`` and on), with no guides
+   * - ``build/p15c``
+     - the new cells' nets made inside an incremental global route, so that
+       they keep their guides
+     - the first attempt stopped at once: connecting a pin again, the step's
+       old way of marking a net without a wire, met a clock net's
+       ``dont_touch`` (ODB-0372)
+     - stopped
+   * - ``build/p15d``
+     - that step dropped; 1,006 nets
+     - the same pin stopped the first attempt; the second went 8,857, 568,
+       381, 9, 2 and stood at 1 or 2, the same two spacings, and every net
+       routed (43 minutes)
+     - routed, 2 violations
+
+The reroute now finishes, but ``build/p15d``'s timing does not. The extraction
+after it read setup -1,085.5 ps and hold -7.0 ps (-5.4 ps before the buffers),
+and the last swaps left setup -204.6 ps. Its worst path is a scan link in
+bank 2's channel, ``g_stage_lane[2].lane_q[21]`` to
+``g_stage_lane[0].lane_q[6]/SI``, through the hold buffer ``hold20268``, which
+stands at x = 290.6 um, 247 um east of both flops (x = 43.6 and 40.7 um): the
+placement of new cells takes the nearest free sites in the rows within 40 of
+the cell's own, and in the bank channel's rows those lie beyond the SRAM
+columns, in the east of the slice. Its two nets carry 69 and 65 fF, with an
+edge of 1,100 ps. This is the third hold ECO of the slice that did not close
+(``build/p12h``, ``build/p14e``, ``build/p15d``). ``build/p15d`` was dropped
+before its views were written, and the slice stays ``build/p14s``; the slice
+no longer runs the hold ECO (``flow/eco.tcl``, FLW-98), so that only the
+scheduler does. The place step has no distance limit, and one is the next
+thing to add.
+
+The pin ``u_fifo.g_entry[5].entry_q[161]/SE`` lost its access point in every
+one of these runs, at 60% of the first iteration, though pin access had found
+one for every pin at the start (``#stdCellPinNoAp = 0``) and no new cell stands
+within 2.6 um of it (``build/p15b``); why was not found.
 
 Top: the swaps with the partition-input margin (``build/t26``)
 --------------------------------------------------------------
