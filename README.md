@@ -25,7 +25,9 @@ checks, and flat timing now meets setup at SS (+1.1 ps, from -25.5 ps); it is
 open on hold (-1.9 ps at two endpoints at FF), IR drop (2.184%) and the slice
 under it. LVS_DRC_STATUS The slice (`build/p14s`) meets setup and is open on hold
 (-5.4 ps at 4 endpoints), 12 slew pins, two router violations at bank 3's SRAM
-edge and port register skew (107.7 ps against 55.6 ps); SLICE_STATUS Flat timing
+edge and port register skew (107.7 ps against 55.6 ps); this pass's hold and slew
+ECO on it (`build/p15d`) routed every net but left setup at -204.6 ps, and was
+dropped. Flat timing
 misses hold at FF by 10.4 ps (the scheduler's outputs into the stations), where
 the views read -0.7 ps, and the flat clock report gives 484.0 to 702.6 ps (skew 218.6 ps) against
 595 ps and 100 ps, set by the slices' bank-channel lanes. The open items below
@@ -101,7 +103,7 @@ place, never copied), and the sign-off command `signoff`. Only a run of
 | `make ci` | The test command: sign-off function checks (lock, design, bench, coverage, mutants), the four-state reset check, synthesis and placement of `rf_slice` with its checks, synthesis of the other levels, and `signoff --early` on every level |
 | `make -f tb/bench.mk bench` | The twelve bench runs on the RTL in Verilator |
 | `make xcheck` | Four-state reset simulation in Icarus: no control output unknown after reset |
-| `make STAGE-LEVEL` | One flow stage (`synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final`) of `rf_slice`, `rf_sched` or `sopris_rf`; the top's `grt` also repairs hold, in both modes, before the detailed route; `eco` swaps the threshold voltage flavor of cells on failing paths of the routed, extracted database (setup paths within 5 ps too) and of the drivers of pins over the slew limit; mends the hold that is left, and pins still over the slew or capacitance limit, with buffers placed in free sites (at the top, registers that a partition output feeds get 11 ps more hold margin, and the swaps read paths into a partition with 80 ps more setup uncertainty, since the partitions' views read such paths better than flat timing); routes again, globally and in detail, the nets of the new cells and of their neighbours with the nets that the router's last report names, each attempt in a new session, a pin without access point adding its net to the next attempt (the swapped database stands if the hold repair itself fails); and last extracts the database again and swaps the setup misses that the buffers left; `ROUTE_END_ITER` bounds the detailed route's iterations in `route` and `eco` (64 when unset); `abstract-PARTITION` writes a partition's LEF and Liberty views, one corner a session. `final-LEVEL` leaves `build/LEVEL/final.odb`, `final.gds`, `final.v` and `final.spef`. Every stage reads `NUM_THREADS` (4 when unset); from a clean checkout on a shared machine, `rf_sched` took 2 h 23 min from RTL to GDS at 4 threads (tree 34 min, global route 16 min, route 44 min, ECO 42 min) |
+| `make STAGE-LEVEL` | One flow stage (`synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final`) of `rf_slice`, `rf_sched` or `sopris_rf`; the top's `grt` also repairs hold, in both modes, before the detailed route; `eco` swaps the threshold voltage flavor of cells on failing paths of the routed, extracted database (setup paths within 5 ps too) and of the drivers of pins over the slew limit; on the scheduler only, mends the hold that is left, and pins still over the slew or capacitance limit, with buffers placed in free sites, their nets made inside an incremental global route (at the top, the swaps read paths into a partition with 80 ps more setup uncertainty, since the partitions' views read such paths better than flat timing); routes again, globally and in detail, the nets of the new cells and of their neighbours with the nets that the router's last report names, each attempt in a new session, a pin without access point adding its net to the next attempt and nets left unrouted being routed on that attempt's database (the swapped database stands if the hold repair itself fails); and last extracts the database again and swaps the setup misses that the buffers left; `ROUTE_END_ITER` bounds the detailed route's iterations in `route` and `eco` (64 when unset); `abstract-PARTITION` writes a partition's LEF and Liberty views, one corner a session. `final-LEVEL` leaves `build/LEVEL/final.odb`, `final.gds`, `final.v` and `final.spef`. Every stage reads `NUM_THREADS` (4 when unset); from a clean checkout on a shared machine, `rf_sched` took 2 h 23 min from RTL to GDS at 4 threads (tree 34 min, global route 16 min, route 44 min, ECO 42 min) |
 | `signoff run signoff/LEVEL.toml -j 4 --out FOLDER` | The sign-off of one level, from the repository root, on `build/LEVEL/final.odb`, `final.gds` and `synth.v`; `--only GROUPS` runs some groups (function, logic, timing, layout, decks, project). The `lock` check compares the limits with their locked copies, which only the project's own checkout has beside it, so in another clone it says not applicable |
 | `make views LEVELS=rf_sched` | The hand-off views of the named levels only; `make views` builds every level first |
 | `make signoff` | Every level from a clean checkout to GDS, `signoff run` on each level, then flat timing, the clock report, the cell mix, the scan shift simulation, the reset check, the hand-off views, the insertion report and the pin orders. One make runs them with `SIGNOFF_PARALLEL` jobs (3): the partitions build side by side, and each partition's sign-off (`SIGNOFF_JOBS`, 4 threads) runs while the top is built; the top's uses `SIGNOFF_JOBS_sopris_rf` (12). `build/signoff/LEVEL.done` holds each run's exit status and verdict |
@@ -144,7 +146,11 @@ ones:
   endpoints), port register skew (107.7 ps, the bank channel's lanes), clock
   slew (79.7 ps at 7 pins), data slew (12 pins, on low-fanout nets whose routed
   wires outran the repair's estimate) and capacitance (2 pins). Its drc, lvs,
-  ir, bench, gate simulation and mutants pass. SLICE_ECO_STATUS
+  ir, bench, gate simulation and mutants pass. This pass's hold and slew ECO
+  (`build/p15d`) routed its 77 cells' nets, but a scan link's hold buffer stood
+  247 um from its flops, since the bank channel's rows had no free sites, and
+  setup fell to -204.6 ps: the third hold ECO of the slice that did not close
+  (`build/p12h`, `build/p14e`), so the slice keeps its swaps.
 - The top (`build/t26`, sign-off `build/signoff/sopris_rf_t26`) passes its
   routing, electrical and clock checks, TOP_DECKS_STATUS; it is open on hold
   (-1.9 ps at two endpoints at FF: `scan_in[3]` into slice 0, whose buffer the
