@@ -554,6 +554,16 @@ Runs
      - 0 (router)
      - 2,535 (top)
      - ``route-11-eco-reroute.rst``
+   * - route-11d
+     - rf_slice (``build/p15d``: ``build/p14``'s route, the ECO's 742 swaps, 77 hold and slew cells through the ECO reroute, dropped)
+     - ECO
+     - -204.6 (ECO, after the last swaps)
+     - -1,116 (ECO)
+     - -7.0 (ECO)
+     -
+     - 2 (router)
+     -
+     - ``route-11-eco-reroute.rst``
 
 The pictures ``rf_slice_place.png``, ``sopris_rf_place.png``, ``rf_slice_route.png`` (first pass), ``rf_slice_route_02.png`` (second pass), ``sopris_rf_route.png`` (first pass), ``sopris_rf_route_03.png`` (third pass), ``rf_slice_route_04.png`` (fourth pass), ``sopris_rf_route_05.png`` (fifth pass), ``sopris_rf_route_06.png`` (sixth pass), ``sopris_rf_route_07.png`` (seventh pass, ``build/t13b``), ``sopris_rf_route_08.png`` (eighth pass, ``build/t19``), ``rf_slice_route_08.png`` (eighth pass, ``build/p12n``), ``sopris_rf_route_09.png`` (ninth pass, ``build/t21``), ``rf_slice_route_09.png`` (ninth pass, ``build/p14``, whose route ``build/p14s`` keeps) and ``sopris_rf_route_10.png`` (tenth pass, ``build/t22r``) are generated:
 ``scripts/write_def.tcl`` writes the placed database as DEF (the routed one comes from the final stage), and
