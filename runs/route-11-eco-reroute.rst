@@ -31,26 +31,34 @@ route of ``build/t22`` (6 buffers, 105 nets, no DRT-1231) was progressing, at
 What changed in the ECO stage
 -----------------------------
 
-- The hold ECO (``flow/eco_hold.tcl``) places its buffers as before and writes
-  the nets to route again (``eco_hold_nets.txt``) instead of routing them. The
-  ECO reroute (``flow/eco_reroute.tcl``) routes them, globally and in detail,
-  with the nets that the route stage's report names. Each attempt runs in a
-  session of its own from the same database; where the router stops on a pin
-  without access point, the next attempt adds that pin's net (``flow/eco.tcl``,
-  FLW-91, at most four attempts). A net without a wire, such as a new buffer's,
-  is marked for the incremental global route by connecting one of its pins
-  again. Where the detailed route leaves a net unrouted, the step now names it
-  and keeps that database (``eco_unrouted.odb``).
-- The hold ECO runs on every level again, and also repairs pins over the slew
-  or capacitance limit (``repair_design`` on the extracted database); a resized
-  cell is placed again like a new one. New cells keep two free sites on each
-  side.
-- At the top, only the new cells' own nets are routed again; on the partitions,
-  the nets of the cells beside a new one are too.
+As landed at the end of the pass:
+
+- The hold ECO (``flow/eco_hold.tcl``) places its buffers as before, inside an
+  incremental global route that gives their nets guides in the database, and
+  writes the nets to route again (``eco_hold_nets.txt``) instead of routing
+  them. The ECO reroute (``flow/eco_reroute.tcl``) routes them, globally and in
+  detail, with the nets that the route stage's report names. Each attempt runs
+  in a session of its own from the same database; where the router stops on a
+  pin without access point, the next attempt adds that pin's net
+  (``flow/eco.tcl``, FLW-91, at most four attempts); where an attempt leaves
+  nets unrouted, it names them and keeps its database, and the next attempt
+  routes those nets on it (FLW-106, FLW-115).
+- The hold ECO also repairs pins over the slew or capacitance limit
+  (``repair_design`` on the extracted database); a resized cell is placed again
+  like a new one. New cells keep two free sites on each side. At the top, only
+  the new cells' own nets would be routed again; on the partitions, the nets of
+  the cells beside a new one are too.
+- Only the scheduler runs the hold ECO, as before this pass: on the top and the
+  slice it did not close (below).
 - The setup swaps' margin of 5 ps was written as ``5e-12``, and the timer's
   ``find_timing_paths -slack_max`` takes the Liberty's unit, ps, so only
   failing paths were swapped since the margin was introduced. It is now given
   in ps (``flow/eco_swap.tcl``).
+
+The steps between were each met on a run below: marking a net without a wire
+for the reroute's own global route by connecting one of its pins again gave it
+no guides (``build/p15b``: 77 nets unrouted) and met a clock net's
+``dont_touch`` (``build/p15c``), so it was dropped.
 
 Margins for the partitions' views at the top
 --------------------------------------------
@@ -95,7 +103,9 @@ constraints are unchanged:
   (``flow/eco_swap.tcl``, FLW-114);
 - hold repair: 11 ps more hold uncertainty at the clock pins of the registers
   that a partition output feeds with less than 13 ps of hold slack on the views
-  (``flow/eco_hold.tcl``, FLW-107; 9 registers on ``build/t22``'s database).
+  (``flow/eco_hold.tcl``, FLW-107; 9 registers on ``build/t22``'s database),
+  which serves only where the top runs the hold ECO, and it does not at the
+  end of this pass.
 
 Scheduler: the ECO stage again (``build/s9``)
 ---------------------------------------------
@@ -110,6 +120,12 @@ iteration (7,815 and 521 violations) on a pin without access point
 (``u_wb.g_entry[3].entry_q[35]/SI``); the second, with that pin's net, went
 7,815, 521 and on to none. The last swaps made 41 cells faster (setup +6.5 ps,
 hold +0.5 ps on the stage's own extraction).
+
+``build/s9`` was built by the flow at ``4cb35c9``, whose reroute marked the
+new cells' nets by connecting a pin again; they were routed there, and why the
+same step left the slice's unrouted (``build/p15b``) was not found. The landed
+flow makes those nets inside the hold ECO's global route instead
+(``build/p15d`` ran it on the slice); it has not been run on the scheduler.
 
 Full sign-off (``signoff run signoff/rf_sched.toml -j 2 --record``,
 ``build/signoff/rf_sched_s9``, 59 minutes): SIGNOFF PASS, 25 checks passing.
