@@ -14,9 +14,10 @@ partitions: the lane slice `rf_slice`, placed four times, and the scheduler
 sign-off command.** Every stage of the flow exists, from synthesis to GDS, and
 every level has been through it and through `signoff`
 (`runs/signoff-01-first-pass.rst` to `runs/route-11-eco-reroute.rst`). In the
-eleventh pass the ECO's hold buffers are routed by the ECO reroute, each attempt
-in a session of its own, and the top's ECO reads the paths into the partitions
-with a margin for what the partitions' views misread. The scheduler built so
+eleventh pass the scheduler's hold buffers are routed by the ECO reroute, each
+attempt in a session of its own, and the top's ECO reads the paths into the
+partitions with a margin for what the partitions' views misread; the hold
+buffers of the top and the slice were tried that way too and did not close. The scheduler built so
 (`build/s9`) says SIGNOFF PASS with 25 checks passing and setup +7.0 ps
 (`build/signoff/rf_sched_s9`; `build/s8` before it, +0.2 ps). The top
 (`build/t26`, on the ninth pass's slice with its swaps, `build/p14s`, and the
@@ -27,14 +28,13 @@ under it. LVS_DRC_STATUS The slice (`build/p14s`) meets setup and is open on hol
 (-5.4 ps at 4 endpoints), 12 slew pins, two router violations at bank 3's SRAM
 edge and port register skew (107.7 ps against 55.6 ps); this pass's hold and slew
 ECO on it (`build/p15d`) routed every net but left setup at -204.6 ps, and was
-dropped. Flat timing
-misses hold at FF by 10.4 ps (the scheduler's outputs into the stations), where
-the views read -0.7 ps, and the flat clock report gives 484.0 to 702.6 ps (skew 218.6 ps) against
-595 ps and 100 ps, set by the slices' bank-channel lanes. The open items below
+dropped. Flat timing misses hold at FF by 10.4 ps (the scheduler's outputs
+into the stations), where the views read -0.7 ps, and the flat clock report
+gives 484.0 to 702.6 ps (skew 218.6 ps) against 595 ps and 100 ps, set by the slices' bank-channel lanes. The open items below
 list what is left. The figures come from the commit that last changed this
 table, and each names its run record.
 
-![Routed top, tenth pass (build/t22r): slices 0 and 1 north of the scheduler's band, slices 2 and 3 south of it, the channels and the west strip](runs/sopris_rf_route_10.png)
+![Routed top, tenth pass (build/t22r, which the eleventh pass's build/t26 equals but for 59 cells' flavors and 11 rerouted nets): slices 0 and 1 north of the scheduler's band, slices 2 and 3 south of it, the channels and the west strip](runs/sopris_rf_route_10.png)
 
 ![Routed slice, ninth pass (build/p14, kept by build/p14s): banks 0 and 2 around their channel in the west, bank 1's column beside them, the logic, bank 3's column and the operand strip in the east](runs/rf_slice_route_09.png)
 
