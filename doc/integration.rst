@@ -620,7 +620,9 @@ integration, as of the eleventh pass:
        violation, short or open (``build/t26``)
      - ``runs/route-11-eco-reroute.rst``
    * - The top's drc and lvs
-     - TOP_DECKS_ROW
+     - lvs and drc on ``build/t26`` pass every item, drc on 301 of the
+       die's 1,504 windows, a fifth, as the sign-off command checks a die of
+       this size
      - ``runs/route-11-eco-reroute.rst``
    * - Static IR drop
      - 2.184% VDD against 2% (``build/t26``)

@@ -551,7 +551,7 @@ Runs
      - 0
      - -1.9 (sign-off); -10.4 (flat)
      - 3,230
-     - 0 (router)
+     - 0 (router); drc (a fifth of the windows) and lvs pass
      - 2,535 (top)
      - ``route-11-eco-reroute.rst``
    * - route-11d

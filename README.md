@@ -24,7 +24,9 @@ buffers of the top and the slice were tried that way too and did not close. The 
 scheduler `build/s8`) meets setup (+14.7 ps), routing, slew and its clock
 checks, and flat timing now meets setup at SS (+1.1 ps, from -25.5 ps); it is
 open on hold (-1.9 ps at two endpoints at FF), IR drop (2.184%) and the slice
-under it. LVS_DRC_STATUS The slice (`build/p14s`) meets setup and is open on hold
+under it. Its lvs and drc pass every item (drc on 301 of the die's 1,504
+windows, as the command checks a die of this size;
+`build/signoff/sopris_rf_t26_lvs`, `sopris_rf_t26_drc`). The slice (`build/p14s`) meets setup and is open on hold
 (-5.4 ps at 4 endpoints), 12 slew pins, two router violations at bank 3's SRAM
 edge and port register skew (107.7 ps against 55.6 ps); this pass's hold and slew
 ECO on it (`build/p15d`) routed every net but left setup at -204.6 ps, and was
@@ -152,7 +154,8 @@ ones:
   setup fell to -204.6 ps: the third hold ECO of the slice that did not close
   (`build/p12h`, `build/p14e`), so the slice keeps its swaps.
 - The top (`build/t26`, sign-off `build/signoff/sopris_rf_t26`) passes its
-  routing, electrical and clock checks, TOP_DECKS_STATUS; it is open on hold
+  routing, electrical and clock checks, lvs and drc (drc on 301 of its 1,504
+  windows); it is open on hold
   (-1.9 ps at two endpoints at FF: `scan_in[3]` into slice 0, whose buffer the
   partition-input setup margin kept from a slower flavor, and the scheduler's
   `cmd_merge_line[3]` into station 2), IR drop (2.184% against 2%, the grid of
