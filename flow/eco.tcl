@@ -25,6 +25,7 @@ extract eco_before
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 partition_setup_margin
+station_hold_margin
 report_state "routed, extracted"
 
 set ::swap_list {}
@@ -40,7 +41,11 @@ for {set round 0} {$round < $rounds} {incr round} {
     break
   }
 }
-utl::info FLW 40 "ECO: $swaps(max) cells made faster and $swaps(min) slower by their flavor."
+set swaps(scan) [scan_input_hold_round]
+if {$level eq "sopris_rf"} {
+  report_state "scan inputs, $swaps(scan) hold swaps"
+}
+utl::info FLW 40 "ECO: $swaps(max) cells made faster and [expr {$swaps(min) + $swaps(scan)}] slower by their flavor."
 
 # SLEW
 # The top of the ninth pass kept 5 pins over the slew limit at SS, the worst 5.7% over it

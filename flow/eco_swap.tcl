@@ -37,6 +37,59 @@ proc partition_setup_margin {} {
   # The constraints give every clock 30 ps of setup uncertainty; a pin's own value replaces it.
   set_clock_uncertainty -setup [expr {30.0 + $partition_setup_margin_ps}] $clock_pins
   utl::info FLW 114 "ECO: paths into the partitions read with $partition_setup_margin_ps ps more setup uncertainty."
+  set ::partition_clock_pins $clock_pins
+}
+
+# SCAN INPUTS
+# The margin above misreads the paths from the top's scan inputs into the partitions the other
+# way: flat timing read scan_in[3] into slice 0 +352.2 ps at SS, where the views with the margin
+# left its input buffer under the guard, so that the swaps kept it fast and sign-off read hold
+# -1.9 ps at FF there (build/t26; build/t22r, whose ECO ran without the margin, swapped it and
+# read +1.2 ps). After the other rounds, the hold paths from the scan inputs get a round of their
+# own with the views' setup as sign-off reads it, without the margin, and the margin is then set
+# again for the rounds that follow.
+proc scan_input_hold_round {} {
+  global level partition_setup_margin_ps
+  if {$level ne "sopris_rf"} {
+    return 0
+  }
+  set ports [get_ports -quiet scan_in*]
+  if {[llength $ports] == 0} {
+    utl::error FLW 119 "ECO: no scan_in ports found for the scan input hold round."
+  }
+  set_clock_uncertainty -setup 30.0 $::partition_clock_pins
+  set swapped [swap_round min $ports]
+  set_clock_uncertainty -setup [expr {30.0 + $partition_setup_margin_ps}] $::partition_clock_pins
+  utl::info FLW 120 "ECO: $swapped cells on hold paths from the scan inputs made slower, setup read without the partition margin."
+  return $swapped
+}
+
+# STATION INPUTS
+# The scheduler's command outputs are captured by the spine stations of the top, whose registers
+# the top's tree clocks later than the scheduler's own: at FF the stations' cmd_* registers see
+# the clock 52.8 ps after the register at the mean arrival that the scheduler's port budgets count
+# from (flat timing of the eleventh pass, build/t26 with build/s8: station 2 at 267.2 ps from the
+# scheduler's clock pin against 214.4 ps, less 3.4 ps of common path and 1.2 ps of library hold).
+# With the budgets' hold requirement of 0 ps the scheduler read cmd_merge_line[3] +40.4 ps where
+# flat timing read -10.4 ps (cmd_bank_dst[7] +47.3 against -5.5, cmd_line_clear[1] +51.4 against
+# -1.5, an offset of 50.8 to 52.9 ps). The scheduler's ECO therefore reads its cmd_* outputs with a
+# hold requirement of 57 ps, 4 ps beyond the largest offset, as the margin that flat timing takes
+# from a block's own hold. Setup is unchanged: flat timing read those paths +851.9 to +866.4 ps at
+# SS. The sign-off constraints are not changed.
+set station_hold_ps 57.0
+proc station_hold_margin {} {
+  global level station_hold_ps
+  if {$level ne "rf_sched"} {
+    return
+  }
+  set ports [get_ports cmd_*]
+  if {[llength $ports] == 0} {
+    utl::error FLW 117 "ECO: no cmd_* outputs found for the station hold requirement."
+  }
+  # The reference register is found as the constraints find it (the sign-off command's
+  # at_mean_arrival, which they source); without -add_delay the value replaces their -min 0.
+  set_output_delay {*}[at_mean_arrival clk] -min [expr {-$station_hold_ps}] $ports
+  utl::info FLW 118 "ECO: [llength $ports] cmd_* outputs read with a hold requirement of $station_hold_ps ps."
 }
 
 # Extracts the database in its present state and reads the result at both corners.
@@ -73,13 +126,14 @@ proc output_slack {instance check} {
 
 # Swaps the flavor of every cell on the failing paths of one check, once each round. The cells
 # are collected first, since a swap makes the paths that were found stale.
-proc swap_round {check} {
+proc swap_round {check {from {}}} {
   global guard_ps setup_margin_ps
   set other [expr {$check eq "max" ? "min" : "max"}]
   set instances {}
   array set seen {}
+  set from_args [expr {[llength $from] ? [list -from $from] : {}}]
   foreach path_end [find_timing_paths -path_delay $check -group_path_count 5000 -endpoint_path_count 1 \
-      -slack_max [expr {$check eq "max" ? $setup_margin_ps : 0}]] {
+      -slack_max [expr {$check eq "max" ? $setup_margin_ps : 0}] {*}$from_args] {
     foreach pin [[$path_end path] pins] {
       set instance [$pin instance]
       if {$instance eq "NULL"} {
