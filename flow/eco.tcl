@@ -46,6 +46,21 @@ if {$level eq "sopris_rf"} {
   report_state "scan inputs, $swaps(scan) hold swaps"
 }
 utl::info FLW 40 "ECO: $swaps(max) cells made faster and [expr {$swaps(min) + $swaps(scan)}] slower by their flavor."
+# Where hold still misses, the capturing registers' clock cells take faster flavors
+# (flow/eco_swap.tcl, CAPTURE CLOCKS). The scheduler leaves what is left to its hold buffers below,
+# which build/s9 closed with, so only the slice and the top run this.
+set swaps(clock) 0
+if {$level ne "rf_sched"} {
+  for {set round 0} {$round < 4} {incr round} {
+    set clock_swaps [capture_clock_round]
+    incr swaps(clock) $clock_swaps
+    report_state "capture clocks, round [expr {$round + 1}], $clock_swaps clock cells made faster"
+    if {$clock_swaps == 0} {
+      break
+    }
+  }
+}
+utl::info FLW 121 "ECO: $swaps(clock) clock cells made faster for the hold of the registers below them."
 
 # SLEW
 # The top of the ninth pass kept 5 pins over the slew limit at SS, the worst 5.7% over it

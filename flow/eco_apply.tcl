@@ -19,9 +19,14 @@ while {[gets $channel line] >= 0} {
   if {$inst eq "NULL" || $new_master eq "NULL"} {
     utl::error FLW 42 "ECO: $name or $master is not in the database."
   }
+  # A clock cell is dont_touch; the capture clock round swaps some, so the flag is lifted for the
+  # swap alone (flow/eco_swap.tcl, CAPTURE CLOCKS).
+  set dont_touch [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
   if {![$inst swapMaster $new_master]} {
     utl::error FLW 43 "ECO: $name could not take $master."
   }
+  $inst setDoNotTouch $dont_touch
   incr count
 }
 close $channel

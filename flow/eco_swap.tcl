@@ -277,3 +277,181 @@ proc swap_slew_round {} {
   }
   return $swapped
 }
+
+# CAPTURE CLOCKS
+# A hold miss whose data cells all have the slowest flavor already is mended on the capture side:
+# a buffer or gate on the capturing register's clock path takes the next faster flavor, which
+# brings that register's clock earlier. The slice of the tenth pass kept -5.4 ps at FF at 4 scan
+# links between lanes and into the writeback FIFO, whose launching registers and hold buffers were
+# R already (g_bank[1].u_bank.g_stage_lane[4].lane_q[30] through hold19134 into
+# u_fifo.g_entry[3].entry_q[64]/SI, build/p14s). The walk starts at the register and goes up the
+# clock path; each cell is tried in turn: swapped, the timer updated, and kept only if the miss
+# improved and no register below it lost setup under the swaps' margin or hold under the hold
+# margin, from what it had (setup into it and into any clock gate's enable on the way, hold out of
+# it); otherwise it is swapped back. A branch that feeds an SRAM, a port or any other pin, or more
+# registers than the limit, is left alone. Clock cells keep their flavor in every other round.
+set clock_swap_sink_limit 64
+set clock_swap_hold_margin_ps 2.0
+proc clock_cell_base {db_instance} {
+  set master [[$db_instance getMaster] getName]
+  if {[regexp {^((BUF|HB|INV|ICG)\S*)_ASAP7_75t_(L|R|SL)$} $master -> base kind flavor]} {
+    return [list $base $kind $flavor]
+  }
+  return {}
+}
+# The clock input of a clock buffer or gate, as an ITerm.
+proc clock_cell_input {db_instance} {
+  set kind [lindex [clock_cell_base $db_instance] 1]
+  set pin_name [expr {$kind eq "ICG" ? "CLK" : "A"}]
+  return [$db_instance findITerm $pin_name]
+}
+# The registers that a clock cell's output reaches through buffers and gates, and the gates on the
+# way. Returns {} for a branch that reaches anything else or more registers than the limit.
+proc clock_branch {db_instance} {
+  global clock_swap_sink_limit
+  set registers {}
+  set gates {}
+  set queue [list $db_instance]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue current]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      if {[$net getBTermCount] > 0} {
+        return {}
+      }
+      foreach sink [$net getITerms] {
+        if {[$sink isOutputSignal]} {
+          continue
+        }
+        set sink_instance [$sink getInst]
+        set sink_pin [[$sink getMTerm] getName]
+        set base [clock_cell_base $sink_instance]
+        if {[llength $base] && [clock_cell_input $sink_instance] eq $sink} {
+          if {[lindex $base 1] eq "ICG"} {
+            lappend gates $sink_instance
+          }
+          lappend queue $sink_instance
+        } elseif {$sink_pin eq "CLK" && [[$sink_instance getMaster] isSequential]} {
+          lappend registers $sink_instance
+        } else {
+          return {}
+        }
+      }
+    }
+    if {[llength $registers] > $clock_swap_sink_limit} {
+      return {}
+    }
+  }
+  return [list $registers $gates]
+}
+# The least slack, in ps, of one check at the data pins of one direction of an instance.
+proc least_pin_slack {db_instance check direction} {
+  set least 1e9
+  foreach pin [get_pins -of_objects [sta::find_instance [$db_instance getName]] -filter "direction == $direction"] {
+    if {[get_property $pin is_clock]} {
+      continue
+    }
+    set slack [get_property $pin [expr {$check eq "max" ? "slack_max" : "slack_min"}]]
+    if {$slack ne "" && [string is double $slack] && $slack < $least} {
+      set least $slack
+    }
+  }
+  return $least
+}
+# What an earlier clock worsens below a clock cell: setup into each register and gate enable,
+# hold out of each register.
+proc branch_slacks {registers gates} {
+  set slacks {}
+  foreach register $registers {
+    lappend slacks [least_pin_slack $register max input] [least_pin_slack $register min output]
+  }
+  foreach gate $gates {
+    lappend slacks [least_pin_slack $gate max input] 1e9
+  }
+  return $slacks
+}
+proc swap_clock_cell {cell master} {
+  set dont_touch [$cell isDoNotTouch]
+  $cell setDoNotTouch 0
+  set done [replace_cell [sta::find_instance [$cell getName]] $master]
+  $cell setDoNotTouch $dont_touch
+  return $done
+}
+proc capture_clock_round {} {
+  global setup_margin_ps clock_swap_hold_margin_ps
+  # The capturing registers are collected first: the slack queries below update the timer, which
+  # makes the path ends that were found stale.
+  set ends {}
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+      -slack_max 0] {
+    set end_pin [get_property $path_end endpoint]
+    set end_instance [$end_pin instance]
+    if {$end_instance ne "NULL"} {
+      lappend ends [list [sta::sta_to_db_inst $end_instance] [get_full_name $end_pin]]
+    }
+  }
+  set swapped 0
+  array set tried {}
+  foreach end $ends {
+    lassign $end end_instance end_pin_name
+    set clock_iterm [$end_instance findITerm CLK]
+    if {$clock_iterm eq "NULL"} {
+      continue
+    }
+    set end_pin [get_pins $end_pin_name]
+    set net [$clock_iterm getNet]
+    # The walk goes up at most six cells from the register.
+    for {set step 0} {$step < 6 && $net ne "NULL"} {incr step} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set cell [$driver getInst]
+      set base [clock_cell_base $cell]
+      if {![llength $base]} {
+        break
+      }
+      lassign $base base_name kind flavor
+      set next [lindex {L SL {}} [lsearch -exact {R L SL} $flavor]]
+      set name [$cell getName]
+      set faster [expr {$next eq "" ? "NULL" : [[ord::get_db] findMaster ${base_name}_ASAP7_75t_$next]}]
+      set branch [expr {$faster eq "NULL" || [info exists tried($name)] ? {} : [clock_branch $cell]}]
+      if {[llength $branch]} {
+        set tried($name) 1
+        lassign $branch registers gates
+        set original [[$cell getMaster] getName]
+        set end_before [get_property $end_pin slack_min]
+        set before [branch_slacks $registers $gates]
+        swap_clock_cell $cell [$faster getName]
+        set end_after [get_property $end_pin slack_min]
+        set after [branch_slacks $registers $gates]
+        set keep [expr {$end_after > $end_before + 0.5}]
+        foreach {setup_before hold_before} $before {setup_after hold_after} $after {
+          if {$setup_after < min($setup_before, $setup_margin_ps) || \
+              $hold_after < min($hold_before, $clock_swap_hold_margin_ps)} {
+            set keep 0
+            break
+          }
+        }
+        if {$keep} {
+          lappend ::swap_list [list $name [$faster getName]]
+          incr swapped
+          break
+        }
+        swap_clock_cell $cell $original
+      }
+      set input [clock_cell_input $cell]
+      if {$input eq "NULL"} {
+        break
+      }
+      set net [$input getNet]
+    }
+  }
+  return $swapped
+}
