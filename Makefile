@@ -1,4 +1,5 @@
 NUM_THREADS ?= 4
+# A level's own count, NUM_THREADS_rf_slice for instance, replaces it for that level's stages.
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 BUILD_DIR ?= build
@@ -31,7 +32,8 @@ define run_stage
 	  rm -f $@; \
 	  echo "$* $(1): running, log in $(@D)/$(1).log"; \
 	  start=$$(date +%s); \
-	  if env LEVEL=$* OUT_DIR=$(@D) SDC_FILE=$(SDC_DIR)/$*.sdc $(3) > $(@D)/$(1).log 2>&1; then \
+	  if env LEVEL=$* OUT_DIR=$(@D) SDC_FILE=$(SDC_DIR)/$*.sdc NUM_THREADS=$(or $(NUM_THREADS_$*),$(NUM_THREADS)) \
+	    $(3) > $(@D)/$(1).log 2>&1; then \
 	    echo $$hash > $@; \
 	    echo "$* $(1): done in $$(( $$(date +%s) - start )) s"; \
 	  else \
