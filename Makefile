@@ -78,7 +78,7 @@ $(BUILD_DIR)/%/grt.sha: $(BUILD_DIR)/%/cts.sha FORCE
 	$(call run_stage,grt,$(SETUP) flow/global_route.tcl $(SDC_DIR)/$*.sdc,$(STAGE_CORNERS) openroad -no_init -exit flow/global_route.tcl)
 
 $(BUILD_DIR)/%/route.sha: $(BUILD_DIR)/%/grt.sha FORCE
-	$(call run_stage,route,$(SETUP) flow/detail_route.tcl $(SDC_DIR)/$*.sdc,$(STAGE_CORNERS) openroad -no_init -exit flow/detail_route.tcl)
+	$(call run_stage,route,$(SETUP) flow/detail_route.tcl flow/sram_bands.tcl $(SDC_DIR)/$*.sdc,$(STAGE_CORNERS) openroad -no_init -exit flow/detail_route.tcl)
 
 # FINAL VIEWS AND GDS
 # The SRAM has no layout in the kit, so its cell stays empty in the GDS.
@@ -102,7 +102,7 @@ GDS_ALLOW_EMPTY=fakeram7_64x256 klayout -zz -rd design_name=$(1) -rd in_def=$(BU
 endef
 
 $(BUILD_DIR)/%/eco.sha: $(BUILD_DIR)/%/route.sha FORCE
-	$(call run_stage,eco,$(SETUP) flow/eco.tcl flow/eco_swap.tcl flow/eco_apply.tcl flow/eco_hold.tcl flow/eco_fill.tcl flow/eco_setup.tcl flow/eco_reroute.tcl $(SDC_DIR)/$*.sdc,$(STAGE_CORNERS) openroad -no_init -exit flow/eco.tcl)
+	$(call run_stage,eco,$(SETUP) flow/eco.tcl flow/eco_swap.tcl flow/eco_apply.tcl flow/eco_hold.tcl flow/eco_fill.tcl flow/eco_setup.tcl flow/eco_reroute.tcl flow/sram_bands.tcl $(SDC_DIR)/$*.sdc,$(STAGE_CORNERS) openroad -no_init -exit flow/eco.tcl)
 
 $(BUILD_DIR)/%/final.sha: $(BUILD_DIR)/%/eco.sha FORCE
 	$(call run_stage,final,$(SETUP) flow/final.tcl $(SDC_DIR)/$*.sdc $($*_GDS),$(STAGE_CORNERS) sh -c 'openroad -no_init -exit flow/final.tcl && $(call write_gds,$*)')

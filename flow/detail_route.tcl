@@ -9,6 +9,12 @@ if {![grt::have_routes]} {
   utl::error FLW 30 "The database has no global route."
 }
 
+# SRAM EDGE BANDS
+if {$level eq "rf_slice"} {
+  source flow/sram_bands.tcl
+  sram_edge_bands 8
+}
+
 # DETAILED ROUTE
 set top_layer [expr {$level eq "sopris_rf" ? "M7" : "M6"}]
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer

@@ -125,6 +125,12 @@ if {$level eq "sopris_rf"} {
   }
 }
 
+# SRAM EDGE BANDS
+if {$level eq "rf_slice"} {
+  source flow/sram_bands.tcl
+  sram_edge_bands 8
+}
+
 # GLOBAL ROUTE
 # As in the global route stage, the partitions and SRAMs are counted as cells, so that M7 over
 # them stays open (flow/global_route.tcl, BLOCKS AS CELLS).
