@@ -41,11 +41,7 @@ for {set round 0} {$round < $rounds} {incr round} {
     break
   }
 }
-set swaps(scan) [scan_input_hold_round]
-if {$level eq "sopris_rf"} {
-  report_state "scan inputs, $swaps(scan) hold swaps"
-}
-utl::info FLW 40 "ECO: $swaps(max) cells made faster and [expr {$swaps(min) + $swaps(scan)}] slower by their flavor."
+utl::info FLW 40 "ECO: $swaps(max) cells made faster and $swaps(min) slower by their flavor."
 # Where hold still misses, the capturing registers' clock cells take faster flavors
 # (flow/eco_swap.tcl, CAPTURE CLOCKS). The scheduler leaves what is left to its hold buffers below,
 # which build/s9 closed with, so only the slice and the top run this.

@@ -54,8 +54,10 @@ if {$level eq "sopris_rf"} {
   }
   set clock_pins [lsort -unique $clock_pins]
   if {[llength $clock_pins] > 0} {
-    # The constraints give every clock 10 ps of hold uncertainty; a pin's own value replaces it.
+    # The constraints give every clock 30 ps of setup and 10 ps of hold uncertainty; a pin's own
+    # value replaces the clock's for both checks, so the setup value is set again with it.
     set_clock_uncertainty -hold [expr {10.0 + $partition_margin_ps}] $clock_pins
+    set_clock_uncertainty -setup 30.0 $clock_pins
   }
   utl::info FLW 107 "Hold ECO: [llength $clock_pins] registers fed by a partition output get $partition_margin_ps ps more margin."
 }

@@ -34,34 +34,13 @@ proc partition_setup_margin {} {
   if {[llength $clock_pins] != 5} {
     utl::error FLW 113 "ECO: [llength $clock_pins] partition clock pins found, 5 expected."
   }
-  # The constraints give every clock 30 ps of setup uncertainty; a pin's own value replaces it.
+  # The constraints give every clock 30 ps of setup and 10 ps of hold uncertainty. A pin's own
+  # uncertainty replaces the clock's for both checks, so the hold value is set again with it: the
+  # ECO of build/t26 set the setup value alone, read hold at the partitions' clock pins without
+  # uncertainty, and took scan_in[3] into slice 0 at +7.1 ps where sign-off read -1.9 ps.
   set_clock_uncertainty -setup [expr {30.0 + $partition_setup_margin_ps}] $clock_pins
+  set_clock_uncertainty -hold 10.0 $clock_pins
   utl::info FLW 114 "ECO: paths into the partitions read with $partition_setup_margin_ps ps more setup uncertainty."
-  set ::partition_clock_pins $clock_pins
-}
-
-# SCAN INPUTS
-# The margin above misreads the paths from the top's scan inputs into the partitions the other
-# way: flat timing read scan_in[3] into slice 0 +352.2 ps at SS, where the views with the margin
-# left its input buffer under the guard, so that the swaps kept it fast and sign-off read hold
-# -1.9 ps at FF there (build/t26; build/t22r, whose ECO ran without the margin, swapped it and
-# read +1.2 ps). After the other rounds, the hold paths from the scan inputs get a round of their
-# own with the views' setup as sign-off reads it, without the margin, and the margin is then set
-# again for the rounds that follow.
-proc scan_input_hold_round {} {
-  global level partition_setup_margin_ps
-  if {$level ne "sopris_rf"} {
-    return 0
-  }
-  set ports [get_ports -quiet scan_in*]
-  if {[llength $ports] == 0} {
-    utl::error FLW 119 "ECO: no scan_in ports found for the scan input hold round."
-  }
-  set_clock_uncertainty -setup 30.0 $::partition_clock_pins
-  set swapped [swap_round min $ports]
-  set_clock_uncertainty -setup [expr {30.0 + $partition_setup_margin_ps}] $::partition_clock_pins
-  utl::info FLW 120 "ECO: $swapped cells on hold paths from the scan inputs made slower, setup read without the partition margin."
-  return $swapped
 }
 
 # STATION INPUTS
@@ -126,14 +105,13 @@ proc output_slack {instance check} {
 
 # Swaps the flavor of every cell on the failing paths of one check, once each round. The cells
 # are collected first, since a swap makes the paths that were found stale.
-proc swap_round {check {from {}}} {
+proc swap_round {check} {
   global guard_ps setup_margin_ps
   set other [expr {$check eq "max" ? "min" : "max"}]
   set instances {}
   array set seen {}
-  set from_args [expr {[llength $from] ? [list -from $from] : {}}]
   foreach path_end [find_timing_paths -path_delay $check -group_path_count 5000 -endpoint_path_count 1 \
-      -slack_max [expr {$check eq "max" ? $setup_margin_ps : 0}] {*}$from_args] {
+      -slack_max [expr {$check eq "max" ? $setup_margin_ps : 0}]] {
     foreach pin [[$path_end path] pins] {
       set instance [$pin instance]
       if {$instance eq "NULL"} {
@@ -150,7 +128,9 @@ proc swap_round {check {from {}}} {
   # once a round rather than once a swap.
   set swaps {}
   foreach instance $instances {
-    # The clock tree is frozen after it is matched, so its cells keep their flavor.
+    # The tree builder's buffers are frozen (dont_touch) once the tree is matched, so they keep
+    # their flavor here; the top's trunk cells and the clock gates are not, and take swaps under
+    # the same guard as any cell.
     set db_instance [sta::sta_to_db_inst $instance]
     if {$db_instance eq "NULL" || [$db_instance isDoNotTouch]} {
       continue
@@ -289,7 +269,8 @@ proc swap_slew_round {} {
 # improved and no register below it lost setup under the swaps' margin or hold under the hold
 # margin, from what it had (setup into it and into any clock gate's enable on the way, hold out of
 # it); otherwise it is swapped back. A branch that feeds an SRAM, a port or any other pin, or more
-# registers than the limit, is left alone. Clock cells keep their flavor in every other round.
+# registers than the limit, is left alone. The tree builder's buffers keep their flavor in every
+# other round.
 set clock_swap_sink_limit 64
 set clock_swap_hold_margin_ps 2.0
 proc clock_cell_base {db_instance} {
