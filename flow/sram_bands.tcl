@@ -4,12 +4,15 @@
 # (build/p15, build/p15b, build/p15d): both nets run up the last M3 track beside the SRAM's west
 # edge (x = 255.069 um, the edge at 255.096 um) and drop to M2 there, and the M2 enclosure of that
 # via ends 13 nm from the SRAM's M2 obstruction (rdata_low[235] at y = 64.611 um, net16495 at
-# y = 67.230 um). A thin M2 obstruction along each side edge of every SRAM keeps such vias off
-# that track; the SRAM's pins are on M4, and no cell stands within its halo, so no pin is reached
-# through the band.
+# y = 67.230 um). An M2 band of 0.045 um beside the edges did not keep the via off: the reroute of
+# build/p16 put it in the band and left 3 violations (a short with the band, two spacings). A thin
+# M3 obstruction along each side edge of every SRAM takes that last track instead, so that an M3
+# wire beside an SRAM runs one track (36 nm) further out, and the M2 ends of its vias stand 49 nm
+# from the edge. The SRAM's pins are on M4 and its own M1 to M4 are obstructed, so no pin is
+# reached through the band, and no cell stands within its halo.
 proc sram_edge_bands {expected} {
   set block [ord::get_db_block]
-  set m2 [[ord::get_db_tech] findLayer M2]
+  set m3 [[ord::get_db_tech] findLayer M3]
   set band [ord::microns_to_dbu 0.045]
   set srams 0
   foreach inst [$block getInsts] {
@@ -17,12 +20,12 @@ proc sram_edge_bands {expected} {
       continue
     }
     set box [$inst getBBox]
-    odb::dbObstruction_create $block $m2 [expr {[$box xMin] - $band}] [$box yMin] [$box xMin] [$box yMax]
-    odb::dbObstruction_create $block $m2 [$box xMax] [$box yMin] [expr {[$box xMax] + $band}] [$box yMax]
+    odb::dbObstruction_create $block $m3 [expr {[$box xMin] - $band}] [$box yMin] [$box xMin] [$box yMax]
+    odb::dbObstruction_create $block $m3 [$box xMax] [$box yMin] [expr {[$box xMax] + $band}] [$box yMax]
     incr srams
   }
   if {$srams != $expected} {
     utl::error FLW 122 "SRAM edge bands: $srams SRAMs found, $expected expected."
   }
-  utl::info FLW 123 "SRAM edge bands: M2 bands of 0.045 um beside the side edges of $srams SRAMs."
+  utl::info FLW 123 "SRAM edge bands: M3 bands of 0.045 um beside the side edges of $srams SRAMs."
 }
