@@ -15,11 +15,11 @@ own logic in the channels and the edge strips. The port behaviour is specified
 in the Sopris-RF interface document.
 
 The block is not signed off. Each figure below names the run it comes from.
-The latest routed top is the eleventh pass's ``build/t26``, with the ninth
-pass's slice (``build/p14s``) and the sixth pass's scheduler (``build/s8``)
-inside it (``runs/route-11-eco-reroute.rst``); its floorplan, pins and clock
-tree are those of the tenth pass's ``build/t22r``, and older figures that a
-section quotes from earlier tops (``build/t13b``, ``build/t11``) say so.
+The latest routed top is the twelfth pass's ``build/t27``, with that pass's
+slice (``build/p16b``) and scheduler (``build/s10b``) inside it
+(``runs/route-12-hold-margins.rst``); its floorplan, pins and clock tree are
+those of the tenth pass's ``build/t22r``, and older figures that a section
+quotes from earlier tops (``build/t26``, ``build/t13b``, ``build/t11``) say so.
 
 Clocks
 ------
@@ -41,19 +41,21 @@ slow corner. The insertion report ends with this summary::
    Late arrival of the rising edge from the clock port, ps: range over the cells behind the partition
    clock pins, range over the SRAM clock pins, and min, max and mean over every flop on the clock.
    corner mode   clock    partition_pins      sram_pins  flop_min  flop_max flop_mean   flops
-   SS     func   clk         197.5-286.5    484.0-581.6     511.7     702.6     563.6   37620
+   SS     func   clk         197.5-286.5    484.0-581.6     511.7     702.6     563.3   37620
    SS     func   cfg_clk            none           none      94.6      97.8      96.1      77
-   SS     shift  clk         197.5-286.5    484.0-581.6     511.7     702.6     563.6   37620
+   SS     shift  clk         197.5-286.5    484.0-581.6     511.7     702.6     563.3   37620
    SS     shift  cfg_clk            none           none      94.6      97.8      96.1      77
-   FF     func   clk         115.9-207.3    295.2-397.1     301.0     471.8     361.2   37620
+   FF     func   clk         115.9-207.3    295.2-397.1     301.0     471.8     361.1   37620
    FF     func   cfg_clk            none           none      51.7      54.9      53.3      77
-   FF     shift  clk         115.9-207.3    295.2-397.1     301.0     471.8     361.2   37620
+   FF     shift  clk         115.9-207.3    295.2-397.1     301.0     471.8     361.1   37620
    FF     shift  cfg_clk            none           none      51.7      54.9      53.3      77
 
 These figures come from ``make insertion-report`` on the sign-off output of the
-eleventh pass's routed top (``build/t26``, ``runs/route-11-eco-reroute.rst``)
-with its slice (``build/p14s``) and scheduler (``build/s8``); the tenth pass's
-``build/t22r``, whose clock tree it keeps, gave the same summary. They are outside
+twelfth pass's routed top (``build/t27``, ``runs/route-12-hold-margins.rst``)
+with its slice (``build/p16b``) and scheduler (``build/s10b``); the eleventh
+pass's ``build/t26`` and the tenth pass's ``build/t22r``, whose clock tree it
+keeps, gave the same summary but for the flops' mean (563.6 ps at SS and
+361.2 ps at FF), before the slice's six clock cells were made faster. They are outside
 both limits at the slow corner (open items below). The trunk reaches the
 partition clock pins at 198 to 287 ps at the slow corner, and the partitions'
 flops come at 542 to 588 ps on average. The 702.6 ps maximum belongs to slice
@@ -69,8 +71,8 @@ clock gate whose test enable is held high.
 
 The port budgets below count from the mean clock arrival at the block's flops,
 so the chip's clock tree must clock the neighbors' port registers at that
-insertion delay for each corner. In the run above it is 563.6 ps at SS and
-361.2 ps at FF on ``clk``, and 96.1 ps and 53.3 ps on ``cfg_clk``.
+insertion delay for each corner. In the run above it is 563.3 ps at SS and
+361.1 ps at FF on ``clk``, and 96.1 ps and 53.3 ps on ``cfg_clk``.
 
 ``make insertion-report`` writes
 ``$(BUILD_DIR)/handoff/insertion/insertion_report.rpt``. For each corner and
@@ -588,12 +590,61 @@ buffer head; +0.2 ps in the scheduler's own sign-off, ``build/s8``). The model s
 the sign-off command's (-1.9 ps) on the same views; the two read different
 extractions.
 
+The twelfth pass's top (``build/t27``, with ``build/p16b`` and ``build/s10b``;
+views written by ``make views``'s commands one by one, ``build/t27/views``),
+whose scheduler reads its outputs into the stations with the stations' hold
+requirement, was compared the same way (group ``clk``, functional mode;
+``runs/route-12-hold-margins.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Check
+     - On the views
+     - Flat, paths the views also time
+     - Flat, the views' worst path
+     - Flat, all paths
+   * - SS
+     - setup
+     - +14.8 ps
+     - +14.1 ps
+     - +14.1 ps
+     - +5.5 ps
+   * - SS
+     - hold
+     - +8.3 ps
+     - +3.8 ps
+     - +3.8 ps
+     - +3.8 ps
+   * - FF
+     - setup
+     - +178.4 ps
+     - +165.0 ps
+     - +165.0 ps
+     - +165.0 ps
+   * - FF
+     - hold
+     - +0.2 ps
+     - +0.2 ps
+     - +0.2 ps
+     - +0.1 ps
+
+At FF the views and flat timing now agree on hold at the boundary; the
+scheduler's outputs into the stations, which the views read 9.7 ps better than
+flat timing, are no longer the worst paths. At SS the views read hold 4.5 ps
+better and setup 0.7 ps better than flat timing at the boundary. The flat setup
+figure of +5.5 ps lies inside the scheduler (``u_slots.slot_warp_hot[14]`` into
+a warp buffer head; +4.4 ps in the scheduler's own sign-off, ``build/s10b``),
+and the flat hold figure of +0.1 ps inside the slices (scan links into
+``u_operand.g_source[1].source_q[250]``).
+
 Open items
 ----------
 
 Every miss stands in ``signoff/pending`` with its figure and the run that
 measured it, and that list is the complete one. The items that matter to
-integration, as of the eleventh pass:
+integration, as of the twelfth pass:
 
 .. list-table::
    :header-rows: 1
@@ -602,47 +653,45 @@ integration, as of the eleventh pass:
      - Figure
      - Run
    * - Clock insertion and skew
-     - 484.0 to 702.6 ps at SS and 218.6 ps of skew, flat, in the eleventh
-       pass's routed top (``build/t26``; ``build/t22r`` the same). The latest
-       sinks are each slice's bank-channel lanes, about 145 ps after the
-       slice's earliest flops
-     - ``runs/route-11-eco-reroute.rst``
+     - 484.0 to 702.6 ps at SS and 218.5 ps of skew, flat, in the twelfth
+       pass's routed top (``build/t27``; ``build/t26`` and ``build/t22r``
+       within 0.1 ps). The latest sinks are each slice's bank-channel lanes,
+       about 145 ps after the slice's earliest flops
+     - ``runs/route-12-hold-margins.rst``
    * - Setup and hold of the partitions
-     - scheduler met, SIGNOFF PASS (``build/s9``, setup +7.0 ps, hold +0.5 ps;
-       ``build/s8`` under the top, setup +0.2 ps); slice setup met, hold
-       -5.4 ps at FF without hold buffers, port register skew 107.7 ps, 12
-       slew pins (``build/p14s``, under the top)
-     - ``runs/route-11-eco-reroute.rst``, ``runs/route-10-strip-derate.rst``
+     - scheduler met, SIGNOFF PASS (``build/s10b``, setup +4.4 ps, hold
+       +0.2 ps); slice setup and hold met (``build/p16b``, +15.6 ps and
+       +0.1 ps), open on port register skew (107.8 ps), clock slew (79.7 ps at
+       7 pins), 12 slew pins and 2 capacitance pins
+     - ``runs/route-12-hold-margins.rst``
    * - The top's timing and routing
-     - setup met (+14.7 ps), hold -1.9 ps at FF at two endpoints
-       (``scan_in[3]`` into slice 0, and the scheduler's ``cmd_merge_line[3]``
-       into station 2), clock checks and slew met, routing check met with no
-       violation, short or open (``build/t26``)
-     - ``runs/route-11-eco-reroute.rst``
+     - setup met (+14.7 ps), hold met (+0.2 ps) on the partitions' views,
+       clock checks and slew met, routing check met with no violation, short
+       or open (``build/t27``)
+     - ``runs/route-12-hold-margins.rst``
    * - The top's drc and lvs
-     - lvs and drc on ``build/t26`` pass every item, drc on 301 of the
-       die's 1,504 windows, a fifth, as the sign-off command checks a die of
-       this size
-     - ``runs/route-11-eco-reroute.rst``
+     - DRCLVS
+     - ``runs/route-12-hold-margins.rst``
    * - Static IR drop
-     - 2.184% VDD against 2% (``build/t26``)
-     - ``runs/route-11-eco-reroute.rst``
+     - 2.184% VDD against 2% (``build/t27``, with each partition's power from
+       its own sign-off run)
+     - ``runs/route-12-hold-margins.rst``
    * - Hold buffers
-     - 4.85% of the cell area against 10%, met in ``build/t26`` with its
+     - 4.80% of the cell area against 10%, met in ``build/t27`` with its
        partitions
-     - ``runs/route-11-eco-reroute.rst``
+     - ``runs/route-12-hold-margins.rst``
    * - Flat timing across the levels
-     - setup met at SS (+1.1 ps, inside the scheduler); hold -10.4 ps at FF
-       from the scheduler's outputs into the stations, and each slice's own
-       -5.4 ps, on ``build/t26``
-     - ``runs/route-11-eco-reroute.rst``
+     - met in both modes at both corners on ``build/t27`` with its
+       partitions: setup +5.5 ps at SS (inside the scheduler), hold +0.1 ps
+       at FF (inside the slices)
+     - ``runs/route-12-hold-margins.rst``
    * - Timing on the partitions' views
-     - at the boundary, setup 3.0 ps worse than flat at SS and hold 8.2 ps
-       better at FF on ``build/t26`` (see Hand-off views)
-     - ``runs/route-11-eco-reroute.rst``
+     - at the boundary, hold 4.5 ps and setup 0.7 ps better than flat at SS,
+       hold equal at FF, on ``build/t27`` (see Hand-off views)
+     - ``runs/route-12-hold-margins.rst``
 
-The insertion report above was made from ``build/t26`` and the pin orders
-from ``build/t26`` too, whose west, east and north orders equal those of
-``build/t22``, and those equal the orders of
+The insertion report above was made from ``build/t27`` and the pin orders
+from ``build/t27`` too, whose west, east and north orders equal those of
+``build/t26`` and ``build/t22``, and those equal the orders of
 ``build/t21`` and ``build/t19``; its west and east orders equal those of
 ``build/t13b`` and ``build/t11``.

@@ -883,3 +883,12 @@ top's ECO therefore swaps with 80 ps more setup uncertainty at the partitions'
 clock pins, and its hold repair, where it runs, gives the registers behind a
 partition output 11 ps more. Flat timing remains the check of the sum
 (``runs/route-11-eco-reroute.rst``).
+
+The outputs' hold budget of 0 ps above assumes a register outside clocked with
+the partition's register at the mean arrival. The top's stations are clocked
+later: at FF their ``cmd_*`` registers see the clock 52.8 ps after the
+scheduler's reference register (eleventh pass, ``build/t26``), so the
+scheduler's own check stood 50.8 to 52.9 ps above flat timing on its outputs
+into them. The scheduler's ECO reads its ``cmd_*`` outputs with a hold
+requirement of 57 ps; its sign-off constraints keep the budget above
+(``runs/route-12-hold-margins.rst``).

@@ -564,6 +564,46 @@ Runs
      - 2 (router)
      -
      - ``route-11-eco-reroute.rst``
+   * - route-12a
+     - rf_sched (``build/s10``: ``build/s6``'s route, the ECO with the stations' 57 ps hold requirement, 82 hold cells; ``build/s10b``: its last swaps again with the hold round)
+     - sign-off
+     - +4.4 (``s10b``)
+     - 0
+     - -0.1 (``s10``); +0.2 (``s10b``)
+     -
+     - 0 (router); drc and lvs pass
+     - 3,729.6
+     - ``route-12-hold-margins.rst``
+   * - route-12b
+     - rf_slice (``build/p16``: ``build/p14``'s route, 611 setup and 117 hold swaps, 6 clock cells, the reroute with M2 bands at the SRAM edges)
+     - ECO
+     - +15.9 (ECO)
+     - 0
+     - +0.1 (ECO)
+     -
+     - 3 (router)
+     -
+     - ``route-12-hold-margins.rst``
+   * - route-12c
+     - rf_slice (``build/p16b``: the same swaps, the reroute with M3 bands)
+     - sign-off
+     - +15.6
+     - 0
+     - +0.1
+     - 19 (``build/p14``)
+     - 0 (router); drc and lvs pass
+     - 6,869.2
+     - ``route-12-hold-margins.rst``
+   * - route-12d
+     - sopris_rf (``build/t27``: ``build/t22``'s route, 14 setup, 40 hold and 2 slew swaps, the reroute of 11 nets, on ``build/p16b`` and ``build/s10b``)
+     - sign-off (logic, timing, layout, project, bench; lvs and drc alone); flat timing
+     - +14.7 (sign-off); +5.5 (flat)
+     - 0
+     - +0.2 (sign-off); +0.1 (flat)
+     - 3,230
+     - 0 (router); DRCTOP
+     - 2,535.5 (top)
+     - ``route-12-hold-margins.rst``
 
 The pictures ``rf_slice_place.png``, ``sopris_rf_place.png``, ``rf_slice_route.png`` (first pass), ``rf_slice_route_02.png`` (second pass), ``sopris_rf_route.png`` (first pass), ``sopris_rf_route_03.png`` (third pass), ``rf_slice_route_04.png`` (fourth pass), ``sopris_rf_route_05.png`` (fifth pass), ``sopris_rf_route_06.png`` (sixth pass), ``sopris_rf_route_07.png`` (seventh pass, ``build/t13b``), ``sopris_rf_route_08.png`` (eighth pass, ``build/t19``), ``rf_slice_route_08.png`` (eighth pass, ``build/p12n``), ``sopris_rf_route_09.png`` (ninth pass, ``build/t21``), ``rf_slice_route_09.png`` (ninth pass, ``build/p14``, whose route ``build/p14s`` keeps) and ``sopris_rf_route_10.png`` (tenth pass, ``build/t22r``) are generated:
 ``scripts/write_def.tcl`` writes the placed database as DEF (the routed one comes from the final stage), and

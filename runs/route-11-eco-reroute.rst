@@ -325,6 +325,12 @@ so it keeps its L flavor and is 3.1 ps faster. The margin is applied to every
 input of a partition, scan inputs too, though the gap it stands for comes from
 long paths inside the partition.
 
+*Correction, twelfth pass:* the guard was not what kept ``input120`` fast. Read
+again with the ECO's constraints, that path had +301.6 ps of setup through the
+buffer, and its hold read +7.1 ps, since the margin's setup uncertainty on the
+partitions' clock pins replaced the clock's 10 ps of hold uncertainty there
+(``runs/route-12-hold-margins.rst``).
+
 The project's own checks on ``build/t26`` (the clone ``so/t26``, whose build
 folder is ``build/t26`` with the partitions linked; ``build/t26/flat_checks.sh``
 and the make targets named):

@@ -6,18 +6,18 @@ rf_sched,bench_result_stream_ipc_pct,66
 rf_sched,bench_result_stream_stall_cycles,293
 rf_sched,bench_sustained_ipc_pct,47
 rf_sched,bench_workload_stall_cycles,2051
-rf_sched,cell_area_um2,3729.43
+rf_sched,cell_area_um2,3729.64
 rf_sched,core_area_um2,5361.01
 rf_sched,die_area_um2,5689.96
 rf_sched,excepted_endpoints,0
 rf_sched,exceptions,1
-rf_sched,hold_slack_ns,0.00051
+rf_sched,hold_slack_ns,0.0002
 rf_sched,period_ns,1.111
-rf_sched,power_mw,10.0814
-rf_sched,setup_slack_ns,0.007025
+rf_sched,power_mw,10.0821
+rf_sched,setup_slack_ns,0.004438
 rf_sched,synth_cells,21997
 rf_sched,timed_endpoints,18114
-rf_sched,wire_length_um,184348
+rf_sched,wire_length_um,184321
 rf_slice,bench_hit_latency_cycles,6
 rf_slice,bench_miss_latency_cycles,6
 rf_slice,bench_peak_ipc_pct,100
@@ -30,13 +30,13 @@ rf_slice,core_area_um2,29765.6
 rf_slice,die_area_um2,30085.7
 rf_slice,excepted_endpoints,0
 rf_slice,exceptions,1
-rf_slice,hold_slack_ns,-0.00537
+rf_slice,hold_slack_ns,7.1e-05
 rf_slice,period_ns,1.111
-rf_slice,power_mw,55.5127
-rf_slice,setup_slack_ns,0.016131
+rf_slice,power_mw,55.5186
+rf_slice,setup_slack_ns,0.015563
 rf_slice,synth_cells,34294
 rf_slice,timed_endpoints,36822
-rf_slice,wire_length_um,851825
+rf_slice,wire_length_um,851831
 sopris_rf,bench_hit_latency_cycles,6
 sopris_rf,bench_miss_latency_cycles,6
 sopris_rf,bench_peak_ipc_pct,100
@@ -49,10 +49,10 @@ sopris_rf,core_area_um2,144699
 sopris_rf,die_area_um2,145059
 sopris_rf,excepted_endpoints,292
 sopris_rf,exceptions,13
-sopris_rf,hold_slack_ns,-0.001941
+sopris_rf,hold_slack_ns,0.000223
 sopris_rf,max_delays_ns,1
 sopris_rf,period_ns,1.111
-sopris_rf,power_mw,242.999
+sopris_rf,power_mw,243.04
 sopris_rf,setup_slack_ns,0.014739
 sopris_rf,synth_cells,5644
 sopris_rf,timed_endpoints,20516

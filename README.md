@@ -13,28 +13,27 @@ partitions: the lane slice `rf_slice`, placed four times, and the scheduler
 **Status: not signed off. One of the three levels, the scheduler, passes the
 sign-off command.** Every stage of the flow exists, from synthesis to GDS, and
 every level has been through it and through `signoff`
-(`runs/signoff-01-first-pass.rst` to `runs/route-11-eco-reroute.rst`). In the
-eleventh pass the scheduler's hold buffers are routed by the ECO reroute, each
-attempt in a session of its own, and the top's ECO reads the paths into the
-partitions with a margin for what the partitions' views misread; the hold
-buffers of the top and the slice were tried that way too and did not close. The scheduler built so
-(`build/s9`) says SIGNOFF PASS with 25 checks passing and setup +7.0 ps
-(`build/signoff/rf_sched_s9`; `build/s8` before it, +0.2 ps). The top
-(`build/t26`, on the ninth pass's slice with its swaps, `build/p14s`, and the
-scheduler `build/s8`) meets setup (+14.7 ps), routing, slew and its clock
-checks, and flat timing now meets setup at SS (+1.1 ps, from -25.5 ps); it is
-open on hold (-1.9 ps at two endpoints at FF), IR drop (2.184%) and the slice
-under it. Its lvs and drc pass every item (drc on 301 of the die's 1,504
-windows, as the command checks a die of this size;
-`build/signoff/sopris_rf_t26_lvs`, `sopris_rf_t26_drc`). The slice (`build/p14s`) meets setup and is open on hold
-(-5.4 ps at 4 endpoints), 12 slew pins, two router violations at bank 3's SRAM
-edge and port register skew (107.7 ps against 55.6 ps); this pass's hold and slew
-ECO on it (`build/p15d`) routed every net but left setup at -204.6 ps, and was
-dropped. Flat timing misses hold at FF by 10.4 ps (the scheduler's outputs
-into the stations), where the views read -0.7 ps, and the flat clock report
-gives 484.0 to 702.6 ps (skew 218.6 ps) against 595 ps and 100 ps, set by the slices' bank-channel lanes. The open items below
-list what is left. The figures come from the commit that last changed this
-table, and each names its run record.
+(`runs/signoff-01-first-pass.rst` to `runs/route-12-hold-margins.rst`). In the
+twelfth pass the ECO stage reads hold at the partitions' clock pins with its
+uncertainty, the scheduler reads its outputs into the stations with the hold
+that the stations' later clock asks, a hold miss that no data cell can mend
+takes faster clock cells on the capture side, and the slice's route keeps off
+the last M3 track beside its SRAMs. The scheduler built so (`build/s10b`) says
+SIGNOFF PASS with 25 checks passing, setup +4.4 ps and hold +0.2 ps
+(`build/signoff/rf_sched_s10b`). The slice (`build/p16b`) now meets setup
+(+15.6 ps), hold (+0.1 ps) and routing (no router violation), and is open on
+its clock checks (port register skew 107.8 ps against 55.6 ps, clock slew
+79.7 ps at 7 pins) and 12 slew and 2 capacitance pins (SIGNOFF OPEN,
+`build/signoff/rf_slice_p16b`). The top (`build/t27`, on those two) meets
+setup (+14.7 ps) and hold (+0.2 ps) on the partitions' views, routing, slew and
+its clock checks, and passes lvs (`build/signoff/sopris_rf_t27_lvs`) and DRCREADME;
+it is open on IR drop (2.184%) and on the slice under it
+(`build/signoff/sopris_rf_t27b`). Flat timing across the three levels now
+passes in both modes at both corners (setup +5.5 ps at SS, hold +0.1 ps at
+FF), and so do the cell mix and the scan shift; the flat clock report gives
+484.0 to 702.6 ps (skew 218.5 ps) against 595 ps and 100 ps, set by the slices'
+bank-channel lanes. The open items below list what is left. The figures come
+from the commit that last changed this table, and each names its run record.
 
 ![Routed top, tenth pass (build/t22r, which the eleventh pass's build/t26 equals but for 59 cells' flavors and 11 rerouted nets): slices 0 and 1 north of the scheduler's band, slices 2 and 3 south of it, the channels and the west strip](runs/sopris_rf_route_10.png)
 
@@ -74,16 +73,16 @@ the load enables above grew the scheduler by 5,537 cells after its height was se
 | Peak rate, all-hit instructions | 100% | 100% | bench `test=workload` (`peak_ipc_pct`) |
 | Latency, all sources hit | 6 cycles | 6 (4 alone, 6 behind a bank read) | bench `test=workload` (`hit_latency_cycles`) |
 | Latency, a source from a bank | 8 cycles | 6 | bench `test=workload` (`miss_latency_cycles`) |
-| Setup at 900 MHz, SS, 5% OCV | 0 ps | sign-off: scheduler met, +7.0 ps (`build/s9`, eleventh pass; `build/s8` +0.2 ps); top met, +14.7 ps (`build/t26`, eleventh pass); slice met, +16.1 ps, its scan outputs too (`build/p14s`, tenth pass, the ECO's flavor swaps); flat across the levels met at SS, +1.1 ps (`build/t26`; tenth pass -25.5 ps) | `runs/route-11-eco-reroute.rst`, `runs/route-10-strip-derate.rst` |
-| Hold at FF | 0 ps | sign-off: scheduler met, +0.5 ps (`build/s9`; `build/s8` +1.0 ps); top -1.9 ps at 2 endpoints, `scan_in[3]` into slice 0 and the scheduler's pin into station 2 (`build/t26`; tenth pass -0.7 ps at one); slice -5.4 ps (4 endpoints, bank 1's lane 4 into the writeback FIFO's scan input, `build/p14s`, without hold buffers); flat -10.4 ps (`build/t26`) | `runs/route-11-eco-reroute.rst`, `runs/route-10-strip-derate.rst` |
-| Insertion delay | 595 ps | flat clock report of the tenth pass's routed top (`build/t22r`, slice `build/p14s`, scheduler `build/s8`): 484.0 to 702.6 ps at SS, mean 563.5 ps, the latest sinks the slices' bank-channel lanes; ninth pass 503.6 to 709.7 ps | `runs/route-10-strip-derate.rst` |
-| Skew | 100 ps | the same report: 218.6 ps at SS, 176.5 ps at FF (ninth pass 206.1 ps at SS) | `runs/route-10-strip-derate.rst` |
-| SLVT share | 32% of cells | cell mix of `build/t26` with its partitions: 2.32% | `runs/route-11-eco-reroute.rst` |
-| Hold buffers | 10% of cell area | cell mix of `build/t26` with its partitions: 4.85%, met | `runs/route-11-eco-reroute.rst` |
-| Static IR drop, top share | 2% per rail | sign-off `ir` of `build/t26`: 2.184% VDD, at slice 3 (the grid of the fifth pass) | `runs/route-11-eco-reroute.rst`, `runs/route-06-global-route-blocks.rst` |
+| Setup at 900 MHz, SS, 5% OCV | 0 ps | sign-off: scheduler met, +4.4 ps (`build/s10b`, twelfth pass); top met, +14.7 ps (`build/t27`); slice met, +15.6 ps (`build/p16b`); flat across the levels met, +5.5 ps at SS, inside the scheduler (`build/t27` with its partitions; eleventh pass +1.1 ps) | `runs/route-12-hold-margins.rst` |
+| Hold at FF | 0 ps | sign-off: scheduler met, +0.2 ps (`build/s10b`); top met, +0.2 ps (`build/t27`; eleventh pass -1.9 ps); slice met, +0.1 ps (`build/p16b`, six clock cells made faster on the capture side, no hold buffers; eleventh pass -5.4 ps); flat across the levels met in both modes, +0.1 ps (`build/t27`; eleventh pass -10.4 ps) | `runs/route-12-hold-margins.rst` |
+| Insertion delay | 595 ps | flat clock report of the twelfth pass's routed top (`build/t27`, slice `build/p16b`, scheduler `build/s10b`): 484.0 to 702.6 ps at SS, mean 563.3 ps, the latest sinks the slices' bank-channel lanes; ninth pass 503.6 to 709.7 ps | `runs/route-12-hold-margins.rst`, `runs/route-10-strip-derate.rst` |
+| Skew | 100 ps | the same report: 218.5 ps at SS, 176.5 ps at FF (ninth pass 206.1 ps at SS) | `runs/route-12-hold-margins.rst` |
+| SLVT share | 32% of cells | cell mix of `build/t27` with its partitions: 2.50% | `runs/route-12-hold-margins.rst` |
+| Hold buffers | 10% of cell area | cell mix of `build/t27` with its partitions: 4.80%, met | `runs/route-12-hold-margins.rst` |
+| Static IR drop, top share | 2% per rail | sign-off `ir` of `build/t27`: 2.184% VDD, at slice 3 (the grid of the fifth pass) | `runs/route-12-hold-margins.rst`, `runs/route-06-global-route-blocks.rst` |
 | Global route overflow | 0 | tenth pass: top 3,230 (`build/t22`, M4 at the partitions' east pins, on the gcell edge at their boundary, and M6 59), slice 19 (`build/p14`); fifth pass: scheduler 0 | `runs/route-10-strip-derate.rst`, `runs/route-06-global-route-blocks.rst` |
-| Router violations | 0 | eleventh pass: top 0 after the ECO reroute (`build/t26`; 25 after the route stage's 64 iterations, `build/t22`), scheduler 0 (`build/s9`); slice 2 (`build/p14`, kept by `build/p14s`) | `runs/route-11-eco-reroute.rst`, `runs/route-10-strip-derate.rst` |
-| Cells | about 129,000 (estimate) | 164,951 at synthesis (`ACTIVE_WARPS` 2); 222,471 in the cell mix of the eleventh pass's routed top with its partitions (`build/t26`), four slices counted | `runs/route-11-eco-reroute.rst`, `runs/synth-01-active-warps.rst` |
+| Router violations | 0 | twelfth pass: top 0 after the ECO reroute (`build/t27`; 25 after the route stage's 64 iterations, `build/t22`), scheduler 0 (`build/s10b`), slice 0 after the ECO reroute with M3 bands beside the SRAMs (`build/p16b`; 2 after the route stage, `build/p14`) | `runs/route-12-hold-margins.rst`, `runs/route-10-strip-derate.rst` |
+| Cells | about 129,000 (estimate) | 164,951 at synthesis (`ACTIVE_WARPS` 2); 222,297 in the cell mix of the twelfth pass's routed top with its partitions (`build/t27`), four slices counted | `runs/route-12-hold-margins.rst`, `runs/synth-01-active-warps.rst` |
 
 The bench figures come from `signoff run signoff/sopris_rf.toml --only
 lock,design,bench,coverage,mutants`, which passes with all twelve runs,
@@ -105,7 +104,7 @@ place, never copied), and the sign-off command `signoff`. Only a run of
 | `make ci` | The test command: sign-off function checks (lock, design, bench, coverage, mutants), the four-state reset check, synthesis and placement of `rf_slice` with its checks, synthesis of the other levels, and `signoff --early` on every level |
 | `make -f tb/bench.mk bench` | The twelve bench runs on the RTL in Verilator |
 | `make xcheck` | Four-state reset simulation in Icarus: no control output unknown after reset |
-| `make STAGE-LEVEL` | One flow stage (`synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final`) of `rf_slice`, `rf_sched` or `sopris_rf`; the top's `grt` also repairs hold, in both modes, before the detailed route; `eco` swaps the threshold voltage flavor of cells on failing paths of the routed, extracted database (setup paths within 5 ps too) and of the drivers of pins over the slew limit; on the scheduler only, mends the hold that is left, and pins still over the slew or capacitance limit, with buffers placed in free sites, their nets made inside an incremental global route (at the top, the swaps read paths into a partition with 80 ps more setup uncertainty, since the partitions' views read such paths better than flat timing); routes again, globally and in detail, the nets of the new cells and of their neighbours with the nets that the router's last report names, each attempt in a new session, a pin without access point adding its net to the next attempt and nets left unrouted being routed on that attempt's database (the swapped database stands if the hold repair itself fails); and last extracts the database again and swaps the setup misses that the buffers left; `ROUTE_END_ITER` bounds the detailed route's iterations in `route` and `eco` (64 when unset); `abstract-PARTITION` writes a partition's LEF and Liberty views, one corner a session. `final-LEVEL` leaves `build/LEVEL/final.odb`, `final.gds`, `final.v` and `final.spef`. Every stage reads `NUM_THREADS` (4 when unset), or a level's own `NUM_THREADS_LEVEL` (`NUM_THREADS_rf_slice=8`, for instance) where that is set; from a clean checkout on a shared machine, `rf_sched` took 2 h 23 min from RTL to GDS at 4 threads (tree 34 min, global route 16 min, route 44 min, ECO 42 min) |
+| `make STAGE-LEVEL` | One flow stage (`synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final`) of `rf_slice`, `rf_sched` or `sopris_rf`; the top's `grt` also repairs hold, in both modes, before the detailed route; `eco` swaps the threshold voltage flavor of cells on failing paths of the routed, extracted database (setup paths within 5 ps too) and of the drivers of pins over the slew limit, and on the slice and the top gives a hold miss that no data cell can mend faster clock cells on its capture side, each kept only if no register below loses setup or hold (the scheduler reads its `cmd_*` outputs with the stations' hold requirement of 57 ps); on the scheduler only, mends the hold that is left, and pins still over the slew or capacitance limit, with buffers placed in free sites, their nets made inside an incremental global route (at the top, the swaps read paths into a partition with 80 ps more setup uncertainty, since the partitions' views read such paths better than flat timing); routes again, globally and in detail, the nets of the new cells and of their neighbours with the nets that the router's last report names, each attempt in a new session, a pin without access point adding its net to the next attempt and nets left unrouted being routed on that attempt's database (the swapped database stands if the hold repair itself fails); and last extracts the database again and swaps the setup and hold misses that the buffers left; `ROUTE_END_ITER` bounds the detailed route's iterations in `route` and `eco` (64 when unset); `abstract-PARTITION` writes a partition's LEF and Liberty views, one corner a session. `final-LEVEL` leaves `build/LEVEL/final.odb`, `final.gds`, `final.v` and `final.spef`. Every stage reads `NUM_THREADS` (4 when unset), or a level's own `NUM_THREADS_LEVEL` (`NUM_THREADS_rf_slice=8`, for instance) where that is set; from a clean checkout on a shared machine, `rf_sched` took 2 h 23 min from RTL to GDS at 4 threads (tree 34 min, global route 16 min, route 44 min, ECO 42 min) |
 | `signoff run signoff/LEVEL.toml -j 4 --out FOLDER` | The sign-off of one level, from the repository root, on `build/LEVEL/final.odb`, `final.gds` and `synth.v`; `--only GROUPS` runs some groups (function, logic, timing, layout, decks, project). The `lock` check compares the limits with their locked copies, which only the project's own checkout has beside it, so in another clone it says not applicable |
 | `make views LEVELS=rf_sched` | The hand-off views of the named levels only; `make views` builds every level first |
 | `make signoff` | Every level from a clean checkout to GDS, `signoff run` on each level, then flat timing, the clock report, the cell mix, the scan shift simulation, the reset check, the hand-off views, the insertion report and the pin orders. One make runs them with `SIGNOFF_PARALLEL` jobs (3): the partitions build side by side, and each partition's sign-off (`SIGNOFF_JOBS`, 4 threads) runs while the top is built; the top's uses `SIGNOFF_JOBS_sopris_rf` (12). `build/signoff/LEVEL.done` holds each run's exit status and verdict |
@@ -141,49 +140,47 @@ Items that are not met stand in `signoff/pending` with their figures. The main
 ones:
 
 - The slice and the top do not pass the sign-off command; the scheduler does
-  (`build/signoff/rf_sched_s9`, setup +7.0 ps, hold +0.5 ps, built by this
-  pass's ECO; `build/s8`, under the top, passes too).
-- The slice (`build/p14s`, sign-off `build/signoff/rf_slice_p14s`) is open on
-  routing (two M2 spacings at bank 3's SRAM edge), hold (-5.4 ps at FF at 4
-  endpoints), port register skew (107.7 ps, the bank channel's lanes), clock
-  slew (79.7 ps at 7 pins), data slew (12 pins, on low-fanout nets whose routed
-  wires outran the repair's estimate) and capacitance (2 pins). Its drc, lvs,
-  ir, bench, gate simulation and mutants pass. This pass's hold and slew ECO
-  (`build/p15d`) routed its 77 cells' nets, but a scan link's hold buffer stood
-  247 um from its flops, since the bank channel's rows had no free sites, and
-  setup fell to -204.6 ps: the third hold ECO of the slice that did not close
-  (`build/p12h`, `build/p14e`), so the slice keeps its swaps.
-- The top (`build/t26`, sign-off `build/signoff/sopris_rf_t26`) passes its
-  routing, electrical and clock checks, lvs and drc (drc on 301 of its 1,504
-  windows); it is open on hold
-  (-1.9 ps at two endpoints at FF: `scan_in[3]` into slice 0, whose buffer the
-  partition-input setup margin kept from a slower flavor, and the scheduler's
-  `cmd_merge_line[3]` into station 2), IR drop (2.184% against 2%, the grid of
-  the fifth pass, since the slice's M6 straps stand 10.8 um apart for its
-  routing) and the slice under it. Its hold buffers were routed three ways and
-  none finished (`build/t22`, `build/t24`, `build/t25`), so the top's ECO makes
+  (`build/signoff/rf_sched_s10b`, setup +4.4 ps, hold +0.2 ps).
+- The slice (`build/p16b`, sign-off `build/signoff/rf_slice_p16b`, SIGNOFF
+  OPEN) is open on port register skew (107.8 ps against 55.6 ps, the bank
+  channel's lanes), clock slew (79.7 ps at 7 pins), data slew (12 pins, on
+  low-fanout nets whose routed wires outran the repair's estimate) and
+  capacitance (2 pins). Its setup, hold, routing, drc, lvs, ir, bench, gate
+  simulation and mutants pass. Its hold buffers did not close three times
+  (`build/p12h`, `build/p14e`, `build/p15d`), so the slice keeps flavor swaps,
+  and the slew repair that came with them is not run either.
+- The top (`build/t27`, sign-off `build/signoff/sopris_rf_t27b`) passes its
+  timing on the partitions' views, routing, electrical and clock checks, lvs
+  and DRCOPEN; it is open on IR drop (2.184% against 2%, the grid of the fifth
+  pass, since the slice's M6 straps stand 10.8 um apart for its routing) and
+  on the slice under it. Its hold buffers were routed three ways and none
+  finished (`build/t22`, `build/t24`, `build/t25`), so the top's ECO makes
   flavor swaps only.
-- Flat timing across the levels (`build/t26`): setup met at SS (+1.1 ps), hold
-  -10.4 ps at FF from the scheduler's outputs into the stations, and each
-  slice's own -5.4 ps. The partitions' Liberty views read paths into a slice up
-  to 77.6 ps better than flat timing (scalar checks without the derates, for a
-  sharp edge), and the scheduler's outputs 9.7 ps better at FF (cause not
-  found); the top's ECO reads them with margins of 80 ps and 11 ps.
-- Clock insertion and skew, flat on `build/t26`: 484.0 to 702.6 ps and
-  218.6 ps at SS. The latest sinks are each slice's bank-channel lanes. Three
+- Flat timing across the levels passes on `build/t27` (setup +5.5 ps at SS,
+  hold +0.1 ps at FF). The partitions' Liberty views still read paths into a
+  slice better than flat timing (scalar checks without the derates, for a
+  sharp edge), which the top's ECO covers with 80 ps of setup margin, and the
+  scheduler's outputs 9.7 ps better at FF (cause not found); the scheduler's
+  ECO now reads those outputs with the stations' hold requirement of 57 ps.
+- Clock insertion and skew, flat on `build/t27`: 484.0 to 702.6 ps and
+  218.5 ps at SS. The latest sinks are each slice's bank-channel lanes. Three
   ways to bring them in were tried, and each filled the channel with buffers
   (`runs/route-08-legal-split.rst`).
 - By the plan check the slices sit at 41.3% (fourth pass) and the scheduler at
   65.4% (third pass) utilization; the block has 164,951 cells at synthesis
   against the estimate of 129,000.
-- `make signoff` has not run from a clean checkout, so there is no release run
-  and no release 1.0. It would not finish in the six hours that the release
-  asks for: the top's detailed route of `build/t22` took 1 h 44 min at 8
-  threads, the slice's 93 minutes at 8 (`build/p14`), and the top's drc
-  alone 1 h 48 min at 9 threads (`build/t22r`), after the slice and the top
-  are built one after the other. Each level's stages were run by the same
-  scripts stage by stage, as the run records say; the hand-off views of the
-  eleventh pass's databases were written by `make views`'s commands one by one
-  (`build/t26`), since such builds leave no make stamps.
+- `make signoff` has not finished from a clean checkout, so there is no
+  release run and no release 1.0. A run of it from a clean clone with an empty
+  build folder was started at `553adc8` at the end of the twelfth pass, with
+  8 threads for the slice and the top and 4 for the scheduler
+  (`NUM_THREADS_LEVEL`), and had not ended when the pass ended; by the stage
+  times so far it takes longer than the six hours that the release asks for:
+  the top's detailed route of `build/t22` took 1 h 44 min at 8 threads, the
+  slice's 93 minutes at 8 (`build/p14`), and the top's drc alone 1 h 40 min at
+  8 threads (`build/t26`), after the slice and the top are built one after the
+  other. Each level's stages in the run records were run by the same scripts
+  stage by stage; the hand-off views of the twelfth pass's databases were
+  written by `make views`'s commands one by one (`build/t27`), since such
+  builds leave no make stamps.
 
 The block is not signed off: of its three levels only the scheduler passes.
