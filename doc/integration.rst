@@ -670,7 +670,9 @@ integration, as of the twelfth pass:
        or open (``build/t27``)
      - ``runs/route-12-hold-margins.rst``
    * - The top's drc and lvs
-     - DRCLVS
+     - lvs and drc on ``build/t27`` pass every item, drc on 301 of the
+       die's 1,504 windows, a fifth, as the sign-off command checks a die of
+       this size
      - ``runs/route-12-hold-margins.rst``
    * - Static IR drop
      - 2.184% VDD against 2% (``build/t27``, with each partition's power from

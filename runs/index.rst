@@ -601,7 +601,7 @@ Runs
      - 0
      - +0.2 (sign-off); +0.1 (flat)
      - 3,230
-     - 0 (router); DRCTOP
+     - 0 (router); drc (a fifth of the windows) and lvs pass
      - 2,535.5 (top)
      - ``route-12-hold-margins.rst``
 
