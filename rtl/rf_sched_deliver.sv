@@ -236,9 +236,11 @@ module rf_sched_deliver
 
   always_ff @(posedge delay_clk) out_tag_delay <= tag_head;
 
+  // The tag holds while the reset clears op_valid, as the operand port requires of every output
+  // with op_valid low.
   rf_clock_gate u_tag_gate (
     .clk         (clk),
-    .enable      (op_valid_delay),
+    .enable      (op_valid_delay && rst_n),
     .test_enable (scan_en),
     .gated_clk   (tag_clk)
   );

@@ -141,9 +141,12 @@ module rf_sched_slots
 
   // RELEASE
   // A draining slot issues nothing and is released even when the queue has emptied meanwhile.
+  // An idle warp is released only while every slot is taken: with a slot free, the head of the
+  // queue takes that slot instead, and in the cycle in which a freed slot takes the head the
+  // queue still counts it.
   for (genvar s = 0; s < ACTIVE_WARPS; s++) begin : g_releasable
     assign releasable[s] = slot_valid[s] && !slot_busy[s] && !slot_pending[s]
-                           && (draining[s] || (queue_count != '0 && !warp_held[slot_warp[s]]));
+                           && (draining[s] || (&slot_valid && queue_count != '0 && !warp_held[slot_warp[s]]));
   end
 
   always_comb begin

@@ -301,7 +301,7 @@ module rf_sched_tag
 
   // A miss waits for a free victim and, if the victim is dirty, for its staging entry
   assign wb_evict_request = head_valid && !wb_hit && wb_victim_dirty;
-  assign merge_valid = head_valid && (wb_hit || |(wb_victim & (~(wv_valid & wv_dirty) | wv_stage_free)));
+  assign merge_valid = head_valid && (wb_hit || |(wb_victim & (~(wv_valid & wv_dirty) | (wv_stage_free & {WAYS{!release_evict}}))));
   assign wb_evict = merge_valid && !wb_hit && wb_victim_dirty;
   assign wb_wait_valid = wb_evict_request && !(|(wb_victim & wv_stage_free));
   assign wb_wait_bank = wb_victim_bank;
@@ -313,7 +313,9 @@ module rf_sched_tag
   assign release_dirty = rv_valid & rv_dirty & ~rv_pending;
   assign release_pick = release_dirty & ~(release_dirty - 1'b1);
   assign release_request = release_valid && |release_dirty;
-  assign release_evict = release_request && !wb_evict_request && |(release_pick & rv_stage_free);
+  // The release evicts ahead of the result, whose dirty victim waits that cycle, so that a stream
+  // of evicting results cannot hold a release and the warp waiting for its slot.
+  assign release_evict = release_request && |(release_pick & rv_stage_free);
   assign release_clean = release_valid && !(|(rv_valid & rv_dirty)) && !(|rv_pending);
 
   // INSTRUCTION LOOKUPS
@@ -435,7 +437,7 @@ module rf_sched_tag
   end
 
   // EVICTION
-  // At most one source uses the eviction bus: the result first, then release, then the
+  // At most one source uses the eviction bus: the release first, then the result, then the
   // instruction. At most one lookup evicts in a cycle, so its line is picked without priority.
   logic [LINE_W-1:0]                     evict_line;
   logic [NUM_LINES-1:0]                  evict_pick;
@@ -455,10 +457,10 @@ module rf_sched_tag
   always_comb begin
     for (int s = 0; s < ACTIVE_WARPS; s++) begin
       for (int j = 0; j < WAYS; j++) begin
-        if (wb_evict)
-          evict_pick[s*WAYS+j] = head_slot == SLOT_W'(s) && wb_victim[j];
-        else if (release_evict)
+        if (release_evict)
           evict_pick[s*WAYS+j] = release_slot == SLOT_W'(s) && release_pick[j];
+        else if (wb_evict)
+          evict_pick[s*WAYS+j] = head_slot == SLOT_W'(s) && wb_victim[j];
         else
           evict_pick[s*WAYS+j] = issue_slot == SLOT_W'(s) && lookup_victim[j];
         line_row[s*WAYS+j] = row_of(slot_warp[s], line_reg[s*WAYS+j]);

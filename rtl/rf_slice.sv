@@ -108,6 +108,9 @@ module rf_slice
   end
 
   // READ BUSES AND OPERANDS
+  // The spine station has no reset and passes on the scheduler's last command as a core reset
+  // starts, so the operand registers load only while the slice's reset is high and hold while
+  // the reset clears op_valid.
   rf_slice_operand u_operand (
     .clk           (clk),
     .scan_en       (scan_en),
@@ -116,7 +119,7 @@ module rf_slice
     .bus_data      (bus_data),
     .line_data     (line_data),
     .line_valid    (line_valid),
-    .op_valid      (cmd_op_valid),
+    .op_valid      (cmd_op_valid && rst_n),
     .op_src_valid  (cmd_op_src_valid),
     .op_line       (cmd_op_line),
     .op_bus_valid  (cmd_op_bus_valid),

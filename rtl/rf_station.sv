@@ -58,8 +58,10 @@ module rf_station
 
   // COMMAND STAGE
   // The four stations register the same bundle and the same valid bit, so these
-  // registers are kept to stop synthesis from merging them. No reset is needed,
-  // since the scheduler clears its bundle in the first cycle of a core reset.
+  // registers are kept to stop synthesis from merging them. No reset is needed: the
+  // scheduler clears its valid bits at the first edge of a core reset, so these
+  // registers pass on its last command at that edge, and the slices load no operand
+  // register while their reset is low.
   (* keep *)
   always_ff @(posedge clk) begin
     cmd_bank_rd_q <= cmd_bank_rd;
