@@ -64,3 +64,9 @@ if {$::mode eq "func"} {
 
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -min 0 [all_outputs]
+
+if {$::mode eq "func"} {
+    # spine stations: their registers see the clock up to 52.8 ps after the scheduler's
+    # reference register at FF, so cmd_* must hold 57 ps past the edge (Partition budgets)
+    set_output_delay {*}$outside -min -57 [get_ports cmd_*]
+}

@@ -25,7 +25,6 @@ extract eco_before
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 partition_setup_margin
-station_hold_margin
 report_state "routed, extracted"
 
 set ::swap_list {}

@@ -17,9 +17,7 @@ foreach corner_name $corners {
 }
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
-# The scheduler's cmd_* outputs are read with the stations' hold requirement (flow/eco_swap.tcl).
 source flow/eco_swap.tcl
-station_hold_margin
 # The margin is 2 ps. With 5 ps the repair took 210 endpoints and put in 211 buffers on the
 # ninth-pass slice, where 4 endpoints missed, by 5.4 ps at most (build/p14), and the route of 289
 # such buffers on build/p12 went 34,906, 13,283 and 12,847 violations and was stopped. The

@@ -16,7 +16,6 @@ extract eco_after_hold
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 partition_setup_margin
-station_hold_margin
 report_state "after the hold ECO, extracted"
 set ::swap_list {}
 set total 0

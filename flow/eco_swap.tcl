@@ -43,34 +43,6 @@ proc partition_setup_margin {} {
   utl::info FLW 114 "ECO: paths into the partitions read with $partition_setup_margin_ps ps more setup uncertainty."
 }
 
-# STATION INPUTS
-# The scheduler's command outputs are captured by the spine stations of the top, whose registers
-# the top's tree clocks later than the scheduler's own: at FF the stations' cmd_* registers see
-# the clock 52.8 ps after the register at the mean arrival that the scheduler's port budgets count
-# from (flat timing of the eleventh pass, build/t26 with build/s8: station 2 at 267.2 ps from the
-# scheduler's clock pin against 214.4 ps, less 3.4 ps of common path and 1.2 ps of library hold).
-# With the budgets' hold requirement of 0 ps the scheduler read cmd_merge_line[3] +40.4 ps where
-# flat timing read -10.4 ps (cmd_bank_dst[7] +47.3 against -5.5, cmd_line_clear[1] +51.4 against
-# -1.5, an offset of 50.8 to 52.9 ps). The scheduler's ECO therefore reads its cmd_* outputs with a
-# hold requirement of 57 ps, 4 ps beyond the largest offset, as the margin that flat timing takes
-# from a block's own hold. Setup is unchanged: flat timing read those paths +851.9 to +866.4 ps at
-# SS. The sign-off constraints are not changed.
-set station_hold_ps 57.0
-proc station_hold_margin {} {
-  global level station_hold_ps
-  if {$level ne "rf_sched"} {
-    return
-  }
-  set ports [get_ports cmd_*]
-  if {[llength $ports] == 0} {
-    utl::error FLW 117 "ECO: no cmd_* outputs found for the station hold requirement."
-  }
-  # The reference register is found as the constraints find it (the sign-off command's
-  # at_mean_arrival, which they source); without -add_delay the value replaces their -min 0.
-  set_output_delay {*}[at_mean_arrival clk] -min [expr {-$station_hold_ps}] $ports
-  utl::info FLW 118 "ECO: [llength $ports] cmd_* outputs read with a hold requirement of $station_hold_ps ps."
-}
-
 # Extracts the database in its present state and reads the result at both corners.
 proc extract {name} {
   global out_dir corners

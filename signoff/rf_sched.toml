@@ -73,7 +73,7 @@ load_ff = 4.0
 [[timing.port]]
 name = ["cmd_*"]
 modes = ["func"]
-output_ns = [0.0, 0.350]
+output_ns = [-0.057, 0.350]
 load_ff = 4.0
 
 [[timing.port]]
