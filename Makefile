@@ -195,12 +195,14 @@ $(SIGNOFF_OUT)/%.done: $(BUILD_DIR)/%/final.sha
 
 $(foreach level,$(LEVELS),signoff-$(level)): signoff-%: $(SIGNOFF_OUT)/%.done
 	@tail -n 40 $(SIGNOFF_OUT)/$*.log
-	@grep -Eq '^0 SIGNOFF (PASS|OPEN)' $<
+	@grep -Eq '^0 SIGNOFF PASS' $<
 
-# Each check's marker is made when the check passes; the flat checks wait for every sign-off run.
+# Each check's marker is made when the check passes, and a level's sign-off passes only on
+# SIGNOFF PASS: an OPEN verdict, with failed checks on the pending list, fails the target. The
+# flat checks wait for every sign-off run.
 $(SIGNOFF_OUT)/status/signoff-%: $(SIGNOFF_OUT)/%.done
 	@mkdir -p $(@D)
-	@grep -Eq '^0 SIGNOFF (PASS|OPEN)' $< && touch $@
+	@grep -Eq '^0 SIGNOFF PASS' $< && touch $@
 
 $(SIGNOFF_OUT)/status/flat-timing $(SIGNOFF_OUT)/status/clock-report $(SIGNOFF_OUT)/status/insertion-report: $(SIGNOFF_RUNS)
 $(SIGNOFF_OUT)/status/cell-mix $(SIGNOFF_OUT)/status/scan-shift $(SIGNOFF_OUT)/status/pin-order: $(FINAL_STAMPS)
