@@ -201,9 +201,19 @@ foreach chain $chains input $free_inputs output $free_outputs {
   if {$chain eq ""} {
     continue
   }
-  # The chain must not end on the first stage of a synchronizer.
-  if {[regexp {(^|\.)meta\$} [[lindex $chain end] getName]]} {
-    set chain [concat [lrange $chain 0 end-2] [lindex $chain end] [lindex $chain end-1]]
+  # The chain must not end on the first stage of a synchronizer: the last flop that is not one
+  # moves to the end.
+  set keep [llength $chain]
+  while {$keep > 0 && [regexp {(^|\.)meta$} [[lindex $chain [expr {$keep - 1}]] getName]]} {
+    incr keep -1
+  }
+  if {$keep == 0} {
+    utl::error FLW 125 "Chain $input to $output holds synchronizer first stages only."
+  }
+  if {$keep < [llength $chain]} {
+    set last [lindex $chain [expr {$keep - 1}]]
+    set chain [concat [lreplace $chain [expr {$keep - 1}] [expr {$keep - 1}]] [list $last]]
+    utl::info FLW 126 "Chain $input to $output: [$last getName] moved to the end, ahead of the scan output."
   }
   set previous_net [scan_input_net $input]
   foreach inst $chain {

@@ -128,6 +128,10 @@ foreach start $starts {
     set last [plain_name $name]
     set net [[$object findITerm QN] getNet]
   }
+  # A synchronizer's first stage may go metastable, so no chain ends on one.
+  if {$end_name ne "" && $position > 0 && [regexp {(^|\.)meta$} $last]} {
+    problem "chain from $start_name ends on the synchronizer first stage $last"
+  }
   if {$end_name ne ""} {
     lappend chain_lines "chain $start_name $end_name $position"
     utl::info FLW 60 "Chain $start_name to $end_name: $position flops."
