@@ -300,37 +300,11 @@ Resets
 ------
 
 Both resets are asynchronous inputs. Each is synchronized by two flops on its own
-clock, and both clocks must run while their reset is low. The core reset then
-passes one distribution register per partition, so that every partition leaves
-reset at the same edge.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Reset
-     - Minimum low time
-     - Effect
-   * - ``rst_n``
-     - 8 ``clk`` cycles
-     - Clears the core: every instruction in the block is discarded, every warp
-       becomes inactive, the operand cache is emptied and the control registers
-       return to their reset values. Register contents are undefined afterwards.
-       The control port keeps running.
-   * - ``cfg_rst_n``
-     - 4 ``cfg_clk`` cycles
-     - Clears the control port and abandons a transfer in progress. The core
-       keeps running.
-
-The core acts on ``rst_n`` at the third ``clk`` edge that samples it low. From
-then on, and for 64 cycles after ``rst_n`` has been synchronized high (the quiet
-period), ``instr_ready`` and ``op_valid`` are low and every result is dropped
-without setting a status bit. This discards results of instructions issued before
-the reset, since their round trip is at most 48 cycles. The first instruction is
-accepted about 67 cycles after ``rst_n`` rises. ``cfg_ack`` falls at the second
-``cfg_clk`` edge that samples ``cfg_rst_n`` low, and the next transfer may start
-in the first cycle after the control reset ends. A transfer that meets a core
-reset waits until the core is out of reset and then completes (Sopris-RF
-interface, section Resets).
+clock. The core reset then passes one distribution register per partition, so
+that every partition leaves reset at the same edge. The minimum low times, the
+power-up and clock rules, the edges at which each reset acts, the quiet period
+after a core reset and a transfer that meets a reset are specified in the
+Sopris-RF interface, section Resets.
 
 Scan
 ----
@@ -424,9 +398,8 @@ from the west is the list below on each layer.
 The host holds ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` from the edge at
 which ``cfg_req`` is first sampled high until ``cfg_ack`` is high, then lowers
 ``cfg_req``, and may raise it again in the cycle after ``cfg_ack`` is sampled
-low. A transfer takes about ten ``cfg_clk`` cycles. Every ``cfg_`` input is
-registered on ``cfg_clk`` before it crosses to the core, and only the registered
-request crosses through a synchronizer.
+low. Every ``cfg_`` input is registered on ``cfg_clk`` before it crosses to the
+core, and only the registered request crosses through a synchronizer.
 
 Hand-off views
 --------------

@@ -183,7 +183,8 @@ Instruction transfer
 An instruction is accepted at a rising edge of ``clk`` at which ``instr_valid``
 and ``instr_ready`` are both high. ``instr_ready`` comes from a register, so it
 does not depend on ``instr_valid`` in the same cycle. While ``instr_valid`` is
-high and ``instr_ready`` is low the sender holds ``instr_data``. Every accepted
+high and ``instr_ready`` is low the sender holds ``instr_data``.
+``instr_valid`` may fall before the instruction is accepted. Every accepted
 instruction is presented exactly once on the operand port.
 
 Instructions of one warp are presented in the order in which they were
@@ -233,9 +234,9 @@ The benchmark figures are measured as follows:
 - ``miss_latency_cycles``: the same for instructions with at least one source
   read from a bank, in a run without bank contention.
 - ``peak_ipc_pct``: 100 times the number of ``op_valid`` cycles divided by the
-  number of cycles, over a window of at least 256 cycles, with instructions from
-  every active warp whose valid sources are all held in the operand cache and that
-  have no destination.
+  number of cycles, over a window of at least 256 cycles, with instructions that
+  have no destination and whose valid sources are all held in the operand cache,
+  from any of the active warps, one warp alone too.
 
 Results
 -------
@@ -249,8 +250,9 @@ of the register keep their value. A mask of zero is legal and writes nothing.
 A result may be presented at the earliest in the cycle after the instruction's
 ``op_valid`` cycle, and at the latest 48 cycles after it (the round trip R).
 The block keeps one result per cycle flowing with no credit stall while R is 6
-cycles or less and every instruction writes a result and hits in the operand
-cache. Longer round trips reduce the rate of result-writing instructions to
+cycles or less and every instruction has no source and writes a full-mask
+result, and no two results in consecutive cycles evict a dirty line to the same
+bank. Longer round trips reduce the rate of result-writing instructions to
 about 12 in every R + 6 cycles.
 
 A result is dropped, and changes no register, when its warp is not active, when
@@ -261,7 +263,9 @@ result sets a sticky bit in ``STATUS`` and counts in ``DROPPED``.
 A result is accepted only from the cycle after its instruction's ``op_valid``
 cycle. One presented earlier, also in the ``op_valid`` cycle itself, is dropped
 like a result whose register is not outstanding (``STATUS`` bit 1), and the
-instruction's result that follows in the allowed window is still accepted.
+instruction's result that follows in the allowed window is still accepted. A
+result for a warp that is not active sets ``STATUS`` bit 0 only, also when it is
+early.
 
 Results of one warp to different registers may arrive in any order. The
 scoreboard holds back any instruction that reads or writes a register whose result
@@ -296,9 +300,13 @@ The control port is a four-phase handshake on ``cfg_clk``:
 3. The host lowers ``cfg_req``. The block then lowers ``cfg_ack``.
 
 The host may raise ``cfg_req`` again in the cycle after ``cfg_ack`` has been
-sampled low. A transfer takes about ten ``cfg_clk`` cycles. The fields may settle
-at any time before the rising edge of ``cfg_clk`` at which ``cfg_req`` is first
-sampled high.
+sampled low. The fields may settle at any time before the rising edge of
+``cfg_clk`` at which ``cfg_req`` is first sampled high.
+
+At the rated clocks ``cfg_ack`` rises at the seventh ``cfg_clk`` edge after the
+one that first samples ``cfg_req`` high, unless a core reset holds the transfer,
+and falls at the edge after the one that first samples ``cfg_req`` low.
+``cfg_clk`` may stop between transfers, once ``cfg_ack`` has been sampled low.
 
 Registers
 ---------
@@ -384,7 +392,8 @@ Resets
 ------
 
 Both resets are asynchronous inputs, synchronized inside the block. Both clocks
-must run while their reset is low.
+must run while their reset is low. At power-up both resets must be low. They may
+be released in either order.
 
 .. list-table::
    :header-rows: 1
@@ -403,14 +412,17 @@ must run while their reset is low.
      - Clears the control port: ``cfg_ack`` falls and a transfer in progress is
        abandoned. The core keeps running.
 
-A reset takes effect through the block's synchronizers. The core sees
-``rst_n`` at the third ``clk`` edge at which it is sampled low, and ``cfg_ack``
-falls at the second ``cfg_clk`` edge at which ``cfg_rst_n`` is sampled low.
-From then on, and for 64 cycles after ``rst_n`` has been synchronized high
-(the quiet period), ``instr_ready`` is low, ``op_valid`` is low and every result
-is dropped without setting a status bit. This discards results of instructions
-issued before the reset, since the round trip is at most 48 cycles. The first
-instruction is accepted about 67 cycles after ``rst_n`` rises.
+A reset takes effect through the block's synchronizers. The core acts on
+``rst_n`` at the fourth ``clk`` edge at which it is sampled low. From that edge
+on, and through the quiet period after ``rst_n`` rises, ``instr_ready`` is low,
+``op_valid`` is low and every result is dropped without setting a status bit.
+An instruction accepted at that edge is discarded with the buffered ones.
+
+With r the first ``clk`` edge that samples ``rst_n`` high, a result presented
+in the cycle that begins at edge r+65 is accepted or dropped as usual, and
+``instr_ready`` is first high in the cycle that begins at edge r+66. The quiet
+period discards results of instructions issued before the reset, since the
+round trip is at most 48 cycles.
 
 A core reset whose ``rst_n`` falls before the second ``cfg_clk`` edge at which
 ``cfg_req`` is sampled high holds the transfer until the core is out of reset.
@@ -418,9 +430,12 @@ The access is then performed on the reset registers. A later core reset may
 clear a write that was already performed, or a read may return data from before
 the reset. In every case the transfer completes.
 
-A control reset during a transfer may or may not perform a write that was
-requested. ``cfg_ack`` stays low until the control reset ends. The next transfer
-then completes normally, and it may start in the first cycle after the reset.
+``cfg_ack`` falls at the second ``cfg_clk`` edge at which ``cfg_rst_n`` is
+sampled low. A control reset during a transfer may or may not perform a write
+that was requested. ``cfg_ack`` stays low until the control reset ends, and the
+next transfer completes normally. ``cfg_req`` may be high during a control
+reset, and a request that is high at the first ``cfg_clk`` edge that samples
+``cfg_rst_n`` high starts one transfer.
 
 Scan
 ----
