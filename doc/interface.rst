@@ -281,10 +281,17 @@ and one more instruction, with one behind it, can wait at the capture stage.
 
 - A warp that has a buffered instruction and is not active joins the wait queue.
   When a slot is free, the warp at the head of the queue is activated.
-- An active warp is released when it has no instruction in flight, no result
-  outstanding and the wait queue is not empty, and either its buffer is empty or
-  the head of the queue has waited ``WAIT_BOUND`` cycles. In the second case the
-  longest-active warp stops issuing until it has drained, and is then released.
+- An idle active warp, with no instruction in flight, no result outstanding and
+  an empty buffer, is released only when every slot is taken and the wait queue
+  is not empty. A warp that waits while a slot is free takes that slot.
+- When every slot is taken and the head of the queue has waited ``WAIT_BOUND``
+  cycles, the longest-active warp stops issuing until it has no instruction in
+  flight and no result outstanding, and is then released.
+- One warp is released at a time. A release writes the warp's dirty lines back
+  to the banks, one per cycle and ahead of any result's eviction, and a line
+  waits only while its bank's write staging entry is full. The slot is freed in
+  the cycle after the last write-back, and the head of the queue takes it in the
+  next cycle.
 - A released warp's register values are kept. Its next instruction is presented
   with the values written before the release.
 

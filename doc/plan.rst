@@ -149,10 +149,12 @@ Order of work in one cycle:
    victim (below), evicts it if dirty, and sets the line to the result's
    register with lane-valid equal to the mask and dirty set. No fill is started.
    The head waits if no victim is free, or if the victim is dirty and the
-   eviction bus or its bank's write staging entry is not free. A waiting head
+   release takes the eviction bus or its bank's write staging entry is not free. A waiting head
    gives that staging entry priority at its bank (second review, case 4).
 2. Release eviction. While a slot is being released, one of its dirty lines is
-   evicted per cycle when the eviction bus is still free.
+   evicted per cycle when its bank's staging entry is empty. It goes ahead of the
+   writeback's eviction, so that a stream of evicting results cannot hold the
+   release and the warp waiting for the slot.
 3. Instruction. Each distinct valid source that is not yet done is looked up in
    source order. Two sources that name one register share one lookup and one
    line. A source is done in this cycle when:
@@ -192,7 +194,7 @@ Further rules of the tag stage:
   would block the merge that returns a credit.
 - The k-th missing lookup of a cycle, in source order, takes the k-th eligible
   line.
-- There is one eviction per cycle, in this order: writeback, release, lookups in
+- There is one eviction per cycle, in this order: release, writeback, lookups in
   source order. A lookup loses its bank to an earlier lookup on the same bank.
 - A line is marked full when its read is granted, so a later lookup sees a full
   hit and is delivered after the fill has landed. A full line counts as having
@@ -271,11 +273,16 @@ Warp slots
 A warp with a buffered instruction that is not active joins the wait queue (a
 FIFO of warp numbers). A free slot takes the head. A slot is released when its
 warp has nothing in flight (in the next or issue register or the delivery
-schedule), no result outstanding and the queue is not empty, and either its
-buffer and the capture stage hold nothing of it, or it is draining.
+schedule) and no result outstanding, and either it is draining, or every slot is
+taken, the queue is not empty and its buffer and the capture stage hold nothing
+of it. Without the condition on every slot, an idle warp would be released
+while the head takes a free slot, and a second one in the cycle in which a freed
+slot takes the head, since the queue still counts that head.
 The longest-active slot starts draining when the queue head has waited
 ``WAIT_BOUND`` cycles; a draining slot issues nothing. Release first evicts the
-slot's dirty lines one by one and then invalidates all three lines.
+slot's dirty lines one per cycle, ahead of the writeback, and then invalidates
+all three lines. The slot is free in the cycle after the last eviction and takes
+the head in the next cycle.
 
 Command bundle
 --------------
@@ -845,12 +852,12 @@ partition's part of a path add up to one cycle, and flat timing checks the sum.
    * - ``cmd_*``
      - out
      - 350
-     - 0
+     - -57
      - The stations of slices 0 and 3 are the farthest: a channel buffer
        (60 ps), about 110 um of M7 across slice 1 or 2 (40 ps), a buffer in the
        far channel (60 ps), the station's setup (45 ps) and the offset, 255 ps in
        all, with 95 ps left for a detour along the channel. The scheduler keeps
-       731 ps.
+       731 ps. The minimum is the stations' late clock, below.
    * - ``op_valid``, ``op_tag``
      - out
      - 560
@@ -884,11 +891,12 @@ clock pins, and its hold repair, where it runs, gives the registers behind a
 partition output 11 ps more. Flat timing remains the check of the sum
 (``runs/route-11-eco-reroute.rst``).
 
-The outputs' hold budget of 0 ps above assumes a register outside clocked with
-the partition's register at the mean arrival. The top's stations are clocked
-later: at FF their ``cmd_*`` registers see the clock 52.8 ps after the
-scheduler's reference register (eleventh pass, ``build/t26``), so the
-scheduler's own check stood 50.8 to 52.9 ps above flat timing on its outputs
-into them. The scheduler's ECO reads its ``cmd_*`` outputs with a hold
-requirement of 57 ps; its sign-off constraints keep the budget above
-(``runs/route-12-hold-margins.rst``).
+An output's hold budget of 0 ps assumes a register outside clocked with the
+partition's register at the mean arrival. The top's stations are clocked later:
+at FF their ``cmd_*`` registers see the clock 52.8 ps after the scheduler's
+reference register (eleventh pass, ``build/t26``), and with a 0 ps budget the
+scheduler's own check stood 50.8 to 52.9 ps above flat timing on its outputs into
+them. The scheduler therefore holds ``cmd_*`` for 57 ps after the edge, 4 ps
+beyond the largest offset, in its constraints (``-min -57``), its sign-off
+configuration and its hand-off constraints. Flat timing remains the check of
+the stations' clock on each new top.
