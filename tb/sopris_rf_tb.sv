@@ -622,8 +622,8 @@ module sopris_rf_tb;
   // LATENCY
   // Every active warp gets r1, r2 and r3 in its lines, r1 least recently used, then hits and misses are
   // timed in known cache states. Warp 0 misses, and the other roles fall on warps 1 and 2, or both on
-  // warp 1 when two warps are active. The setup interleaves the warps, because an idle active warp is
-  // released whenever the wait queue is not empty, even with a slot free, and would lose its lines.
+  // warp 1 when two warps are active. The setup interleaves the warps, so that none of them is idle
+  // while another waits for a slot.
   task automatic latency_phase(int rounds);
     int unsigned miss;
     int first;
@@ -2189,6 +2189,266 @@ module sopris_rf_tb;
     end
   endtask
 
+  // IDLE RELEASE
+  // A release only serves a warp that waits for a slot. Releasing an idle warp while a slot is free,
+  // or more idle warps than there are waiting warps, writes dirty lines to the banks and reads them
+  // back for nothing, which BANK_WRITES, BANK_READS and the hit latency show.
+  task automatic bank_counts(output longint reads, output longint writes);
+    control_value(ADDR_BANK_READS, reads);
+    control_value(ADDR_BANK_WRITES, writes);
+  endtask
+
+  task automatic run_release_idle();
+    int unsigned serial;
+    longint reads_before;
+    longint writes_before;
+    longint reads_after;
+    longint writes_after;
+    longint latency;
+
+    u_lanes.round_trip = 6;
+
+    // warp 0 idle with three dirty lines, one slot free
+    set_phase("release idle free slot");
+    for (int r = 0; r < 3; r++) begin
+      void'(write_reg(0, r));
+    end
+    drain();
+    expect_latency(op(0, -1, 0, 1, 2), LATENCY_HIT, HIT_CYCLES);
+    drain();
+    bank_counts(reads_before, writes_before);
+    void'(op(1, -1));
+    drain();
+    serial = op(0, -1, 0, 1, 2);
+    drain();
+    bank_counts(reads_after, writes_after);
+    latency = u_model.latency_of(serial);
+    $display("release idle: free slot, warp 0 read back after %0d cycles, BANK_READS +%0d, BANK_WRITES +%0d",
+             latency, reads_after - reads_before, writes_after - writes_before);
+    if (reads_after != reads_before || writes_after != writes_before) begin
+      fail($sformatf("BANK_READS +%0d and BANK_WRITES +%0d after warp 1 took a free slot, expected +0 and +0",
+                     reads_after - reads_before, writes_after - writes_before));
+    end
+    if (latency != HIT_CYCLES) begin
+      fail($sformatf("warp 0 read of its own lines took %0d cycles, expected %0d (three hits)", latency,
+                     HIT_CYCLES));
+    end
+
+    // warps 0 and 1 idle with three dirty lines each, one warp waiting
+    set_phase("release idle one waiting warp");
+    for (int r = 0; r < 3; r++) begin
+      void'(write_reg(0, r));
+      void'(write_reg(1, 4 + r));
+    end
+    drain();
+    bank_counts(reads_before, writes_before);
+    serial = op(5, -1);
+    drain();
+    bank_counts(reads_after, writes_after);
+    $display("release idle: warp 5 waited %0d cycles, BANK_READS +%0d, BANK_WRITES +%0d", u_model.latency_of(serial),
+             reads_after - reads_before, writes_after - writes_before);
+    if (writes_after - writes_before != 3 || reads_after != reads_before) begin
+      fail($sformatf("BANK_WRITES +%0d and BANK_READS +%0d for one waiting warp, expected +3 and +0 (one release)",
+                     writes_after - writes_before, reads_after - reads_before));
+    end
+
+    // values kept across the release
+    void'(op(0, -1, 0, 1, 2));
+    void'(op(1, -1, 4, 5, 6));
+    drain();
+  endtask
+
+  // OPERAND HOLD THROUGH A CORE RESET
+  // The operand port holds every output while op_valid is low, also while a core reset clears the
+  // pipeline behind it. Instructions of warps 0 and 1 are presented in every cycle when rst_n falls,
+  // and every output is compared with the cycle before from the first edge that samples rst_n low
+  // until op_valid next rises after the quiet period.
+  task automatic hold_watch(int variant);
+    logic [63:0] last_tag;
+    logic [1023:0] last_src [3];
+    logic [1023:0] src [3];
+    int edge_count;
+    int presented_in_reset;
+    int changes;
+    int lanes;
+    int first_lane;
+
+    // The first sample is taken after the last edge that saw rst_n high.
+    wait (!rst_n);
+    @(negedge clk);
+    last_tag = op_tag;
+    last_src = '{op_src0, op_src1, op_src2};
+    edge_count = 0;
+    presented_in_reset = op_valid ? 1 : 0;
+    changes = 0;
+    forever begin
+      @(negedge clk);
+      edge_count++;
+      src = '{op_src0, op_src1, op_src2};
+      if (op_valid && rst_n) begin
+        break;
+      end
+      if (op_valid) begin
+        presented_in_reset++;
+        if (edge_count >= 4) begin
+          fail($sformatf("op_valid high after clk edge %0d of the reset, expected low from edge 4", edge_count));
+        end
+      end else begin
+        if (op_tag !== last_tag) begin
+          changes++;
+          fail($sformatf("op_tag changed at clk edge %0d of the reset with op_valid low", edge_count));
+        end
+        for (int s = 0; s < 3; s++) begin
+          if (src[s] !== last_src[s]) begin
+            lanes = 0;
+            first_lane = -1;
+            for (int lane = 0; lane < NUM_LANES; lane++) begin
+              if (src[s][32 * lane +: 32] !== last_src[s][32 * lane +: 32]) begin
+                lanes++;
+                if (first_lane < 0) begin
+                  first_lane = lane;
+                end
+              end
+            end
+            changes++;
+            fail($sformatf("op_src%0d changed in %0d lanes (first lane %0d) at clk edge %0d of the reset %s", s,
+                           lanes, first_lane, edge_count, "with op_valid low"));
+          end
+        end
+      end
+      last_tag = op_tag;
+      last_src = src;
+      if (edge_count > CORE_RESET_CYCLES + QUIET_CYCLES + 200) begin
+        fail("op_valid did not rise again after the core reset");
+        break;
+      end
+    end
+    $display("reset hold: variant %0d, op_valid high in %0d cycles from the reset edge, %0d changes, %s %0d",
+             variant, presented_in_reset, changes, "op_valid rose again after clk edge", edge_count);
+    if (presented_in_reset == 0) begin
+      fail("setup missed the case: nothing was presented as the reset began");
+    end
+  endtask
+
+  task automatic run_reset_hold();
+    bit streaming;
+    int warp;
+
+    u_lanes.round_trip = 6;
+    set_phase("reset hold setup");
+    write_all(0);
+    write_all(1);
+    drain();
+
+    // variants 0 to 3 hit r1 to r3, variants 4 to 7 read the banks
+    for (int variant = 0; variant < 8; variant++) begin
+      set_phase($sformatf("reset hold %0d", variant));
+      for (int w = 0; w < 2; w++) begin
+        for (int r = 1; r <= 3; r++) begin
+          void'(write_reg(w, r));
+        end
+      end
+      drain();
+      streaming = 1;
+      fork
+        for (int i = 0; streaming; i++) begin
+          wait_room(8);
+          warp = i % 2;
+          if (variant < 4) begin
+            void'(op(warp, -1, 1 + i % 3, 1 + (i + 1) % 3, 1 + (i + 2) % 3));
+          end else begin
+            void'(op(warp, -1, (4 - warp + i) % 4 + 4 * (i % 7)));
+          end
+        end
+        begin
+          tick(40 + variant % 4);
+          fork
+            begin
+              core_reset();
+              streaming = 0;
+            end
+            hold_watch(variant);
+          join
+        end
+      join
+      drain();
+    end
+  endtask
+
+  // RELEASE BESIDE AN EVICTION STREAM
+  // Warp 4 sends results back to back, each of which misses and evicts a dirty line to a bank other
+  // than the last one, so the eviction bus is busy in nearly every cycle. Warp 8 waits for a slot
+  // while warp 0 is idle with three dirty lines. The release of warp 0 must get the eviction bus,
+  // and warp 8 must be presented within WAIT_BOUND plus the time to release and issue.
+  task automatic run_release_stream();
+    localparam int STREAM = 400;
+    localparam int JOIN_AFTER = 100;
+    localparam int BOUND = 16;
+    localparam int ALLOWANCE = 24;               // three write-backs, activation and the hit pipeline
+    int unsigned waiter;
+    int unsigned last;
+    longint reads_before;
+    longint writes_before;
+    longint reads_after;
+    longint writes_after;
+    longint start_cycle;
+    longint start_ops;
+    longint waited;
+    instr_record_t record;
+
+    u_lanes.round_trip = 6;
+    set_phase("release stream setup");
+    control_write(ADDR_WAIT_BOUND, BOUND);
+    control_expect(ADDR_WAIT_BOUND, BOUND, "WAIT_BOUND");
+
+    // warp 4 joins while warp 0 has results outstanding, so no release happens here
+    void'(write_reg(0, 20));
+    void'(op(4, -1));
+    void'(write_reg(0, 21));
+    void'(write_reg(0, 22));
+    drain();
+    bank_counts(reads_before, writes_before);
+
+    set_phase("release stream");
+    start_cycle = cycle;
+    start_ops = op_count;
+    for (int k = 1; k <= STREAM; k++) begin
+      wait_room(8);
+      last = write_reg(4, (k + 3) % 16, '1, $urandom_range(2, 5));
+      if (k == JOIN_AFTER) begin
+        waiter = op(8, -1);
+      end
+    end
+    wait_presented(last, 4 * STREAM);
+    $display("release stream: %0d instructions in %0d cycles", op_count - start_ops, cycle - start_cycle);
+    drain();
+
+    record = u_model.record_of(waiter);
+    waited = u_model.latency_of(waiter);
+    $display("release stream: warp 8 accepted %0d cycles into the stream, presented %0d cycles later, %s %0d",
+             record.accepted - start_cycle, waited, "stream ended", u_model.presented_at(last) - record.accepted);
+    if (waited < 0 || waited > BOUND + ALLOWANCE) begin
+      fail($sformatf("warp 8 presented %0d cycles after acceptance, bound WAIT_BOUND %0d plus %0d", waited, BOUND,
+                     ALLOWANCE));
+    end
+    if (u_model.presented_at(last) - record.accepted <= BOUND + ALLOWANCE) begin
+      fail("setup missed the case: the stream ended within the bound");
+    end
+
+    // every stream result after the first three evicts one line, and the release writes three
+    bank_counts(reads_after, writes_after);
+    $display("release stream: BANK_READS +%0d, BANK_WRITES +%0d", reads_after - reads_before,
+             writes_after - writes_before);
+    if (writes_after - writes_before != STREAM || reads_after != reads_before) begin
+      fail($sformatf("BANK_WRITES +%0d and BANK_READS +%0d, expected +%0d and +0", writes_after - writes_before,
+                     reads_after - reads_before, STREAM));
+    end
+
+    void'(op(0, -1, 20, 21, 22));
+    drain();
+    control_write(ADDR_WAIT_BOUND, WAIT_BOUND_RESET);
+  endtask
+
   // RUN SELECTION
   initial begin
     int trip;
@@ -2221,6 +2481,9 @@ module sopris_rf_tb;
       "control": run_control();
       "resets": run_resets();
       "random": run_random();
+      "release_idle": run_release_idle();
+      "reset_hold": run_reset_hold();
+      "release_stream": run_release_stream();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     set_phase("end");
