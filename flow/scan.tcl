@@ -204,7 +204,7 @@ foreach chain $chains input $free_inputs output $free_outputs {
   # The chain must not end on the first stage of a synchronizer: the last flop that is not one
   # moves to the end.
   set keep [llength $chain]
-  while {$keep > 0 && [regexp {(^|\.)meta$} [[lindex $chain [expr {$keep - 1}]] getName]]} {
+  while {$keep > 0 && [regexp {(^|\.)meta(\$[^.]*)?$} [[lindex $chain [expr {$keep - 1}]] getName]]} {
     incr keep -1
   }
   if {$keep == 0} {

@@ -129,7 +129,7 @@ foreach start $starts {
     set net [[$object findITerm QN] getNet]
   }
   # A synchronizer's first stage may go metastable, so no chain ends on one.
-  if {$end_name ne "" && $position > 0 && [regexp {(^|\.)meta$} $last]} {
+  if {$end_name ne "" && $position > 0 && [regexp {(^|\.)meta(\$[^.]*)?$} $last]} {
     problem "chain from $start_name ends on the synchronizer first stage $last"
   }
   if {$end_name ne ""} {
