@@ -8,10 +8,19 @@ source flow/setup.tcl
 # here from the final database and its extracted parasitics, at the slow corner, with the clock
 # arriving at the pin at 0 and no driving cell on it, as in the views. The arrivals are late ones
 # with the SDC's derate, as the top's tree stage and the flat clock report read them.
-read_db $out_dir/final.odb
+# An early view (EARLY_VIEW=1, flow/abstract.tcl) takes its arrivals from the global route
+# database with wires estimated from the placement.
+set early [expr {[info exists ::env(EARLY_VIEW)] && $::env(EARLY_VIEW)}]
+read_db $out_dir/[expr {$early ? "grt" : "final"}].odb
 set ::clock_tree_built 1
 read_constraints $out_dir/abstract_slow.sdc
-read_spef $out_dir/final.spef
+if {$early} {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+} else {
+  read_spef $out_dir/final.spef
+}
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 source flow/clock_arrival.tcl
@@ -33,8 +42,8 @@ set mean [expr {[tcl::mathop::+ {*}$arrivals] / $count}]
 if {$mean <= 0} {
   utl::error FLW 81 "The clock pins have no arrival."
 }
-set channel [open $out_dir/${level}_insertion.txt w]
-puts $channel "# Written by flow/partition_insertion.tcl from final.odb: late clock arrival at SS from the"
+set channel [open $out_dir/[expr {$early ? "early/" : ""}]${level}_insertion.txt w]
+puts $channel "# Written by flow/partition_insertion.tcl from [expr {$early ? "grt" : "final"}].odb: late clock arrival at SS from the"
 puts $channel "# clock pin over $count register and SRAM clock pins, ps."
 puts $channel [format "mean %.1f" [expr {$mean * 1e12}]]
 puts $channel [format "min %.1f" [expr {[lindex $arrivals 0] * 1e12}]]
