@@ -75,10 +75,7 @@
       "+test=errors",
       "+test=control +cfg_phase_ps=7919",
       "+test=resets +cfg_phase_ps=1234 +seed=6",
-      "+test=random +seed=7",
-      "+test=release_idle",
-      "+test=reset_hold",
-      "+test=release_stream"
+      "+test=random +seed=7"
     ],
     "seconds": 40
   },

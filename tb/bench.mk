@@ -14,10 +14,7 @@ BENCH_RUNS := \
   test=errors \
   test=control,cfg_phase_ps=7919 \
   test=resets,cfg_phase_ps=1234,seed=6 \
-  test=random,seed=7 \
-  test=release_idle \
-  test=reset_hold \
-  test=release_stream
+  test=random,seed=7
 
 BENCH_JSON := designs/sopris_rf.json
 BENCH_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(BENCH_JSON)"))["files"]))')

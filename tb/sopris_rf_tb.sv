@@ -2472,18 +2472,24 @@ module sopris_rf_tb;
       "workload": run_workload();
       "peak": run_peak();
       "partial": run_partial();
-      "slots": run_slots();
+      "slots": begin
+        run_slots();
+        core_reset();
+        run_release_idle();
+        core_reset();
+        run_release_stream();
+      end
       "buffers": run_buffers();
       "stress": run_stress();
       "latency": run_latency();
       "hazards": run_hazards();
       "errors": run_errors();
       "control": run_control();
-      "resets": run_resets();
+      "resets": begin
+        run_resets();
+        run_reset_hold();
+      end
       "random": run_random();
-      "release_idle": run_release_idle();
-      "reset_hold": run_reset_hold();
-      "release_stream": run_release_stream();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     set_phase("end");
