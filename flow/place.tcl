@@ -62,6 +62,34 @@ set_case_analysis [expr {$mode eq "shift"}] [get_ports scan_en]
 set density [dict get {rf_slice 0.5 rf_sched 0.62 sopris_rf 0.62} $level]
 global_placement -timing_driven -density $density -pad_left 1 -pad_right 1
 write_db $out_dir/place_global.odb
+
+# OUTPUT PORT BUFFERS
+# Global placement spread the top's output buffers along the 4 um east strip, a median 8.7 um and
+# up to 43.5 um from their ports, and their nets overflowed the strip by 8,748 at global route
+# (build/t28). Each is put at its port before legalization.
+if {$level eq "sopris_rf"} {
+  set core [$block getCoreArea]
+  set moved 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![regexp {^output\d+$} [$inst getName]]} {
+        continue
+      }
+      set master [$inst getMaster]
+      set box [$bterm getBBox]
+      set x [expr {min(max([$box xCenter], [$core xMin]), [$core xMax] - [$master getWidth])}]
+      set y [expr {min(max([$box yCenter], [$core yMin]), [$core yMax] - [$master getHeight])}]
+      $inst setLocation $x $y
+      incr moved
+    }
+  }
+  utl::info FLW 127 "$moved output port buffers placed at their ports."
+}
 estimate_parasitics -placement
 
 # CLOCK GATE COPIES
