@@ -604,6 +604,46 @@ Runs
      - 0 (router); drc (a fifth of the windows) and lvs pass
      - 2,535.5 (top)
      - ``route-12-hold-margins.rst``
+   * - route-13a
+     - rf_sched (``build/s11``: the mended RTL, ``cmd_*`` read with the stations' 57 ps hold requirement)
+     - sign-off
+     - +1.4
+     - 0
+     - +0.1
+     - 0
+     - 0 (router); drc and lvs pass
+     - 3,621.7
+     - ``route-13-rtl-mends.rst``
+   * - route-13b
+     - sopris_rf (``build/t28``: early partition views, port buffers where global placement left them)
+     - detailed route, stopped after 5 iterations
+     -
+     -
+     -
+     - 11,625
+     - 9,998 (router, 5th iteration)
+     -
+     - ``route-13-rtl-mends.rst``
+   * - route-13c
+     - rf_slice (``build/p17``: the mended RTL, from an empty build folder)
+     - detailed route, not ended
+     -
+     -
+     -
+     - 69
+     - 3,626 (router, 10th iteration)
+     -
+     - ``route-13-rtl-mends.rst``
+   * - route-13d
+     - sopris_rf (``build/t29``: early partition views, output port buffers at their ports)
+     - detailed route
+     -
+     -
+     -
+     - 3,467
+     - 243 (router, 13th iteration)
+     -
+     - ``route-13-rtl-mends.rst``
 
 The pictures ``rf_slice_place.png``, ``sopris_rf_place.png``, ``rf_slice_route.png`` (first pass), ``rf_slice_route_02.png`` (second pass), ``sopris_rf_route.png`` (first pass), ``sopris_rf_route_03.png`` (third pass), ``rf_slice_route_04.png`` (fourth pass), ``sopris_rf_route_05.png`` (fifth pass), ``sopris_rf_route_06.png`` (sixth pass), ``sopris_rf_route_07.png`` (seventh pass, ``build/t13b``), ``sopris_rf_route_08.png`` (eighth pass, ``build/t19``), ``rf_slice_route_08.png`` (eighth pass, ``build/p12n``), ``sopris_rf_route_09.png`` (ninth pass, ``build/t21``), ``rf_slice_route_09.png`` (ninth pass, ``build/p14``, whose route ``build/p14s`` keeps) and ``sopris_rf_route_10.png`` (tenth pass, ``build/t22r``) are generated:
 ``scripts/write_def.tcl`` writes the placed database as DEF (the routed one comes from the final stage), and

@@ -5,19 +5,19 @@ rf_sched,bench_peak_ipc_pct,100
 rf_sched,bench_result_stream_ipc_pct,66
 rf_sched,bench_result_stream_stall_cycles,293
 rf_sched,bench_sustained_ipc_pct,47
-rf_sched,bench_workload_stall_cycles,2051
-rf_sched,cell_area_um2,3729.64
+rf_sched,bench_workload_stall_cycles,2178
+rf_sched,cell_area_um2,3621.74
 rf_sched,core_area_um2,5361.01
 rf_sched,die_area_um2,5689.96
 rf_sched,excepted_endpoints,0
 rf_sched,exceptions,1
-rf_sched,hold_slack_ns,0.0002
+rf_sched,hold_slack_ns,0.000136
 rf_sched,period_ns,1.111
-rf_sched,power_mw,10.0821
-rf_sched,setup_slack_ns,0.004438
-rf_sched,synth_cells,21997
+rf_sched,power_mw,9.79039
+rf_sched,setup_slack_ns,0.001438
+rf_sched,synth_cells,21963
 rf_sched,timed_endpoints,18114
-rf_sched,wire_length_um,184321
+rf_sched,wire_length_um,181864
 rf_slice,bench_hit_latency_cycles,6
 rf_slice,bench_miss_latency_cycles,6
 rf_slice,bench_peak_ipc_pct,100

@@ -10,31 +10,30 @@ partitions: the lane slice `rf_slice`, placed four times, and the scheduler
 
 ![Placed top: four lane slices, the scheduler between them, the west strip](runs/sopris_rf_place.png)
 
-**Status: not signed off. One of the three levels, the scheduler, passes the
-sign-off command.** Every stage of the flow exists, from synthesis to GDS, and
-every level has been through it and through `signoff`
-(`runs/signoff-01-first-pass.rst` to `runs/route-12-hold-margins.rst`). In the
-twelfth pass the ECO stage reads hold at the partitions' clock pins with its
-uncertainty, the scheduler reads its outputs into the stations with the hold
-that the stations' later clock asks, a hold miss that no data cell can mend
-takes faster clock cells on the capture side, and the slice's route keeps off
-the last M3 track beside its SRAMs. The scheduler built so (`build/s10b`) says
-SIGNOFF PASS with 25 checks passing, setup +4.4 ps and hold +0.2 ps
-(`build/signoff/rf_sched_s10b`). The slice (`build/p16b`) now meets setup
-(+15.6 ps), hold (+0.1 ps) and routing (no router violation), and is open on
-its clock checks (port register skew 107.8 ps against 55.6 ps, clock slew
-79.7 ps at 7 pins) and 12 slew and 2 capacitance pins (SIGNOFF OPEN,
-`build/signoff/rf_slice_p16b`). The top (`build/t27`, on those two) meets
-setup (+14.7 ps) and hold (+0.2 ps) on the partitions' views, routing, slew and
-its clock checks, and passes lvs and drc (drc on 301 of the die's 1,504 windows, as the command
-checks a die of this size; `build/signoff/sopris_rf_t27_lvs`, `sopris_rf_t27_drc`);
-it is open on IR drop (2.184%) and on the slice under it
-(`build/signoff/sopris_rf_t27b`). Flat timing across the three levels now
-passes in both modes at both corners (setup +5.5 ps at SS, hold +0.1 ps at
-FF), and so do the cell mix and the scan shift; the flat clock report gives
-484.0 to 702.6 ps (skew 218.5 ps) against 595 ps and 100 ps, set by the slices'
-bank-channel lanes. The open items below list what is left. The figures come
-from the commit that last changed this table, and each names its run record.
+**Status: not signed off. On the current RTL one of the three levels, the
+scheduler, passes the sign-off command; the slice and the top have not been
+through sign-off.** Every stage of the flow exists, from synthesis to GDS, and
+every level has been through it and through `signoff` on earlier RTL
+(`runs/signoff-01-first-pass.rst` to `runs/route-13-rtl-mends.rst`). The
+thirteenth pass mended three faults in the RTL (see RTL freeze below), put the
+stations' 57 ps hold requirement on the scheduler's `cmd_*` outputs into its
+constraints and sign-off configuration, and built every level again from an
+empty build folder. The scheduler (`build/s11`) says SIGNOFF PASS with 25
+checks, setup +1.4 ps and hold +0.1 ps (`build/signoff/rf_sched_s11`).
+The slice (`build/p17`) reached its detailed route, which stood at 3,626 violations after ten iterations (global route overflow 69), and has no sign-off run. The top was placed and routed on early partition views, written from the partitions' clock tree databases (`build/t29`: global route overflow 3,467, 243 router violations after 13 iterations), and has no ECO, final or sign-off run. Flat timing, the clock report, the cell mix, the scan
+shift, the views and `make signoff` have not been run on the current RTL.
+
+The twelfth pass's figures were measured on the RTL before the mends, with the
+scheduler's `cmd_*` hold requirement applied in its ECO only, and no longer
+describe the design: the top (`build/t27`, on slice `build/p16b` and scheduler
+`build/s10b`) met setup (+14.7 ps) and hold (+0.2 ps) on the partitions'
+views and passed lvs and drc, and was open on IR drop (2.184%) and on the
+slice, which was open on its clock checks and on 12 slew and 2 capacitance
+pins; flat timing passed in both modes at both corners (+5.5 ps, +0.1 ps), and
+the flat clock report gave 484.0 to 702.6 ps (skew 218.5 ps)
+(`runs/route-12-hold-margins.rst`). The open items below list what is left.
+The figures come from the commit that last changed this table, and each names
+its run record.
 
 ![Routed top, tenth pass (build/t22r, which the eleventh pass's build/t26 equals but for 59 cells' flavors and 11 rerouted nets): slices 0 and 1 north of the scheduler's band, slices 2 and 3 south of it, the channels and the west strip](runs/sopris_rf_route_10.png)
 
@@ -54,6 +53,13 @@ the scheduler's warp select takes four copies of its one-hot register (setup, a
 55-load net; both `runs/route-03-third-pass.rst`), and the scheduler's capture
 register loads whenever it is empty or drains, so that its load no longer
 follows `instr_valid` (setup -35.0 ps; `runs/route-04-slice-columns.rst`).
+Three more changes mend faults that bench tests show, each test failing before its
+mend (`runs/route-13-rtl-mends.rst`): an idle warp is released only while every
+slot is taken, a release's eviction goes ahead of the writeback's so that
+evicting results cannot hold a waiting warp past `WAIT_BOUND`, and the
+scheduler's `op_tag` gate and the slices' operand registers load only while
+their partition reset is high, so that the operand outputs hold as a core
+reset clears `op_valid`.
 
 The outline at freeze:
 
@@ -74,16 +80,16 @@ the load enables above grew the scheduler by 5,537 cells after its height was se
 | Peak rate, all-hit instructions | 100% | 100% | bench `test=workload` (`peak_ipc_pct`) |
 | Latency, all sources hit | 6 cycles | 6 (4 alone, 6 behind a bank read) | bench `test=workload` (`hit_latency_cycles`) |
 | Latency, a source from a bank | 8 cycles | 6 | bench `test=workload` (`miss_latency_cycles`) |
-| Setup at 900 MHz, SS, 5% OCV | 0 ps | sign-off: scheduler met, +4.4 ps (`build/s10b`, twelfth pass); top met, +14.7 ps (`build/t27`); slice met, +15.6 ps (`build/p16b`); flat across the levels met, +5.5 ps at SS, inside the scheduler (`build/t27` with its partitions; eleventh pass +1.1 ps) | `runs/route-12-hold-margins.rst` |
-| Hold at FF | 0 ps | sign-off: scheduler met, +0.2 ps (`build/s10b`); top met, +0.2 ps (`build/t27`; eleventh pass -1.9 ps); slice met, +0.1 ps (`build/p16b`, six clock cells made faster on the capture side, no hold buffers; eleventh pass -5.4 ps); flat across the levels met in both modes, +0.1 ps (`build/t27`; eleventh pass -10.4 ps) | `runs/route-12-hold-margins.rst` |
-| Insertion delay | 595 ps | flat clock report of the twelfth pass's routed top (`build/t27`, slice `build/p16b`, scheduler `build/s10b`): 484.0 to 702.6 ps at SS, mean 563.3 ps, the latest sinks the slices' bank-channel lanes; ninth pass 503.6 to 709.7 ps | `runs/route-12-hold-margins.rst`, `runs/route-10-strip-derate.rst` |
-| Skew | 100 ps | the same report: 218.5 ps at SS, 176.5 ps at FF (ninth pass 206.1 ps at SS) | `runs/route-12-hold-margins.rst` |
-| SLVT share | 32% of cells | cell mix of `build/t27` with its partitions: 2.50% | `runs/route-12-hold-margins.rst` |
-| Hold buffers | 10% of cell area | cell mix of `build/t27` with its partitions: 4.80%, met | `runs/route-12-hold-margins.rst` |
-| Static IR drop, top share | 2% per rail | sign-off `ir` of `build/t27`: 2.184% VDD, at slice 3 (the grid of the fifth pass) | `runs/route-12-hold-margins.rst`, `runs/route-06-global-route-blocks.rst` |
-| Global route overflow | 0 | tenth pass: top 3,230 (`build/t22`, M4 at the partitions' east pins, on the gcell edge at their boundary, and M6 59), slice 19 (`build/p14`); fifth pass: scheduler 0 | `runs/route-10-strip-derate.rst`, `runs/route-06-global-route-blocks.rst` |
-| Router violations | 0 | twelfth pass: top 0 after the ECO reroute (`build/t27`; 25 after the route stage's 64 iterations, `build/t22`), scheduler 0 (`build/s10b`), slice 0 after the ECO reroute with M3 bands beside the SRAMs (`build/p16b`; 2 after the route stage, `build/p14`) | `runs/route-12-hold-margins.rst`, `runs/route-10-strip-derate.rst` |
-| Cells | about 129,000 (estimate) | 164,951 at synthesis (`ACTIVE_WARPS` 2); 222,297 in the cell mix of the twelfth pass's routed top with its partitions (`build/t27`), four slices counted | `runs/route-12-hold-margins.rst`, `runs/synth-01-active-warps.rst` |
+| Setup at 900 MHz, SS, 5% OCV | 0 ps | current RTL: scheduler met, +1.4 ps at sign-off (`build/s11`); slice and top not signed off. Before the mends (twelfth pass): top +14.7 ps (`build/t27`), slice +15.6 ps (`build/p16b`), flat across the levels +5.5 ps | `runs/route-13-rtl-mends.rst`, `runs/route-12-hold-margins.rst` |
+| Hold at FF | 0 ps | current RTL: scheduler met, +0.1 ps at sign-off with the stations' 57 ps requirement on `cmd_*` (`build/s11`); slice and top not signed off. Before the mends (twelfth pass): top +0.2 ps (`build/t27`), slice +0.1 ps (`build/p16b`), flat across the levels +0.1 ps in both modes | `runs/route-13-rtl-mends.rst`, `runs/route-12-hold-margins.rst` |
+| Insertion delay | 595 ps | not measured on the current RTL. Before the mends, flat clock report of the twelfth pass's routed top (`build/t27`): 484.0 to 702.6 ps at SS, mean 563.3 ps, the latest sinks the slices' bank-channel lanes | `runs/route-12-hold-margins.rst` |
+| Skew | 100 ps | not measured on the current RTL. Before the mends, the same report: 218.5 ps at SS, 176.5 ps at FF | `runs/route-12-hold-margins.rst` |
+| SLVT share | 32% of cells | not measured on the current RTL. Before the mends, cell mix of `build/t27` with its partitions: 2.50% | `runs/route-12-hold-margins.rst` |
+| Hold buffers | 10% of cell area | not measured on the current RTL. Before the mends, cell mix of `build/t27` with its partitions: 4.80%, met | `runs/route-12-hold-margins.rst` |
+| Static IR drop, top share | 2% per rail | not measured on the current RTL; scheduler alone 0.376% (`build/s11`). Before the mends, sign-off `ir` of `build/t27`: 2.184% VDD, at slice 3 (the grid of the fifth pass) | `runs/route-12-hold-margins.rst`, `runs/route-06-global-route-blocks.rst` |
+| Global route overflow | 0 | current RTL: scheduler 0 (`build/s11`), slice 69 (`build/p17`), top 3,467 on early partition views (`build/t29`, 3,136 of it on M4 at the partitions' east pins; 11,625 before its port buffers were put at their ports, `build/t28`) | `runs/route-13-rtl-mends.rst`, `runs/route-10-strip-derate.rst` |
+| Router violations | 0 | current RTL: scheduler 0 (`build/s11`); slice 3,626 after ten iterations of the detailed route (`build/p17`); top 243 after 13 iterations on early partition views (`build/t29`) | `runs/route-13-rtl-mends.rst` |
+| Cells | about 129,000 (estimate) | 164,796 at synthesis (`ACTIVE_WARPS` 2, four slices counted: 34,296 a slice, 21,963 in the scheduler, 5,649 in the top); before the mends, 222,297 in the cell mix of the twelfth pass's routed top with its partitions (`build/t27`) | `runs/route-13-rtl-mends.rst`, `runs/synth-01-active-warps.rst` |
 
 The bench figures come from `signoff run signoff/sopris_rf.toml --only
 lock,design,bench,coverage,mutants`, which passes with all twelve runs,
@@ -105,10 +111,10 @@ place, never copied), and the sign-off command `signoff`. Only a run of
 | `make ci` | The test command: sign-off function checks (lock, design, bench, coverage, mutants), the four-state reset check, synthesis and placement of `rf_slice` with its checks, synthesis of the other levels, and `signoff --early` on every level |
 | `make -f tb/bench.mk bench` | The twelve bench runs on the RTL in Verilator |
 | `make xcheck` | Four-state reset simulation in Icarus: no control output unknown after reset |
-| `make STAGE-LEVEL` | One flow stage (`synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final`) of `rf_slice`, `rf_sched` or `sopris_rf`; the top's `grt` also repairs hold, in both modes, before the detailed route; `eco` swaps the threshold voltage flavor of cells on failing paths of the routed, extracted database (setup paths within 5 ps too) and of the drivers of pins over the slew limit, and on the slice and the top gives a hold miss that no data cell can mend faster clock cells on its capture side, each kept only if no register below loses setup or hold (the scheduler reads its `cmd_*` outputs with the stations' hold requirement of 57 ps); on the scheduler only, mends the hold that is left, and pins still over the slew or capacitance limit, with buffers placed in free sites, their nets made inside an incremental global route (at the top, the swaps read paths into a partition with 80 ps more setup uncertainty, since the partitions' views read such paths better than flat timing); routes again, globally and in detail, the nets of the new cells and of their neighbours with the nets that the router's last report names, each attempt in a new session, a pin without access point adding its net to the next attempt and nets left unrouted being routed on that attempt's database (the swapped database stands if the hold repair itself fails); and last extracts the database again and swaps the setup and hold misses that the buffers left; `ROUTE_END_ITER` bounds the detailed route's iterations in `route` and `eco` (64 when unset); `abstract-PARTITION` writes a partition's LEF and Liberty views, one corner a session. `final-LEVEL` leaves `build/LEVEL/final.odb`, `final.gds`, `final.v` and `final.spef`. Every stage reads `NUM_THREADS` (4 when unset), or a level's own `NUM_THREADS_LEVEL` (`NUM_THREADS_rf_slice=8`, for instance) where that is set; from a clean checkout on a shared machine, `rf_sched` took 2 h 23 min from RTL to GDS at 4 threads (tree 34 min, global route 16 min, route 44 min, ECO 42 min) |
+| `make STAGE-LEVEL` | One flow stage (`synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final`) of `rf_slice`, `rf_sched` or `sopris_rf`; the top's `grt` also repairs hold, in both modes, before the detailed route; `eco` swaps the threshold voltage flavor of cells on failing paths of the routed, extracted database (setup paths within 5 ps too) and of the drivers of pins over the slew limit, and on the slice and the top gives a hold miss that no data cell can mend faster clock cells on its capture side, each kept only if no register below loses setup or hold; on the scheduler only, mends the hold that is left, and pins still over the slew or capacitance limit, with buffers placed in free sites, their nets made inside an incremental global route (at the top, the swaps read paths into a partition with 80 ps more setup uncertainty, since the partitions' views read such paths better than flat timing); routes again, globally and in detail, the nets of the new cells and of their neighbours with the nets that the router's last report names, each attempt in a new session, a pin without access point adding its net to the next attempt and nets left unrouted being routed on that attempt's database (the swapped database stands if the hold repair itself fails); and last extracts the database again and swaps the setup and hold misses that the buffers left; `ROUTE_END_ITER` bounds the detailed route's iterations in `route` and `eco` (64 when unset); `abstract-PARTITION` writes a partition's LEF and Liberty views, one corner a session. `final-LEVEL` leaves `build/LEVEL/final.odb`, `final.gds`, `final.v` and `final.spef`. Every stage reads `NUM_THREADS` (4 when unset), or a level's own `NUM_THREADS_LEVEL` (`NUM_THREADS_rf_slice=8`, for instance) where that is set; from a clean checkout on a shared machine, `rf_sched` took 2 h 23 min from RTL to GDS at 4 threads (tree 34 min, global route 16 min, route 44 min, ECO 42 min) |
 | `signoff run signoff/LEVEL.toml -j 4 --out FOLDER` | The sign-off of one level, from the repository root, on `build/LEVEL/final.odb`, `final.gds` and `synth.v`; `--only GROUPS` runs some groups (function, logic, timing, layout, decks, project). The `lock` check compares the limits with their locked copies, which only the project's own checkout has beside it, so in another clone it says not applicable |
 | `make views LEVELS=rf_sched` | The hand-off views of the named levels only; `make views` builds every level first |
-| `make signoff` | Every level from a clean checkout to GDS, `signoff run` on each level, then flat timing, the clock report, the cell mix, the scan shift simulation, the reset check, the hand-off views, the insertion report and the pin orders. One make runs them with `SIGNOFF_PARALLEL` jobs (3): the partitions build side by side, and each partition's sign-off (`SIGNOFF_JOBS`, 4 threads) runs while the top is built; the top's uses `SIGNOFF_JOBS_sopris_rf` (12). `build/signoff/LEVEL.done` holds each run's exit status and verdict |
+| `make signoff` | Every level from a clean checkout to GDS, `signoff run` on each level, then flat timing, the clock report, the cell mix, the scan shift simulation, the reset check, the hand-off views, the insertion report and the pin orders. One make runs them with `SIGNOFF_PARALLEL` jobs (3): the partitions build side by side, and each partition's sign-off (`SIGNOFF_JOBS`, 4 threads) runs while the top is built; the top's uses `SIGNOFF_JOBS_sopris_rf` (12). `build/signoff/LEVEL.done` holds each run's exit status and verdict. A level passes only on SIGNOFF PASS: an OPEN verdict fails the target |
 | `make flat-timing`, `clock-report`, `cell-mix`, `scan-shift` | The project's own sign-off scripts, on the sign-off output of each level |
 | `make views` | The hand-off views of every level in `build/views`, from the final databases: GDS, LEF, Liberty and SPEF at the slow and fast corners, netlist, the SDC of each mode, and `manifest.tsv` with the database, commit and sha256 of each file |
 | `make model-compare` | Times the top on the partitions' Liberty views and flat on the sign-off output, and writes the worst slack of each path group side by side (`build/sta/model_compare/model_compare.txt`) |
@@ -140,48 +146,43 @@ link to a cache folder.
 Items that are not met stand in `signoff/pending` with their figures. The main
 ones:
 
-- The slice and the top do not pass the sign-off command; the scheduler does
-  (`build/signoff/rf_sched_s10b`, setup +4.4 ps, hold +0.2 ps).
-- The slice (`build/p16b`, sign-off `build/signoff/rf_slice_p16b`, SIGNOFF
-  OPEN) is open on port register skew (107.8 ps against 55.6 ps, the bank
-  channel's lanes), clock slew (79.7 ps at 7 pins), data slew (12 pins, on
-  low-fanout nets whose routed wires outran the repair's estimate) and
-  capacitance (2 pins). Its setup, hold, routing, drc, lvs, ir, bench, gate
-  simulation and mutants pass. Its hold buffers did not close three times
-  (`build/p12h`, `build/p14e`, `build/p15d`), so the slice keeps flavor swaps,
-  and the slew repair that came with them is not run either.
-- The top (`build/t27`, sign-off `build/signoff/sopris_rf_t27b`) passes its
-  timing on the partitions' views, routing, electrical and clock checks, lvs
-  and drc (drc on 301 of its 1,504 windows); it is open on IR drop (2.184% against 2%, the grid of the fifth
-  pass, since the slice's M6 straps stand 10.8 um apart for its routing) and
-  on the slice under it. Its hold buffers were routed three ways and none
-  finished (`build/t22`, `build/t24`, `build/t25`), so the top's ECO makes
-  flavor swaps only.
-- Flat timing across the levels passes on `build/t27` (setup +5.5 ps at SS,
-  hold +0.1 ps at FF). The partitions' Liberty views still read paths into a
-  slice better than flat timing (scalar checks without the derates, for a
-  sharp edge), which the top's ECO covers with 80 ps of setup margin, and the
-  scheduler's outputs 9.7 ps better at FF (cause not found); the scheduler's
-  ECO now reads those outputs with the stations' hold requirement of 57 ps.
-- Clock insertion and skew, flat on `build/t27`: 484.0 to 702.6 ps and
-  218.5 ps at SS. The latest sinks are each slice's bank-channel lanes. Three
-  ways to bring them in were tried, and each filled the channel with buffers
-  (`runs/route-08-legal-split.rst`).
-- By the plan check the slices sit at 41.3% (fourth pass) and the scheduler at
-  65.4% (third pass) utilization; the block has 164,951 cells at synthesis
-  against the estimate of 129,000.
+- On the current RTL only the scheduler has been signed off
+  (`build/signoff/rf_sched_s11`, SIGNOFF PASS, setup +1.4 ps, hold +0.1 ps).
+  The slice (`build/p17`) has not finished its detailed route, and the top (`build/t29`) has been routed on early views only, so neither has a sign-off run, and flat timing, the clock report, the cell mix, the scan shift and the views wait for them.
+- The slice's open items of the twelfth pass, on the RTL before the mends
+  (`build/p16b`, SIGNOFF OPEN): port register skew (107.8 ps against 55.6 ps,
+  the bank channel's lanes), clock slew (79.7 ps at 7 pins), data slew (12 pins)
+  and capacitance (2 pins). Its hold buffers did not close three times
+  (`build/p12h`, `build/p14e`, `build/p15d`), so the slice keeps flavor swaps.
+- The top's open items of the twelfth pass, on the RTL before the mends
+  (`build/t27`): IR drop (2.184% against 2%, the grid of the fifth pass, since
+  the slice's M6 straps stand 10.8 um apart for its routing) and the slice under
+  it. Its hold buffers were routed three ways and none finished (`build/t22`,
+  `build/t24`, `build/t25`), so the top's ECO makes flavor swaps only.
+- The partitions' Liberty views read paths into a slice better than flat
+  timing (scalar checks without the derates, for a sharp edge), which the top's
+  ECO covers with 80 ps of setup margin, and read the scheduler's outputs
+  9.7 ps better at FF than flat timing (twelfth pass, cause not found). Flat
+  timing remains the check of the sum.
+- Clock insertion and skew, flat on the twelfth pass's `build/t27`: 484.0 to
+  702.6 ps and 218.5 ps at SS. The latest sinks are each slice's bank-channel
+  lanes. Three ways to bring them in were tried, and each filled the channel
+  with buffers (`runs/route-08-legal-split.rst`).
+- By the plan check the slices sit at 41.3% (fourth pass) and the scheduler,
+  placed, at 67.8% (`build/s11`) utilization; the block has 164,796 cells at
+  synthesis against the estimate of 129,000.
+- The bench checks the operand outputs' hold rule through a core reset in the
+  `resets` run's `reset_hold` phase only; its own hold check is off during
+  resets and the quiet period in every other run.
 - `make signoff` has not finished from a clean checkout, so there is no
-  release run and no release 1.0. A run of it from a clean clone with an empty
-  build folder was started at `553adc8` at the end of the twelfth pass, with
-  8 threads for the slice and the top and 4 for the scheduler
-  (`NUM_THREADS_LEVEL`), and had not ended when the pass ended; by the stage
-  times so far it takes longer than the six hours that the release asks for:
-  the top's detailed route of `build/t22` took 1 h 44 min at 8 threads, the
-  slice's 93 minutes at 8 (`build/p14`), and the top's drc alone 1 h 40 min at
-  8 threads (`build/t26`), after the slice and the top are built one after the
-  other. Each level's stages in the run records were run by the same scripts
-  stage by stage; the hand-off views of the twelfth pass's databases were
-  written by `make views`'s commands one by one (`build/t27`), since such
-  builds leave no make stamps.
+  release run and no release 1.0. By the stage times it takes longer than the
+  six hours that the release asks for: on the thirteenth pass the scheduler
+  took 59 minutes from RTL to its views at 4 threads, the slice's global route
+  52 minutes and its detailed route more than 1 h 40 min at 6 threads
+  (`build/p17`), the top's global route 32 minutes (`build/t29`); the top's
+  detailed route of the tenth pass took 1 h 44 min at 8 threads and its drc
+  1 h 40 min (`build/t22`, `build/t26`). The levels of the run records were
+  built with the flow's make targets in clones of the repository, the top's
+  placement and routing on early partition views (`scripts/early_top.sh`).
 
-The block is not signed off: of its three levels only the scheduler passes.
+The block is not signed off: on the current RTL only the scheduler passes.
