@@ -54,6 +54,16 @@ The sign-off command's function checks pass on the mended RTL with twelve runs
 checks the operand outputs through a reset: the bench's own hold check is off
 during resets and the quiet period in every other run.
 
+Scan chains
+-----------
+
+The chain report (``flow/scan_report.tcl``, with the pattern of ``31b2f8b``)
+passes on the clock tree databases of all three levels: the slice's 4 and the
+scheduler's 4 chains hold no synchronizer, and none of the top's 43 chain
+stretches (``build/t29``) ends on one of its four first stages. The partitions
+were placed with the stitcher of ``7114f42``, whose pattern missed the flops'
+names; with no synchronizer in either partition that changed nothing.
+
 Scheduler: ``build/s11``
 ------------------------
 
