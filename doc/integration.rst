@@ -20,6 +20,12 @@ slice (``build/p16b``) and scheduler (``build/s10b``) inside it
 (``runs/route-12-hold-margins.rst``); its floorplan, pins and clock tree are
 those of the tenth pass's ``build/t22r``, and older figures that a section
 quotes from earlier tops (``build/t26``, ``build/t13b``, ``build/t11``) say so.
+Those builds predate the thirteenth pass's RTL mends (release rule, release
+eviction order, operand registers at reset entry), which change the logic of
+both partitions but no port or pin. On the current RTL only the scheduler has
+been signed off (``build/s11``, setup +1.4 ps and hold +0.1 ps, with the
+stations' 57 ps hold requirement on ``cmd_*``); the slice and the top were
+still being routed (``runs/route-13-rtl-mends.rst``).
 
 Clocks
 ------
@@ -617,7 +623,7 @@ Open items
 
 Every miss stands in ``signoff/pending`` with its figure and the run that
 measured it, and that list is the complete one. The items that matter to
-integration, as of the twelfth pass:
+integration, as measured on the twelfth pass's builds, before the RTL mends:
 
 .. list-table::
    :header-rows: 1
