@@ -123,6 +123,15 @@ keep-out 1,638, shorts 1,003, cut spacing 308 at the tenth), and by then ran
 its last worker on one thread. It had not ended when the pass ended, so the
 slice has no ECO, final database, views or sign-off run on the current RTL.
 
+The slice of earlier passes was built at 8 threads. A second build at 8
+threads (``build/p18``) reached the same global route, overflow 69 with the
+same usage, so the thread count does not explain the overflow, and it was
+stopped there. The twelfth pass's release run, at 8 threads on the RTL before
+the mends, overflowed by 19 and routed without violations in 56 minutes. The
+mend adds three gates to the operand registers' enables; why the placement of
+the changed netlist congests the channel more was not traced. The channel's
+congestion stays on the bus-route row of the pending list.
+
 Top: early views and the east port buffers
 -------------------------------------------
 
