@@ -631,7 +631,7 @@ Runs
      -
      -
      - 69
-     - 3,626 (router, 10th iteration)
+     - 2,279 (router, 14th iteration)
      -
      - ``route-13-rtl-mends.rst``
    * - route-13d
@@ -641,7 +641,7 @@ Runs
      -
      -
      - 3,467
-     - 243 (router, 13th iteration)
+     - 178 (router, 25th iteration)
      -
      - ``route-13-rtl-mends.rst``
 

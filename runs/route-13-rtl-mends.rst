@@ -117,10 +117,11 @@ The slice took 57 s to synthesize, 191 s to place and 503 s for its tree at 6
 threads. Its global route took 52 minutes and overflowed by 69 (19 on the
 release run of the twelfth pass, before the mends), most of it in the western
 banks' channel at x = 20 to 60 um, y = 40 to 60 um. The detailed route went
-34,961, 12,326, 11,203, 4,874, 4,412, 4,179, 3,947, 3,902, 3,849 and 3,626
-violations in its first ten iterations, spread over M2 to M5 (end-of-line
-keep-out 1,638, shorts 1,003, cut spacing 308 at the tenth), and by then ran
-its last worker on one thread. It had not ended when the pass ended, so the
+34,961, 12,326, 11,203, 4,874, 4,412, 4,179, 3,947, 3,902, 3,849, 3,626,
+3,121, 2,991, 2,710 and 2,279 violations in its first 14 iterations, spread
+over M2 to M5 (end-of-line keep-out 1,638, shorts 1,003, cut spacing 308 at
+the tenth), and from the tenth ran its last worker on one thread, about 20
+minutes an iteration. It had not ended when the pass ended, so the
 slice has no ECO, final database, views or sign-off run on the current RTL.
 
 The slice of earlier passes was built at 8 threads. A second build at 8
@@ -164,8 +165,8 @@ stand a median 0.27 um from their ports, at most 0.68 um, and the global
 route's first pass overflowed by 3,467.
 
 The route of ``build/t29``, at 8 threads, went 9,343, 2,402, 1,948, 892, 638,
-612, 456, 407 and 373 violations in its first nine iterations and 243 at the
-13th. Its ECO, final stage and sign-off need the slice's final views, so they
+612, 456, 407 and 373 violations in its first nine iterations, 178 at the 25th
+and 279 at the 27th, and had not ended when the pass ended. Its ECO, final stage and sign-off need the slice's final views, so they
 were not run.
 
 Not run

@@ -20,7 +20,7 @@ stations' 57 ps hold requirement on the scheduler's `cmd_*` outputs into its
 constraints and sign-off configuration, and built every level again from an
 empty build folder. The scheduler (`build/s11`) says SIGNOFF PASS with 25
 checks, setup +1.4 ps and hold +0.1 ps (`build/signoff/rf_sched_s11`).
-The slice (`build/p17`) reached its detailed route, which stood at 3,626 violations after ten iterations (global route overflow 69), and has no sign-off run. The top was placed and routed on early partition views, written from the partitions' clock tree databases (`build/t29`: global route overflow 3,467, 243 router violations after 13 iterations), and has no ECO, final or sign-off run. Flat timing, the clock report, the cell mix, the scan
+The slice (`build/p17`) reached its detailed route, which stood at 2,279 violations after 14 iterations, more than 3 h 20 min at 6 threads (global route overflow 69), and has no sign-off run. The top was placed and routed on early partition views, written from the partitions' clock tree databases (`build/t29`: global route overflow 3,467, 178 router violations at the 25th iteration of its detailed route, 279 at the 27th), and has no ECO, final or sign-off run. Flat timing, the clock report, the cell mix, the scan
 shift, the views and `make signoff` have not been run on the current RTL.
 
 The twelfth pass's figures were measured on the RTL before the mends, with the
@@ -88,7 +88,7 @@ the load enables above grew the scheduler by 5,537 cells after its height was se
 | Hold buffers | 10% of cell area | not measured on the current RTL. Before the mends, cell mix of `build/t27` with its partitions: 4.80%, met | `runs/route-12-hold-margins.rst` |
 | Static IR drop, top share | 2% per rail | not measured on the current RTL; scheduler alone 0.376% (`build/s11`). Before the mends, sign-off `ir` of `build/t27`: 2.184% VDD, at slice 3 (the grid of the fifth pass) | `runs/route-12-hold-margins.rst`, `runs/route-06-global-route-blocks.rst` |
 | Global route overflow | 0 | current RTL: scheduler 0 (`build/s11`), slice 69 (`build/p17`), top 3,467 on early partition views (`build/t29`, 3,136 of it on M4 at the partitions' east pins; 11,625 before its port buffers were put at their ports, `build/t28`) | `runs/route-13-rtl-mends.rst`, `runs/route-10-strip-derate.rst` |
-| Router violations | 0 | current RTL: scheduler 0 (`build/s11`); slice 3,626 after ten iterations of the detailed route (`build/p17`); top 243 after 13 iterations on early partition views (`build/t29`) | `runs/route-13-rtl-mends.rst` |
+| Router violations | 0 | current RTL: scheduler 0 (`build/s11`); slice 2,279 after 14 iterations of the detailed route (`build/p17`); top 178 at the 25th iteration on early partition views (`build/t29`) | `runs/route-13-rtl-mends.rst` |
 | Cells | about 129,000 (estimate) | 164,796 at synthesis (`ACTIVE_WARPS` 2, four slices counted: 34,296 a slice, 21,963 in the scheduler, 5,649 in the top); before the mends, 222,297 in the cell mix of the twelfth pass's routed top with its partitions (`build/t27`) | `runs/route-13-rtl-mends.rst`, `runs/synth-01-active-warps.rst` |
 
 The bench figures come from `signoff run signoff/sopris_rf.toml --only
@@ -178,7 +178,7 @@ ones:
   release run and no release 1.0. By the stage times it takes longer than the
   six hours that the release asks for: on the thirteenth pass the scheduler
   took 59 minutes from RTL to its views at 4 threads, the slice's global route
-  52 minutes and its detailed route more than 1 h 40 min at 6 threads
+  52 minutes and its detailed route more than 3 h 20 min at 6 threads
   (`build/p17`), the top's global route 32 minutes (`build/t29`); the top's
   detailed route of the tenth pass took 1 h 44 min at 8 threads and its drc
   1 h 40 min (`build/t22`, `build/t26`). The levels of the run records were
