@@ -19,6 +19,34 @@ proc mean_arrival {pins} {
   return [expr {$total / max(1, [llength $pins])}]
 }
 
+# The earliest arrival over the hold analysis points, which is the fast corner's, where the wires
+# weigh more against the cells than at the slow corner.
+proc clock_arrival_early {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set earliest ""
+  set paths [$vertex path_iterator rise min]
+  while {[$paths has_next]} {
+    set arrival [[$paths next] arrival]
+    if {$earliest eq "" || $arrival < $earliest} {
+      set earliest $arrival
+    }
+  }
+  $paths finish
+  if {$earliest eq ""} {
+    utl::error FLW 128 "No early clock arrival at [get_full_name $pin]."
+  }
+  return $earliest
+}
+
+proc mean_arrival_early {pins} {
+  sta::worst_slack_cmd min
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [clock_arrival_early $pin]}]
+  }
+  return [expr {$total / max(1, [llength $pins])}]
+}
+
 # The register and SRAM clock pins that a net reaches through buffers, and the clock gates on the
 # way. A partition's clock pin is left out, since its registers lie a tree further on.
 proc clock_sinks {net} {

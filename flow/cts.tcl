@@ -248,6 +248,11 @@ if {$level ne "sopris_rf"} {
 # earlier, took 985 hold buffers on their write data in the channel (build/p7). A shared chain
 # ahead of the SRAM root brings the earliest aim in, and each later SRAM gets delay buffers of its
 # own. The read data leave the SRAMs that much earlier, which their setup paths can take.
+# The lead holds at both corners. The SRAMs' feeds are mostly wire, whose delay the fast corner
+# keeps, while the registers' branches are mostly cells: aimed at the slow corner alone, the
+# SRAMs of build/p17 came 15 to 22 ps before their registers there but 14 to 37 ps after them at
+# the fast corner, and the hold repair put 1,445 buffers on the western SRAMs' write data, 2,100
+# hold buffers in all in the 18 um channel, where the global route then overflowed.
 set sram_lead 30e-12
 if {[llength $sram_clock_pins]} {
   estimate_parasitics -placement
@@ -266,6 +271,7 @@ if {[llength $sram_clock_pins]} {
     }
   }
   set register_mean [mean_arrival $register_pins]
+  set register_mean_early [mean_arrival_early $register_pins]
   set sram_entries {}
   set index 0
   foreach iterm $sram_clock_pins {
@@ -286,14 +292,17 @@ if {[llength $sram_clock_pins]} {
       utl::error FLW 74 "No register drives the inputs of SRAM $name."
     }
     set aim [expr {min($register_mean, [mean_arrival $driver_pins]) - $sram_lead}]
-    lappend sram_entries [list [get_pins $name/clk] sram_clock_buffer_$index $aim]
+    set aim_early [expr {min($register_mean_early, [mean_arrival_early $driver_pins]) - $sram_lead}]
+    lappend sram_entries [list [get_pins $name/clk] sram_clock_buffer_$index $aim $aim_early]
     incr index
   }
+  # An SRAM's margin is the smaller of its two corners' distances before their aims.
   proc sram_margins {entries} {
     set margins {}
     foreach entry $entries {
-      lassign $entry pin buffer aim
-      lappend margins [expr {$aim - [mean_arrival [list $pin]]}]
+      lassign $entry pin buffer aim aim_early
+      lappend margins [expr {min($aim - [mean_arrival [list $pin]], \
+        $aim_early - [mean_arrival_early [list $pin]])}]
     }
     return $margins
   }
@@ -324,10 +333,11 @@ if {[llength $sram_clock_pins]} {
     }
     estimate_parasitics -placement
   }
-  foreach entry $sram_entries margin [sram_margins $sram_entries] {
-    lassign $entry pin buffer aim
-    utl::info FLW 21 [format "SRAM %s clocked at %.1f ps against an aim of %.1f ps, registers at %.1f ps" \
-      [get_full_name $pin] [expr {($aim - $margin) * 1e12}] [expr {$aim * 1e12}] [expr {$register_mean * 1e12}]]
+  foreach entry $sram_entries {
+    lassign $entry pin buffer aim aim_early
+    utl::info FLW 21 [format "SRAM %s clocked at %.1f ps (slow) and %.1f ps (fast) against aims of %.1f ps and %.1f ps, registers at %.1f ps and %.1f ps" \
+      [get_full_name $pin] [expr {[mean_arrival [list $pin]] * 1e12}] [expr {[mean_arrival_early [list $pin]] * 1e12}] \
+      [expr {$aim * 1e12}] [expr {$aim_early * 1e12}] [expr {$register_mean * 1e12}] [expr {$register_mean_early * 1e12}]]
   }
   utl::info FLW 75 "SRAM clock: $shared shared delay buffers, [expr {$delay_buffers - $shared}] on single SRAMs."
 }
