@@ -251,8 +251,8 @@ A result may be presented at the earliest in the cycle after the instruction's
 ``op_valid`` cycle, and at the latest 48 cycles after it (the round trip R).
 The block keeps one result per cycle flowing with no credit stall while R is 6
 cycles or less and every instruction has no source and writes a full-mask
-result, and no two results in consecutive cycles evict a dirty line to the same
-bank. Longer round trips reduce the rate of result-writing instructions to
+result, no two results in consecutive cycles evict a dirty line to the same
+bank, and no warp with dirty lines is being released. Longer round trips reduce the rate of result-writing instructions to
 about 12 in every R + 6 cycles.
 
 A result is dropped, and changes no register, when its warp is not active, when
@@ -442,7 +442,8 @@ sampled low. A control reset during a transfer may or may not perform a write
 that was requested. ``cfg_ack`` stays low until the control reset ends, and the
 next transfer completes normally. ``cfg_req`` may be high during a control
 reset, and a request that is high at the first ``cfg_clk`` edge that samples
-``cfg_rst_n`` high starts one transfer.
+``cfg_rst_n`` high starts one transfer, whose ``cfg_ack`` rises at the eighth
+``cfg_clk`` edge after that one.
 
 Scan
 ----
