@@ -24,8 +24,10 @@ Those builds predate the thirteenth pass's RTL mends (release rule, release
 eviction order, operand registers at reset entry), which change the logic of
 both partitions but no port or pin. On the current RTL only the scheduler has
 been signed off (``build/s11``, setup +1.4 ps and hold +0.1 ps, with the
-stations' 57 ps hold requirement on ``cmd_*``); the slice and the top were
-still being routed (``runs/route-13-rtl-mends.rst``).
+stations' 57 ps hold requirement on ``cmd_*``). The slice of the current RTL
+(``build/p19``) is routed and fails its sign-off on hold (-99.4 ps), setup
+(-13.6 ps) and IR drop (1.233%), and the top on it (``build/t30``) was still
+being routed (``runs/route-14-sram-lead.rst``).
 
 Clocks
 ------
@@ -34,8 +36,10 @@ Clocks
 scheduler's group. The top's tree drives the clock pin of every partition and the
 top's own flops: the writeback input stage in the west strip, the spine stations
 in the channels and the reset distribution. Each partition has its own tree
-behind its pin, and its SRAM clock pins are brought to the mean arrival of its
-flops. ``cfg_clk`` enters on the north edge (M5, x = 1.020 um in ``build/t13b``) and clocks only
+behind its pin, and its SRAM clock pins are clocked ahead of the flops that
+drive them (30 ps at the slow and the fast corner in the tree stage's estimate;
+after routing, bank 2's ``u_sram0`` in ``build/p19`` came 104 ps later at FF
+than that estimate). ``cfg_clk`` enters on the north edge (M5, x = 1.020 um in ``build/t13b``) and clocks only
 the control port and its reset synchronizer in the north-west corner of the top
 (77 flops). The two clocks are asynchronous.
 

@@ -250,9 +250,10 @@ if {$level ne "sopris_rf"} {
 # own. The read data leave the SRAMs that much earlier, which their setup paths can take.
 # The lead holds at both corners. The SRAMs' feeds are mostly wire, whose delay the fast corner
 # keeps, while the registers' branches are mostly cells: aimed at the slow corner alone, the
-# SRAMs of build/p17 came 15 to 22 ps before their registers there but 14 to 37 ps after them at
-# the fast corner, and the hold repair put 1,445 buffers on the western SRAMs' write data, 2,100
-# hold buffers in all in the 18 um channel, where the global route then overflowed.
+# SRAMs of build/p17 were clocked 13.6 to 35.1 ps before the registers' mean at SS, but at FF
+# bank 0's u_sram1 came 36.8 ps after a lane register that drives its write data, and the hold repair put 937 buffers on the western SRAMs' write data pins and
+# 508 on the inverters ahead of them, 2,100 in the 18 um channel, where the global route then
+# overflowed (runs/route-14-sram-lead.rst).
 set sram_lead 30e-12
 if {[llength $sram_clock_pins]} {
   estimate_parasitics -placement

@@ -644,8 +644,38 @@ Runs
      - 178 (router, 25th iteration)
      -
      - ``route-13-rtl-mends.rst``
+   * - route-14a
+     - rf_slice (``build/p19``: the SRAMs' clock lead at both corners, from an empty build folder)
+     - sign-off
+     - -13.6
+     - -21.6
+     - -99.4
+     - 10
+     - 0 (router); drc and lvs pass
+     - 6,743.5
+     - ``route-14-sram-lead.rst``
+   * - route-14b
+     - rf_slice (``build/p19h``: ``build/p19``'s route with the hold ECO, dropped)
+     - final
+     - -2,683.2 (final stage)
+     -
+     - -8.7 (final stage)
+     -
+     - 0 (ECO reroute)
+     -
+     - ``route-14-sram-lead.rst``
+   * - route-14c
+     - sopris_rf (``build/t30``: on the final views of ``build/p19`` and ``build/s11``)
+     - detailed route, not ended
+     - +7.1 (global route)
+     -
+     - +12.6 (global route)
+     - 3,296
+     -
+     -
+     - ``route-14-sram-lead.rst``
 
-The pictures ``rf_slice_place.png``, ``sopris_rf_place.png``, ``rf_slice_route.png`` (first pass), ``rf_slice_route_02.png`` (second pass), ``sopris_rf_route.png`` (first pass), ``sopris_rf_route_03.png`` (third pass), ``rf_slice_route_04.png`` (fourth pass), ``sopris_rf_route_05.png`` (fifth pass), ``sopris_rf_route_06.png`` (sixth pass), ``sopris_rf_route_07.png`` (seventh pass, ``build/t13b``), ``sopris_rf_route_08.png`` (eighth pass, ``build/t19``), ``rf_slice_route_08.png`` (eighth pass, ``build/p12n``), ``sopris_rf_route_09.png`` (ninth pass, ``build/t21``), ``rf_slice_route_09.png`` (ninth pass, ``build/p14``, whose route ``build/p14s`` keeps) and ``sopris_rf_route_10.png`` (tenth pass, ``build/t22r``) are generated:
+The pictures ``rf_slice_place.png``, ``sopris_rf_place.png``, ``rf_slice_route.png`` (first pass), ``rf_slice_route_02.png`` (second pass), ``sopris_rf_route.png`` (first pass), ``sopris_rf_route_03.png`` (third pass), ``rf_slice_route_04.png`` (fourth pass), ``sopris_rf_route_05.png`` (fifth pass), ``sopris_rf_route_06.png`` (sixth pass), ``sopris_rf_route_07.png`` (seventh pass, ``build/t13b``), ``sopris_rf_route_08.png`` (eighth pass, ``build/t19``), ``rf_slice_route_08.png`` (eighth pass, ``build/p12n``), ``sopris_rf_route_09.png`` (ninth pass, ``build/t21``), ``rf_slice_route_09.png`` (ninth pass, ``build/p14``, whose route ``build/p14s`` keeps), ``sopris_rf_route_10.png`` (tenth pass, ``build/t22r``) and ``rf_slice_route_14.png`` (fourteenth pass, ``build/p19``) are generated:
 ``scripts/write_def.tcl`` writes the placed database as DEF (the routed one comes from the final stage), and
 ``scripts/layout_picture.py`` draws it in KLayout with the kit's LEFs and the
 partitions' abstracts.

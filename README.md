@@ -10,18 +10,27 @@ partitions: the lane slice `rf_slice`, placed four times, and the scheduler
 
 ![Placed top: four lane slices, the scheduler between them, the west strip](runs/sopris_rf_place.png)
 
-**Status: not signed off. On the current RTL one of the three levels, the
-scheduler, passes the sign-off command; the slice and the top have not been
-through sign-off.** Every stage of the flow exists, from synthesis to GDS, and
-every level has been through it and through `signoff` on earlier RTL
-(`runs/signoff-01-first-pass.rst` to `runs/route-13-rtl-mends.rst`). The
-thirteenth pass mended three faults in the RTL (see RTL freeze below), put the
-stations' 57 ps hold requirement on the scheduler's `cmd_*` outputs into its
-constraints and sign-off configuration, and built every level again from an
-empty build folder. The scheduler (`build/s11`) says SIGNOFF PASS with 25
-checks, setup +1.4 ps and hold +0.1 ps (`build/signoff/rf_sched_s11`).
-The slice (`build/p17`) reached its detailed route, which stood at 2,279 violations after 14 iterations, more than 3 h 20 min at 6 threads (global route overflow 69), and has no sign-off run. The top was placed and routed on early partition views, written from the partitions' clock tree databases (`build/t29`: global route overflow 3,467, 178 router violations at the 25th iteration of its detailed route, 279 at the 27th), and has no ECO, final or sign-off run. Flat timing, the clock report, the cell mix, the scan
-shift, the views and `make signoff` have not been run on the current RTL.
+**Status: not signed off. On the current RTL the scheduler passes the sign-off
+command, the slice is routed and fails it on hold, IR drop, port register skew
+and slew, and the top is being routed.** Every stage of the flow exists, from
+synthesis to GDS, and every level has been through it and through `signoff` on
+earlier RTL (`runs/signoff-01-first-pass.rst` to
+`runs/route-14-sram-lead.rst`). The thirteenth pass mended three faults in the
+RTL (see RTL freeze below), put the stations' 57 ps hold requirement on the
+scheduler's `cmd_*` outputs into its constraints and sign-off configuration,
+and built every level again from an empty build folder. The scheduler
+(`build/s11`) says SIGNOFF PASS with 25 checks, setup +1.4 ps and hold +0.1 ps
+(`build/signoff/rf_sched_s11`). The fourteenth pass keeps each SRAM's clock
+lead at both corners, which took the slice's global route overflow from 69 to
+10; the slice (`build/p19`) routes without violations and passes drc, lvs,
+equivalence, the bench, gate simulation and mutants, but its sign-off says
+SIGNOFF FAIL: hold -99.4 ps at 49 endpoints, setup -13.6 ps at 2, IR drop
+1.233% against 1%, port register skew 153.9 ps and 59 slew pins
+(`build/signoff/rf_slice_p19`, `runs/route-14-sram-lead.rst`). The top
+(`build/t30`) is built on both partitions' final views and had reached its
+detailed route (global route overflow 3,296) when the pass ended; it has no
+ECO, final or sign-off run. Flat timing, the clock report, the cell mix, the
+scan shift, the views and `make signoff` have not been run on the current RTL.
 
 The twelfth pass's figures were measured on the RTL before the mends, with the
 scheduler's `cmd_*` hold requirement applied in its ECO only, and no longer
@@ -37,7 +46,7 @@ its run record.
 
 ![Routed top, tenth pass (build/t22r, which the eleventh pass's build/t26 equals but for 59 cells' flavors and 11 rerouted nets): slices 0 and 1 north of the scheduler's band, slices 2 and 3 south of it, the channels and the west strip](runs/sopris_rf_route_10.png)
 
-![Routed slice, ninth pass (build/p14, kept by build/p14s): banks 0 and 2 around their channel in the west, bank 1's column beside them, the logic, bank 3's column and the operand strip in the east](runs/rf_slice_route_09.png)
+![Routed slice, fourteenth pass (build/p19): banks 0 and 2 around their channel in the west, bank 1's column beside them, the logic, bank 3's column and the operand strip in the east](runs/rf_slice_route_14.png)
 
 ## RTL freeze
 
@@ -80,15 +89,15 @@ the load enables above grew the scheduler by 5,537 cells after its height was se
 | Peak rate, all-hit instructions | 100% | 100% | bench `test=workload` (`peak_ipc_pct`) |
 | Latency, all sources hit | 6 cycles | 6 (4 alone, 6 behind a bank read) | bench `test=workload` (`hit_latency_cycles`) |
 | Latency, a source from a bank | 8 cycles | 6 | bench `test=workload` (`miss_latency_cycles`) |
-| Setup at 900 MHz, SS, 5% OCV | 0 ps | current RTL: scheduler met, +1.4 ps at sign-off (`build/s11`); slice and top not signed off. Before the mends (twelfth pass): top +14.7 ps (`build/t27`), slice +15.6 ps (`build/p16b`), flat across the levels +5.5 ps | `runs/route-13-rtl-mends.rst`, `runs/route-12-hold-margins.rst` |
-| Hold at FF | 0 ps | current RTL: scheduler met, +0.1 ps at sign-off with the stations' 57 ps requirement on `cmd_*` (`build/s11`); slice and top not signed off. Before the mends (twelfth pass): top +0.2 ps (`build/t27`), slice +0.1 ps (`build/p16b`), flat across the levels +0.1 ps in both modes | `runs/route-13-rtl-mends.rst`, `runs/route-12-hold-margins.rst` |
+| Setup at 900 MHz, SS, 5% OCV | 0 ps | current RTL: scheduler met, +1.4 ps at sign-off (`build/s11`); slice missed, -13.6 ps at 2 endpoints (`build/p19`); top not signed off. Before the mends (twelfth pass): top +14.7 ps (`build/t27`), slice +15.6 ps (`build/p16b`), flat across the levels +5.5 ps | `runs/route-14-sram-lead.rst`, `runs/route-13-rtl-mends.rst`, `runs/route-12-hold-margins.rst` |
+| Hold at FF | 0 ps | current RTL: scheduler met, +0.1 ps at sign-off with the stations' 57 ps requirement on `cmd_*` (`build/s11`); slice missed, -99.4 ps at 49 endpoints at FF (`build/p19`); top not signed off. Before the mends (twelfth pass): top +0.2 ps (`build/t27`), slice +0.1 ps (`build/p16b`), flat across the levels +0.1 ps in both modes | `runs/route-14-sram-lead.rst`, `runs/route-13-rtl-mends.rst`, `runs/route-12-hold-margins.rst` |
 | Insertion delay | 595 ps | not measured on the current RTL. Before the mends, flat clock report of the twelfth pass's routed top (`build/t27`): 484.0 to 702.6 ps at SS, mean 563.3 ps, the latest sinks the slices' bank-channel lanes | `runs/route-12-hold-margins.rst` |
 | Skew | 100 ps | not measured on the current RTL. Before the mends, the same report: 218.5 ps at SS, 176.5 ps at FF | `runs/route-12-hold-margins.rst` |
 | SLVT share | 32% of cells | not measured on the current RTL. Before the mends, cell mix of `build/t27` with its partitions: 2.50% | `runs/route-12-hold-margins.rst` |
 | Hold buffers | 10% of cell area | not measured on the current RTL. Before the mends, cell mix of `build/t27` with its partitions: 4.80%, met | `runs/route-12-hold-margins.rst` |
-| Static IR drop, top share | 2% per rail | not measured on the current RTL; scheduler alone 0.376% (`build/s11`). Before the mends, sign-off `ir` of `build/t27`: 2.184% VDD, at slice 3 (the grid of the fifth pass) | `runs/route-12-hold-margins.rst`, `runs/route-06-global-route-blocks.rst` |
-| Global route overflow | 0 | current RTL: scheduler 0 (`build/s11`), slice 69 (`build/p17`), top 3,467 on early partition views (`build/t29`, 3,136 of it on M4 at the partitions' east pins; 11,625 before its port buffers were put at their ports, `build/t28`) | `runs/route-13-rtl-mends.rst`, `runs/route-10-strip-derate.rst` |
-| Router violations | 0 | current RTL: scheduler 0 (`build/s11`); slice 2,279 after 14 iterations of the detailed route (`build/p17`); top 178 at the 25th iteration on early partition views (`build/t29`) | `runs/route-13-rtl-mends.rst` |
+| Static IR drop, top share | 2% per rail | not measured on the current RTL; scheduler alone 0.376% (`build/s11`), slice alone 1.233% against its own 1% (`build/p19`). Before the mends, sign-off `ir` of `build/t27`: 2.184% VDD, at slice 3 (the grid of the fifth pass) | `runs/route-12-hold-margins.rst`, `runs/route-06-global-route-blocks.rst` |
+| Global route overflow | 0 | current RTL: scheduler 0 (`build/s11`), slice 10 (`build/p19`; 69 on `build/p17`), top 3,296 on the partitions' final views (`build/t30`; 3,467 on early views, `build/t29`, 3,136 of it on M4 at the partitions' east pins) | `runs/route-14-sram-lead.rst`, `runs/route-13-rtl-mends.rst` |
+| Router violations | 0 | current RTL: scheduler 0 (`build/s11`); slice 0 after 8 iterations (`build/p19`); top not routed to its end (`build/t30` was in its detailed route when the pass ended; `build/t29` on early views stopped at 178 to 647 from its 18th to 25th iteration) | `runs/route-14-sram-lead.rst`, `runs/route-13-rtl-mends.rst` |
 | Cells | about 129,000 (estimate) | 164,796 at synthesis (`ACTIVE_WARPS` 2, four slices counted: 34,296 a slice, 21,963 in the scheduler, 5,649 in the top); before the mends, 222,297 in the cell mix of the twelfth pass's routed top with its partitions (`build/t27`) | `runs/route-13-rtl-mends.rst`, `runs/synth-01-active-warps.rst` |
 
 The bench figures come from `signoff run signoff/sopris_rf.toml --only
@@ -148,12 +157,22 @@ ones:
 
 - On the current RTL only the scheduler has been signed off
   (`build/signoff/rf_sched_s11`, SIGNOFF PASS, setup +1.4 ps, hold +0.1 ps).
-  The slice (`build/p17`) has not finished its detailed route, and the top (`build/t29`) has been routed on early views only, so neither has a sign-off run, and flat timing, the clock report, the cell mix, the scan shift and the views wait for them.
-- The slice's open items of the twelfth pass, on the RTL before the mends
-  (`build/p16b`, SIGNOFF OPEN): port register skew (107.8 ps against 55.6 ps,
-  the bank channel's lanes), clock slew (79.7 ps at 7 pins), data slew (12 pins)
-  and capacitance (2 pins). Its hold buffers did not close three times
-  (`build/p12h`, `build/p14e`, `build/p15d`), so the slice keeps flavor swaps.
+  The slice (`build/p19`) routes clean and says SIGNOFF FAIL
+  (`build/signoff/rf_slice_p19`): hold -99.4 ps at 49 endpoints at FF (the
+  scan input of bank 2's `high_q`, whose clock leaf wire takes 141 ps, and the
+  SRAMs' address pins, whose clock feed came 104 ps later after routing than
+  the tree stage estimated), setup -13.6 ps at 2 endpoints, and IR drop 1.233%
+  against 1% where two clock buffers stand at the west end of their rows. The
+  top (`build/t30`, on both partitions' final views) was in its detailed route
+  when the pass ended. Flat timing, the clock report, the cell mix, the scan
+  shift and the views wait for the top.
+- The slice's clock and electrical items (`build/p19`): port register skew
+  153.9 ps against 55.6 ps (the bank channel's lanes; 107.8 ps on the twelfth
+  pass), clock slew 61.5 ps at 1 pin, data slew at 59 pins (worst 651 ps) and
+  capacitance at 1 pin. Its hold buffers did not close four times
+  (`build/p12h`, `build/p14e`, `build/p15d`, and `build/p19h`, where the
+  repair's delay cells on loaded nets took setup to -2,683 ps), so the slice
+  keeps flavor swaps.
 - The top's open items of the twelfth pass, on the RTL before the mends
   (`build/t27`): IR drop (2.184% against 2%, the grid of the fifth pass, since
   the slice's M6 straps stand 10.8 um apart for its routing) and the slice under
@@ -177,12 +196,16 @@ ones:
 - `make signoff` has not finished from a clean checkout, so there is no
   release run and no release 1.0. By the stage times it takes longer than the
   six hours that the release asks for: on the thirteenth pass the scheduler
-  took 59 minutes from RTL to its views at 4 threads, the slice's global route
-  52 minutes and its detailed route more than 3 h 20 min at 6 threads
-  (`build/p17`), the top's global route 32 minutes (`build/t29`); the top's
+  took 59 minutes from RTL to its views at 4 threads; on the fourteenth pass
+  the slice took 92 minutes at 8 threads (`build/p19`) and the top's global
+  route 33 minutes at 6 (`build/t30`); the top's
   detailed route of the tenth pass took 1 h 44 min at 8 threads and its drc
   1 h 40 min (`build/t22`, `build/t26`). The levels of the run records were
-  built with the flow's make targets in clones of the repository, the top's
-  placement and routing on early partition views (`scripts/early_top.sh`).
+  built with the flow's make targets in clones of the repository; the top of
+  the fourteenth pass with the partitions' views copied into its build folder
+  and held (`make -o build/rf_slice/abstract.sha -o build/rf_sched/abstract.sha`).
+  Early partition views (`scripts/early_top.sh`) gave the slice a mean
+  insertion delay 35 ps short of its final one, so the top is no longer built
+  on them.
 
 The block is not signed off: on the current RTL only the scheduler passes.
