@@ -4,7 +4,7 @@ Fourteenth pass: the SRAMs' clock lead at both corners, the slice routed
 The slice of the mended RTL routes without violations, in 8 iterations and 29
 minutes (``build/p19``), after the tree stage stopped filling the western banks'
 channel with hold buffers. Its sign-off is not clean: hold, IR drop, port
-register skew and slew fail (below). The top was started again on the slice's
+register skew and slew are open (below). The top was started again on the slice's
 and the scheduler's final views (``build/t30``) and is routing.
 
 Slice: why ``build/p17`` congested
@@ -72,8 +72,11 @@ FLW-0098).
 
 Sign-off (``signoff run signoff/rf_slice.toml -j 4``,
 ``build/signoff/rf_slice_p19``): SIGNOFF FAIL, 22 groups passed, among them
-drc, lvs, routing, macros, equiv, rtl, gatesim, bench and mutants. Failed or
-open:
+drc, lvs, routing, macros, equiv, rtl, gatesim, bench and mutants. With the
+pending list's rows for slack and IR drop, the run that recorded the figures
+(``--record``, ``build/signoff/rf_slice_p19r``) says SIGNOFF OPEN with the same
+22 passed and ir, slack, clocks and electrical open. Failed or open in the first
+run:
 
 .. code-block:: text
 

@@ -24,19 +24,19 @@ rf_slice,bench_peak_ipc_pct,100
 rf_slice,bench_result_stream_ipc_pct,66
 rf_slice,bench_result_stream_stall_cycles,293
 rf_slice,bench_sustained_ipc_pct,47
-rf_slice,bench_workload_stall_cycles,2051
-rf_slice,cell_area_um2,6869.24
+rf_slice,bench_workload_stall_cycles,2178
+rf_slice,cell_area_um2,6743.53
 rf_slice,core_area_um2,29765.6
 rf_slice,die_area_um2,30085.7
 rf_slice,excepted_endpoints,0
 rf_slice,exceptions,1
-rf_slice,hold_slack_ns,7.1e-05
+rf_slice,hold_slack_ns,-0.099364
 rf_slice,period_ns,1.111
-rf_slice,power_mw,55.5186
-rf_slice,setup_slack_ns,0.015563
-rf_slice,synth_cells,34294
-rf_slice,timed_endpoints,36822
-rf_slice,wire_length_um,851831
+rf_slice,power_mw,55.9129
+rf_slice,setup_slack_ns,-0.013616
+rf_slice,synth_cells,34288
+rf_slice,timed_endpoints,36824
+rf_slice,wire_length_um,859029
 sopris_rf,bench_hit_latency_cycles,6
 sopris_rf,bench_miss_latency_cycles,6
 sopris_rf,bench_peak_ipc_pct,100

@@ -11,7 +11,7 @@ partitions: the lane slice `rf_slice`, placed four times, and the scheduler
 ![Placed top: four lane slices, the scheduler between them, the west strip](runs/sopris_rf_place.png)
 
 **Status: not signed off. On the current RTL the scheduler passes the sign-off
-command, the slice is routed and fails it on hold, IR drop, port register skew
+command, the slice is routed and is open in it on hold, IR drop, port register skew
 and slew, and the top is being routed.** Every stage of the flow exists, from
 synthesis to GDS, and every level has been through it and through `signoff` on
 earlier RTL (`runs/signoff-01-first-pass.rst` to
@@ -24,9 +24,9 @@ and built every level again from an empty build folder. The scheduler
 lead at both corners, which took the slice's global route overflow from 69 to
 10; the slice (`build/p19`) routes without violations and passes drc, lvs,
 equivalence, the bench, gate simulation and mutants, but its sign-off says
-SIGNOFF FAIL: hold -99.4 ps at 49 endpoints, setup -13.6 ps at 2, IR drop
-1.233% against 1%, port register skew 153.9 ps and 59 slew pins
-(`build/signoff/rf_slice_p19`, `runs/route-14-sram-lead.rst`). The top
+SIGNOFF OPEN, open on hold -99.4 ps at 49 endpoints, setup -13.6 ps at 2, IR
+drop 1.233% against 1%, port register skew 153.9 ps and 59 slew pins
+(`build/signoff/rf_slice_p19r`, `runs/route-14-sram-lead.rst`). The top
 (`build/t30`) is built on both partitions' final views and had reached its
 detailed route (global route overflow 3,296) when the pass ended; it has no
 ECO, final or sign-off run. Flat timing, the clock report, the cell mix, the
@@ -157,8 +157,8 @@ ones:
 
 - On the current RTL only the scheduler has been signed off
   (`build/signoff/rf_sched_s11`, SIGNOFF PASS, setup +1.4 ps, hold +0.1 ps).
-  The slice (`build/p19`) routes clean and says SIGNOFF FAIL
-  (`build/signoff/rf_slice_p19`): hold -99.4 ps at 49 endpoints at FF (the
+  The slice (`build/p19`) routes clean and says SIGNOFF OPEN
+  (`build/signoff/rf_slice_p19r`), with these open: hold -99.4 ps at 49 endpoints at FF (the
   scan input of bank 2's `high_q`, whose clock leaf wire takes 141 ps, and the
   SRAMs' address pins, whose clock feed came 104 ps later after routing than
   the tree stage estimated), setup -13.6 ps at 2 endpoints, and IR drop 1.233%
