@@ -123,6 +123,17 @@ The repair times against the extraction written before it, which does not hold
 the nets that its buffers make; that this is why it chose them was not checked
 further. ``build/p19h`` was dropped and the slice keeps its swaps alone.
 
+A second trial (``build/p19i``) timed the hold ECO's session on the global
+route's estimate instead (``estimate_parasitics -global_routing`` after the
+extraction was read, in that run's copy of ``flow/eco_hold.tcl`` only), so that
+the repair's new nets have wires too. On that estimate its slew repair took the
+slew pins from 59 to 8 with 677 buffers, and the hold repair went from -94.8 ps
+to +2.0 ps with 7 hold buffers and 27 resized cells. The 684 new cells left
+4,009 nets to route again, and the ECO reroute went 97,826 and 23,331
+violations in its first two iterations, about 15 minutes each at 4 threads. It
+was stopped when the pass ended, so its hold and setup after extraction are not
+known.
+
 Top: early views and the final ones
 -----------------------------------
 
@@ -140,8 +151,13 @@ in its 26th iteration.
 ``build/t30`` is the top from its synthesis on ``build/p19``'s and
 ``build/s11``'s final views, at 6 threads: placement 114 s, tree 115 s, global
 route 2,005 s with an overflow of 3,296 (3,467 on ``build/t29``), setup +7.1 ps
-and hold +12.6 ps at the end of that stage. Its detailed route was running when
-the pass ended.
+and hold +12.6 ps at the end of that stage. Its detailed route went 8,858,
+1,694, 1,607, 651, 331, 275, 251, 228, 206, 153, 117, 110, 101, 94 violations
+in its first 14 iterations, 69 at the 28th and 64 from the 35th to the 43rd,
+whose stubborn-tiles pass took 20 minutes (``build/t29`` had stood near 200). It
+was stopped in its 44th and started again from its global route
+with its last iteration set to 45 (``ROUTE_END_ITER``, 8 threads), so that it
+ends in a known time; that run had not ended when the pass ended.
 
 Interface corrections
 ---------------------

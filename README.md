@@ -169,10 +169,12 @@ ones:
 - The slice's clock and electrical items (`build/p19`): port register skew
   153.9 ps against 55.6 ps (the bank channel's lanes; 107.8 ps on the twelfth
   pass), clock slew 61.5 ps at 1 pin, data slew at 59 pins (worst 651 ps) and
-  capacitance at 1 pin. Its hold buffers did not close four times
-  (`build/p12h`, `build/p14e`, `build/p15d`, and `build/p19h`, where the
-  repair's delay cells on loaded nets took setup to -2,683 ps), so the slice
-  keeps flavor swaps.
+  capacitance at 1 pin. Its hold buffers did not close five times
+  (`build/p12h`, `build/p14e`, `build/p15d`; `build/p19h`, where the repair's
+  delay cells on loaded nets took setup to -2,683 ps; `build/p19i`, timed on
+  the global route's estimate, whose 684 new cells left 4,009 nets to route
+  again and 23,331 violations after two iterations when the pass ended), so the
+  slice keeps flavor swaps.
 - The top's open items of the twelfth pass, on the RTL before the mends
   (`build/t27`): IR drop (2.184% against 2%, the grid of the fifth pass, since
   the slice's M6 straps stand 10.8 um apart for its routing) and the slice under
