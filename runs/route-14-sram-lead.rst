@@ -101,7 +101,9 @@ What the misses come from, as read from the sign-off reports:
   ``u_sram0`` ``addr_in[0]`` by 57.0 ps: the feed from ``sram_clock_root`` at the clock pin to bank 2's
   ``u_sram0`` took 172.6 ps through ``sram_clock_buffer_4`` after routing, and
   the SRAM was clocked at 261.1 ps at FF against the tree stage's 156.7 ps, on
-  wires estimated at M5's resistance.
+  wires estimated at M5's resistance. That feed is one net: ``sram_clock_root``
+  (BUFx16f) at the clock pin on the south edge (x = 141.8 um) drives 648.4 um of
+  routed wire to the buffers of all eight SRAMs and to three delay buffers.
 - IR drop. The clock tree's buffers (``clkbuf_1_0_0_clk``, BUFx16f, and
   ``clkload0``) stand at x = 120.6 um, 0.6 um from the west end of their rows,
   and the nearest M5 strap pair crosses those rails about 4 um further east
