@@ -161,6 +161,14 @@ was stopped in its 44th and started again from its global route
 with its last iteration set to 45 (``ROUTE_END_ITER``, 8 threads), so that it
 ends in a known time; that run had not ended when the pass ended.
 
+Scheduler
+---------
+
+``build/s11`` (thirteenth pass, flow of ``7114f42``) stands. The tree stage's
+change of this pass acts on SRAM clock pins only, and the scheduler has none;
+its stamps no longer match the flow's files, so ``make`` builds it again from
+its tree stage.
+
 Interface corrections
 ---------------------
 
