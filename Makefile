@@ -67,7 +67,7 @@ $(BUILD_DIR)/%/place.sha: $(BUILD_DIR)/%/floorplan.sha FORCE
 # CLOCK TREE AND ROUTING
 # These stages time the slow and fast corners together.
 STAGE_CORNERS = CORNERS="slow fast"
-CLOCK_SCRIPTS_rf_slice = flow/clock_gates.tcl
+CLOCK_SCRIPTS_rf_slice = flow/clock_gates.tcl flow/clock_repeaters.tcl
 CLOCK_SCRIPTS_rf_sched = flow/clock_gates.tcl
 CLOCK_SCRIPTS_sopris_rf = flow/clock_trunk.tcl
 

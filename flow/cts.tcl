@@ -233,6 +233,17 @@ if {[llength $sram_clock_pins]} {
   legalize
 }
 
+# CLOCK REPEATERS
+# The slice's clock nets get repeaters, so that their routed wires stay short, and its tree's
+# large cells stand clear of the row ends (flow/clock_repeaters.tcl). The scheduler's outline is
+# 19.2 um tall and its sign-off met hold without them (build/s11).
+if {$level eq "rf_slice"} {
+  source flow/clock_repeaters.tcl
+  repeat_clock_nets 50 BUFx12_ASAP7_75t_L
+  clear_row_ends 6
+  legalize
+}
+
 # CLOCK BALANCE
 if {$level ne "sopris_rf"} {
   estimate_parasitics -placement
