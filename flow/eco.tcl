@@ -92,19 +92,23 @@ exec openroad -no_init -exit flow/eco_apply.tcl >@ stdout 2>@ stderr
 # which routed build/t22's 11 nets from 618 violations to none in 27 minutes (build/t22r), now
 # routes the hold ECO's nets as well, each attempt in a session of its own.
 file delete $out_dir/eco_hold_nets.txt $out_dir/eco_reroute_pins.txt $out_dir/eco_reroute_nets.txt \
-  $out_dir/eco_unrouted.odb $out_dir/eco_unrouted_nets.txt
+  $out_dir/eco_unrouted.odb $out_dir/eco_unrouted_nets.txt $out_dir/eco_reroute_drc.rpt
 # Where the hold ECO stops before it writes its database, the swapped database stands and
 # sign-off reports the hold that is left.
-# Only the scheduler runs it (build/s9: 80 buffers, SIGNOFF PASS). The top does not: the
-# reroutes of its hold buffers stood at M6 shorts and V6 cut spacings in the channels beside the
+# The scheduler runs it with the repair's buffers (build/s9: 80 buffers, SIGNOFF PASS), and the
+# slice with delay cells that each drive one register's pin (flow/eco_hold.tcl), since the repair
+# put its buffers on loaded nets there and its slew buffers did not route (below). The top does
+# not: the reroutes of its hold buffers stood at M6 shorts and V6 cut spacings in the channels beside the
 # scheduler, on build/t24 (8 buffers, 146 nets: 46 violations from the 20th to the 33rd
 # iteration, 10 minutes each) and on build/t25 (8 buffers, their 16 nets: 134 after 14
 # iterations, falling by about 5 an iteration), and both were stopped; on build/t22 the hold
-# ECO's own route of 6 buffers had been stopped as well. Nor does the slice: on build/p15d its 77
-# buffers routed, but the rows of the bank channel had no free sites, a scan link's hold buffer
-# stood 247 um east of its flops, and setup fell to -204.6 ps (third after build/p12h and
-# build/p14e). They keep their swaps, and sign-off reports the hold that is left.
-if {$level ne "rf_sched"} {
+# ECO's own route of 6 buffers had been stopped as well. The slice's repair failed five times:
+# on build/p15d its 77 buffers routed, but the rows of the bank channel had no free sites, a scan
+# link's hold buffer stood 247 um east of its flops, and setup fell to -204.6 ps (third after
+# build/p12h and build/p14e); on build/p19h its delay cells on loaded nets took setup to
+# -2,683 ps, and on build/p19i its slew buffers, 677, stood at 23,331 violations after two
+# iterations of their reroute.
+if {$level eq "sopris_rf"} {
   utl::warn FLW 98 "Hold ECO not run on $level; the database keeps the swaps alone."
 } elseif {[catch {exec openroad -no_init -exit flow/eco_hold.tcl >@ stdout 2>@ stderr} message]} {
   utl::warn FLW 92 "Hold ECO failed, so the database keeps the swaps alone: $message"
@@ -141,6 +145,32 @@ for {set attempt 1} {1} {incr attempt} {
     file delete $out_dir/eco_hold_nets.txt $out_dir/eco_reroute_pins.txt
   } else {
     utl::error FLW 90 "ECO reroute failed in attempt $attempt: $message"
+  }
+}
+
+# A reroute that ends with violations is followed by up to two more, each on the last one's
+# database with only the nets that its report names: on build/r1h the reroute of the hold ECO's
+# 1,317 nets kept the routed slice's 2 M4 spacing violations (net11027 between two SRAMs) from its
+# 5th iteration to its 64th, while on build/r1 the reroute of that net alone had cleared them.
+for {set again 1} {$again <= 2} {incr again} {
+  # A reroute with no nets to route writes no report.
+  if {![file exists $out_dir/eco_reroute_drc.rpt]} {
+    break
+  }
+  set channel [open $out_dir/eco_reroute_drc.rpt]
+  set left [regexp -all {violation type:} [read $channel]]
+  close $channel
+  if {$left == 0} {
+    break
+  }
+  utl::info FLW 138 "ECO reroute: $left violations left; their nets are routed again (attempt $again)."
+  file copy -force $out_dir/eco_reroute_drc.rpt $out_dir/eco_reroute_again_$again.rpt
+  file delete $out_dir/eco_hold_nets.txt $out_dir/eco_reroute_pins.txt $out_dir/eco_reroute_nets.txt
+  set ::env(ECO_REROUTE_REPORT) $out_dir/eco_reroute_again_$again.rpt
+  set failed [catch {exec openroad -no_init -exit flow/eco_reroute.tcl > $out_dir/eco_reroute_again_$again.log 2>@1} message]
+  unset ::env(ECO_REROUTE_REPORT)
+  if {$failed} {
+    utl::error FLW 139 "ECO reroute: attempt $again on the violations left failed: $message"
   }
 }
 

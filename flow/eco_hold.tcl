@@ -29,8 +29,8 @@ set hold_margin_ps 2.0
 # Liberty views did (cmd_merge_line[3] into station 2: -10.4 ps flat, -0.7 ps on the views,
 # build/t22r), so that repair against the views alone leaves them short in the assembled block.
 # The extra margin is set as hold uncertainty on those registers' clock pins, which the repair
-# reads like any other uncertainty. Only the scheduler runs this stage at present (flow/eco.tcl,
-# FLW-98); the margin, the top's own rule below and the slew repair serve the others when they do.
+# reads like any other uncertainty. The top does not run this stage at present (flow/eco.tcl,
+# FLW-98); the margin and the top's own rule below serve it when it does.
 set partition_margin_ps 11.0
 if {$level eq "sopris_rf"} {
   set clock_pins {}
@@ -111,24 +111,104 @@ set_block_masters_type CORE
 global_route -start_incremental
 set_block_masters_type BLOCK
 
-# SLEW AND CAPACITANCE
-# Pins that the routed wires took over the slew or capacitance limit, which the flavor swaps of
-# flow/eco.tcl could not bring back (the ninth-pass slice kept 12 over the slew limit and 2 over
-# the capacitance limit, build/p14s), get the repair's buffers or larger drivers. A resized cell
-# is placed again like a new one, and its nets are routed again.
-if {$slew_before + $capacitance_before > 0} {
-  if {[catch {repair_design} message]} {
-    utl::warn FLW 110 "Hold ECO: slew repair stopped: $message"
+# SLICE: DELAY CELLS AT THE ENDPOINTS
+# In the slice, each register that misses hold gets delay cells of its own, each driving that
+# register's pin alone, since the repair below put its delay cells on loaded nets: on build/p19h
+# HB4xp67 hold18421 drove 89.4 fF with 1,272 ps of slew on the path from cmd_evict_valid into
+# bank 2's lanes, and setup fell to -2,683 ps. An endpoint takes cells only while its setup slack
+# is above the guard, and at most three. insert_buffer drops the parasitics of the net that it
+# splits, so the arrivals read after a round are early, which can only add cells; the later rounds
+# therefore read only the registers that missed in the first, since the other loads of a split net
+# would read early too. The slice's pins
+# over the slew limit keep their swaps: on build/p19i the slew repair's 677 buffers left 4,009
+# nets to route again, which stood at 23,331 violations after two iterations.
+proc endpoint_delay_cells {margin_ps guard_ps cell} {
+  set count 0
+  set skipped 0
+  array set cells {}
+  for {set round 0} {$round < 3} {incr round} {
+    # The endpoints are read off the paths before any slack is asked for, since that query can
+    # update the timing and free the paths (a crash in Path::vertex).
+    set ends {}
+    foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+        -slack_max $margin_ps] {
+      lappend ends [get_property $path_end endpoint]
+    }
+    set pins {}
+    foreach pin $ends {
+      if {[$pin instance] eq "NULL"} {
+        continue
+      }
+      set setup [get_property $pin slack_max]
+      if {$setup eq "" || ![string is double $setup] || $setup < $guard_ps} {
+        incr skipped
+        continue
+      }
+      set name [get_full_name $pin]
+      if {$round == 0} {
+        set cells($name) 0
+      } elseif {![info exists cells($name)]} {
+        continue
+      } elseif {$cells($name) >= 3} {
+        incr skipped
+        continue
+      }
+      lappend pins $pin
+    }
+    if {[llength $pins] == 0} {
+      break
+    }
+    foreach pin $pins {
+      incr count
+      set name [get_full_name $pin]
+      incr cells($name)
+      set result [insert_buffer -buffer_cell $cell -load_pins $pin -location [pin_microns $pin] \
+        -buffer_name endpoint_hold_$count -net_name endpoint_hold_net_$count]
+      set db_inst [sta::sta_to_db_inst $result]
+      if {$db_inst eq "NULL" || [[$db_inst getMaster] getName] ne $cell} {
+        utl::error FLW 135 "Hold ECO: insert_buffer made no delay cell at $name."
+      }
+      # The placement below starts from the cell's location, which insert_buffer leaves at the
+      # east end of the rows (build/r1h: 38 of 47 cells at x = 290.6 um, and setup -390.7 ps): the
+      # cell is put on its register's pin.
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
+      if {!$found} {
+        set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+        set pin_x [$box xMin]
+        set pin_y [$box yMin]
+      }
+      $db_inst setLocation $pin_x $pin_y
+    }
+    utl::info FLW 136 [format "Hold ECO: endpoint delay cells, round %d: %d cells, worst hold %.1f ps." \
+      [expr {$round + 1}] [llength $pins] [expr {1e12 * [sta::worst_slack_cmd min]}]]
   }
-  utl::info FLW 111 "Hold ECO: [sta::max_slew_violation_count] pins over the slew limit and\
-    [sta::max_capacitance_violation_count] over the capacitance limit after the repair."
+  utl::info FLW 137 "Hold ECO: $count endpoint delay cells on [array size cells] registers;\
+    $skipped endpoint readings left for their setup slack or their three cells."
 }
-unset_case_analysis [get_ports scan_en]
-set_false_path -setup -from [get_ports scan_en]
-if {[catch {repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 5} message]} {
-  utl::warn FLW 86 "Hold ECO: repair stopped: $message"
+
+if {$level eq "rf_slice"} {
+  source flow/clock_arrival.tcl
+  endpoint_delay_cells $hold_margin_ps 50.0 BUFx2_ASAP7_75t_R
+} else {
+  # SLEW AND CAPACITANCE
+  # Pins that the routed wires took over the slew or capacitance limit, which the flavor swaps of
+  # flow/eco.tcl could not bring back (the ninth-pass slice kept 12 over the slew limit and 2 over
+  # the capacitance limit, build/p14s), get the repair's buffers or larger drivers. A resized cell
+  # is placed again like a new one, and its nets are routed again.
+  if {$slew_before + $capacitance_before > 0} {
+    if {[catch {repair_design} message]} {
+      utl::warn FLW 110 "Hold ECO: slew repair stopped: $message"
+    }
+    utl::info FLW 111 "Hold ECO: [sta::max_slew_violation_count] pins over the slew limit and\
+      [sta::max_capacitance_violation_count] over the capacitance limit after the repair."
+  }
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -setup -from [get_ports scan_en]
+  if {[catch {repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 5} message]} {
+    utl::warn FLW 86 "Hold ECO: repair stopped: $message"
+  }
+  set_case_analysis [expr {$mode eq "shift"}] [get_ports scan_en]
 }
-set_case_analysis [expr {$mode eq "shift"}] [get_ports scan_en]
 set new_insts {}
 set resized 0
 foreach inst [$block getInsts] {
@@ -150,10 +230,13 @@ set rows [$block getRows]
 set first_row [lindex $rows 0]
 set site_width [[$first_row getSite] getWidth]
 set row_height [[$first_row getSite] getHeight]
+# A row index may hold several rows, where macros split the rows (the slice's SRAM columns): the
+# gap search reads them all, since with the last one alone the slice's delay cells went to the
+# east end of their rows (build/r1h).
 array unset row_of
 foreach row $rows {
   lassign [$row getOrigin] x y
-  set row_of([expr {$y / $row_height}]) $row
+  lappend row_of([expr {$y / $row_height}]) $row
 }
 array unset taken
 proc mark_taken {box} {
@@ -174,23 +257,24 @@ proc row_gap {index x width} {
   if {![info exists row_of($index)]} {
     return {}
   }
-  set row $row_of($index)
-  lassign [$row getOrigin] row_x row_y
-  set row_end [expr {$row_x + [$row getSiteCount] * $site_width}]
   set spans [lsort -integer -index 0 [expr {[info exists taken($index)] ? $taken($index) : {}}]]
   set best {}
-  set start $row_x
-  foreach span [concat $spans [list [list $row_end $row_end]]] {
-    lassign $span span_start span_end
-    set gap_end [expr {min($span_start, $row_end)}]
-    if {$gap_end - $start >= $width} {
-      set candidate [expr {min(max($x, $start), $gap_end - $width)}]
-      set candidate [expr {$row_x + (($candidate - $row_x + $site_width - 1) / $site_width) * $site_width}]
-      if {$candidate + $width <= $gap_end && ($best eq "" || abs($candidate - $x) < abs($best - $x))} {
-        set best $candidate
+  foreach row $row_of($index) {
+    lassign [$row getOrigin] row_x row_y
+    set row_end [expr {$row_x + [$row getSiteCount] * $site_width}]
+    set start $row_x
+    foreach span [concat $spans [list [list $row_end $row_end]]] {
+      lassign $span span_start span_end
+      set gap_end [expr {min($span_start, $row_end)}]
+      if {$gap_end - $start >= $width} {
+        set candidate [expr {min(max($x, $start), $gap_end - $width)}]
+        set candidate [expr {$row_x + (($candidate - $row_x + $site_width - 1) / $site_width) * $site_width}]
+        if {$candidate + $width <= $gap_end && ($best eq "" || abs($candidate - $x) < abs($best - $x))} {
+          set best $candidate
+        }
       }
+      set start [expr {max($start, $span_end)}]
     }
-    set start [expr {max($start, $span_end)}]
   }
   return $best
 }
@@ -223,7 +307,7 @@ foreach inst $new_insts {
     utl::error FLW 89 "Hold ECO: no free sites near [$inst getName]."
   }
   lassign $best cost gap index
-  set row $row_of($index)
+  set row [lindex $row_of($index) 0]
   $inst setOrient [$row getOrient]
   $inst setLocation [expr {$gap + $free_sites * $site_width}] [lindex [$row getOrigin] 1]
   $inst setPlacementStatus PLACED

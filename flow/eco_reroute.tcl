@@ -21,9 +21,14 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # (eco_reroute_pins.txt); flow/eco.tcl writes the last two. Every violation must name
 # its sources, and every signal net that it names must be in the database.
 # An attempt that continues on the last one's database reads that attempt's report.
+# A further attempt after a reroute that ended with violations names that reroute's report in
+# ECO_REROUTE_REPORT (flow/eco.tcl).
 set report $out_dir/route_drc.rpt
 if {[file exists $out_dir/eco_reroute_nets.txt]} {
   set report $out_dir/eco_reroute_drc.rpt
+}
+if {[info exists ::env(ECO_REROUTE_REPORT)]} {
+  set report $::env(ECO_REROUTE_REPORT)
 }
 if {![file exists $report]} {
   utl::error FLW 100 "ECO reroute: the router's report $report is missing."
