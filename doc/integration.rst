@@ -15,19 +15,17 @@ own logic in the channels and the edge strips. The port behaviour is specified
 in the Sopris-RF interface document.
 
 The block is not signed off. Each figure below names the run it comes from.
-The latest routed top is the twelfth pass's ``build/t27``, with that pass's
-slice (``build/p16b``) and scheduler (``build/s10b``) inside it
-(``runs/route-12-hold-margins.rst``); its floorplan, pins and clock tree are
-those of the tenth pass's ``build/t22r``, and older figures that a section
-quotes from earlier tops (``build/t26``, ``build/t13b``, ``build/t11``) say so.
-Those builds predate the thirteenth pass's RTL mends (release rule, release
-eviction order, operand registers at reset entry), which change the logic of
-both partitions but no port or pin. On the current RTL only the scheduler has
-been signed off (``build/s11``, setup +1.4 ps and hold +0.1 ps, with the
-stations' 57 ps hold requirement on ``cmd_*``). The slice of the current RTL
-(``build/p19``) is routed and fails its sign-off on hold (-99.4 ps), setup
-(-13.6 ps) and IR drop (1.233%), and the top on it (``build/t30``) was still
-being routed (``runs/route-14-sram-lead.rst``).
+The latest routed top is the fifteenth pass's ``build/r1``, built with its
+slice and scheduler from an empty folder on the current RTL, which holds the
+mends of the release rule, the release eviction order and the operand
+registers at reset entry (``runs/route-15-clock-repeaters.rst``). Its
+scheduler says SIGNOFF PASS, its slice SIGNOFF OPEN (hold, port register skew,
+clock and data slew, capacitance), and the top SIGNOFF FAIL on 13 router
+violations in its north-west corner (routing, drc, lvs) and on hold at 6
+endpoints (-13.2 ps); the slice built since with the hold ECO's delay cells
+(``build/r1h``) meets setup and hold at its own sign-off and has no top yet.
+Figures that a section quotes from earlier tops (``build/t27``,
+``build/t22r``, ``build/t13b``, ``build/t11``) say so.
 
 Clocks
 ------
@@ -38,8 +36,10 @@ top's own flops: the writeback input stage in the west strip, the spine stations
 in the channels and the reset distribution. Each partition has its own tree
 behind its pin, and its SRAM clock pins are clocked ahead of the flops that
 drive them (30 ps at the slow and the fast corner in the tree stage's estimate;
-after routing, bank 2's ``u_sram0`` in ``build/p19`` came 104 ps later at FF
-than that estimate). ``cfg_clk`` enters on the north edge (M5, x = 1.020 um in ``build/t13b``) and clocks only
+in the flat clock report of ``build/r1`` each slice's SRAMs come 16.1 ps apart
+and about 85 ps before the mean of that slice's flops at SS). In the slice,
+clock repeaters keep every clock load within 50 um of its driver, but for 14
+pins behind an SRAM either way. ``cfg_clk`` enters on the north edge (M5, x = 1.020 um in ``build/t13b``) and clocks only
 the control port and its reset synchronizer in the north-west corner of the top
 (77 flops). The two clocks are asynchronous.
 
@@ -51,33 +51,27 @@ slow corner. The insertion report ends with this summary::
    Late arrival of the rising edge from the clock port, ps: range over the cells behind the partition
    clock pins, range over the SRAM clock pins, and min, max and mean over every flop on the clock.
    corner mode   clock    partition_pins      sram_pins  flop_min  flop_max flop_mean   flops
-   SS     func   clk         197.5-286.5    484.0-581.6     511.7     702.6     563.3   37620
-   SS     func   cfg_clk            none           none      94.6      97.8      96.1      77
-   SS     shift  clk         197.5-286.5    484.0-581.6     511.7     702.6     563.3   37620
-   SS     shift  cfg_clk            none           none      94.6      97.8      96.1      77
-   FF     func   clk         115.9-207.3    295.2-397.1     301.0     471.8     361.1   37620
-   FF     func   cfg_clk            none           none      51.7      54.9      53.3      77
-   FF     shift  clk         115.9-207.3    295.2-397.1     301.0     471.8     361.1   37620
-   FF     shift  cfg_clk            none           none      51.7      54.9      53.3      77
+   SS     func   clk         227.6-293.1    500.2-543.5     536.4     783.5     599.7   37620
+   SS     func   cfg_clk            none           none      98.6     101.7     100.2      77
+   SS     shift  clk         227.6-293.1    500.2-543.5     536.4     783.5     599.7   37620
+   SS     shift  cfg_clk            none           none      98.6     101.7     100.2      77
+   FF     func   clk         133.6-213.5    310.8-368.3     319.9     520.5     385.1   37620
+   FF     func   cfg_clk            none           none      53.8      56.8      55.5      77
+   FF     shift  clk         133.6-213.5    310.8-368.3     319.9     520.5     385.1   37620
+   FF     shift  cfg_clk            none           none      53.8      56.8      55.5      77
 
 These figures come from ``make insertion-report`` on the sign-off output of the
-twelfth pass's routed top (``build/t27``, ``runs/route-12-hold-margins.rst``)
-with its slice (``build/p16b``) and scheduler (``build/s10b``); the eleventh
-pass's ``build/t26`` and the tenth pass's ``build/t22r``, whose clock tree it
-keeps, gave the same summary but for the flops' mean (563.6 ps at SS and
-361.2 ps at FF), before the slice's six clock cells were made faster. They are outside
-both limits at the slow corner (open items below). The trunk reaches the
-partition clock pins at 198 to 287 ps at the slow corner, and the partitions'
-flops come at 542 to 588 ps on average. The 702.6 ps maximum belongs to slice
-3's bank-channel lanes, which come about 145 ps after that slice's earliest
-flops, as every slice's do; the top's own flops come at 511.7 to 610.8 ps. The
-SRAMs come about 38 ps before their slice's mean. The ninth pass gave 503.6 to
-709.7 ps, the seventh 499.2 to 794.5 ps, the sixth 472.5 to 801.1 ps, the fifth
-466.8 to 898.2 ps, the third 130.5 to 1,004.8 ps and the first 833.6 to
-1,420.7 ps. The
-shift mode gives the same tree as the functional mode. Its figures are taken
-with the case analysis on ``scan_en`` lifted, since OpenSTA stops the clock at a
-clock gate whose test enable is held high.
+fifteenth pass's routed top (``build/r1``, ``runs/route-15-clock-repeaters.rst``)
+with its slice and scheduler. They are outside both limits at the slow corner
+(open items below). The trunk reaches the partition clock pins at 228 to
+293 ps at the slow corner. The 783.5 ps maximum belongs to slice 0's
+bank-channel lanes: inside each slice the registers spread over 192.6 ps, and
+the SRAMs come about 90 ps before their slice's mean; the top's own flops come
+at 536.4 to 627.1 ps and the scheduler's at 548.1 to 609.5 ps. The twelfth
+pass's top (``build/t27``, before the RTL mends and the slice's clock
+repeaters) gave 484.0 to 702.6 ps. The shift mode gives the same tree as the functional mode. Its figures
+are taken with the case analysis on ``scan_en`` lifted, since OpenSTA stops the
+clock at a clock gate whose test enable is held high.
 
 The port budgets below count from the mean clock arrival at the block's flops,
 so the chip's clock tree must clock the neighbors' port registers at that
@@ -627,7 +621,7 @@ Open items
 
 Every miss stands in ``signoff/pending`` with its figure and the run that
 measured it, and that list is the complete one. The items that matter to
-integration, as measured on the twelfth pass's builds, before the RTL mends:
+integration, as measured on the fifteenth pass's builds, on the current RTL:
 
 .. list-table::
    :header-rows: 1
@@ -636,47 +630,44 @@ integration, as measured on the twelfth pass's builds, before the RTL mends:
      - Figure
      - Run
    * - Clock insertion and skew
-     - 484.0 to 702.6 ps at SS and 218.5 ps of skew, flat, in the twelfth
-       pass's routed top (``build/t27``; ``build/t26`` and ``build/t22r``
-       within 0.1 ps). The latest sinks are each slice's bank-channel lanes,
-       about 145 ps after the slice's earliest flops
-     - ``runs/route-12-hold-margins.rst``
+     - 500.2 to 783.5 ps at SS and 283.3 ps of skew, flat (``build/r1``). The
+       latest sinks are each slice's bank-channel lanes; inside a slice the
+       registers spread over 192.6 ps
+     - ``runs/route-15-clock-repeaters.rst``
    * - Setup and hold of the partitions
-     - scheduler met, SIGNOFF PASS (``build/s10b``, setup +4.4 ps, hold
-       +0.2 ps); slice setup and hold met (``build/p16b``, +15.6 ps and
-       +0.1 ps), open on port register skew (107.8 ps), clock slew (79.7 ps at
-       7 pins), 12 slew pins and 2 capacitance pins
-     - ``runs/route-12-hold-margins.rst``
-   * - The top's timing and routing
-     - setup met (+14.7 ps), hold met (+0.2 ps) on the partitions' views,
-       clock checks and slew met, routing check met with no violation, short
-       or open (``build/t27``)
-     - ``runs/route-12-hold-margins.rst``
-   * - The top's drc and lvs
-     - lvs and drc on ``build/t27`` pass every item, drc on 301 of the
-       die's 1,504 windows, a fifth, as the sign-off command checks a die of
-       this size
-     - ``runs/route-12-hold-margins.rst``
+     - scheduler met, SIGNOFF PASS (``build/r1``, setup +1.4 ps, hold
+       +0.1 ps); slice ``build/r1`` setup met (+8.7 ps), hold missed (-9.9 ps
+       at 14 endpoints); slice ``build/r1h`` (hold ECO with delay cells) setup
+       +8.1 ps and hold +0.2 ps; both slices open on port register skew
+       (154.3 ps), clock slew (9 pins), 101 slew pins and 1 capacitance pin
+     - ``runs/route-15-clock-repeaters.rst``
+   * - The top's timing
+     - setup met (+19.3 ps), hold missed (-13.2 ps at 6 endpoints, from
+       ``scan_in[2]`` into slice 0) on the partitions' views; clock checks and
+       electrical checks met (``build/r1``)
+     - ``runs/route-15-clock-repeaters.rst``
+   * - The top's routing, drc and lvs
+     - 13 router violations in the north-west corner (x = 0.8 to 13.3 um,
+       y = 398 to 441 um) on the control port's and the west strip's nets:
+       routing fails, drc fails M6.AUX.3 at 2 points (301 of 1,504 windows,
+       as the sign-off command checks a die of this size) and lvs finds two
+       shorts to the supplies (``build/r1``)
+     - ``runs/route-15-clock-repeaters.rst``
    * - Static IR drop
-     - 2.184% VDD against 2% (``build/t27``, with each partition's power from
-       its own sign-off run)
-     - ``runs/route-12-hold-margins.rst``
-   * - Hold buffers
-     - 4.80% of the cell area against 10%, met in ``build/t27`` with its
-       partitions
-     - ``runs/route-12-hold-margins.rst``
+     - 2.213% VDD against 2% (``build/r1``, at slice 3)
+     - ``runs/route-15-clock-repeaters.rst``
+   * - Hold buffers and SLVT share
+     - 3.35% of the cell area against 10%, SLVT 2.06% of cells against 32%,
+       met (``build/r1`` with its partitions)
+     - ``runs/route-15-clock-repeaters.rst``
    * - Flat timing across the levels
-     - met in both modes at both corners on ``build/t27`` with its
-       partitions: setup +5.5 ps at SS (inside the scheduler), hold +0.1 ps
-       at FF (inside the slices)
-     - ``runs/route-12-hold-margins.rst``
-   * - Timing on the partitions' views
-     - at the boundary, hold 4.5 ps and setup 0.7 ps better than flat at SS,
-       hold equal at FF, on ``build/t27`` (see Hand-off views)
+     - shift mode met at both corners; functional mode missed, setup -0.2 ps
+       at SS and hold -4.8 ps at FF inside the slices (``build/r1``)
+     - ``runs/route-15-clock-repeaters.rst``
+   * - Timing on the partitions' views against flat timing
+     - compared on the twelfth pass's ``build/t27`` only (see Hand-off
+       views); ``make model-compare`` was not run on ``build/r1``
      - ``runs/route-12-hold-margins.rst``
 
-The insertion report above was made from ``build/t27`` and the pin orders
-from ``build/t27`` too, whose west, east and north orders equal those of
-``build/t26`` and ``build/t22``, and those equal the orders of
-``build/t21`` and ``build/t19``; its west and east orders equal those of
-``build/t13b`` and ``build/t11``.
+The insertion report above and the pin orders were made from ``build/r1``
+(``make insertion-report``, ``make pin-order``).

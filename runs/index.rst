@@ -674,8 +674,48 @@ Runs
      -
      -
      - ``route-14-sram-lead.rst``
+   * - route-15a
+     - rf_sched (``build/r1``: from an empty build folder at ``74227cc``)
+     - sign-off
+     - +1.4
+     - 0
+     - +0.1
+     - 0
+     - 0 (router); drc and lvs pass
+     - 3,621.7
+     - ``route-15-clock-repeaters.rst``
+   * - route-15b
+     - rf_slice (``build/r1``: the tree stage's clock repeaters, from an empty build folder at ``74227cc``)
+     - sign-off
+     - +8.7
+     - 0
+     - -9.9
+     - 0
+     - 0 (router, after the ECO's reroute); drc and lvs pass
+     - 6,779.4
+     - ``route-15-clock-repeaters.rst``
+   * - route-15c
+     - sopris_rf (``build/r1``: on ``build/r1``'s slice and scheduler, ``ROUTE_END_ITER`` 36)
+     - sign-off; flat timing, clock report, cell mix, scan shift, views
+     - +19.3 (sign-off); -0.2 (flat)
+     - 0 (sign-off); -0.2 (flat)
+     - -13.2 (sign-off); -4.8 (flat)
+     - 3,261
+     - 13 (router); drc (M6.AUX.3) and lvs (2 shorts) fail
+     - 2,531.8 (top)
+     - ``route-15-clock-repeaters.rst``
+   * - route-15d
+     - rf_slice (``build/r1h``: ``build/r1``'s route, the hold ECO's delay cells of ``ba4d65f``)
+     - sign-off
+     - +8.1
+     - 0
+     - +0.2
+     - 0
+     - 0 (router, after the second reroute); drc and lvs pass
+     - 6,782.8
+     - ``route-15-clock-repeaters.rst``
 
-The pictures ``rf_slice_place.png``, ``sopris_rf_place.png``, ``rf_slice_route.png`` (first pass), ``rf_slice_route_02.png`` (second pass), ``sopris_rf_route.png`` (first pass), ``sopris_rf_route_03.png`` (third pass), ``rf_slice_route_04.png`` (fourth pass), ``sopris_rf_route_05.png`` (fifth pass), ``sopris_rf_route_06.png`` (sixth pass), ``sopris_rf_route_07.png`` (seventh pass, ``build/t13b``), ``sopris_rf_route_08.png`` (eighth pass, ``build/t19``), ``rf_slice_route_08.png`` (eighth pass, ``build/p12n``), ``sopris_rf_route_09.png`` (ninth pass, ``build/t21``), ``rf_slice_route_09.png`` (ninth pass, ``build/p14``, whose route ``build/p14s`` keeps), ``sopris_rf_route_10.png`` (tenth pass, ``build/t22r``) and ``rf_slice_route_14.png`` (fourteenth pass, ``build/p19``) are generated:
+The pictures ``rf_slice_place.png``, ``sopris_rf_place.png``, ``rf_slice_route.png`` (first pass), ``rf_slice_route_02.png`` (second pass), ``sopris_rf_route.png`` (first pass), ``sopris_rf_route_03.png`` (third pass), ``rf_slice_route_04.png`` (fourth pass), ``sopris_rf_route_05.png`` (fifth pass), ``sopris_rf_route_06.png`` (sixth pass), ``sopris_rf_route_07.png`` (seventh pass, ``build/t13b``), ``sopris_rf_route_08.png`` (eighth pass, ``build/t19``), ``rf_slice_route_08.png`` (eighth pass, ``build/p12n``), ``sopris_rf_route_09.png`` (ninth pass, ``build/t21``), ``rf_slice_route_09.png`` (ninth pass, ``build/p14``, whose route ``build/p14s`` keeps), ``sopris_rf_route_10.png`` (tenth pass, ``build/t22r``) ``rf_slice_route_14.png`` (fourteenth pass, ``build/p19``), ``sopris_rf_route_15.png`` and ``rf_slice_route_15.png`` (fifteenth pass, ``build/r1``) are generated:
 ``scripts/write_def.tcl`` writes the placed database as DEF (the routed one comes from the final stage), and
 ``scripts/layout_picture.py`` draws it in KLayout with the kit's LEFs and the
 partitions' abstracts.
