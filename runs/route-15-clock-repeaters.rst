@@ -232,8 +232,16 @@ in a clone at the same flow):
 Not run
 -------
 
-- The top on ``build/r1h``'s slice, and the top's ECO with the second reroute
-  of ``ba4d65f``; the top's 13 violations stand.
+- The top on ``build/r1h``'s slice, and the top's ECO stage with the second
+  reroute of ``ba4d65f``; the top's 13 violations stand. A trial of that
+  reroute alone, by hand on a copy of the top's ECO database at 4 threads
+  (``eco_reroute.tcl`` with ``ECO_REROUTE_REPORT``, outside the stages), routed
+  the 7 nets of the 13 violations again: 88, 39, 21, 18, then 12 to 16 from the
+  5th iteration to the 38th, when it was stopped. The corner's violations are
+  not a matter of more iterations.
 - ``make signoff`` as one command from a clean checkout: its parts were run
   one by one on ``build/r1``, as above.
 - ``make model-compare``.
+- The top's sign-off with the pending list's rows for its slack, routing, drc
+  and lvs, which were added after its run; the recorded verdict is that run's
+  SIGNOFF FAIL.
