@@ -48,8 +48,9 @@ met hold at +0.2 ps and setup at +8.1 ps in its ECO's extraction, with no
 router violations; its sign-off says SIGNOFF OPEN with 24 checks passed,
 setup +8.1 ps and hold +0.2 ps among them, open only on port register skew
 (154.5 ps), clock slew (9 pins), data slew (103 pins) and capacitance (1 pin)
-(`build/signoff/rf_slice_r1hr`). No top has been built on it, and the top's
-13 violations have not been routed again with the second reroute. The open
+(`build/signoff/rf_slice_r1hr`). No top has been built on it; the second reroute,
+tried by hand on a copy of the top's ECO database, stood at 12 to 16 of the
+top's violations from its 5th to its 38th iteration. The open
 items below list what is left; each figure names its build and run record.
 
 ![Routed top, fifteenth pass (build/r1): slices 0 and 1 north of the scheduler's band, slices 2 and 3 south of it, the channels and the west strip](runs/sopris_rf_route_15.png)
@@ -170,7 +171,9 @@ ones, all on `build/r1` unless named:
   `slice_wb_data[50]` and others). They fail routing, drc (M6.AUX.3, an M6
   bend) and lvs (two shorts to the supplies). The ECO's reroute took the
   router's 41 to 13 in 36 iterations; the second reroute of `ba4d65f`, which
-  cleared the slice's last two, has not been run on the top.
+  cleared the slice's last two, stood at 12 to 16 on a copy of the top's ECO
+  database, so the corner needs a change of its pins or grid, not more
+  iterations.
 - The top's hold, -13.2 ps at 6 endpoints at FF, from `scan_in[2]` into slice
   0 and like paths: the top runs flavor swaps only, since its hold buffers'
   reroutes did not converge (`build/t22`, `build/t24`, `build/t25`).
